@@ -1,0 +1,107 @@
+// ============================================================================
+// sram_2048x39.sv : 2048x39 SRAM wrapper with BIST collar and bypass
+// ============================================================================
+module sram_2048x39 (
+    input  logic        clk,
+    input  logic        test_mode,
+    input  logic        scan_en,
+
+    // Functional port
+    input  logic        ce,
+    input  logic        we,
+    input  logic [10:0] addr,
+    input  logic [38:0] wdata,
+    output logic [38:0] rdata,
+
+    // BIST collar
+    input  logic        bist_mode,
+    input  logic        bist_clear,
+    input  logic        bist_ce,
+    input  logic        bist_we,
+    input  logic [10:0] bist_addr,
+    input  logic        bist_data,
+    input  logic        bist_compare,
+    input  logic        bist_expect,
+    output logic        bist_pass
+);
+
+    logic        own;
+    logic        gated_clk;
+    logic        op_clear;
+    logic        op_ce;
+    logic        op_compare;
+    logic        op_we;
+    logic [10:0] op_addr;
+    logic        op_data;
+    logic        op_expect;
+    logic        check_compare;
+    logic        check_expect;
+    logic        mismatch;
+    logic [38:0] bypass;
+    logic        macro_ce;
+    logic        macro_we;
+    logic [10:0] macro_addr;
+    logic [38:0] macro_wdata;
+    logic [38:0] macro_rdata;
+
+    // Collar registers run only in BIST and scan
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (own | test_mode),
+        .test_enable (scan_en),
+        .gclk        (gated_clk)
+    );
+
+    // BIST operation, control bits
+    always_ff @(posedge clk) begin
+        own           <= bist_mode;
+        op_clear      <= bist_clear;
+        op_ce         <= bist_ce;
+        op_compare    <= bist_compare;
+        check_compare <= op_compare;
+    end
+
+    // BIST operation, address and data
+    always_ff @(posedge gated_clk) begin
+        op_we        <= bist_we;
+        op_addr      <= bist_addr;
+        op_data      <= bist_data;
+        op_expect    <= bist_expect;
+        check_expect <= op_expect;
+    end
+
+    // Scan bypass
+    always_ff @(posedge gated_clk) begin
+        bypass <= wdata;
+    end
+
+    // Macro inputs
+    assign macro_ce    = ~test_mode & (own ? op_ce : ce);
+    assign macro_we    = ~test_mode & (own ? op_we : we);
+    assign macro_addr  = own ? op_addr : addr;
+    assign macro_wdata = own ? {39{op_data}} : wdata;
+
+    fakeram7_2048x39 u_macro (
+        .clk     (clk),
+        .ce_in   (macro_ce),
+        .we_in   (macro_we),
+        .addr_in (macro_addr),
+        .wd_in   (macro_wdata),
+        .rd_out  (macro_rdata)
+    );
+
+    assign rdata = test_mode ? bypass : macro_rdata;
+
+    // Compare and pass flag
+    assign mismatch = |(macro_rdata ^ {39{check_expect}});
+
+    // The flag has no reset, so a result survives the return to functional mode.
+    always_ff @(posedge clk) begin
+        if (op_clear) begin
+            bist_pass <= 1'b1;
+        end else if (check_compare && mismatch) begin
+            bist_pass <= 1'b0;
+        end
+    end
+
+endmodule
