@@ -1,0 +1,35 @@
+# ============================================================================
+# tools.mk : tool commands and versions for the ccpe build
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_TOOL        := gatesyn
+SYNTH_SCRIPT      := tools/synth.tcl
+SYNTH_RUN          = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+SYNTH_VERSION     := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+# Layout scripts are written in OpenROAD's commands, which the router takes
+LAYOUT_TOOL       := laypnr
+PNR                = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_VERSION    := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIM_TOOL          := poppy
+SIM_VERSION       := $(shell $(SIM_TOOL) --version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+EQUIV_TOOL        := eqcheck
+EQUIV_RUN          = tools/eqcheck.sh
+EQUIV_VERSION     := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
+EQUIV_INPUTS      := tools/eqcheck.sh
+
+TOOL_VERSIONS     := $(SYNTH_VERSION) | $(LAYOUT_VERSION) | $(SIM_VERSION) | $(EQUIV_VERSION)
