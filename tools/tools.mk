@@ -28,8 +28,8 @@ SIM_VERSION       := $(shell $(SIM_TOOL) --version 2>/dev/null)
 # Equivalence
 # ----------------------------------------------------------------------------
 EQUIV_TOOL        := eqcheck
-EQUIV_RUN          = tools/eqcheck.sh
+EQUIV_RUN          = tools/equivalence.sh
 EQUIV_VERSION     := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
-EQUIV_INPUTS      := tools/eqcheck.sh
+EQUIV_INPUTS      := tools/equivalence.sh
 
 TOOL_VERSIONS     := $(SYNTH_VERSION) | $(LAYOUT_VERSION) | $(SIM_VERSION) | $(EQUIV_VERSION)

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # ============================================================================
-# poppy_scan_shift.sh : simulator command for the scan shift check
+# sim_scan_shift.sh : simulator command for the scan shift check
 # ============================================================================
-# Usage: tools/poppy_scan_shift.sh OUTDIR NETLIST BENCH
+# Usage: tools/sim_scan_shift.sh OUTDIR NETLIST BENCH
 set -euo pipefail
 
 outdir="$1"

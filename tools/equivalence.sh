@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # ============================================================================
-# eqcheck.sh : prove a ccpe netlist equal to the RTL
+# equivalence.sh : prove a ccpe netlist equal to the RTL
 # ============================================================================
 set -euo pipefail
 
-usage="usage: tools/eqcheck.sh NETLIST STAGES_DIR WORK_DIR"
+usage="usage: tools/equivalence.sh NETLIST STAGES_DIR WORK_DIR"
 netlist=${1:?$usage}
 stages=${2:?$usage}
 work=${3:?$usage}
@@ -84,7 +84,7 @@ cp -r "$stages" "$work/in/stages"
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
     golden_x=dont_care
-    echo "eqcheck.sh: the RTL leaves values open, so the job takes golden_x: dont_care:"
+    echo "equivalence.sh: the RTL leaves values open, so the job takes golden_x: dont_care:"
     grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | sed 's/^/  /'
 fi
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # ============================================================================
-# poppy_xcheck.sh : simulator command for the four-state reset check
+# sim_xcheck.sh : simulator command for the four-state reset check
 # ============================================================================
-# Usage: tools/poppy_xcheck.sh MODE OUTDIR [NETLIST]
+# Usage: tools/sim_xcheck.sh MODE OUTDIR [NETLIST]
 set -euo pipefail
 
 mode="$1"
