@@ -40,6 +40,12 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
     # paths into the collar bypass have no setup check at this clock. Their
     # hold checks stay.
     set_false_path -setup -from [get_ports test_mode]
+    # scan_en, scan_in and the chain ends move only in shift mode, at 10 ns,
+    # where the shift SDC times their setup. Their hold checks stay here so
+    # that layout repairs shift hold.
+    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to   [get_ports {scan_out[*]}]
 } else {
     # Scan test is off in functional mode, so the collars pass macro data
     set_case_analysis 0 [get_ports test_mode]

@@ -1,0 +1,168 @@
+# ============================================================================
+# Makefile : build, check and hand-off targets for ccpe
+# ============================================================================
+
+SHELL          := bash
+.SHELLFLAGS    := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS        ?= 4
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD_DIR      ?= build/$(DESIGN_NAME)
+SYNTH_DIR      := $(BUILD_DIR)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN_NAME).v
+SYNTH_STAGES   := $(SYNTH_DIR)/stages
+EQUIV_DIR      := $(BUILD_DIR)/equiv
+VIEWS_DIR      := $(BUILD_DIR)/views
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+
+export THREADS DESIGN_NAME RTL_FILE_LIST TXN_ENTRIES CLOCK_PORT FLOW_HOME
+export PLATFORM PLATFORM_DIR SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
+export MACRO_LIBS KIT_MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE_CELLS
+export SYNTH_EFFORT SLVT_PRICE SLVT_MAX_PERCENT
+
+RTL_FILES      := $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILE_LIST) 2>/dev/null \
+                    | grep -v '^[[:space:]]*[-+]' | tr -s ' \t' '\n\n')
+RTL_HEADERS    := $(wildcard rtl/*.svh rtl/*.vh)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage's stamp holds the hashes of its input files and its settings, and is
+# rewritten only when they change. Stages depend on stamps alone, so make
+# reruns a stage when its inputs' content changes, whatever their dates. A
+# stamp rule takes FORCE, and the files that other stages make as order-only
+# prerequisites, so that they are brought up to date before they are hashed.
+#   $(STAGE)/inputs.sha: FORCE | $(UPSTREAM_FILES)
+#   	$(call content_stamp,$(INPUT_FILES),$(SETTINGS))
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) /dev/null; printf '%s\n' '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# flow/layout.mk holds the stages from the floorplan to detailed placement and
+# the floorplan and scan check (layout-check). Layout reads the functional
+# constraints with SCAN_CONTROLS_FREE=1, as synthesis does.
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_SDC     := $(SDC_FUNC)
+LAYOUT_CORES   := $(THREADS)
+include flow/layout.mk
+LAYOUT_ENV     += SCAN_CONTROLS_FREE=1
+
+# Last netlist of the CI flow, placed and scan-stitched, written beside the
+# database by the detailed placement stage
+CI_NETLIST     ?= $(LAYOUT_DIR)/6_detail_place.v
+$(CI_NETLIST): $(LAYOUT_DIR)/6_detail_place.odb ;
+
+# Routed block for sign-off and hand-off, set by the routing stages
+FINAL_GDS      ?=
+FINAL_DB       ?=
+FINAL_NETLIST  ?=
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+SYNTH_INPUTS   := $(RTL_FILE_LIST) $(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SCRIPT) $(SDC_FUNC)
+SYNTH_SETTINGS := $(TXN_ENTRIES) $(SYNTH_EFFORT) $(SLVT_PRICE) $(SLVT_MAX_PERCENT) \
+                  $(DONT_USE_CELLS) $(SLOW_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_VERSION)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@test -f $(RTL_FILE_LIST) || { echo "$(RTL_FILE_LIST) is missing" >&2; exit 1; }
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+# The flow's constraints leave scan_en and test_mode free (SCAN_CONTROLS_FREE),
+# so synthesis builds for the paths that layout will time.
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_STAGES) $(SYNTH_DIR)/reports
+	SCAN_CONTROLS_FREE=1 SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(SDC_FUNC) \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/reports/summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha: FORCE | $(CI_NETLIST) $(SYNTH_NETLIST)
+	@test -n "$(CI_NETLIST)" || { echo "CI_NETLIST is not set" >&2; exit 1; }
+	$(call content_stamp,$(CI_NETLIST) $(SYNTH_NETLIST) $(SYNTH_INPUTS) $(EQUIV_INPUTS),\
+	  $(TXN_ENTRIES) $(SLOW_CELL_LIBS) $(MACRO_LIBS) $(EQUIV_VERSION))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	rm -f $@
+	$(EQUIV_RUN) $(CI_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# CI flow
+# ----------------------------------------------------------------------------
+.PHONY: ci-flow
+ci-flow: synth
+	$(MAKE) layout-place
+	$(MAKE) layout-check
+	$(MAKE) layout-check-case
+	$(MAKE) equiv
+
+# ----------------------------------------------------------------------------
+# Models and simulation
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+
+.PHONY: model sim
+model:
+	bash model/run_models.sh
+
+sim:
+	bash scripts/run_bench.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
+	signoff run $(SIGNOFF_CONFIG)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+.PHONY: views
+views: $(VIEWS_DIR)/$(DESIGN_NAME).gds
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS) $(FINAL_DB) $(FINAL_NETLIST) flow/views.tcl \
+                                  $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST)
+	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
+	@mkdir -p $(VIEWS_DIR)
+	for corner in slow typical fast; do \
+	  TIMING_VIEW=1 VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) SDC_FILE=$(SDC_FUNC) \
+	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(DESIGN_NAME).v
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST) $(VIEWS_DIR)/
+	cp $(FINAL_GDS) $@
+
+# ----------------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------------
+.PHONY: clean
+clean:
+	rm -rf $(BUILD_DIR) $(LAYOUT_DIR) build/signoff/$(DESIGN_NAME) build/signoff/$(DESIGN_NAME).early

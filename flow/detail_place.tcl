@@ -1,0 +1,48 @@
+# ==============================================================================
+# detail_place.tcl : placement repair, legalization and reports
+# ==============================================================================
+
+set previous_stage 5_scan_stitch
+source [file join [file dirname [info script]] open_stage.tcl]
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# Cells are only legalized here, so that every chain stays in the stretch
+# where it was stitched.
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_um
+detailed_placement
+improve_placement
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end > [file join $reports_dir detail_place_endpoints.rpt]
+report_checks -path_delay max -digits 1 > [file join $reports_dir detail_place_worst_path.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports_dir detail_place_electrical.rpt]
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file [file join $reports_dir detail_place_$net.rpt]
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+write_db  [file join $results_dir 6_detail_place.odb]
+write_def [file join $results_dir 6_detail_place.def]
+write_verilog -remove_cells [list $tap_master] [file join $results_dir 6_detail_place.v]
+
+# ------------------------------------------------------------------------------
+# Pin access and congestion
+# ------------------------------------------------------------------------------
+# Both run after the results are written, so the database keeps no routes.
+# Pin access stops the stage if any pin, those of the turned macros included,
+# has no legal access.
+pin_access
+global_route -verbose -allow_congestion -congestion_report_file [file join $reports_dir detail_place_congestion.rpt]

@@ -1,0 +1,112 @@
+# ==============================================================================
+# layout.mk : floorplan to detailed placement of ccpe
+# ==============================================================================
+
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_NETLIST ?= build/ccpe/synth/ccpe.v
+LAYOUT_SDC     ?= constraints/ccpe.sdc
+LAYOUT_DIR     ?= build/ccpe/layout
+LAYOUT_CORES   ?= 4
+PYTHON         ?= python3
+
+LAYOUT_REPORTS  = $(LAYOUT_DIR)/reports
+LAYOUT_LOGS     = $(LAYOUT_DIR)/logs
+MACRO_ABSTRACT  = $(LAYOUT_DIR)/abstract/fakeram7_2048x39.lef
+MACRO_LEFS      = $(MACRO_ABSTRACT) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LAYOUT_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                  $(MACRO_LEFS)
+
+LAYOUT_COMMON   = flow/settings.tcl flow/libraries.tcl
+STAGE_COMMON    = $(LAYOUT_COMMON) flow/open_stage.tcl
+
+LAYOUT_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) \
+                  RESULTS_DIR=$(LAYOUT_DIR) \
+                  REPORTS_DIR=$(LAYOUT_REPORTS) \
+                  NETLIST=$(LAYOUT_NETLIST) \
+                  SDC_FILE=$(LAYOUT_SDC) \
+                  MACRO_LEFS="$(MACRO_LEFS)" \
+                  NUM_CORES=$(LAYOUT_CORES)
+
+# ------------------------------------------------------------------------------
+# Stage runner
+# ------------------------------------------------------------------------------
+# $(1) stage script, $(2) log name
+define layout_stage
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	$(LAYOUT_ENV) $(PNR) $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 || \
+		{ tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
+	@grep -h -E '^(outline|macro |scan_|Design area|worst slack|tns)' $(LAYOUT_LOGS)/$(2).log || true
+endef
+
+.PHONY: layout-floorplan layout-grid layout-scan-swap layout-global-place \
+        layout-scan-stitch layout-place layout-check layout-check-case \
+        layout-picture layout-clean
+
+layout-floorplan:    $(LAYOUT_DIR)/1_floorplan.odb
+layout-grid:         $(LAYOUT_DIR)/2_power_grid.odb
+layout-scan-swap:    $(LAYOUT_DIR)/3_scan_swap.odb
+layout-global-place: $(LAYOUT_DIR)/4_global_place.odb
+layout-scan-stitch:  $(LAYOUT_DIR)/5_scan_stitch.odb
+layout-place:        $(LAYOUT_DIR)/6_detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Turned macro abstract
+# ------------------------------------------------------------------------------
+$(MACRO_ABSTRACT): scripts/macro_abstract.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/macro_abstract.py $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $@
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/pin_order.cfg $(LAYOUT_COMMON) \
+                               $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(MACRO_ABSTRACT)
+	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+
+$(LAYOUT_DIR)/2_power_grid.odb: flow/power_grid.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON)
+	$(call layout_stage,flow/power_grid.tcl,2_power_grid)
+
+$(LAYOUT_DIR)/3_scan_swap.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/2_power_grid.odb $(LAYOUT_COMMON)
+	$(call layout_stage,flow/scan_swap.tcl,3_scan_swap)
+
+$(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl $(LAYOUT_DIR)/3_scan_swap.odb $(STAGE_COMMON)
+	$(call layout_stage,flow/global_place.tcl,4_global_place)
+
+$(LAYOUT_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/4_global_place.odb $(STAGE_COMMON)
+	$(call layout_stage,flow/scan_stitch.tcl,5_scan_stitch)
+
+$(LAYOUT_DIR)/6_detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/5_scan_stitch.odb $(STAGE_COMMON)
+	$(call layout_stage,flow/detail_place.tcl,6_detail_place)
+
+# ------------------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------------------
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py \
+                  --def $(LAYOUT_DIR)/6_detail_place.def \
+                  --chains $(LAYOUT_DIR)/scan_chains.txt \
+                  --settings flow/settings.tcl \
+                  --pin-order flow/pin_order.cfg \
+                  --limits signoff/ccpe.limits.toml \
+                  $(addprefix --lef ,$(LAYOUT_LEFS))
+
+layout-check: $(LAYOUT_DIR)/6_detail_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) $(FLOORPLAN_CHECK)
+
+# A settings file with upright data memories and signals on M8 and M9 must fail.
+layout-check-case: $(LAYOUT_DIR)/6_detail_place.odb
+	@if PLATFORM_DIR=$(PLATFORM_DIR) $(FLOORPLAN_CHECK) \
+		--settings tests/cases/check_floorplan_bad_settings.tcl > $(LAYOUT_LOGS)/check_case.log 2>&1; then \
+		cat $(LAYOUT_LOGS)/check_case.log; echo "layout-check-case: the bad settings passed"; exit 1; \
+	else \
+		grep FAIL $(LAYOUT_LOGS)/check_case.log; echo "layout-check-case: the bad settings failed as they must"; \
+	fi
+
+layout-picture: $(LAYOUT_DIR)/6_detail_place.odb
+	$(PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/6_detail_place.def $(LAYOUT_DIR)/placement.png \
+		$(addprefix --lef ,$(LAYOUT_LEFS)) --markers $(LAYOUT_REPORTS)/detail_place_congestion.rpt
+
+layout-clean:
+	rm -rf $(LAYOUT_DIR)

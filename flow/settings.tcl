@@ -1,0 +1,140 @@
+# ==============================================================================
+# settings.tcl : layout settings of ccpe by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+set platform_dir $::env(PLATFORM_DIR)
+set site         asap7sc7p5t
+set tap_master   TAPCELL_ASAP7_75t_R
+set vt_flavours  {R L SL}
+set vt_libraries {RVT LVT SLVT}
+set corner_tag   SS
+set macro_derate 0.10
+
+if {[info commands set_thread_count] ne "" && [info exists ::env(NUM_CORES)]} {
+    set_thread_count $::env(NUM_CORES)
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The core is (cells + macros) / utilization at an aspect of 5:1. The cell
+# area counts the flops as scan flops, because the outline must hold the
+# design after the scan swap. It is the estimate until the RTL freeze, when
+# the measured area of the synthesized netlist replaces it.
+set cell_area_um2    6500.0
+set macro_area_um2   15217.0
+set utilization      0.53
+set aspect           5.0
+set row_height_um    0.270
+set site_width_um    0.054
+
+set core_area_um2    [expr {($cell_area_um2 + $macro_area_um2) / $utilization}]
+set core_rows        [expr {int(ceil(sqrt($core_area_um2 / $aspect) / $row_height_um))}]
+set core_height_um   [expr {$core_rows * $row_height_um}]
+set core_sites       [expr {int(ceil($core_area_um2 / $core_height_um / $site_width_um))}]
+set core_width_um    [expr {$core_sites * $site_width_um}]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# Turned macros: instance pattern, edge, west x in um, orientation, and the x
+# that the read data end must face. The pin side of a turned 2048x39 faces the
+# core. Its read data take 67 um at one end of that side, so the instruction
+# memory turns them toward the engine and the data memories toward the gap
+# between them at x = 179 um.
+set turned_macros {
+    u_imem*   north  15.0  R90    195.0
+    u_dmem0*  south  10.0  MYR90  179.0
+    u_dmem1*  south 181.0  R270   179.0
+}
+
+# Upright rows: master, edge, west and east x in um, pair style. Pairs of
+# back-to-back macros show their pins to the channels between the pairs, and
+# face-to-face pairs share one pin channel.
+set upright_rows {
+    fakeregfile_128x64  north 190.0 290.0 back_to_back
+    fakeram_256x64      north 298.0 381.0 face_to_face
+}
+
+# Halo around every macro kept free of cells, and the least channel that
+# holds its own rows and taps. Narrower channels are closed to cells.
+set macro_halo_um      2.0
+set min_channel_um    14.0
+set tap_distance_um   25.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Stretches of the north and south edges in um from the west end, and the
+# pitch of the west pins around clk, which stands at the centre of that edge.
+set pin_order_file    [file join [file dirname [info script]] pin_order.cfg]
+set pin_stretch_um    [dict create north {190.0 290.0} south [list 352.0 $core_width_um]]
+set pin_layers        {north M5 south M5 west M6}
+set west_pin_pitch_um 1.0
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+set signal_layers     M1-M7
+set clock_layers      M4-M7
+set supply_layers     {M8 M9}
+set route_adjustment  0.25
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# Straps as width, spacing between the VDD and VSS strap, pitch and offset,
+# in um. M5 crosses the rails and the horizontal M4 supply pins of the upright
+# macros. M8 crosses the vertical M4 supply pins of the turned macros, at
+# least twice for each net over every one of them. M9 holds the block pins.
+set rail_width_um     0.018
+set strap_m5          {0.120 0.360  5.40  1.00}
+set strap_m8          {0.800 0.800  8.00  0.20}
+set strap_m9          {1.600 2.000 20.00  4.00}
+set macro_grid_halo   {2.0 2.0 2.0 2.0}
+
+# Via stacks through V6 and V8 need a wider cut pitch than the default arrays.
+set cut_pitch_v6      0.078
+set cut_pitch_v8      0.114
+
+# M8 and M9 have no resistance in the platform, which stops drop analysis.
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Stretches may overlap by what legalization moves a flop after stitching.
+set scan_chains         16
+set scan_length_spread  0.05
+set scan_overlap_um     5.0
+set scan_flop_swap {
+    DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R  SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R  SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_enable_fanout  24
+set scan_enable_buffer  BUFx4_ASAP7_75t_R
+set scan_out_gate       AND2x2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# The placed limit leaves room above the outline's 53% for taps, repair
+# buffers and the scan_en tree. Wires longer than max_wire_um are buffered,
+# which takes the scan_in and scan_out wires of the east stretches.
+set place_density       0.62
+set place_utilization   0.60
+set place_seed          1
+set max_fanout          24
+set max_wire_um         100.0
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
