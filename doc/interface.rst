@@ -382,7 +382,7 @@ Address                       Access  Content
 0x0000_000C ``START_PC``      RW      Start address in the instruction memory (reset 0)
 0x0000_0010 ``STATUS``        R       See below
 0x0000_0014 ``DROPPED``       RW      Bits 15:0 dropped acks, 31:16 dropped read data; any write clears
-0x0000_0018 ``BIST_PASS``     R       Bits 14:0 pass flags, bit 15 a run has ended since power-up
+0x0000_0018 ``BIST_PASS``     R       Bits 14:0 pass flags, bit 15 a run has ended
 0x0001_0000 + 4i              RW      Instruction word i (0 to 2047), 32 bits, encoded on write
 0x0002_0000 + 4i              RW      Instruction codeword i, raw 39 bits
 0x0003_0000 + 4i              RW      Data word i (0 to 4095), 32 bits, encoded; bank i / 2048
@@ -392,7 +392,10 @@ Address                       Access  Content
 
 Reads of a memory word return the raw codeword in ``cfg_data`` bits 38:0 (63:0
 for the directory). ``BIST_PASS`` bit order is ``u_imem``, ``u_dmem0``,
-``u_dmem1``, ``u_dir0`` to ``u_dir3``, ``u_pbuf0`` to ``u_pbuf7``.
+``u_dmem1``, ``u_dir0`` to ``u_dir3``, ``u_pbuf0`` to ``u_pbuf7``. The flags
+read zero from the start of a run until it ends. Bit 15 is set when a run
+ends. Like the flags it has no reset, so it is unknown from power-up until
+the first run.
 
 ``STATUS`` bits:
 
@@ -462,15 +465,29 @@ QUERY     3     2:0 qid, 3 local write; address in ``EVENT_ADDR``
 Events are offered in class order, latest class first: channel-2 packets,
 ``MEM_DATA`` and ``ACK_DONE`` first, then channel-1 packets, then channel-0
 packets and ``QUERY`` events. Within a class they keep their arrival order. An
-event is offered only while every transmit queue has two free entries and the
-memory queue has one, so its handler can send without waiting on the network.
+event is offered only while the queues that its handler can use have room, so
+the handler can send without waiting on the network. The queues counted for
+each class are listed below. A full queue of an earlier class never holds back
+an event of a later class.
+
+===============================================  ==========================================
+Events                                           Offered while
+===============================================  ==========================================
+Channel 2, ``MEM_DATA``, ``ACK_DONE``            Channel-2 queue 2 free, memory queue 1 free
+Channel 1                                        Channel-1 and channel-2 queues 2 free, memory queue 1 free
+Channel 0, ``QUERY``                             Every transmit queue 2 free, memory queue 1 free
+===============================================  ==========================================
 
 ``TX_CMD`` fields: bits 6:0 header row, 13:7 data row, 14 data, 15 free both
 rows after sending, 16 arm the collector, 18:17 channel. ``MEM_CMD`` fields:
 bits 6:0 header row, 13:7 data row, 14 data (a write), 15 free the rows after
 sending. Each transmit channel has a queue of four commands and the memory side
 one of four. A command is held while its queue is full or while a store-buffer
-entry holds either of its rows.
+entry holds either of its rows. ``QUERY_REPLY`` enters the memory queue behind
+every earlier ``MEM_CMD``, so a reply never overtakes the write that it follows.
+A fast-path reply that has been decided goes out ahead of every engine
+packet that has not started, so an engine request made after the decision
+never overtakes the reply.
 
 ``DIR_WRITE`` fields: bits 1:0 way, 4:2 state, 10:5 owner, 31:16 sharers. The
 tag is taken from ``DIR_ADDR``. ``DIR_RESULT``: bit 31 done, 30 hit, 29:28 hit

@@ -1,0 +1,341 @@
+// ============================================================================
+// mif_tx.sv : memory requests and query replies to the controller
+// ============================================================================
+module mif_tx (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // Memory request port
+    output logic         mem_req_valid,
+    input  logic         mem_req_ready,
+    output logic [127:0] mem_req_data,
+
+    // Link and epoch
+    input  logic         link_ok,
+    input  logic [3:0]   epoch,
+
+    // Memory queue, commands and engine replies
+    input  logic         cmd_valid,
+    input  logic [16:0]  cmd_data,
+    output logic         cmd_pop,
+
+    // Fast-path replies
+    input  logic         fp_valid,
+    output logic         fp_ready,
+    input  logic [2:0]   fp_id,
+    input  logic [31:0]  fp_key,
+
+    // Query table
+    input  logic [7:0]   qid_live,
+    input  logic [255:0] qid_keys,
+    output logic         reply_valid,
+    output logic [2:0]   reply_qid,
+
+    // Packet-buffer reads
+    output logic         rd_valid,
+    output logic [6:0]   rd_row,
+    output logic [1:0]   rd_flit,
+    input  logic         rd_ready,
+    input  logic         rd_rvalid,
+    input  logic [127:0] rd_rdata,
+
+    // Row release
+    output logic         free_valid,
+    output logic [6:0]   free_row
+);
+
+    localparam int FLIT_DEPTH = 4;
+    localparam int DESC_DEPTH = 2;
+
+    localparam logic [3:0] KIND_REPLY = 4'd3;
+
+    // ========================================================================
+    // Link drop
+    // ========================================================================
+    logic link_was_ok;
+    logic flushing;
+    logic discard;
+    logic idle;
+
+    assign discard = flushing || !link_ok;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            link_was_ok <= 1'b0;
+            flushing    <= 1'b0;
+        end else begin
+            link_was_ok <= link_ok;
+            flushing    <= ((link_was_ok && !link_ok) || flushing) && !idle;
+        end
+    end
+
+    // ========================================================================
+    // Packet choice and flit descriptors
+    // ========================================================================
+    // A descriptor names one flit: {reply, epoch, release, flit, row}. Only
+    // one reply is in flight at a time, held in the reply register.
+    logic        desc_push;
+    logic [11:0] desc_in;
+    logic        desc_pop;
+    logic        desc_valid;
+    logic [11:0] desc_head;
+    logic [1:0]  desc_count;
+    logic        desc_space;
+
+    logic        gen_active;
+    logic [6:0]  gen_drow;
+    logic        gen_free;
+    logic [1:0]  gen_index;
+
+    logic        reply_claimed;
+    logic [2:0]  reply_id;
+    logic [31:0] reply_key;
+    logic        choose;
+    logic        engine_reply;
+    logic [2:0]  engine_id;
+    logic        fp_live;
+    logic        engine_live;
+    logic        reply_fast;
+    logic        flit_valid;
+    logic        read_back;
+    logic        reply_back;
+
+    assign desc_space   = (desc_count != 2'(DESC_DEPTH));
+    assign choose       = !gen_active && desc_space && link_ok && !flushing;
+    assign engine_reply = cmd_data[16];
+    assign engine_id    = cmd_data[2:0];
+    assign fp_live      = qid_live[fp_id];
+    assign engine_live  = qid_live[engine_id];
+
+    // A fast-path reply goes straight to the port register when nothing is
+    // queued ahead of it, which keeps the query decision within its budget.
+    logic port_free;
+    logic bypass_open;
+    logic bypass;
+
+    assign port_free   = !mem_req_valid || mem_req_ready;
+    assign bypass_open = fp_valid && fp_live && choose && !reply_claimed
+                      && !desc_valid && !flit_valid && !read_back && !reply_back;
+    assign bypass      = bypass_open && port_free;
+
+    // Replies to queries lost with the link are dropped. Engine replies come
+    // through the memory queue, so none overtakes a write sent before it.
+    always_comb begin
+        fp_ready    = 1'b0;
+        cmd_pop     = 1'b0;
+        reply_valid = 1'b0;
+        reply_qid   = fp_id;
+        reply_fast  = 1'b0;
+        desc_push   = 1'b0;
+        desc_in     = '0;
+        if (!link_ok) begin
+            fp_ready = 1'b1;
+        end
+        if (gen_active) begin
+            desc_push = desc_space;
+            desc_in   = {1'b0, 1'b0, gen_free && (gen_index == 2'd3), gen_index, gen_drow};
+        end else if (!link_ok) begin
+            cmd_pop = cmd_valid && engine_reply;
+        end else if (bypass) begin
+            fp_ready    = 1'b1;
+            reply_valid = 1'b1;
+            reply_fast  = 1'b1;
+        end else if (choose && fp_valid) begin
+            fp_ready = fp_live ? !reply_claimed : 1'b1;
+            if (fp_live && !reply_claimed) begin
+                reply_valid = 1'b1;
+                reply_fast  = 1'b1;
+                desc_push   = 1'b1;
+                desc_in     = {1'b1, 1'b0, 1'b0, 2'd0, 7'd0};
+            end
+        end else if (choose && cmd_valid && engine_reply) begin
+            cmd_pop   = engine_live ? !reply_claimed : 1'b1;
+            reply_qid = engine_id;
+            if (engine_live && !reply_claimed) begin
+                reply_valid = 1'b1;
+                desc_push   = 1'b1;
+                desc_in     = {1'b1, 1'b0, 1'b0, 2'd0, 7'd0};
+            end
+        end else if (choose && cmd_valid) begin
+            cmd_pop   = 1'b1;
+            desc_push = 1'b1;
+            desc_in   = {1'b0, !cmd_data[14], cmd_data[15], 2'd0, cmd_data[6:0]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            gen_active <= 1'b0;
+            gen_index  <= 2'd0;
+        end else if (gen_active) begin
+            if (desc_space) begin
+                gen_index  <= gen_index + 2'd1;
+                gen_active <= (gen_index != 2'd3);
+            end
+        end else if (cmd_pop) begin
+            gen_active <= cmd_data[14];
+            gen_index  <= 2'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!gen_active && cmd_pop) begin
+            gen_drow <= cmd_data[13:7];
+            gen_free <= cmd_data[15];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reply_valid) begin
+            reply_id  <= reply_qid;
+            reply_key <= reply_fast ? fp_key : qid_keys[32*engine_id +: 32];
+        end
+    end
+
+    ni_fifo #(
+        .WIDTH (12),
+        .DEPTH (DESC_DEPTH)
+    ) u_desc (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .flush      (1'b0),
+        .push       (desc_push),
+        .push_data  (desc_in),
+        .pop        (desc_pop),
+        .valid      (desc_valid),
+        .head       (desc_head),
+        .count      (desc_count),
+        .count_next (),
+        .head_next  ()
+    );
+
+    // ========================================================================
+    // Packet-buffer reads
+    // ========================================================================
+    logic       head_reply;
+    logic       head_epoch;
+    logic       head_free;
+    logic       flit_space;
+    logic [2:0] flit_count;
+    logic       epoch_back;
+    logic       granted;
+
+    assign head_reply = desc_head[11];
+    assign head_epoch = desc_head[10];
+    assign head_free  = desc_head[9];
+
+    assign flit_space = ({1'b0, flit_count} + {3'd0, read_back} + {3'd0, reply_back}) < 4'(FLIT_DEPTH);
+
+    assign rd_valid = desc_valid && !discard && !head_reply && flit_space;
+    assign rd_row   = desc_head[6:0];
+    assign rd_flit  = desc_head[8:7];
+
+    assign granted  = desc_valid && !discard && flit_space && (head_reply || rd_ready);
+    assign desc_pop = granted || (desc_valid && discard);
+
+    // A row is released a cycle after its last read, which keeps the
+    // packet-buffer grant out of the row pool's timing.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            free_valid <= 1'b0;
+        end else begin
+            free_valid <= desc_pop && head_free;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (desc_pop) begin
+            free_row <= desc_head[6:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_back     <= 1'b0;
+            reply_back    <= 1'b0;
+            epoch_back    <= 1'b0;
+            reply_claimed <= 1'b0;
+        end else begin
+            read_back  <= granted && !head_reply;
+            reply_back <= granted && head_reply;
+            epoch_back <= granted && head_epoch;
+            if (desc_push && desc_in[11]) begin
+                reply_claimed <= 1'b1;
+            end else if (reply_back || (desc_valid && discard && head_reply)) begin
+                reply_claimed <= 1'b0;
+            end
+        end
+    end
+
+    assign idle = !gen_active && !desc_valid && !read_back && !reply_back;
+
+    // ========================================================================
+    // Flit FIFO and port register
+    // ========================================================================
+    logic [127:0] reply_flit;
+    logic [127:0] read_flit;
+    logic         flit_push;
+    logic [127:0] flit_head;
+    logic         load_port;
+
+    assign reply_flit = {24'd0, reply_key, 8'd0, 56'd0, reply_id, 1'b0, KIND_REPLY};
+
+    // A read request carries the epoch at the time it is sent
+    always_comb begin
+        read_flit = rd_rdata;
+        if (epoch_back) begin
+            read_flit[18:15] = epoch;
+        end
+    end
+
+    // A run of flits starts only with two in the FIFO, or with the last one
+    // of what was chosen, so that a read lost to an engine load later in the
+    // run leaves no gap.
+    logic more_coming;
+    logic start_ok;
+
+    assign more_coming = gen_active || desc_valid || read_back || reply_back;
+    assign start_ok    = mem_req_valid || (flit_count >= 3'd2) || !more_coming;
+    assign flit_push   = !discard && ((read_back && rd_rvalid) || reply_back);
+    assign load_port   = flit_valid && start_ok && (!mem_req_valid || mem_req_ready) && !discard;
+
+    ni_fifo #(
+        .WIDTH (128),
+        .DEPTH (FLIT_DEPTH),
+        .GATED (1'b1)
+    ) u_flits (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .flush      (discard),
+        .push       (flit_push),
+        .push_data  (reply_back ? reply_flit : read_flit),
+        .pop        (load_port),
+        .valid      (flit_valid),
+        .head       (flit_head),
+        .count      (flit_count),
+        .count_next (),
+        .head_next  ()
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || discard) begin
+            mem_req_valid <= 1'b0;
+        end else if (load_port || bypass) begin
+            mem_req_valid <= 1'b1;
+        end else if (mem_req_ready) begin
+            mem_req_valid <= 1'b0;
+        end
+    end
+
+    // The controller's ready only enables the port register, and the data
+    // choice is made without it.
+    always_ff @(posedge clk) begin
+        if (load_port || bypass) begin
+            mem_req_data <= bypass_open ? {24'd0, fp_key, 8'd0, 56'd0, fp_id, 1'b0, KIND_REPLY} : flit_head;
+        end
+    end
+
+endmodule

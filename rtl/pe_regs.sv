@@ -1,0 +1,680 @@
+// ============================================================================
+// pe_regs.sv : engine registers, event and command queues
+// ============================================================================
+module pe_regs #(
+    parameter int TXN_ENTRIES = 32
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // Register bus from the engine's MEM stage
+    input  logic         reg_valid,
+    input  logic         reg_write,
+    input  logic [9:0]   reg_addr,
+    input  logic [31:0]  reg_wdata,
+    output logic         reg_ready,
+    output logic [31:0]  reg_rdata,
+
+    // Node state
+    input  logic [5:0]   node,
+    input  logic [3:0]   epoch,
+    input  logic [5:0]   status,
+
+    // Store-buffer row checks
+    output logic [6:0]   sb_row_a,
+    output logic [6:0]   sb_row_b,
+    input  logic         sb_busy_a,
+    input  logic         sb_busy_b,
+
+    // Event sources
+    input  logic         rx_event_valid,
+    input  logic [1:0]   rx_event_class,
+    input  logic [6:0]   rx_event_hrow,
+    input  logic [6:0]   rx_event_drow,
+    input  logic         rx_event_data,
+    input  logic         mem_event_valid,
+    output logic         mem_event_ready,
+    input  logic [6:0]   mem_event_row,
+    input  logic         done_valid,
+    output logic         done_ready,
+    input  logic [5:0]   done_entry,
+    input  logic         df_valid,
+    output logic         df_ready,
+    input  logic [2:0]   df_id,
+    input  logic         df_write,
+    input  logic [255:0] qid_keys,
+
+    // Transmit and memory command queues
+    output logic [2:0]   txq_valid,
+    output logic [50:0]  txq_data,
+    input  logic [2:0]   txq_pop,
+    output logic         memq_valid,
+    output logic [16:0]  memq_data,
+    input  logic         memq_pop,
+
+    // Row pools
+    input  logic         rx_alloc_valid,
+    input  logic [1:0]   rx_alloc_pool,
+    output logic [6:0]   rx_alloc_row,
+    output logic         rx_alloc_ok,
+    input  logic [1:0]   rx_free_valid,
+    input  logic [13:0]  rx_free_row,
+    input  logic         tx_free_valid,
+    input  logic [6:0]   tx_free_row,
+    input  logic         mem_free_valid,
+    input  logic [6:0]   mem_free_row,
+    output logic [17:0]  pool_free_count,
+    output logic [8:0]   pool_freed,
+
+    // Transaction table
+    output logic         txn_alloc_pop,
+    input  logic         txn_alloc_valid,
+    input  logic [5:0]   txn_alloc_entry,
+    output logic         txn_open_valid,
+    output logic [5:0]   txn_open_entry,
+    output logic [31:0]  txn_open_key,
+    output logic         txn_close_valid,
+    output logic [5:0]   txn_close_entry,
+    output logic [31:0]  txn_match_key,
+    input  logic         txn_match_hit,
+    input  logic [5:0]   txn_match_entry,
+    output logic [5:0]   txn_stat_entry,
+    input  logic         txn_stat_armed,
+    input  logic [6:0]   txn_stat_count,
+
+    // Directory commands
+    output logic         cmd_valid,
+    input  logic         cmd_ready,
+    output logic [1:0]   cmd_op,
+    output logic         cmd_cfg,
+    output logic [31:0]  cmd_key,
+    output logic [1:0]   cmd_way,
+    output logic [2:0]   cmd_state,
+    output logic [5:0]   cmd_owner,
+    output logic [15:0]  cmd_sharers,
+    output logic [7:0]   cmd_set,
+    output logic [63:0]  cmd_raw,
+    input  logic         cfg_dir_valid,
+    output logic         cfg_dir_ready,
+    input  logic         cfg_dir_write,
+    input  logic [1:0]   cfg_dir_way,
+    input  logic [7:0]   cfg_dir_set,
+    input  logic [63:0]  cfg_dir_raw,
+    input  logic         res_valid,
+    input  logic         res_cfg,
+    input  logic         res_hit,
+    input  logic [1:0]   res_way,
+    input  logic         res_uncorrectable,
+    input  logic [3:0]   res_live,
+    input  logic [95:0]  res_tags,
+    input  logic [11:0]  res_states,
+    input  logic [23:0]  res_owners,
+    input  logic [63:0]  res_sharers,
+    input  logic         writes_pending
+);
+
+    // ========================================================================
+    // Register offsets (word address)
+    // ========================================================================
+    localparam logic [9:0] R_EVENT       = 10'd0;
+    localparam logic [9:0] R_EVENT_ADDR  = 10'd1;
+    localparam logic [9:0] R_NODE        = 10'd2;
+    localparam logic [9:0] R_CYCLE       = 10'd3;
+    localparam logic [9:0] R_TX_CMD      = 10'd4;
+    localparam logic [9:0] R_MEM_CMD     = 10'd5;
+    localparam logic [9:0] R_QUERY_REPLY = 10'd6;
+    localparam logic [9:0] R_ROW_ALLOC   = 10'd8;
+    localparam logic [9:0] R_ROW_FREE    = 10'd9;
+    localparam logic [9:0] R_TXN_ALLOC   = 10'd16;
+    localparam logic [9:0] R_TXN_CLOSE   = 10'd17;
+    localparam logic [9:0] R_TXN_MATCH   = 10'd18;
+    localparam logic [9:0] R_TXN_RESULT  = 10'd19;
+    localparam logic [9:0] R_DIR_ADDR    = 10'd24;
+    localparam logic [9:0] R_DIR_LOOKUP  = 10'd25;
+    localparam logic [9:0] R_DIR_WRITE   = 10'd26;
+    localparam logic [9:0] R_DIR_RESULT  = 10'd27;
+    localparam logic [9:0] R_STATUS      = 10'd36;
+
+    // Event kinds, as in the EVENT register
+    localparam logic [1:0] KIND_RX       = 2'd0;
+    localparam logic [1:0] KIND_MEM_DATA = 2'd1;
+    localparam logic [1:0] KIND_ACK_DONE = 2'd2;
+    localparam logic [1:0] KIND_QUERY    = 2'd3;
+
+    // Queue sizes. Each event queue holds one receive event per row of its
+    // pool plus a reserve for the events that can be held back at source.
+    localparam int DEPTH0   = 48;
+    localparam int DEPTH1   = 32;
+    localparam int DEPTH2   = 48;
+    localparam int RESERVE0 = 8;
+    localparam int RESERVE2 = 16;
+    localparam int CMD_DEPTH = 4;
+
+    // ========================================================================
+    // Bus decode
+    // ========================================================================
+    logic read;
+    logic write;
+    logic transfer;
+
+    assign read     = reg_valid && !reg_write;
+    assign write    = reg_valid && reg_write;
+    assign transfer = reg_valid && reg_ready;
+
+    function automatic logic at(input logic [9:0] address, input logic [9:0] offset);
+        return address == offset;
+    endfunction
+
+    logic write_tx;
+    logic write_mem;
+    logic write_reply;
+    logic write_free;
+    logic write_close;
+    logic write_match;
+    logic write_dir_addr;
+    logic write_lookup;
+    logic write_dir;
+    logic write_open;
+    logic read_event;
+    logic read_row;
+    logic read_txn;
+    logic read_result;
+    logic read_count;
+
+    assign write_tx       = write && at(reg_addr, R_TX_CMD);
+    assign write_mem      = write && at(reg_addr, R_MEM_CMD);
+    assign write_reply    = write && at(reg_addr, R_QUERY_REPLY);
+    assign write_free     = write && at(reg_addr, R_ROW_FREE);
+    assign write_close    = write && at(reg_addr, R_TXN_CLOSE);
+    assign write_match    = write && at(reg_addr, R_TXN_MATCH);
+    assign write_dir_addr = write && at(reg_addr, R_DIR_ADDR);
+    assign write_lookup   = write && at(reg_addr, R_DIR_LOOKUP);
+    assign write_dir      = write && at(reg_addr, R_DIR_WRITE);
+    assign write_open     = write && (reg_addr[9:6] == 4'b0010);
+    assign read_event     = read && at(reg_addr, R_EVENT);
+    assign read_row       = read && at(reg_addr, R_ROW_ALLOC);
+    assign read_txn       = read && at(reg_addr, R_TXN_ALLOC);
+    assign read_result    = read && at(reg_addr, R_TXN_RESULT);
+    assign read_count     = read && (reg_addr[9:6] == 4'b0100);
+
+    // ========================================================================
+    // Command queues
+    // ========================================================================
+    // TX_CMD and MEM_CMD carry the header row in bits 6:0 and the data row in
+    // bits 13:7, so the store-buffer check reads both straight off the bus.
+    logic [1:0]  tx_channel;
+    logic        cmd_data_bit;
+    logic        rows_busy;
+    logic [8:0]  txq_count;
+    logic [8:0]  txq_count_next;
+    logic [2:0]  memq_count;
+    logic [2:0]  memq_count_next;
+    logic [3:0]  txq_full;
+    logic        memq_full;
+
+    assign sb_row_a     = reg_wdata[6:0];
+    assign sb_row_b     = reg_wdata[13:7];
+    assign tx_channel   = reg_wdata[18:17];
+    assign cmd_data_bit = reg_wdata[14];
+    assign rows_busy    = sb_busy_a || (cmd_data_bit && sb_busy_b);
+
+    for (genvar c = 0; c < 3; c++) begin : g_txq
+        ni_fifo #(
+            .WIDTH (17),
+            .DEPTH (CMD_DEPTH)
+        ) u_queue (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .scan_en    (scan_en),
+            .flush      (1'b0),
+            .push       (write_tx && transfer && (tx_channel == 2'(c))),
+            .push_data  (reg_wdata[16:0]),
+            .pop        (txq_pop[c]),
+            .valid      (txq_valid[c]),
+            .head       (txq_data[17*c +: 17]),
+            .count      (txq_count[3*c +: 3]),
+            .count_next (txq_count_next[3*c +: 3]),
+            .head_next  ()
+        );
+
+        assign txq_full[c] = (txq_count[3*c +: 3] == 3'(CMD_DEPTH));
+    end
+
+    // The memory queue also carries QUERY_REPLY, marked by its top bit, so a
+    // reply never overtakes a write queued before it.
+    ni_fifo #(
+        .WIDTH (17),
+        .DEPTH (CMD_DEPTH)
+    ) u_memq (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .flush      (1'b0),
+        .push       ((write_mem || write_reply) && transfer),
+        .push_data  (write_reply ? {1'b1, 13'd0, reg_wdata[2:0]} : {1'b0, reg_wdata[15:0]}),
+        .pop        (memq_pop),
+        .valid      (memq_valid),
+        .head       (memq_data),
+        .count      (memq_count),
+        .count_next (memq_count_next),
+        .head_next  ()
+    );
+
+    // Channel 3 has no queue, and its commands are dropped
+    assign txq_full[3] = 1'b0;
+    assign memq_full   = (memq_count == 3'(CMD_DEPTH));
+
+    // ========================================================================
+    // Row pools
+    // ========================================================================
+    logic [6:0] own_row;
+    logic       own_ok;
+
+    ni_row_pool #(
+        .FREE_PORTS (5)
+    ) u_pool (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .rx_alloc_valid (rx_alloc_valid),
+        .rx_alloc_pool  (rx_alloc_pool),
+        .rx_alloc_row   (rx_alloc_row),
+        .rx_alloc_ok    (rx_alloc_ok),
+        .own_alloc      (read_row && transfer),
+        .own_row        (own_row),
+        .own_ok         (own_ok),
+        .free_valid     ({write_free && transfer, mem_free_valid, tx_free_valid, rx_free_valid}),
+        .free_rows      ({reg_wdata[6:0], mem_free_row, tx_free_row, rx_free_row}),
+        .free_count     (pool_free_count),
+        .freed          (pool_freed)
+    );
+
+    // ========================================================================
+    // Event queues
+    // ========================================================================
+    // Entry: {kind, a, b, data}. Receive events hold the header row in a and
+    // the data row in b. MEM_DATA holds the row in a, ACK_DONE the entry in
+    // a, and QUERY the local-write bit and qid in a.
+    logic [2:0]  event_push;
+    logic [50:0] event_in;
+    logic [2:0]  event_pop;
+    logic [50:0] event_head;
+    logic [50:0] event_head_next;
+    logic [17:0] event_count_next;
+    logic [2:0]  event_more;
+    logic [16:0] rx_entry;
+    logic        rx_to0;
+    logic        rx_to1;
+    logic        rx_to2;
+    logic [4:0]  held0;
+    logic [4:0]  held2;
+
+    assign rx_entry = {KIND_RX, rx_event_hrow, rx_event_drow, rx_event_data};
+    assign rx_to0   = rx_event_valid && (rx_event_class == 2'd0);
+    assign rx_to1   = rx_event_valid && (rx_event_class == 2'd1);
+    assign rx_to2   = rx_event_valid && (rx_event_class == 2'd2);
+
+    // Held-back sources wait for a free cycle and a free reserve slot
+    assign df_ready        = !rx_to0 && (held0 < 5'(RESERVE0));
+    assign mem_event_ready = !rx_to2 && (held2 < 5'(RESERVE2));
+    assign done_ready      = !rx_to2 && !mem_event_valid && (held2 < 5'(RESERVE2));
+
+    always_comb begin
+        event_push = 3'b000;
+        event_in   = '0;
+
+        event_in[16:0] = rx_entry;
+        if (rx_to0) begin
+            event_push[0] = 1'b1;
+        end else if (df_valid && df_ready) begin
+            event_push[0]  = 1'b1;
+            event_in[16:0] = {KIND_QUERY, 3'd0, df_write, df_id, 7'd0, 1'b0};
+        end
+
+        event_in[33:17] = rx_entry;
+        event_push[1]   = rx_to1;
+
+        event_in[50:34] = rx_entry;
+        if (rx_to2) begin
+            event_push[2] = 1'b1;
+        end else if (mem_event_valid) begin
+            event_push[2]   = mem_event_ready;
+            event_in[50:34] = {KIND_MEM_DATA, mem_event_row, 7'd0, 1'b0};
+        end else if (done_valid) begin
+            event_push[2]   = done_ready;
+            event_in[50:34] = {KIND_ACK_DONE, 1'b0, done_entry, 7'd0, 1'b0};
+        end
+    end
+
+    ni_fifo #(
+        .WIDTH (17),
+        .DEPTH (DEPTH0),
+        .GATED (1'b1)
+    ) u_class0 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .flush      (1'b0),
+        .push       (event_push[0]),
+        .push_data  (event_in[16:0]),
+        .pop        (event_pop[0]),
+        .valid      (),
+        .head       (event_head[16:0]),
+        .count      (),
+        .count_next (event_count_next[5:0]),
+        .head_next  (event_head_next[16:0])
+    );
+
+    ni_fifo #(
+        .WIDTH (17),
+        .DEPTH (DEPTH1),
+        .GATED (1'b1)
+    ) u_class1 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .flush      (1'b0),
+        .push       (event_push[1]),
+        .push_data  (event_in[33:17]),
+        .pop        (event_pop[1]),
+        .valid      (),
+        .head       (event_head[33:17]),
+        .count      (),
+        .count_next (event_count_next[11:6]),
+        .head_next  (event_head_next[33:17])
+    );
+
+    ni_fifo #(
+        .WIDTH (17),
+        .DEPTH (DEPTH2),
+        .GATED (1'b1)
+    ) u_class2 (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .flush      (1'b0),
+        .push       (event_push[2]),
+        .push_data  (event_in[50:34]),
+        .pop        (event_pop[2]),
+        .valid      (),
+        .head       (event_head[50:34]),
+        .count      (),
+        .count_next (event_count_next[17:12]),
+        .head_next  (event_head_next[50:34])
+    );
+
+    for (genvar c = 0; c < 3; c++) begin : g_more
+        assign event_more[c] = (event_count_next[6*c +: 6] != 6'd0);
+    end
+
+    // Reserve slots in use
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            held0 <= 5'd0;
+            held2 <= 5'd0;
+        end else begin
+            held0 <= held0 + 5'(event_push[0] && !rx_to0) - 5'(event_pop[0] && (event_head[16:15] != KIND_RX));
+            held2 <= held2 + 5'(event_push[2] && !rx_to2) - 5'(event_pop[2] && (event_head[50:49] != KIND_RX));
+        end
+    end
+
+    // ========================================================================
+    // Event offer
+    // ========================================================================
+    // The offered event is registered from the queue state after this cycle,
+    // latest class first. A class is offered only while the queues that its
+    // handler can use will have room: its own transmit queue and those of
+    // later classes two free entries each, and the memory queue one. These
+    // sets nest, so a class without room never lets an earlier one pass.
+    logic        offer_valid;
+    logic [1:0]  offer_class;
+    logic [16:0] offer_entry;
+    logic [2:0]  room;
+    logic [31:0] event_word;
+    logic [31:0] event_address;
+
+    assign room[2] = (txq_count_next[8:6] <= 3'd2) && (memq_count_next <= 3'd3);
+    assign room[1] = room[2] && (txq_count_next[5:3] <= 3'd2);
+    assign room[0] = room[1] && (txq_count_next[2:0] <= 3'd2);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            offer_valid <= 1'b0;
+            offer_class <= 2'd0;
+        end else if (event_more[2]) begin
+            offer_valid <= room[2];
+            offer_class <= 2'd2;
+        end else if (event_more[1]) begin
+            offer_valid <= room[1];
+            offer_class <= 2'd1;
+        end else begin
+            offer_valid <= room[0] && event_more[0];
+            offer_class <= 2'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (event_more[2]) begin
+            offer_entry <= event_head_next[50:34];
+        end else if (event_more[1]) begin
+            offer_entry <= event_head_next[33:17];
+        end else begin
+            offer_entry <= event_head_next[16:0];
+        end
+    end
+
+    always_comb begin
+        event_pop = 3'b000;
+        if (read_event && transfer && offer_valid) begin
+            event_pop[offer_class] = 1'b1;
+        end
+    end
+
+    always_comb begin
+        event_word = 32'd0;
+        if (offer_valid) begin
+            case (offer_entry[16:15])
+                KIND_RX:       event_word = {1'b1, 1'b0, KIND_RX, offer_class, offer_entry[14:8], offer_entry[7:1], offer_entry[0], 11'd0};
+                KIND_MEM_DATA: event_word = {1'b1, 1'b0, KIND_MEM_DATA, 2'd0, offer_entry[14:8], 19'd0};
+                KIND_ACK_DONE: event_word = {1'b1, 1'b0, KIND_ACK_DONE, 22'd0, offer_entry[13:8]};
+                default:       event_word = {1'b1, 1'b0, KIND_QUERY, 24'd0, offer_entry[11:8]};
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            event_address <= 32'd0;
+        end else if (event_pop != 3'b000 && (offer_entry[16:15] == KIND_QUERY)) begin
+            event_address <= qid_keys[32*offer_entry[10:8] +: 32];
+        end
+    end
+
+    // ========================================================================
+    // Transaction table
+    // ========================================================================
+    logic       match_ready;
+    logic       match_hit;
+    logic [5:0] match_entry;
+
+    assign txn_alloc_pop   = read_txn && transfer && txn_alloc_valid;
+    assign txn_open_valid  = write_open && transfer && (reg_addr[5:0] < 6'(TXN_ENTRIES));
+    assign txn_open_entry  = reg_addr[5:0];
+    assign txn_open_key    = reg_wdata;
+    assign txn_close_valid = write_close && transfer;
+    assign txn_close_entry = reg_wdata[5:0];
+    assign txn_stat_entry  = reg_addr[5:0];
+
+    // The match result is taken a cycle after the key, and a read of it in
+    // that cycle is held.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            txn_match_key <= 32'd0;
+            match_ready   <= 1'b1;
+            match_hit     <= 1'b0;
+            match_entry   <= 6'd0;
+        end else if (write_match && transfer) begin
+            txn_match_key <= reg_wdata;
+            match_ready   <= 1'b0;
+        end else begin
+            match_ready <= 1'b1;
+            match_hit   <= txn_match_hit;
+            match_entry <= txn_match_entry;
+        end
+    end
+
+    // ========================================================================
+    // Directory commands
+    // ========================================================================
+    // Configuration goes first. It is rare and the engine only waits a cycle.
+    logic [31:0] dir_address;
+    logic        engine_dir;
+
+    assign engine_dir    = write_lookup || write_dir;
+    assign cmd_valid     = cfg_dir_valid || engine_dir;
+    assign cfg_dir_ready = cmd_ready;
+    assign cmd_cfg       = cfg_dir_valid;
+    assign cmd_op        = cfg_dir_valid ? (cfg_dir_write ? 2'd3 : 2'd2) : (write_dir ? 2'd1 : 2'd0);
+    assign cmd_key       = dir_address;
+    assign cmd_way       = cfg_dir_valid ? cfg_dir_way : reg_wdata[1:0];
+    assign cmd_state     = reg_wdata[4:2];
+    assign cmd_owner     = reg_wdata[10:5];
+    assign cmd_sharers   = reg_wdata[31:16];
+    assign cmd_set       = cfg_dir_set;
+    assign cmd_raw       = cfg_dir_raw;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            dir_address <= 32'd0;
+        end else if (write_dir_addr) begin
+            dir_address <= reg_wdata;
+        end
+    end
+
+    // Lookup result
+    logic        result_done;
+    logic        result_seen;
+    logic        result_load;
+    logic        result_gclk;
+    logic        result_hit;
+    logic [1:0]  result_way;
+    logic        result_bad;
+    logic [3:0]  result_live;
+    logic [95:0] result_tags;
+    logic [11:0] result_states;
+    logic [23:0] result_owners;
+    logic [63:0] result_sharers;
+
+    assign result_load = res_valid && !res_cfg;
+
+    // The result fields have no reset, so they read as zero until a lookup
+    // has ended.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            result_seen <= 1'b0;
+        end else if (result_load) begin
+            result_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            result_done <= 1'b0;
+        end else if (write_lookup && transfer) begin
+            result_done <= 1'b0;
+        end else if (result_load) begin
+            result_done <= 1'b1;
+        end
+    end
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_load),
+        .test_enable (scan_en),
+        .gclk        (result_gclk)
+    );
+
+    always_ff @(posedge result_gclk) begin
+        result_hit     <= res_hit;
+        result_way     <= res_way;
+        result_bad     <= res_uncorrectable;
+        result_live    <= res_live;
+        result_tags    <= res_tags;
+        result_states  <= res_states;
+        result_owners  <= res_owners;
+        result_sharers <= res_sharers;
+    end
+
+    // ========================================================================
+    // Hold
+    // ========================================================================
+    always_comb begin
+        reg_ready = 1'b1;
+        if (write_tx) begin
+            reg_ready = !txq_full[tx_channel] && !rows_busy;
+        end else if (write_mem) begin
+            reg_ready = !memq_full && !rows_busy;
+        end else if (write_reply) begin
+            reg_ready = !memq_full;
+        end else if (write_free) begin
+            reg_ready = !sb_busy_a;
+        end else if (write_close) begin
+            reg_ready = !writes_pending;
+        end else if (engine_dir) begin
+            reg_ready = cmd_ready && !cfg_dir_valid;
+        end else if (read_result) begin
+            reg_ready = match_ready;
+        end
+    end
+
+    // ========================================================================
+    // Read data
+    // ========================================================================
+    logic [31:0] cycle;
+    logic [1:0]  way;
+    logic [1:0]  hit_way;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cycle <= 32'd0;
+        end else begin
+            cycle <= cycle + 32'd1;
+        end
+    end
+
+    assign way     = reg_addr[1:0];
+    assign hit_way = result_way;
+
+    always_comb begin
+        reg_rdata = 32'd0;
+        case (reg_addr)
+            R_EVENT:      reg_rdata = event_word;
+            R_EVENT_ADDR: reg_rdata = event_address;
+            R_NODE:       reg_rdata = {20'd0, epoch, 2'd0, node};
+            R_CYCLE:      reg_rdata = cycle;
+            R_ROW_ALLOC:  reg_rdata = {own_ok, 24'd0, own_row};
+            R_TXN_ALLOC:  reg_rdata = {txn_alloc_valid, 25'd0, txn_alloc_entry};
+            R_TXN_RESULT: reg_rdata = {match_hit, 25'd0, match_entry};
+            R_DIR_RESULT: begin
+                if (result_done) begin
+                    reg_rdata = {1'b1, result_hit, result_way, result_bad,
+                                 result_hit ? result_states[3*hit_way +: 3] : 3'd0,
+                                 result_hit ? result_owners[6*hit_way +: 6] : 6'd0,
+                                 2'd0,
+                                 result_hit ? result_sharers[16*hit_way +: 16] : 16'd0};
+                end
+            end
+            R_STATUS:     reg_rdata = {26'd0, status};
+            default: begin
+                if ((reg_addr[9:2] == 8'd7) && result_seen) begin
+                    reg_rdata = {result_live[way], 7'd0, result_tags[24*way +: 24]};
+                end else if ((reg_addr[9:2] == 8'd8) && result_seen) begin
+                    reg_rdata = {5'd0, result_states[3*way +: 3], result_owners[6*way +: 6], 2'd0, result_sharers[16*way +: 16]};
+                end else if (read_count && (reg_addr[5:0] < 6'(TXN_ENTRIES))) begin
+                    reg_rdata = {24'd0, txn_stat_armed, txn_stat_count};
+                end
+            end
+        endcase
+    end
+
+endmodule
