@@ -13,12 +13,13 @@ module fakeregfile_128x64 (
     input  logic [63:0] wmask_in
 );
 
+    logic [63:0] stuck;
     logic [63:0] memory [128];
 
     // Read port
     always_ff @(posedge rclk) begin
         if (ren_in) begin
-            rdata_out <= memory[raddr_in];
+            rdata_out <= stuck | memory[raddr_in];
         end
     end
 
@@ -28,5 +29,11 @@ module fakeregfile_128x64 (
             memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
         end
     end
+
+    // test fault
+    macro_fault #(.WIDTH(64)) u_fault (
+        .clk   (rclk),
+        .stuck (stuck)
+    );
 
 endmodule

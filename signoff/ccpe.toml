@@ -1,0 +1,56 @@
+# ============================================================================
+# ccpe.toml : sign-off configuration of the ccpe block
+# ============================================================================
+include = "signoff/ccpe.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/ccpe/synth/ccpe.v"
+def   = "build/ccpe/final/ccpe.def"
+gds   = "build/ccpe/final/ccpe.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ccpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ccpe_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/ccpe_bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's RAM models merge a write into the old word and its register-file
+# model has the wrong ports, so every macro uses the project's own model.
+# The turned 2048x39 macros need an abstract whose M4 obstruction and supply
+# stripes stop short of the pin edge (runs/r9_pin_access.rst). Layout and
+# sign-off read the same derived file.
+[[macro]]
+name  = "fakeram7_2048x39"
+lef   = "build/ccpe/layout/abstract/fakeram7_2048x39.lef"
+model = ["macros/fakeram7_2048x39.sv", "macros/macro_fault.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv", "macros/macro_fault.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv", "macros/macro_fault.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
