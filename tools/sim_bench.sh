@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# poppy_bench.sh : one testbench run in the four-state simulator
+# sim_bench.sh : one testbench run in the four-state simulator
 # ============================================================================
 set -euo pipefail
 
