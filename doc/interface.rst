@@ -27,39 +27,39 @@ requests can meet on one address or resource.
 
 The ports are listed below by side. Widths are in bits.
 
-==========  ==================  ====  =====  ==========================================
-Side        Port                Dir   Width  Function
-==========  ==================  ====  =====  ==========================================
-North       ``net_rx_valid``    in    1      Receive flit valid
-North       ``net_rx_ready``    out   1      Receive flit accepted
-North       ``net_rx_vc``       in    2      Receive virtual channel (0 to 2)
-North       ``net_rx_flit``     in    128    Receive flit
-North       ``net_rx_credit``   out   3      Receive credit return, one bit per channel
-North       ``net_tx_valid``    out   1      Transmit flit valid
-North       ``net_tx_ready``    in    1      Transmit flit accepted
-North       ``net_tx_vc``       out   2      Transmit virtual channel
-North       ``net_tx_flit``     out   128    Transmit flit
-North       ``net_tx_credit``   in    3      Transmit credit return from the router
-North       ``net_link_up``     out   1      This block's router link is up
-North       ``net_peer_up``     in    1      The router's side of the link is up
-South       ``mem_req_valid``   out   1      Request flit valid
-South       ``mem_req_ready``   in    1      Request flit accepted
-South       ``mem_req_data``    out   128    Request flit (reads, writes, query replies)
-South       ``mem_rsp_valid``   in    1      Response flit valid
-South       ``mem_rsp_ready``   out   1      Response flit accepted
-South       ``mem_rsp_data``    in    128    Response flit (read data, queries)
-South       ``mem_link_up``     out   1      This block's memory link is up
-South       ``mem_peer_up``     in    1      The memory controller's side is up
-West        ``clk``             in    1      Clock, 850 MHz
-West        ``rst_n``           in    1      Synchronous reset, active low
-West        ``test_mode``       in    1      Scan test mode
-West        ``scan_en``         in    1      Scan shift enable
-West        ``scan_in``         in    16     Scan chain inputs
-West        ``scan_out``        out   16     Scan chain outputs
-West        ``bist_mode``       in    1      Memory BIST mode
-West        ``bist_done``       out   1      BIST run complete
-West        ``bist_fail``       out   1      BIST found a fault
-==========  ==================  ====  =====  ==========================================
+=====  =================  ===  =====  ===========================================
+Side   Port               Dir  Width  Function
+=====  =================  ===  =====  ===========================================
+North  ``net_rx_valid``   in   1      Receive flit valid
+North  ``net_rx_ready``   out  1      Receive flit accepted
+North  ``net_rx_vc``      in   2      Receive virtual channel (0 to 2)
+North  ``net_rx_flit``    in   128    Receive flit
+North  ``net_rx_credit``  out  3      Receive credit return, one bit per channel
+North  ``net_tx_valid``   out  1      Transmit flit valid
+North  ``net_tx_ready``   in   1      Transmit flit accepted
+North  ``net_tx_vc``      out  2      Transmit virtual channel
+North  ``net_tx_flit``    out  128    Transmit flit
+North  ``net_tx_credit``  in   3      Transmit credit return from the router
+North  ``net_link_up``    out  1      This block's router link is up
+North  ``net_peer_up``    in   1      The router's side of the link is up
+South  ``mem_req_valid``  out  1      Request flit valid
+South  ``mem_req_ready``  in   1      Request flit accepted
+South  ``mem_req_data``   out  128    Request flit (reads, writes, query replies)
+South  ``mem_rsp_valid``  in   1      Response flit valid
+South  ``mem_rsp_ready``  out  1      Response flit accepted
+South  ``mem_rsp_data``   in   128    Response flit (read data, queries)
+South  ``mem_link_up``    out  1      This block's memory link is up
+South  ``mem_peer_up``    in   1      The memory controller's side is up
+West   ``clk``            in   1      Clock, 850 MHz
+West   ``rst_n``          in   1      Synchronous reset, active low
+West   ``test_mode``      in   1      Scan test mode
+West   ``scan_en``        in   1      Scan shift enable
+West   ``scan_in``        in   16     Scan chain inputs
+West   ``scan_out``       out  16     Scan chain outputs
+West   ``bist_mode``      in   1      Memory BIST mode
+West   ``bist_done``      out  1      BIST run complete
+West   ``bist_fail``      out  1      BIST found a fault
+=====  =================  ===  =====  ===========================================
 
 2.2 Router pin order
 --------------------
@@ -135,13 +135,13 @@ packets are kept across a link drop that is not a reset.
 
 The three modes are set by static pins.
 
-======  ===========  =============  ===========  ===========  =========================================
-Mode    Clock        ``test_mode``  ``scan_en``  ``bist_mode`` Activity
-======  ===========  =============  ===========  ===========  =========================================
-func    850 MHz      0              0            0            Normal operation
-shift   100 MHz      1              1            0            16 scan chains shift, macros disabled
-bist    850 MHz      0              0            1            BIST controllers own all 15 macros
-======  ===========  =============  ===========  ===========  =========================================
+=====  =======  =============  ===========  =============  =====================================
+Mode   Clock    ``test_mode``  ``scan_en``  ``bist_mode``  Activity
+=====  =======  =============  ===========  =============  =====================================
+func   850 MHz  0              0            0              Normal operation
+shift  100 MHz  1              1            0              16 scan chains shift, macros disabled
+bist   850 MHz  0              0            1              BIST controllers own all 15 macros
+=====  =======  =============  ===========  =============  =====================================
 
 In ``test_mode`` every macro is disabled and its collar passes the registered
 write data to the read data, so the logic around the macro stays observable.
@@ -172,13 +172,13 @@ flit, followed by four data flits when its ``data`` bit is set. The flits of a
 packet are sent back to back on one channel. Packets are never interleaved in
 either direction, but gaps (valid low) may appear inside a packet.
 
-==========  =========================================  ==============================
-Channel     Class                                      Types
-==========  =========================================  ==============================
-0           Requests and configuration                 ``GETS``, ``GETM``, ``UPGRADE``, ``PUTM``, ``CFG_WR``, ``CFG_RD``
-1           Forwards and invalidations                 ``INV``, ``FWD_GETS``, ``FWD_GETM``, ``RECALL``
-2           Responses and acknowledgements             ``DATA_S``, ``DATA_E``, ``ACK``, ``WB_ACK``, ``OWNER_DATA``, ``CFG_RSP``
-==========  =========================================  ==============================
+=======  ==============================  ========================================================================
+Channel  Class                           Types
+=======  ==============================  ========================================================================
+0        Requests and configuration      ``GETS``, ``GETM``, ``UPGRADE``, ``PUTM``, ``CFG_WR``, ``CFG_RD``
+1        Forwards and invalidations      ``INV``, ``FWD_GETS``, ``FWD_GETM``, ``RECALL``
+2        Responses and acknowledgements  ``DATA_S``, ``DATA_E``, ``ACK``, ``WB_ACK``, ``OWNER_DATA``, ``CFG_RSP``
+=======  ==============================  ========================================================================
 
 4.2 Header flit
 ---------------
@@ -186,33 +186,33 @@ Channel     Class                                      Types
 Every header flit has the layout below. Reserved bits are sent as zero and
 ignored on receive.
 
-=========  ================  =====================================================
-Bits       Field             Meaning
-=========  ================  =====================================================
-4:0        ``type``          Message type (Section 4.3)
-5          ``data``          Four data flits follow
-6          ``multicast``     Destination is the sharer bitmap, not ``dest``
-7          reserved
-13:8       ``dest``          Destination node
-19:14      ``src``           Source node
-25:20      ``requester``     Node that started the transaction
-31:26      ``tag``           Transaction entry (``INV``, ``ACK``) or software tag
-35:32      ``epoch``         Epoch of the home that issued the tag
-43:36      ``groups``        Sharer bitmap, group bits (node bits 5:3)
-51:44      ``members``       Sharer bitmap, member bits (node bits 2:0)
-63:52      reserved
-103:64     ``address``       Physical byte address, line aligned
-127:104    ``sw``            Free for software
-=========  ================  =====================================================
+=======  =============  ====================================================
+Bits     Field          Meaning
+=======  =============  ====================================================
+4:0      ``type``       Message type (Section 4.3)
+5        ``data``       Four data flits follow
+6        ``multicast``  Destination is the sharer bitmap, not ``dest``
+7        reserved
+13:8     ``dest``       Destination node
+19:14    ``src``        Source node
+25:20    ``requester``  Node that started the transaction
+31:26    ``tag``        Transaction entry (``INV``, ``ACK``) or software tag
+35:32    ``epoch``      Epoch of the home that issued the tag
+43:36    ``groups``     Sharer bitmap, group bits (node bits 5:3)
+51:44    ``members``    Sharer bitmap, member bits (node bits 2:0)
+63:52    reserved
+103:64   ``address``    Physical byte address, line aligned
+127:104  ``sw``         Free for software
+=======  =============  ====================================================
 
 A configuration packet reuses bits 31:0 and has a different upper part.
 
-=========  ================  =====================================================
-Bits       Field             Meaning
-=========  ================  =====================================================
-63:32      ``cfg_addr``      Configuration address (Section 8)
-127:64     ``cfg_data``      Write data, or read data in ``CFG_RSP``
-=========  ================  =====================================================
+======  ============  =======================================
+Bits    Field         Meaning
+======  ============  =======================================
+63:32   ``cfg_addr``  Configuration address (Section 8)
+127:64  ``cfg_data``  Write data, or read data in ``CFG_RSP``
+======  ============  =======================================
 
 The sharer bitmap names the product of the set group bits and set member bits:
 node n is in it when ``groups[n[5:3]]`` and ``members[n[2:0]]`` are both set.
@@ -222,26 +222,26 @@ node n is in it when ``groups[n[5:3]]`` and ``members[n[2:0]]`` are both set.
 
 The codes are listed below. The protocol that uses them is in the specification.
 
-======  ==============  =======  =====  ==================================================
-Code    Name            Channel  Data   Use
-======  ==============  =======  =====  ==================================================
-0x01    ``GETS``        0        no     Read shared
-0x02    ``GETM``        0        no     Read exclusive
-0x03    ``UPGRADE``     0        no     Shared to exclusive without data
-0x04    ``PUTM``        0        yes    Writeback of a modified line
-0x08    ``INV``         1        no     Invalidate, unicast or multicast
-0x09    ``FWD_GETS``    1        no     Owner supplies data for a read
-0x0A    ``FWD_GETM``    1        no     Owner supplies data and invalidates
-0x0B    ``RECALL``      1        no     Home takes the line back from its owner
-0x10    ``DATA_S``      2        yes    Data, shared
-0x11    ``DATA_E``      2        yes    Data, exclusive
-0x12    ``ACK``         2        no     Invalidation acknowledgement
-0x13    ``WB_ACK``      2        no     Writeback or grant done, no data
-0x14    ``OWNER_DATA``  2        yes    Owner returns data to the home
-0x1D    ``CFG_RSP``     2        no     Configuration read response
-0x1E    ``CFG_WR``      0        no     Configuration write
-0x1F    ``CFG_RD``      0        no     Configuration read
-======  ==============  =======  =====  ==================================================
+====  ==============  =======  ====  =======================================
+Code  Name            Channel  Data  Use
+====  ==============  =======  ====  =======================================
+0x01  ``GETS``        0        no    Read shared
+0x02  ``GETM``        0        no    Read exclusive
+0x03  ``UPGRADE``     0        no    Shared to exclusive without data
+0x04  ``PUTM``        0        yes   Writeback of a modified line
+0x08  ``INV``         1        no    Invalidate, unicast or multicast
+0x09  ``FWD_GETS``    1        no    Owner supplies data for a read
+0x0A  ``FWD_GETM``    1        no    Owner supplies data and invalidates
+0x0B  ``RECALL``      1        no    Home takes the line back from its owner
+0x10  ``DATA_S``      2        yes   Data, shared
+0x11  ``DATA_E``      2        yes   Data, exclusive
+0x12  ``ACK``         2        no    Invalidation acknowledgement
+0x13  ``WB_ACK``      2        no    Writeback or grant done, no data
+0x14  ``OWNER_DATA``  2        yes   Owner returns data to the home
+0x1D  ``CFG_RSP``     2        no    Configuration read response
+0x1E  ``CFG_WR``      0        no    Configuration write
+0x1F  ``CFG_RD``      0        no    Configuration read
+====  ==============  =======  ====  =======================================
 
 The block handles three types in hardware. ``CFG_WR`` and ``CFG_RD`` go to the
 configuration unit and never reach the packet buffer. A ``CFG_RD`` is answered
@@ -261,14 +261,14 @@ pulse on the channel's bit of ``net_rx_credit`` or ``net_tx_credit``.
 This block receives into three row pools, one per channel, and keeps a fourth
 for the engine's own packets and memory reads.
 
-=======  ==========  =====  ====================================================
-Pool     Rows        Size   Credits at link up
-=======  ==========  =====  ====================================================
-0        0 to 39     40     40 on channel 0
-1        40 to 71    32     32 on channel 1
-2        72 to 103   32     32 on channel 2
-3        104 to 127  24     none (engine's own)
-=======  ==========  =====  ====================================================
+====  ==========  ====  ===================
+Pool  Rows        Size  Credits at link up
+====  ==========  ====  ===================
+0     0 to 39     40    40 on channel 0
+1     40 to 71    32    32 on channel 1
+2     72 to 103   32    32 on channel 2
+3     104 to 127  24    none (engine's own)
+====  ==========  ====  ===================
 
 A credit is returned when the engine frees a row of a receive pool, and at once
 for a configuration packet or an ``ACK``, which use no row. After a link comes
@@ -283,18 +283,18 @@ up, the credits of all rows free at that moment are returned.
 ``mem_req_data`` carries three kinds of packet. Writes are a header followed
 by four data flits, back to back. Every other packet is one flit.
 
-=========  ================  =====================================================
-Bits       Field             Meaning
-=========  ================  =====================================================
-3:0        ``kind``          1 read, 2 write, 3 query reply
-4          reserved
-7:5        ``qid``           Query identifier (query reply)
-14:8       ``row``           Response row (read)
-18:15      ``epoch``         Epoch at the time of sending (read)
-63:19      reserved
-103:64     ``address``       Physical byte address, line aligned
-127:104    reserved
-=========  ================  =====================================================
+=======  ===========  ===================================
+Bits     Field        Meaning
+=======  ===========  ===================================
+3:0      ``kind``     1 read, 2 write, 3 query reply
+4        reserved
+7:5      ``qid``      Query identifier (query reply)
+14:8     ``row``      Response row (read)
+18:15    ``epoch``    Epoch at the time of sending (read)
+63:19    reserved
+103:64   ``address``  Physical byte address, line aligned
+127:104  reserved
+=======  ===========  ===================================
 
 A query reply grants the local access that the query asked for. Every query is
 answered exactly once, either at once by the fast path or later by the engine.
@@ -304,12 +304,12 @@ answered exactly once, either at once by the fast path or later by the engine.
 
 ``mem_rsp_data`` carries read data and queries, in the same layout.
 
-=========  ================  =====================================================
-Kind       Name              Content
-=========  ================  =====================================================
-1          read data         Header with ``row`` and ``epoch`` as sent, then four data flits
-4          query             One flit, ``qid`` in bits 7:5, bit 20 set for a local write, ``address``
-=========  ================  =====================================================
+====  =========  ========================================================================
+Kind  Name       Content
+====  =========  ========================================================================
+1     read data  Header with ``row`` and ``epoch`` as sent, then four data flits
+4     query      One flit, ``qid`` in bits 7:5, bit 20 set for a local write, ``address``
+====  =========  ========================================================================
 
 The memory controller may have at most eight queries unanswered. Read data is
 written to flits 0 to 3 of the named row and then queued as an event. Read data
@@ -373,22 +373,22 @@ queued. Any other ``ACK`` is dropped and counted in ``DROPPED``.
 Configuration packets can be sent at any time, also while the engine is
 stopped. Addresses are byte addresses of 32-bit registers or memory words.
 
-============================  ======  =================================================
-Address                       Access  Content
-============================  ======  =================================================
-0x0000_0000 ``CONTROL``       RW      Bit 0 run. Writing 1 starts the engine at ``START_PC``, 0 stops it
-0x0000_0004 ``NODE``          RW      Bits 5:0 this node's number (reset 0)
-0x0000_0008 ``EPOCH``         RW      Bits 3:0 current epoch (reset 0)
-0x0000_000C ``START_PC``      RW      Start address in the instruction memory (reset 0)
-0x0000_0010 ``STATUS``        R       See below
-0x0000_0014 ``DROPPED``       RW      Bits 15:0 dropped acks, 31:16 dropped read data; any write clears
-0x0000_0018 ``BIST_PASS``     R       Bits 14:0 pass flags, bit 15 a run has ended
-0x0001_0000 + 4i              RW      Instruction word i (0 to 2047), 32 bits, encoded on write
-0x0002_0000 + 4i              RW      Instruction codeword i, raw 39 bits
-0x0003_0000 + 4i              RW      Data word i (0 to 4095), 32 bits, encoded; bank i / 2048
-0x0004_0000 + 4i              RW      Data codeword i, raw 39 bits
-0x0005_0000 + 1024w + 4s      RW      Directory way w, set s, raw 64 bits
-============================  ======  =================================================
+=========================  ======  ==================================================================
+Address                    Access  Content
+=========================  ======  ==================================================================
+0x0000_0000 ``CONTROL``    RW      Bit 0 run. Writing 1 starts the engine at ``START_PC``, 0 stops it
+0x0000_0004 ``NODE``       RW      Bits 5:0 this node's number (reset 0)
+0x0000_0008 ``EPOCH``      RW      Bits 3:0 current epoch (reset 0)
+0x0000_000C ``START_PC``   RW      Start address in the instruction memory (reset 0)
+0x0000_0010 ``STATUS``     R       See below
+0x0000_0014 ``DROPPED``    RW      Bits 15:0 dropped acks, 31:16 dropped read data; any write clears
+0x0000_0018 ``BIST_PASS``  R       Bits 14:0 pass flags, bit 15 a run has ended
+0x0001_0000 + 4i           RW      Instruction word i (0 to 2047), 32 bits, encoded on write
+0x0002_0000 + 4i           RW      Instruction codeword i, raw 39 bits
+0x0003_0000 + 4i           RW      Data word i (0 to 4095), 32 bits, encoded; bank i / 2048
+0x0004_0000 + 4i           RW      Data codeword i, raw 39 bits
+0x0005_0000 + 1024w + 4s   RW      Directory way w, set s, raw 64 bits
+=========================  ======  ==================================================================
 
 Reads of a memory word return the raw codeword in ``cfg_data`` bits 38:0 (63:0
 for the directory). ``BIST_PASS`` bit order is ``u_imem``, ``u_dmem0``,
@@ -399,16 +399,16 @@ the first run.
 
 ``STATUS`` bits:
 
-====  ===================  ===========================================================
-Bit   Name                 Meaning
-====  ===================  ===========================================================
-0     ``running``          Engine is running
-1     ``imem_fatal``       Uncorrectable fetch; the engine stopped
-2     ``dmem_fatal``       Uncorrectable data load; the engine stopped
-3     ``dir_fatal``        Uncorrectable directory set seen
-4     ``dir_ready``        Directory clear has ended
-5     ``halted``           The engine stopped itself through ``HALT``
-====  ===================  ===========================================================
+===  ==============  ===========================================
+Bit  Name            Meaning
+===  ==============  ===========================================
+0    ``running``     Engine is running
+1    ``imem_fatal``  Uncorrectable fetch; the engine stopped
+2    ``dmem_fatal``  Uncorrectable data load; the engine stopped
+3    ``dir_fatal``   Uncorrectable directory set seen
+4    ``dir_ready``   Directory clear has ended
+5    ``halted``      The engine stopped itself through ``HALT``
+===  ==============  ===========================================
 
 Data-memory and instruction-memory accesses by configuration are carried out
 only while the engine is stopped, except instruction writes, which are also
@@ -423,44 +423,44 @@ The engine sees the registers below at 0x3000_0000 + offset, by word access.
 A read marked "pops" removes the item it returns. A register write marked
 "held" stalls the engine in MEM until it can be carried out.
 
-======  ================  ======  ========================================================
-Offset  Name              Access  Content
-======  ================  ======  ========================================================
-0x000   ``EVENT``         R pops  Next event (below), or 0 when none is offered
-0x004   ``EVENT_ADDR``    R       Address bits 39:8 of the last ``QUERY`` event popped
-0x008   ``NODE``          R       Bits 5:0 node, bits 11:8 epoch
-0x00C   ``CYCLE``         R       Free-running cycle count
-0x010   ``TX_CMD``        W held  Send a packet to the router (below)
-0x014   ``MEM_CMD``       W held  Send a packet to the memory controller (below)
-0x018   ``QUERY_REPLY``   W held  Bits 2:0 qid; answers a deferred query
-0x01C   ``HALT``          W       Stops the engine and sets ``STATUS.halted``
-0x020   ``ROW_ALLOC``     R pops  Bit 31 valid, bits 6:0 a row of pool 3
-0x024   ``ROW_FREE``      W held  Bits 6:0 row; returned to its pool
-0x040   ``TXN_ALLOC``     R pops  Bit 31 valid, bits 5:0 a free entry
-0x044   ``TXN_CLOSE``     W held  Bits 5:0 entry; held until earlier directory writes end
-0x048   ``TXN_MATCH``     W       Address bits 39:8 to match
-0x04C   ``TXN_RESULT``    R       Bit 31 hit, bits 5:0 entry, for the last ``TXN_MATCH``
-0x060   ``DIR_ADDR``      W       Address bits 39:8 for the next directory command
-0x064   ``DIR_LOOKUP``    W held  Starts a lookup of ``DIR_ADDR``
-0x068   ``DIR_WRITE``     W held  Writes way bits 1:0 of ``DIR_ADDR``'s set (below)
-0x06C   ``DIR_RESULT``    R       Result of the last lookup (below)
-0x070   ``DIR_TAG0..3``   R       Per way: bit 31 state not invalid, bits 23:0 tag
-0x080   ``DIR_WAY0..3``   R       Per way: bits 26:24 state, 23:18 owner, 15:0 sharers
-0x090   ``STATUS``        R       As the configuration register
-0x200   ``TXN_OPEN``      W       + 4e: opens entry e with address bits 39:8
-0x400   ``TXN_COUNT``     R       + 4e: bit 7 armed, bits 6:0 count of entry e
-======  ================  ======  ========================================================
+======  ===============  ======  =======================================================
+Offset  Name             Access  Content
+======  ===============  ======  =======================================================
+0x000   ``EVENT``        R pops  Next event (below), or 0 when none is offered
+0x004   ``EVENT_ADDR``   R       Address bits 39:8 of the last ``QUERY`` event popped
+0x008   ``NODE``         R       Bits 5:0 node, bits 11:8 epoch
+0x00C   ``CYCLE``        R       Free-running cycle count
+0x010   ``TX_CMD``       W held  Send a packet to the router (below)
+0x014   ``MEM_CMD``      W held  Send a packet to the memory controller (below)
+0x018   ``QUERY_REPLY``  W held  Bits 2:0 qid; answers a deferred query
+0x01C   ``HALT``         W       Stops the engine and sets ``STATUS.halted``
+0x020   ``ROW_ALLOC``    R pops  Bit 31 valid, bits 6:0 a row of pool 3
+0x024   ``ROW_FREE``     W held  Bits 6:0 row; returned to its pool
+0x040   ``TXN_ALLOC``    R pops  Bit 31 valid, bits 5:0 a free entry
+0x044   ``TXN_CLOSE``    W held  Bits 5:0 entry; held until earlier directory writes end
+0x048   ``TXN_MATCH``    W       Address bits 39:8 to match
+0x04C   ``TXN_RESULT``   R       Bit 31 hit, bits 5:0 entry, for the last ``TXN_MATCH``
+0x060   ``DIR_ADDR``     W       Address bits 39:8 for the next directory command
+0x064   ``DIR_LOOKUP``   W held  Starts a lookup of ``DIR_ADDR``
+0x068   ``DIR_WRITE``    W held  Writes way bits 1:0 of ``DIR_ADDR``'s set (below)
+0x06C   ``DIR_RESULT``   R       Result of the last lookup (below)
+0x070   ``DIR_TAG0..3``  R       Per way: bit 31 state not invalid, bits 23:0 tag
+0x080   ``DIR_WAY0..3``  R       Per way: bits 26:24 state, 23:18 owner, 15:0 sharers
+0x090   ``STATUS``       R       As the configuration register
+0x200   ``TXN_OPEN``     W       + 4e: opens entry e with address bits 39:8
+0x400   ``TXN_COUNT``    R       + 4e: bit 7 armed, bits 6:0 count of entry e
+======  ===============  ======  =======================================================
 
 ``EVENT`` fields: bit 31 valid, bits 30:28 kind, then by kind:
 
-========  ====  ================================================================
+========  ====  ========================================================
 Kind      Code  Fields
-========  ====  ================================================================
+========  ====  ========================================================
 RX        0     27:26 channel, 25:19 header row, 18:12 data row, 11 data
 MEM_DATA  1     25:19 row
 ACK_DONE  2     5:0 entry
 QUERY     3     2:0 qid, 3 local write; address in ``EVENT_ADDR``
-========  ====  ================================================================
+========  ====  ========================================================
 
 Events are offered in class order, latest class first: channel-2 packets,
 ``MEM_DATA`` and ``ACK_DONE`` first, then channel-1 packets, then channel-0
@@ -470,13 +470,13 @@ the handler can send without waiting on the network. The queues counted for
 each class are listed below. A full queue of an earlier class never holds back
 an event of a later class.
 
-===============================================  ==========================================
-Events                                           Offered while
-===============================================  ==========================================
-Channel 2, ``MEM_DATA``, ``ACK_DONE``            Channel-2 queue 2 free, memory queue 1 free
-Channel 1                                        Channel-1 and channel-2 queues 2 free, memory queue 1 free
-Channel 0, ``QUERY``                             Every transmit queue 2 free, memory queue 1 free
-===============================================  ==========================================
+=====================================  ==========================================================
+Events                                 Offered while
+=====================================  ==========================================================
+Channel 2, ``MEM_DATA``, ``ACK_DONE``  Channel-2 queue 2 free, memory queue 1 free
+Channel 1                              Channel-1 and channel-2 queues 2 free, memory queue 1 free
+Channel 0, ``QUERY``                   Every transmit queue 2 free, memory queue 1 free
+=====================================  ==========================================================
 
 ``TX_CMD`` fields: bits 6:0 header row, 13:7 data row, 14 data, 15 free both
 rows after sending, 16 arm the collector, 18:17 channel. ``MEM_CMD`` fields:
@@ -503,20 +503,20 @@ modified by a remote owner. Other codes are reserved.
 The outcome is given below wherever two requests can meet on one address or
 resource.
 
-========================================================  ===========================================================
-Case                                                      Outcome
-========================================================  ===========================================================
-Engine load and transmit or memory-send read, one macro   The load wins. The other read waits a cycle; its FIFO covers the loss
-Store buffer against receive and read-data writes         Receive first, read data second, store buffer third
-Load against the store-buffer entry draining that cycle   The load forwards from the entry, byte by byte
-Transmit, memory send or row free with stores pending     Held in MEM until no store-buffer entry holds the row
-Two lookups on one set                                    The second waits until the first's write slot has passed
-Query against an open transaction on its line             Deferred to the engine
-``TXN_CLOSE`` against a directory write not yet done      The close is held until the write reaches the macro
-Ack against reuse of its entry                            Counted only when armed with the same epoch; else dropped
-Query and read data on ``mem_rsp``                        Taken in arrival order; they share the port
-Configuration write to instruction memory against fetch   The write takes the port; fetch is held one cycle
-Engine store and network receive on the same row          Order free; software never writes a receive row in flight
-A reset of this block alone                               Both links go down as in Section 3.2; tables are lost
-First access after reset                                  Accepted in the first cycle after ``*_link_up`` rises
-========================================================  ===========================================================
+=======================================================  =====================================================================
+Case                                                     Outcome
+=======================================================  =====================================================================
+Engine load and transmit or memory-send read, one macro  The load wins. The other read waits a cycle; its FIFO covers the loss
+Store buffer against receive and read-data writes        Receive first, read data second, store buffer third
+Load against the store-buffer entry draining that cycle  The load forwards from the entry, byte by byte
+Transmit, memory send or row free with stores pending    Held in MEM until no store-buffer entry holds the row
+Two lookups on one set                                   The second waits until the first's write slot has passed
+Query against an open transaction on its line            Deferred to the engine
+``TXN_CLOSE`` against a directory write not yet done     The close is held until the write reaches the macro
+Ack against reuse of its entry                           Counted only when armed with the same epoch; else dropped
+Query and read data on ``mem_rsp``                       Taken in arrival order; they share the port
+Configuration write to instruction memory against fetch  The write takes the port; fetch is held one cycle
+Engine store and network receive on the same row         Order free; software never writes a receive row in flight
+A reset of this block alone                              Both links go down as in Section 3.2; tables are lost
+First access after reset                                 Accepted in the first cycle after ``*_link_up`` rises
+=======================================================  =====================================================================

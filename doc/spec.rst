@@ -1,0 +1,393 @@
+.. ============================================================================
+.. spec.rst : Cloudywing-CC block specification
+.. ============================================================================
+
+=======================================
+Cloudywing-CC Protocol Engine
+=======================================
+
+1 Design
+========
+
+Cloudywing-CC (block ``ccpe``) is one of the four coherence protocol engines
+of a CC-NUMA node controller that joins 64 nodes of eight sockets each. Home
+lines are interleaved across the four engines by address bits 7:6, so one
+engine serves a quarter of its node's memory. A handler program on an RV32I
+core runs the protocol. The frequent fixed work is done in hardware: a packet
+buffer that loads and stores address directly, a directory cache with a fast
+path for the memory controller's queries, multicast invalidation with a
+two-level sharer bitmap, and hardware ack collection.
+
+The block keeps three ideas of its predecessor, MBP-light: packet buffers that
+the core addresses directly, a reduced sharer bitmap carried in the multicast
+header, and acks generated and collected in hardware ("MBP-light: A Processor
+for Management of the Distributed Shared Memory on JUMP-1", sections The Design
+Policies of MBP-light and The DSM of JUMP-1). Instruction and data memories are
+split, because sharing one memory cost the predecessor about a third of its
+cycles ("Performance Evaluation of Instruction Set Architecture of MBP-light",
+section 4.2 and Table 2).
+
+The block is one flat level, taken from RTL to GDS in ASAP7 at 850 MHz. It
+holds about 48,000 standard cells and 15 SRAM macros. Ports, packets and
+registers are defined in ``doc/interface.rst``, and the coherence protocol in
+``doc/protocol.rst``.
+
+2 Units
+=======
+
+The RTL is divided into the units below. Each unit is a set of modules with the
+given prefix, one module per file.
+
+=================  ======================  ===========================================================
+Unit               Prefix                  Function
+=================  ======================  ===========================================================
+Protocol engine    ``pe_``                 RV32I, five stages, 32 x 32 register file in flip-flops
+Packet buffer      ``pbuf_``               128 rows of 64 bytes, per-macro arbiters, store buffer
+Directory          ``dir_``                4-way sparse directory, 256 sets, fast path
+Transaction table  ``txn_``                ``TXN_ENTRIES`` open transactions, line match, ack counters
+Network interface  ``ni_``                 Flit receive and transmit, three virtual channels, credits
+Memory interface   ``mif_``                Request and response channels to the memory controller
+Configuration      ``cfg_``                In-band configuration packets, memory load, status
+Memory BIST        ``mbist_``              Three shared March C- controllers, one collar per macro
+Common             ``sram_``, ``secded_``  Macro wrappers with collars, SEC-DED codecs, clock gate
+=================  ======================  ===========================================================
+
+``TXN_ENTRIES`` sets the number of concurrent transactions, and so the number
+of concurrent multicast invalidations. It is 32 in this build and may be set
+from 16 to 48. It moves the cell count more than any other parameter.
+
+2.1 Engine pipeline
+-------------------
+
+The engine is stopped after every reset until a configuration packet starts
+it. While it is stopped, configuration owns the instruction memory port.
+
+IF drives the next PC into the instruction memory. The 39-bit word arrives in
+ID, where its SEC-DED syndrome is computed. The check result is registered
+before it acts, so it never steers the next PC in the same cycle. A
+single-bit error replays the instruction one cycle later with the corrected
+word. A double-bit error stops the engine and sets ``STATUS.imem_fatal``.
+Branches resolve in EX and are predicted not taken, so a taken branch costs two
+cycles.
+
+EX computes a load or store address and presents it to the data memory or
+packet-buffer macro before the clock edge. Macro addresses and the column
+select come from the adder's low bits. The region decode of the high bits
+gates only the enables. MEM receives the read data, aligns the bytes, applies
+store-buffer forwarding and the collar bypass, and registers the result. A
+loaded value can be used by the second instruction after the load, and the
+instruction right after a dependent load is held one cycle. A packet-buffer
+load always takes exactly one MEM cycle.
+
+A data-memory load uses the raw word and computes its syndrome in MEM beside
+it. A nonzero syndrome holds the pipeline two cycles. The first cycle writes
+the corrected word back and replaces the loaded value. The second repeats the
+memory access of the instruction in EX, whose own access met the write-back on
+the single-port bank. A double-bit error stops the engine and sets
+``STATUS.dmem_fatal``. The data memory has no write mask, so a byte or
+halfword store reads the word, merges and re-encodes it, and holds the
+pipeline one cycle.
+
+The engine has no interrupts. The handler loop reads ``EVENT``, which pops the
+next event.
+
+2.2 Data space
+--------------
+
+The engine's data space is listed below. The instruction memory is not in it
+and is written only by configuration packets.
+
+=========================  ===========  ====================  =====================================================
+Region                     Base         Size                  Contents
+=========================  ===========  ====================  =====================================================
+Data memory                0x1000_0000  16 KB                 Software queues, two banks selected by address bit 13
+Packet buffer 0x2000_0000  8 KB         128 rows of 64 bytes
+Registers                  0x3000_0000  4 KB                  Events, commands, transaction table, directory
+=========================  ===========  ====================  =====================================================
+
+2.3 Packet buffer
+-----------------
+
+Row r is word r of all eight macros, and flit f of row r is held in macro pair
+(f + r) mod 4. The header flits of successive rows therefore fall on
+different macros, and one flit per cycle of header-only packets spreads over
+all four pairs.
+
+Each macro has its own read and write arbiter. Engine loads win the read port,
+so their latency never varies. Transmit and memory send prefetch flits into
+small FIFOs to ride over cycles lost to loads. The write port goes to network
+receive first, then to memory read data (held back with ``mem_rsp_ready``
+behind a one-flit skid register), then to the store buffer. Engine stores
+enter a four-entry store buffer that drains into free write cycles. Loads
+forward from every entry byte by byte, including the entry that drains in the
+same cycle. A transmit, memory-send or row-free command waits in MEM until no
+store-buffer entry holds its rows, so no packet leaves and no row is reused with
+a store still pending.
+
+Rows are kept in four pools, one per receive channel and one for the engine's
+own packets and memory reads (``doc/interface.rst`` section 4.4). The receive
+pools back the credits given to the router.
+
+2.4 Directory
+-------------
+
+Each entry holds a 24-bit tag, a 3-bit state, a 6-bit owner and a 16-bit
+sharer bitmap of 8 group bits and 8 member bits. With spare bits these form 57
+data bits, protected by 7 check bits in one 64-bit word. One way is stored in
+each 256 x 64 macro, so a lookup reads all four ways at once. The set index is
+address bits 15:8 and the tag is bits 39:16. A miss means that no remote node
+holds the line. Allocating into a full set recalls the victim's copies first.
+
+All 256 sets are cleared after every reset in 256 cycles, four ways in
+parallel, and every port stays not ready until the clear ends. A single-bit
+error is corrected and written back. An uncorrectable error in any way of a
+set turns a query into a deferral and sets ``STATUS.dir_fatal``.
+
+The macros are single-port, so the pipeline alternates a read slot and a write
+slot and accepts one lookup every two cycles. A lookup whose set matches an
+operation still in flight waits until that operation's write slot has passed.
+No bypass is used. Lines with an open transaction are busy, and the handlers
+keep later requests for a busy line in order in a software queue.
+
+A query from the memory controller is decided within 7 cycles of its port
+register, without contention. The stages are the port register, at most one
+cycle waiting for the read slot, the macro read, SEC-DED correction with the tag
+compare and the match against open transactions, the decision, and the output
+register. The fast path answers a miss with no open transaction, and a local
+read of a line that remote nodes only share. Every other case is deferred to
+the engine as an event.
+
+A transaction is closed by ``TXN_CLOSE``, which is held until every directory
+write issued before it has reached the macros. A query can therefore never
+find a closed transaction together with a directory entry that is not yet
+updated.
+
+2.5 Multicast and ack collection
+--------------------------------
+
+A multicast invalidation carries the sharer bitmap in its header. The router
+delivers it to every node in the product of the set group bits and set member
+bits except its sender, and every receiving node acknowledges, the requester
+included. The expected count is popcount(groups) x popcount(members), less one
+when the home lies in the product, from 0 to 64 in a 7-bit counter. The
+transmit command that sends the invalidation arms the collector before the
+header flit leaves. Acks are counted in hardware and never reach the packet
+buffer. An ack for an entry that is not armed, or with another epoch, is
+dropped and counted. When the count reaches zero, a completion event is queued
+for the engine.
+
+An invalidation is never held behind a busy line. A node that receives an
+invalidation while its own read of the line is outstanding acks at once, and
+the fill that follows serves only the waiting load and is not kept.
+
+2.6 Message classes and events
+------------------------------
+
+Three classes travel on three virtual channels: requests on channel 0,
+forwards and invalidations on channel 1, and responses and acks on channel 2.
+Each class has its own credits, its own row pool and its own event queue. The
+engine is offered events latest class first, and only while every transmit
+queue has room for what a handler sends. A message therefore waits only on
+classes after its own, and responses and acks always sink, so no cycle of
+waits can form between homes. On the south side, the memory controller may
+have at most eight queries unanswered, the query FIFO holds eight, and every
+memory read has its response row reserved when it is sent.
+
+Memory reads and invalidations carry the epoch set by configuration after each
+reset. Read data and acks with another epoch are dropped and counted, so
+replies from before a reset of this block never land in reused rows or
+entries.
+
+3 Memories
+==========
+
+The 15 macros are listed below. All are ASAP7 platform macros with typical
+timing views only, so every figure that rests on them is an estimate.
+
+=============================================  ================  =============  ==================  ============
+Instances                                      Macro             Size (um)      Use                 Protection
+=============================================  ================  =============  ==================  ============
+``u_imem``                                     fakeram7_2048x39  20.33 x 166.6  Instructions, 8 KB  SEC-DED 32+7
+``u_dmem0``, ``u_dmem1``                       fakeram7_2048x39  20.33 x 166.6  Data, 8 KB each     SEC-DED 32+7
+``u_pbuf0`` to ``u_pbuf7`` fakeregfile_128x64  8.36 x 33.6       Packet buffer  None
+``u_dir0`` to ``u_dir3``                       fakeram_256x64    16.72 x 42.0   Directory ways      SEC-DED 57+7
+=============================================  ================  =============  ==================  ============
+
+The macros cover 15,217 um2. The kit's model of the register file has the wrong
+ports and its RAM models merge a write into the old word, so the project has
+its own models of all three in ``macros/``. The byte mask of the register file
+drives each group of eight bit-mask pins from one byte enable. Every macro sits
+behind a wrapper (``sram_``) holding its BIST collar and scan bypass.
+
+4 Clocks, Reset and Modes
+=========================
+
+There is one clock, ``clk``, and no asynchronous domain. The modes and their
+pin settings are given in ``doc/interface.rst`` section 3.3.
+
+``rst_n`` is synchronous and active low. It is registered twice at the west end
+and reaches every unit through a pipelined tree of fixed depth. The functional
+reset is the registered ``rst_n`` or the registered ``bist_mode``. Clock gates
+are ASAP7 ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on their
+test enable.
+
+A reset of this block alone takes both links down. Both sides drop any partial
+packet, zero their credit counts for the other side, and return their full
+free space as credits once the link is up again. The memory controller counts
+queries unanswered at the reset as lost. The directory and open transactions
+are lost, which the system must treat as the loss of this engine's home lines.
+Ready low only stalls a transfer. Only the link-up signals of
+``doc/interface.rst`` section 3.2 take a link down.
+
+A BIST run starts in the first cycle after reset with ``bist_mode`` high and
+clears every pass flag as it starts. ``rst_n`` does not touch the flags, so
+they survive the fall of ``bist_mode`` and can be read in functional mode.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The outline is a strip of about 5:1 between the router on the north and the
+memory controller on the south. The core area is the cell area and the macro
+area over 53% utilization. On the estimate of 6,500 um2 of cells:
+
+.. math::
+
+   A_{core} = (6{,}500 + 15{,}217) / 0.53 = 40{,}980\ \mu m^2,\quad
+   H = \sqrt{A_{core}/5} = 90.5\ \mu m,\quad W = 5H = 453\ \mu m
+
+so the core is near 455 x 91 um. A cell area 20% above or below the estimate
+gives 466 x 93 or 439 x 88 um, and every macro row below still fits. The
+outline is fixed at RTL freeze from the measured cell area.
+
+5.2 Macro placement
+-------------------
+
+The 2048 x 39 macros are 166.6 um long and cannot stand upright in a 91 um
+strip, nor can all three lie end to end along one edge. They are turned 90
+degrees to lie along the long edges with their pin side facing the core. Their
+read-data pins lie along 67 um at one end of that side and their address and
+control pins along 18 um at the other, so the orientation of each follows the
+data flow. The arrangement below has x measured from the west end.
+
+======  ==========  ==========================================  =====================================================
+Edge    x (um)      Macros                                      Reason
+======  ==========  ==========================================  =====================================================
+North   15 to 182   ``u_imem``                                  Fetch path to the engine below
+North   190 to 290  ``u_pbuf0`` to ``u_pbuf7``, mirrored pairs  Under the flit pins, beside the engine
+North   298 to 381  ``u_dir0`` to ``u_dir3``, mirrored pairs    Near the memory interface across the strip
+South   10 to 177   ``u_dmem0``, read data toward x = 179       Load path converges in the middle
+South   181 to 348  ``u_dmem1``, read data toward x = 179       Address driven in two copies
+Middle  100 to 290  none                                        Engine pipeline and register file
+Middle  190 to 381  none                                        Network interface, transaction table
+South   352 to 455  none                                        Memory interface and memory pins
+West    0 to 100    none                                        Clock entry, reset root, BIST controllers, scan ports
+======  ==========  ==========================================  =====================================================
+
+Channels between macros are either at least 14 um wide, so their rows get tap
+cells, or closed to cells. The 4 um gap between the data memories is closed.
+Signals reach the pins over the macros on M5 to M7.
+
+The M4 obstruction of the 2048 x 39 abstract covers the whole macro, pins
+included. After the turn a via on a pin has its long M4 side along the edge,
+inside the obstruction. Pin access of the turned macros is proved on the
+placed design by the router's pin access and a global route, and recorded in
+``runs/``.
+
+5.3 Power grid
+--------------
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh, and the block's
+supply pins are the M9 straps. Vertical straps connect the mesh to the M1 and
+M2 rails and to the upright macros' horizontal M4 supply pins. The turned
+macros' M4 supply pins run north to south, so they are crossed by horizontal
+straps at a pitch of 10 um or less, at least twice over each macro, with
+stacked vias down to M4. Static IR drop is analysed with 3 mW per 2048 x 39,
+1.5 mW per 256 x 64 and 1.2 mW per 128 x 64, and must stay within 3% on each
+rail.
+
+5.4 Clock distribution
+----------------------
+
+The clock enters at the west end. A trunk on M6, the highest horizontal signal
+layer, at double width and spacing, runs along the middle of the strip to its
+centre and branches east and west. No leaf then lies more than about 275 um
+from the branch point, and the clock path to the east end is about 500 um.
+Macro clock pins hang on the register tree. The targets at SS are 40 ps of skew
+and 450 ps of insertion delay, and port registers must arrive within 58.8 ps
+(5% of the period) of the mean arrival.
+
+6 Test
+======
+
+Full scan uses 16 chains of equal length within 5%, each confined to one
+stretch of the strip. Stretch boundaries are chosen by flop count. Chains are
+stitched by location after a first global placement. On the estimate of
+10,000 flops a chain holds about 625 flops and loads in 6.25 us at 100 MHz. In
+``shift`` mode the macros are disabled, and each collar's bypass passes its
+write data to its read data.
+
+Three shared controllers run March C- (10N) in parallel on all 15 macros, one
+for the three 2048 x 39, one for the four 256 x 64 and one for the eight
+128 x 64 with a byte-mask phase. The longest run is 10 x 2048 = 20,480
+accesses plus a short pipeline, under half of the 45,000-cycle limit. Each
+macro has its own pass flag, readable over configuration packets.
+
+7 Budgets
+=========
+
+7.1 Targets
+-----------
+
+The targets of the block are listed below.
+
+=========================  ================================================================
+Target                     Value
+=========================  ================================================================
+Clock                      850 MHz (1,176 ps) at SS, 0.63 V, 100 C, 5% OCV; hold also at FF
+Uncertainty                Setup 35 ps, hold 8 ps
+Port budgets outside       Router 530 ps, memory controller 470 ps, west pins 600 ps
+Utilization at RTL freeze  53%
+SLVT cells                 At most 25%
+Static IR drop             At most 3% per rail
+Scan                       16 chains, lengths within 5%, one stretch each
+Receive and transmit       One flit per cycle
+Directory                  One lookup every 2 cycles, decision within 7 cycles
+Packet-buffer load         One MEM cycle, usable by the second instruction after it
+BIST                       A full run within 45,000 cycles
+=========================  ================================================================
+
+7.2 Path budgets
+----------------
+
+The period is 1,176 ps, with 35 ps of setup uncertainty, 5% OCV on cells and
+nets, and 10% derate on the typical-only macros. The estimates below use SS
+gate delays, about 0.85 ps/um of buffered wire, and the launching register's
+clock-to-output.
+
+======================  ========  ============================================================================================================================
+Path                    Estimate  Content
+======================  ========  ============================================================================================================================
+EX enables              1,020 ps  Forwarding, 32-bit add, region and column decode, arbitration, collar mux, 190 um of wire, macro setup, OCV, uncertainty
+EX macro address        750 ps    As above with a 13-bit add of the low bits and no region decode
+MEM packet-buffer load  820 ps    Macro clock-to-output 240 with derate, 100 um of wire, bypass, source select, alignment, forwarding, setup, OCV, uncertainty
+MEM data-memory stall   900 ps    Macro, wire, bypass, syndrome, its OR, and the hold fanned out to the pipeline enables
+======================  ========  ============================================================================================================================
+
+The EX enable path is the tightest, with about 150 ps left. In-line SEC-DED
+correction of a data-memory load would have needed about 1,210 ps, which is why
+the load uses the raw word and stalls on a nonzero syndrome.
+
+The port budgets leave 1,176 - 530 - 35 = 611 ps inside the block for the
+router ports, 671 ps for the memory controller and 541 ps for the west pins.
+Scan outputs come from stretches as far as 455 um east and need buffered
+wires.
+
+7.3 Size
+--------
+
+Cells are estimated at 48,000 and about 6,500 um2, of which about 10,000 scan
+flops take 3,600 um2. Taps, buffering and the clock tree are included in the
+estimate.
