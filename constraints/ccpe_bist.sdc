@@ -35,6 +35,11 @@ set_case_analysis 1 [get_ports bist_mode]
 set_case_analysis 0 [get_ports test_mode]
 # Flops take their functional data input and clock gates their enable
 set_case_analysis 0 [get_ports scan_en]
+# scan_in reaches only the scan inputs of the first flop of each chain,
+# which scan_en at 0 leaves unselected. The flop's own setup check on its
+# scan input stays in the library whatever scan_en is, so it is cut here
+# for setup. Shift mode times these paths at 10 ns.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # ----------------------------------------------------------------------------
 # Ports by interface, drivers and loads
