@@ -33,3 +33,6 @@ EQUIV_VERSION     := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
 EQUIV_INPUTS      := tools/equivalence.sh
 
 TOOL_VERSIONS     := $(SYNTH_VERSION) | $(LAYOUT_VERSION) | $(SIM_VERSION) | $(EQUIV_VERSION)
+
+# Layout stage logs are failed on constraints that match nothing
+STAGE_LOG_CHECK    = tools/stage_log_check.sh
