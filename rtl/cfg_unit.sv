@@ -270,13 +270,23 @@ module cfg_unit (
     end
 
     // Read value, zero for refused and unmapped reads
-    always_ff @(posedge clk) begin
+    logic [63:0] value_next;
+    logic        value_load;
+
+    assign value_load = take || ((state == MEM_WAIT) && mem_rvalid) || ((state == DIR_WAIT) && dir_res_valid);
+
+    always_comb begin
+        value_next = dir_res_raw;
         if (take) begin
-            value <= in_register ? {32'd0, register_value} : 64'd0;
-        end else if ((state == MEM_WAIT) && mem_rvalid) begin
-            value <= {25'd0, mem_rdata};
-        end else if ((state == DIR_WAIT) && dir_res_valid) begin
-            value <= dir_res_raw;
+            value_next = in_register ? {32'd0, register_value} : 64'd0;
+        end else if (state == MEM_WAIT) begin
+            value_next = {25'd0, mem_rdata};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (value_load) begin
+            value <= value_next;
         end
     end
 

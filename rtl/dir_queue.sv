@@ -43,10 +43,8 @@ module dir_queue #(
             if (do_pop) begin
                 read_pointer <= read_pointer + 1'b1;
             end
-            if (do_push && !do_pop) begin
-                count <= count + 1'b1;
-            end else if (do_pop && !do_push) begin
-                count <= count - 1'b1;
+            if (do_push != do_pop) begin
+                count <= do_push ? count + 1'b1 : count - 1'b1;
             end
         end
     end

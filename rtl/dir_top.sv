@@ -145,16 +145,21 @@ module dir_top (
     // their payload here until the write slot, so it is not piped along.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            command_full   <= 1'b0;
-            command_issued <= 1'b0;
+            command_full <= 1'b0;
         end else if (cmd_valid && cmd_ready) begin
-            command_full   <= 1'b1;
-            command_issued <= 1'b0;
+            command_full <= 1'b1;
         end else if (grant_command) begin
-            command_full   <= command_op[0];
-            command_issued <= 1'b1;
+            command_full <= command_op[0];
         end else if (command_retire) begin
             command_full <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            command_issued <= 1'b0;
+        end else if ((cmd_valid && cmd_ready) || grant_command) begin
+            command_issued <= !(cmd_valid && cmd_ready);
         end
     end
 
@@ -222,10 +227,8 @@ module dir_top (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             prefer_command <= 1'b0;
-        end else if (grant_command) begin
-            prefer_command <= 1'b0;
-        end else if (grant_query) begin
-            prefer_command <= 1'b1;
+        end else if (grant_command || grant_query) begin
+            prefer_command <= !grant_command;
         end
     end
 

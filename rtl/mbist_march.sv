@@ -44,6 +44,8 @@ module mbist_march #(
     logic                 reading;
     logic                 writing;
     logic                 down;
+    logic                 run_ends;
+    logic                 drain_ends;
     logic                 march_read_value;
     logic                 march_write_value;
     logic [LANES-1:0]     lane_we;
@@ -98,15 +100,16 @@ module mbist_march #(
     end
 
     // Run state
+    assign run_ends   = (state == RUN) && (!pair || second) && last_address && (element == LAST_ELEMENT);
+    assign drain_ends = (state == DRAIN) && (count[1:0] == DRAIN_LAST);
+
     always_ff @(posedge clk) begin
         if (!enable) begin
             state <= IDLE;
         end else if (start) begin
             state <= RUN;
-        end else if ((state == RUN) && (!pair || second) && last_address && (element == LAST_ELEMENT)) begin
-            state <= DRAIN;
-        end else if ((state == DRAIN) && (count[1:0] == DRAIN_LAST)) begin
-            state <= DONE;
+        end else if (run_ends || drain_ends) begin
+            state <= run_ends ? DRAIN : DONE;
         end
     end
 

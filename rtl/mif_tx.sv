@@ -168,14 +168,9 @@ module mif_tx (
         if (!rst_n) begin
             gen_active <= 1'b0;
             gen_index  <= 2'd0;
-        end else if (gen_active) begin
-            if (desc_space) begin
-                gen_index  <= gen_index + 2'd1;
-                gen_active <= (gen_index != 2'd3);
-            end
-        end else if (cmd_pop) begin
-            gen_active <= cmd_data[14];
-            gen_index  <= 2'd0;
+        end else if ((gen_active && desc_space) || cmd_pop) begin
+            gen_index  <= gen_active ? gen_index + 2'd1 : 2'd0;
+            gen_active <= gen_active ? (gen_index != 2'd3) : cmd_data[14];
         end
     end
 

@@ -135,15 +135,16 @@ module ni_tx (
 
     // Responses and later classes first
     always_comb begin
-        pick = 2'd0;
+        pick     = 2'd0;
+        pick_cmd = cmd_data[16:0];
         if (cmd_ok[2]) begin
-            pick = 2'd2;
+            pick     = 2'd2;
+            pick_cmd = cmd_data[50:34];
         end else if (cmd_ok[1]) begin
-            pick = 2'd1;
+            pick     = 2'd1;
+            pick_cmd = cmd_data[33:17];
         end
     end
-
-    assign pick_cmd = cmd_data[17*pick +: 17];
 
     always_comb begin
         cmd_pop   = 3'b000;

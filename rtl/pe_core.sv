@@ -522,10 +522,8 @@ module pe_core (
             mem_phase <= PHASE_FIRST;
         end else if (!mem_hold) begin
             mem_phase <= PHASE_FIRST;
-        end else if (mem_phase == PHASE_FIRST && mem_dmem_op) begin
-            mem_phase <= PHASE_WRITE;
-        end else if (mem_phase == PHASE_WRITE) begin
-            mem_phase <= PHASE_REPEAT;
+        end else if ((mem_phase == PHASE_FIRST && mem_dmem_op) || mem_phase == PHASE_WRITE) begin
+            mem_phase <= (mem_phase == PHASE_WRITE) ? PHASE_REPEAT : PHASE_WRITE;
         end
     end
 

@@ -213,10 +213,8 @@ module txn_table #(
             read_pointer  <= '0;
             done_count    <= 7'd0;
         end else begin
-            if (push_count == 2'd2) begin
-                write_pointer <= write_after;
-            end else if (push_count == 2'd1) begin
-                write_pointer <= write_next;
+            if (push_count != 2'd0) begin
+                write_pointer <= (push_count == 2'd2) ? write_after : write_next;
             end
             if (done_pop) begin
                 read_pointer <= advance(read_pointer);
