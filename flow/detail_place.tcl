@@ -13,9 +13,27 @@ source [file join [file dirname [info script]] open_stage.tcl]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_um
 detailed_placement
+
+# Setup repair on placement wires, so that the placed netlist is timed as
+# closely as the clock tree stage will see it
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 improve_placement
 check_placement -verbose
 global_connect
+
+# ------------------------------------------------------------------------------
+# Constraint gaps
+# ------------------------------------------------------------------------------
+# An unconstrained endpoint, an unclocked register or a loop stops the flow.
+# The check waits for this stage because scan inputs are tied until the chains
+# are stitched.
+with_output_to_variable setup_gaps { check_setup -verbose }
+if {[string trim $setup_gaps] ne ""} {
+    puts $setup_gaps
+    error "detail_place: the constraints leave endpoints or clocks unchecked"
+}
 
 # ------------------------------------------------------------------------------
 # Reports
