@@ -373,22 +373,22 @@ queued. Any other ``ACK`` is dropped and counted in ``DROPPED``.
 Configuration packets can be sent at any time, also while the engine is
 stopped. Addresses are byte addresses of 32-bit registers or memory words.
 
-=========================  ======  ==================================================================
+=========================  ======  ===================================================================================
 Address                    Access  Content
-=========================  ======  ==================================================================
+=========================  ======  ===================================================================================
 0x0000_0000 ``CONTROL``    RW      Bit 0 run. Writing 1 starts the engine at ``START_PC``, 0 stops it
 0x0000_0004 ``NODE``       RW      Bits 5:0 this node's number (reset 0)
 0x0000_0008 ``EPOCH``      RW      Bits 3:0 current epoch (reset 0)
 0x0000_000C ``START_PC``   RW      Start address in the instruction memory (reset 0)
 0x0000_0010 ``STATUS``     R       See below
-0x0000_0014 ``DROPPED``    RW      Bits 15:0 dropped acks, 31:16 dropped read data; any write clears
+0x0000_0014 ``DROPPED``    RW      Bits 15:0 dropped acks, 31:16 dropped read data and query replies; any write clears
 0x0000_0018 ``BIST_PASS``  R       Bits 14:0 pass flags, bit 15 a run has ended
 0x0001_0000 + 4i           RW      Instruction word i (0 to 2047), 32 bits, encoded on write
 0x0002_0000 + 4i           RW      Instruction codeword i, raw 39 bits
 0x0003_0000 + 4i           RW      Data word i (0 to 4095), 32 bits, encoded; bank i / 2048
 0x0004_0000 + 4i           RW      Data codeword i, raw 39 bits
 0x0005_0000 + 1024w + 4s   RW      Directory way w, set s, raw 64 bits
-=========================  ======  ==================================================================
+=========================  ======  ===================================================================================
 
 Reads of a memory word return the raw codeword in ``cfg_data`` bits 38:0 (63:0
 for the directory). ``BIST_PASS`` bit order is ``u_imem``, ``u_dmem0``,
@@ -432,10 +432,11 @@ Offset  Name             Access  Content
 0x00C   ``CYCLE``        R       Free-running cycle count
 0x010   ``TX_CMD``       W held  Send a packet to the router (below)
 0x014   ``MEM_CMD``      W held  Send a packet to the memory controller (below)
-0x018   ``QUERY_REPLY``  W held  Bits 2:0 qid; answers a deferred query
+0x018   ``QUERY_REPLY``  W held  Bits 2:0 qid, 4 tag; answers a deferred query
 0x01C   ``HALT``         W       Stops the engine and sets ``STATUS.halted``
 0x020   ``ROW_ALLOC``    R pops  Bit 31 valid, bits 6:0 a row of pool 3
 0x024   ``ROW_FREE``     W held  Bits 6:0 row; returned to its pool
+0x028   ``QUEUE_ROOM``   R       Free entries of each send queue (below)
 0x040   ``TXN_ALLOC``    R pops  Bit 31 valid, bits 5:0 a free entry
 0x044   ``TXN_CLOSE``    W held  Bits 5:0 entry; held until earlier directory writes end
 0x048   ``TXN_MATCH``    W       Address bits 39:8 to match
@@ -459,7 +460,7 @@ Kind      Code  Fields
 RX        0     27:26 channel, 25:19 header row, 18:12 data row, 11 data
 MEM_DATA  1     25:19 row
 ACK_DONE  2     5:0 entry
-QUERY     3     2:0 qid, 3 local write; address in ``EVENT_ADDR``
+QUERY     3     2:0 qid, 3 local write, 4 tag; address in ``EVENT_ADDR``
 ========  ====  ========================================================
 
 Events are offered in class order, latest class first: channel-2 packets,
@@ -489,6 +490,28 @@ A fast-path reply that has been decided goes out ahead of every engine
 packet that has not started, so an engine request made after the decision
 never overtakes the reply.
 
+``QUEUE_ROOM`` gives the free entries of each send queue, from 0 to 4. A read
+sees every command written before it. The fields are listed below, and the
+other bits read as zero.
+
+=====  ==================
+Bits   Queue
+=====  ==================
+2:0    Channel-0 transmit
+6:4    Channel-1 transmit
+10:8   Channel-2 transmit
+14:12  Memory
+=====  ==================
+
+Every qid has a tag bit, which is 0 for the first query taken on that qid
+after reset and toggles with every further query taken on it. A link drop
+leaves the tags unchanged. A ``QUERY`` event carries the tag of its query,
+and ``QUERY_REPLY`` must repeat it. A reply is dropped, and counted in
+``DROPPED`` bits 31:16, when its qid has no query outstanding or its tag
+differs from the tag of the outstanding query. Such a reply answers a query
+that was lost with the link, and the memory controller may have given its qid
+to a new query since.
+
 ``DIR_WRITE`` fields: bits 1:0 way, 4:2 state, 10:5 owner, 31:16 sharers. The
 tag is taken from ``DIR_ADDR``. ``DIR_RESULT``: bit 31 done, 30 hit, 29:28 hit
 way, 27 uncorrectable, 26:24 state, 23:18 owner, 15:0 sharers. Done falls when a
@@ -513,6 +536,7 @@ Transmit, memory send or row free with stores pending    Held in MEM until no st
 Two lookups on one set                                   The second waits until the first's write slot has passed
 Query against an open transaction on its line            Deferred to the engine
 ``TXN_CLOSE`` against a directory write not yet done     The close is held until the write reaches the macro
+Engine reply against a qid reused after a link drop      Dropped and counted, because its tag differs
 Ack against reuse of its entry                           Counted only when armed with the same epoch; else dropped
 Query and read data on ``mem_rsp``                       Taken in arrival order; they share the port
 Configuration write to instruction memory against fetch  The write takes the port; fetch is held one cycle

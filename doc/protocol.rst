@@ -82,7 +82,9 @@ while none are free, although ``TXN_ENTRIES`` is 32.
 Events are offered per class, latest class first (rule S4). An event is
 offered only while the transmit queues of its own class and of later classes
 have room, and the memory queue has room. A full channel-0 transmit queue must not hold back a
-channel-1 or channel-2 event (Section 9, case 1).
+channel-1 or channel-2 event (Section 9, case 1). A request or query that
+waited in a software queue is handled later inside another event, so the
+handlers apply the same rule to it by reading ``QUEUE_ROOM`` (Section 11).
 
 4 Directory States
 ==================
@@ -139,6 +141,12 @@ Any          Busy line  Queued until the transaction closes
 A memory write and the query reply that follows it must reach the memory
 controller in that order, so ``QUERY_REPLY`` uses the memory send queue in
 program order with ``MEM_CMD``.
+
+The reply repeats the qid and the tag of the ``QUERY`` event. A south link
+drop loses the queries in flight, and the memory controller may reuse their
+qids after the link comes up. A reply that the engine writes for a lost query
+then carries the old tag, and the memory interface drops it instead of
+granting the new query.
 
 Allocating a line into a full set first recalls a victim way. The home opens
 a transaction for the victim and one for the new line, multicasts ``INV`` for a
@@ -341,15 +349,18 @@ Decisions the models forced:
 * Every directory write is made inside an open transaction, and engine
   directory commands take effect in program order.
 
-One fault was found in writing the handlers. The requests that waited behind a
-line are handled as soon as it closes, inside the event that closed it, which
-is often a class-2 event. Their forwards and invalidations are then sent
-outside the event gate, and the engine can stall on a held channel-1 command
-while it pops no channel-1 events. Two homes that do this towards each other
-with both channel-1 pools full will deadlock. The engine needs a readable count
-of free entries in each transmit queue and the memory queue, so that a waiting
-request is handled only when its packets fit. The message model does not show
-this fault, because it handles a waiting request as a separate event.
+One fault was found in writing the handlers, and it is fixed. The requests
+that waited behind a line are handled as soon as it closes, inside the event
+that closed it, which is often a class-2 event. Their forwards and
+invalidations were then sent outside the event gate, and the engine could
+stall on a held channel-1 command while it popped no channel-1 events. Two
+homes that did this towards each other with both channel-1 pools full would
+deadlock. The engine now reads the free entries of each transmit queue and of
+the memory queue in ``QUEUE_ROOM``, and a waiting request or query is handled
+only while those queues have the room that the event gate requires for its
+class. Otherwise it stays queued, in order, and is tried again before the
+next event is read. The message model does not show this fault, because it
+handles a waiting request as a separate event.
 
 10 Counterexamples and Bench Tests
 ==================================
@@ -414,17 +425,23 @@ tables below.
 =============  ========================  ==============================================
 Base           Size                      Contents
 =============  ========================  ==============================================
-0x1000_0000    12 bytes                  Free answer reservations, victim pointer, free queue node
+0x1000_0000    16 bytes                  Free answer reservations, victim pointer, free queue node, retry flag
 0x1000_0100    64 bytes per entry        Transaction context (kind, line, requester, rows, flags, way, entry)
 0x1000_1000    4 bytes per row           Owner of each pool-3 row with a memory read outstanding
-0x1000_1200    4 bytes per list          Queue heads, 64 lists (one per entry and a wait list)
+0x1000_1200    4 bytes per list          Queue heads, 64 lists (one per entry, a retry list and a wait list)
 0x1000_1300    4 bytes per list          Queue tails
 0x1000_1400    16 bytes per node         Queue nodes (event, line, next), 128 nodes
 0x1000_4000    down                      Stack
 =============  ========================  ==============================================
 
 An event that finds no free entry, row or answer reservation joins the wait
-list, which is handed to the handlers again whenever a transaction closes.
+list. When a transaction closes, its own queue and then the wait list move to
+the tail of the retry list. The handlers take events from the head of the
+retry list while ``QUEUE_ROOM`` shows the room of the event gate for the
+head's class (Section 3), and the event loop tries again before every read of
+``EVENT``. A close inside a handler run from the retry list only extends the
+list, so the handlers never nest.
+
 ``DATA_S``, ``DATA_E`` and ``WB_ACK`` addressed to this node as a requester are
 not handled, and their rows are freed. The requester side (issuing ``GETS``,
 ``GETM``, ``UPGRADE`` and ``PUTM`` for remote lines, and the single-use fill of

@@ -19,6 +19,7 @@
         .equ HALT,         0x01C
         .equ ROW_ALLOC,    0x020
         .equ ROW_FREE,     0x024
+        .equ QUEUE_ROOM,   0x028
         .equ TXN_ALLOC,    0x040
         .equ TXN_CLOSE,    0x044
         .equ TXN_MATCH,    0x048
@@ -70,6 +71,7 @@
         .equ ANSWERS,      0x000
         .equ VICTIM_NEXT,  0x004
         .equ NODE_FREE,    0x008
+        .equ RETRYING,     0x00C
         .equ CONTEXTS,     0x100
 
 # Offsets from s8 (data memory + 0x1000)
@@ -80,7 +82,11 @@
         .equ NODE_COUNT,   128
 
 # Queue 63 holds events that found no free entry, row or reservation.
+# Queue 62 holds released events that wait for room in the send queues.
         .equ WAIT_LIST,    63
+        .equ RETRY_LIST,   62
+        .equ RETRY_HEAD,   LIST_HEAD + 4 * RETRY_LIST
+        .equ RETRY_TAIL,   LIST_TAIL + 4 * RETRY_LIST
 
 # Context of a transaction entry, 64 bytes
         .equ C_KIND,       0
@@ -130,6 +136,7 @@ start:
         sw      t0, ANSWERS(s11)
         sw      zero, VICTIM_NEXT(s11)
         sw      zero, NODE_FREE(s11)
+        sw      zero, RETRYING(s11)
 
         # empty lists
         li      t0, -1
@@ -157,7 +164,10 @@ start:
 # ----------------------------------------------------------------------------
 
 loop:
-        lw      a0, EVENT(gp)
+        lw      t0, RETRY_HEAD(s8)
+        bltz    t0, 1f
+        jal     ra, retry
+1:      lw      a0, EVENT(gp)
         bgez    a0, loop
         srli    t0, a0, 28
         andi    t0, t0, 7
@@ -604,7 +614,8 @@ request_done:
 # Deferred local queries
 # ----------------------------------------------------------------------------
 
-# a0 event (qid, local write), a1 line address bits 39:8
+# a0 event (qid, local write, tag), a1 line address bits 39:8
+# The reply repeats the qid and tag of the event.
 on_query:
         addi    sp, sp, -40
         sw      ra, 0(sp)
@@ -645,7 +656,7 @@ on_query:
         sw      s1, C_ADDR(s7)
         sw      s10, C_REQ(s7)
         sw      zero, C_FLAGS(s7)
-        andi    t0, s0, 7
+        andi    t0, s0, 0x17
         sw      t0, C_QID(s7)
 
         mv      a0, s1
@@ -665,7 +676,7 @@ on_query:
         li      t0, 2
         beq     t2, t0, 4f
         bnez    s4, 5f
-3:      andi    t0, s0, 7
+3:      andi    t0, s0, 0x17
         sw      t0, QUERY_REPLY(gp)
         sw      s6, TXN_CLOSE(gp)
         j       request_done
@@ -1264,51 +1275,111 @@ enqueue:
         sw      t0, NODES+8(t4)
         ret
 
-# a0 entry. Closes it, then hands its queue and the wait list to the
-# handlers again in order. Both lists are detached first, so an event that
-# has to wait again joins a fresh list.
+# a0 entry. Closes it, then moves its queue and the wait list, in that
+# order, to the retry list and runs that list.
 close_entry:
         addi    sp, sp, -8
         sw      ra, 0(sp)
-        sw      a0, 4(sp)
         sw      a0, TXN_CLOSE(gp)
         slli    t0, a0, 6
         add     t0, t0, s11
         sw      zero, CONTEXTS+C_KIND(t0)
-        jal     ra, drain
+        jal     ra, splice
         li      a0, WAIT_LIST
-        jal     ra, drain
+        jal     ra, splice
+        jal     ra, retry
         lw      ra, 0(sp)
         addi    sp, sp, 8
         ret
 
-# a0 list
-drain:
+# a0 list; its events join the tail of the retry list in order
+splice:
+        slli    t0, a0, 2
+        add     t0, t0, s8
+        lw      t1, LIST_HEAD(t0)
+        bltz    t1, 2f
+        lw      t2, LIST_TAIL(t0)
+        li      t3, -1
+        sw      t3, LIST_HEAD(t0)
+        sw      t3, LIST_TAIL(t0)
+        lw      t4, RETRY_TAIL(s8)
+        sw      t2, RETRY_TAIL(s8)
+        bgez    t4, 1f
+        sw      t1, RETRY_HEAD(s8)
+        ret
+1:      slli    t4, t4, 4
+        add     t4, t4, s8
+        sw      t1, NODES+8(t4)
+2:      ret
+
+# Handles the retry list in order while the send queues have room for the
+# head event. A close inside one of these handlers only extends the list,
+# so the loop does not nest. An event that must wait again joins another
+# list, never this one.
+retry:
+        lw      t0, RETRYING(s11)
+        bnez    t0, 4f
         addi    sp, sp, -8
         sw      ra, 0(sp)
         sw      s0, 4(sp)
-        slli    t0, a0, 2
-        add     t0, t0, s8
-        lw      s0, LIST_HEAD(t0)
-        li      t1, -1
-        sw      t1, LIST_HEAD(t0)
-        sw      t1, LIST_TAIL(t0)
-1:      bltz    s0, 3f
+        li      t0, 1
+        sw      t0, RETRYING(s11)
+1:      lw      s0, RETRY_HEAD(s8)
+        bltz    s0, 3f
+        slli    t1, s0, 4
+        add     t1, t1, s8
+        lw      a0, NODES(t1)
+        jal     ra, has_room
+        beqz    a0, 3f
+
+        # unlink the head and free its node
         slli    t1, s0, 4
         add     t1, t1, s8
         addi    t1, t1, NODES
         lw      a0, 0(t1)
         lw      a1, 4(t1)
         lw      t3, 8(t1)
-        lw      t2, NODE_FREE(s11)
+        sw      t3, RETRY_HEAD(s8)
+        bgez    t3, 2f
+        sw      t3, RETRY_TAIL(s8)
+2:      lw      t2, NODE_FREE(s11)
         sw      t2, 8(t1)
         sw      s0, NODE_FREE(s11)
-        mv      s0, t3
         jal     ra, dispatch
         j       1b
-3:      lw      ra, 0(sp)
+3:      sw      zero, RETRYING(s11)
+        lw      ra, 0(sp)
         lw      s0, 4(sp)
         addi    sp, sp, 8
+4:      ret
+
+# a0 event. Returns nonzero when the send queues have the room that the
+# event gate asks for its class: two free entries in the channel-1 and
+# channel-2 queues and one in the memory queue, and for requests and
+# queries two in the channel-0 queue as well.
+has_room:
+        lw      t0, QUEUE_ROOM(gp)
+        li      t2, 2
+        srli    t1, t0, 12
+        andi    t1, t1, 7
+        beqz    t1, 2f
+        srli    t1, t0, 4
+        andi    t1, t1, 7
+        blt     t1, t2, 2f
+        srli    t1, t0, 8
+        andi    t1, t1, 7
+        blt     t1, t2, 2f
+        srli    t3, a0, 28
+        andi    t3, t3, 7
+        bnez    t3, 1f
+        srli    t3, a0, 26
+        andi    t3, t3, 3
+        bnez    t3, 3f
+1:      andi    t1, t0, 7
+        blt     t1, t2, 2f
+3:      li      a0, 1
+        ret
+2:      li      a0, 0
         ret
 
 # a0 event, a1 line address

@@ -279,10 +279,12 @@ module ccpe #(
     logic         mem_event_ready;
     logic [6:0]   mem_event_row;
     logic [7:0]   qid_live;
+    logic [7:0]   qid_tags;
     logic [255:0] qid_keys;
     logic         reply_valid;
     logic [2:0]   reply_qid;
     logic         read_dropped;
+    logic         reply_dropped;
 
     // BIST
     logic [14:0]  collar_pass;
@@ -413,6 +415,7 @@ module ccpe #(
         .reply_valid   (reply_valid),
         .reply_qid     (reply_qid),
         .qid_live      (qid_live),
+        .qid_tags      (qid_tags),
         .qid_keys      (qid_keys),
         .read_dropped  (read_dropped)
     );
@@ -434,9 +437,11 @@ module ccpe #(
         .fp_id         (fp_id),
         .fp_key        (fp_key),
         .qid_live      (qid_live),
+        .qid_tags      (qid_tags),
         .qid_keys      (qid_keys),
         .reply_valid   (reply_valid),
         .reply_qid     (reply_qid),
+        .reply_dropped (reply_dropped),
         .rd_valid      (ms_rd_valid),
         .rd_row        (ms_rd_row),
         .rd_flit       (ms_rd_flit),
@@ -473,6 +478,7 @@ module ccpe #(
         .dir_ready     (dir_ready),
         .ack_dropped   (ack_dropped),
         .read_dropped  (read_dropped),
+        .reply_dropped (reply_dropped),
         .bist_pass     (bist_pass),
         .bist_ended    (bist_ended),
         .mem_valid     (cfg_mem_valid),
@@ -531,6 +537,7 @@ module ccpe #(
         .df_ready          (df_ready),
         .df_id             (df_id),
         .df_write          (df_write),
+        .qid_tags          (qid_tags),
         .qid_keys          (qid_keys),
         .txq_valid         (txq_valid),
         .txq_data          (txq_data),

@@ -32,6 +32,7 @@ module cfg_unit (
     input  logic         dir_ready,
     input  logic         ack_dropped,
     input  logic         read_dropped,
+    input  logic         reply_dropped,
     input  logic [14:0]  bist_pass,
     input  logic         bist_ended,
 
@@ -184,7 +185,12 @@ module cfg_unit (
         end
     end
 
-    // Drop counters stop at their maximum
+    // Drop counters stop at their maximum. Read data and engine replies
+    // share the upper half and can be dropped in the same cycle.
+    logic [16:0] reads_total;
+
+    assign reads_total = {1'b0, reads_dropped} + {16'd0, read_dropped} + {16'd0, reply_dropped};
+
     always_ff @(posedge clk) begin
         if (!rst_n || (register_write && (register_index == 3'd5))) begin
             acks_dropped  <= 16'd0;
@@ -193,8 +199,8 @@ module cfg_unit (
             if (ack_dropped && (acks_dropped != 16'hFFFF)) begin
                 acks_dropped <= acks_dropped + 16'd1;
             end
-            if (read_dropped && (reads_dropped != 16'hFFFF)) begin
-                reads_dropped <= reads_dropped + 16'd1;
+            if (read_dropped || reply_dropped) begin
+                reads_dropped <= reads_total[16] ? 16'hFFFF : reads_total[15:0];
             end
         end
     end

@@ -43,6 +43,7 @@ module mif_rx (
     input  logic         reply_valid,
     input  logic [2:0]   reply_qid,
     output logic [7:0]   qid_live,
+    output logic [7:0]   qid_tags,
     output logic [255:0] qid_keys,
 
     // Dropped read data
@@ -279,6 +280,17 @@ module mif_rx (
         end
 
         assign qid_keys[32*q +: 32] = key;
+
+        // The tag survives a link drop, so a reply that the engine writes
+        // for a lost query no longer matches once the qid is reused. It
+        // starts at one, so the first query on a qid carries zero.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                qid_tags[q] <= 1'b1;
+            end else if (load) begin
+                qid_tags[q] <= !qid_tags[q];
+            end
+        end
 
         always_ff @(posedge clk) begin
             if (!rst_n || !link_ok) begin

@@ -28,9 +28,11 @@ module mif_tx (
 
     // Query table
     input  logic [7:0]   qid_live,
+    input  logic [7:0]   qid_tags,
     input  logic [255:0] qid_keys,
     output logic         reply_valid,
     output logic [2:0]   reply_qid,
+    output logic         reply_dropped,
 
     // Packet-buffer reads
     output logic         rd_valid,
@@ -94,6 +96,8 @@ module mif_tx (
     logic        choose;
     logic        engine_reply;
     logic [2:0]  engine_id;
+    logic        engine_tag;
+    logic        engine_stale;
     logic        fp_live;
     logic        engine_live;
     logic        reply_fast;
@@ -105,8 +109,9 @@ module mif_tx (
     assign choose       = !gen_active && desc_space && link_ok && !flushing;
     assign engine_reply = cmd_data[16];
     assign engine_id    = cmd_data[2:0];
+    assign engine_tag   = cmd_data[4];
     assign fp_live      = qid_live[fp_id];
-    assign engine_live  = qid_live[engine_id];
+    assign engine_live  = qid_live[engine_id] && (qid_tags[engine_id] == engine_tag);
 
     // A fast-path reply goes straight to the port register when nothing is
     // queued ahead of it, which keeps the query decision within its budget.
@@ -119,12 +124,14 @@ module mif_tx (
                       && !desc_valid && !flit_valid && !read_back && !reply_back;
     assign bypass      = bypass_open && port_free;
 
-    // Replies to queries lost with the link are dropped. Engine replies come
-    // through the memory queue, so none overtakes a write sent before it.
+    // Replies to queries lost with the link are dropped, and so are engine
+    // replies whose qid has been reused since. Engine replies come through
+    // the memory queue, so none overtakes a write sent before it.
     always_comb begin
-        fp_ready    = 1'b0;
-        cmd_pop     = 1'b0;
-        reply_valid = 1'b0;
+        fp_ready     = 1'b0;
+        cmd_pop      = 1'b0;
+        engine_stale = 1'b0;
+        reply_valid  = 1'b0;
         reply_qid   = fp_id;
         reply_fast  = 1'b0;
         desc_push   = 1'b0;
@@ -136,7 +143,8 @@ module mif_tx (
             desc_push = desc_space;
             desc_in   = {1'b0, 1'b0, gen_free && (gen_index == 2'd3), gen_index, gen_drow};
         end else if (!link_ok) begin
-            cmd_pop = cmd_valid && engine_reply;
+            cmd_pop      = cmd_valid && engine_reply;
+            engine_stale = cmd_valid && engine_reply;
         end else if (bypass) begin
             fp_ready    = 1'b1;
             reply_valid = 1'b1;
@@ -150,8 +158,9 @@ module mif_tx (
                 desc_in     = {1'b1, 1'b0, 1'b0, 2'd0, 7'd0};
             end
         end else if (choose && cmd_valid && engine_reply) begin
-            cmd_pop   = engine_live ? !reply_claimed : 1'b1;
-            reply_qid = engine_id;
+            cmd_pop      = engine_live ? !reply_claimed : 1'b1;
+            engine_stale = !engine_live;
+            reply_qid    = engine_id;
             if (engine_live && !reply_claimed) begin
                 reply_valid = 1'b1;
                 desc_push   = 1'b1;
@@ -178,6 +187,14 @@ module mif_tx (
         if (!gen_active && cmd_pop) begin
             gen_drow <= cmd_data[13:7];
             gen_free <= cmd_data[15];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reply_dropped <= 1'b0;
+        end else begin
+            reply_dropped <= engine_stale;
         end
     end
 

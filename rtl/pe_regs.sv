@@ -43,6 +43,7 @@ module pe_regs #(
     output logic         df_ready,
     input  logic [2:0]   df_id,
     input  logic         df_write,
+    input  logic [7:0]   qid_tags,
     input  logic [255:0] qid_keys,
 
     // Transmit and memory command queues
@@ -126,6 +127,7 @@ module pe_regs #(
     localparam logic [9:0] R_QUERY_REPLY = 10'd6;
     localparam logic [9:0] R_ROW_ALLOC   = 10'd8;
     localparam logic [9:0] R_ROW_FREE    = 10'd9;
+    localparam logic [9:0] R_QUEUE_ROOM  = 10'd10;
     localparam logic [9:0] R_TXN_ALLOC   = 10'd16;
     localparam logic [9:0] R_TXN_CLOSE   = 10'd17;
     localparam logic [9:0] R_TXN_MATCH   = 10'd18;
@@ -252,7 +254,7 @@ module pe_regs #(
         .scan_en    (scan_en),
         .flush      (1'b0),
         .push       ((write_mem || write_reply) && transfer),
-        .push_data  (write_reply ? {1'b1, 13'd0, reg_wdata[2:0]} : {1'b0, reg_wdata[15:0]}),
+        .push_data  (write_reply ? {1'b1, 11'd0, reg_wdata[4], 1'b0, reg_wdata[2:0]} : {1'b0, reg_wdata[15:0]}),
         .pop        (memq_pop),
         .valid      (memq_valid),
         .head       (memq_data),
@@ -264,6 +266,20 @@ module pe_regs #(
     // Channel 3 has no queue, and its commands are dropped
     assign txq_full[3] = 1'b0;
     assign memq_full   = (memq_count == 3'(CMD_DEPTH));
+
+    // Free entries, as the queues will hold them after this cycle
+    logic [15:0] queue_room;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            queue_room <= {1'b0, 3'(CMD_DEPTH), 1'b0, 3'(CMD_DEPTH), 1'b0, 3'(CMD_DEPTH), 1'b0, 3'(CMD_DEPTH)};
+        end else begin
+            queue_room <= {1'b0, 3'(CMD_DEPTH) - memq_count_next,
+                           1'b0, 3'(CMD_DEPTH) - txq_count_next[8:6],
+                           1'b0, 3'(CMD_DEPTH) - txq_count_next[5:3],
+                           1'b0, 3'(CMD_DEPTH) - txq_count_next[2:0]};
+        end
+    end
 
     // ========================================================================
     // Row pools
@@ -294,7 +310,7 @@ module pe_regs #(
     // ========================================================================
     // Entry: {kind, a, b, data}. Receive events hold the header row in a and
     // the data row in b. MEM_DATA holds the row in a, ACK_DONE the entry in
-    // a, and QUERY the local-write bit and qid in a.
+    // a, and QUERY the tag, local-write bit and qid in a.
     logic [2:0]  event_push;
     logic [50:0] event_in;
     logic [2:0]  event_pop;
@@ -328,7 +344,7 @@ module pe_regs #(
             event_push[0] = 1'b1;
         end else if (df_valid && df_ready) begin
             event_push[0]  = 1'b1;
-            event_in[16:0] = {KIND_QUERY, 3'd0, df_write, df_id, 7'd0, 1'b0};
+            event_in[16:0] = {KIND_QUERY, 2'd0, qid_tags[df_id], df_write, df_id, 7'd0, 1'b0};
         end
 
         event_in[33:17] = rx_entry;
@@ -477,7 +493,7 @@ module pe_regs #(
                 KIND_RX:       event_word = {1'b1, 1'b0, KIND_RX, offer_class, offer_entry[14:8], offer_entry[7:1], offer_entry[0], 11'd0};
                 KIND_MEM_DATA: event_word = {1'b1, 1'b0, KIND_MEM_DATA, 2'd0, offer_entry[14:8], 19'd0};
                 KIND_ACK_DONE: event_word = {1'b1, 1'b0, KIND_ACK_DONE, 22'd0, offer_entry[13:8]};
-                default:       event_word = {1'b1, 1'b0, KIND_QUERY, 24'd0, offer_entry[11:8]};
+                default:       event_word = {1'b1, 1'b0, KIND_QUERY, 23'd0, offer_entry[12:8]};
             endcase
         end
     end
@@ -653,6 +669,7 @@ module pe_regs #(
             R_NODE:       reg_rdata = {20'd0, epoch, 2'd0, node};
             R_CYCLE:      reg_rdata = cycle;
             R_ROW_ALLOC:  reg_rdata = {own_ok, 24'd0, own_row};
+            R_QUEUE_ROOM: reg_rdata = {16'd0, queue_room};
             R_TXN_ALLOC:  reg_rdata = {txn_alloc_valid, 25'd0, txn_alloc_entry};
             R_TXN_RESULT: reg_rdata = {match_hit, 25'd0, match_entry};
             R_DIR_RESULT: begin
