@@ -86,7 +86,7 @@ ev_query:
         sw      t0, V_QUERY(s1)
         andi    t0, s4, M_REPLY
         beqz    t0, 1f
-        andi    t1, a0, 7
+        andi    t1, a0, 0x17
         sw      t1, QREPLY(s0)
 1:
         lw      a5, CYCLE(s0)
