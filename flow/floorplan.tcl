@@ -100,7 +100,26 @@ foreach {pattern edge west_x orientation read_toward} $turned_macros {
 # ------------------------------------------------------------------------------
 # Upright macro rows
 # ------------------------------------------------------------------------------
-# Pins of an R0 macro face west and those of an MY macro face east.
+# x of the centre of a macro's first signal pin, in database units
+proc pin_column {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+            set box [$iterm getBBox]
+            return [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    error "floorplan: [$inst getName] has no signal pin"
+}
+set m5_track [track_step M5 x]
+
+# Pins of an R0 macro face west and those of an MY macro face east. Every pin
+# column goes midway between two M5 tracks. On a track, or 0.008 um off one,
+# the access vias came within spacing of the ends of the macro's own M4
+# supply stripes, and the router left about 300 violations along the edge.
+# Two macros that stand back to back therefore keep a joint of 0.05 to 0.1 um,
+# wide enough for the spacing of their M1 to M4 obstructions.
+set joint_um 0.1
+set least_joint_um 0.05
 foreach {master_name edge west_x east_x style} $upright_rows {
     set insts [macros_of $master_name]
     set count [llength $insts]
@@ -109,22 +128,34 @@ foreach {master_name edge west_x east_x style} $upright_rows {
     set pairs  [expr {$count / 2}]
     set spare  [expr {$east_x - $west_x - $count * $width}]
     if {$style eq "back_to_back"} {
-        set gap [expr {$spare / ($pairs - 1)}]
+        set gap [expr {($spare - $pairs * $joint_um) / ($pairs - 1)}]
         set orientations {R0 MY}
     } else {
-        set gap [expr {$spare / $pairs}]
+        set gap [expr {($spare - ($pairs - 1) * $joint_um) / $pairs}]
         set orientations {MY R0}
     }
     set y [expr {$edge eq "north" ? $core_top - $height : 0.0}]
+    set east_end 0.0
     for {set i 0} {$i < $count} {incr i} {
         set pair [expr {$i / 2}]
         set side [expr {$i % 2}]
-        if {$style eq "back_to_back"} {
-            set x [expr {$west_x + $pair * (2 * $width + $gap) + $side * $width}]
+        set inst [lindex $insts $i]
+        if {$style eq "back_to_back" && $side == 1} {
+            set x [expr {$east_end + $least_joint_um}]
+            set direction 1
+        } elseif {$style eq "back_to_back"} {
+            set x [expr {$west_x + $pair * (2 * $width + $joint_um + $gap)}]
+            set direction 0
         } else {
-            set x [expr {$west_x + $pair * (2 * $width + $gap) + $side * ($width + $gap)}]
+            set x [expr {$west_x + $pair * (2 * $width + $gap + $joint_um) + $side * ($width + $gap)}]
+            set direction 0
         }
-        place_at [lindex $insts $i] $x $y [lindex $orientations $side]
+        place_at $inst $x $y [lindex $orientations $side]
+        set dx [on_track_shift [expr {[pin_column $inst] - [lindex $m5_track 1] / 2}] $m5_track $direction]
+        set x [expr {$x + double($dx) / $dbu}]
+        $inst setPlacementStatus PLACED
+        place_at $inst $x $y [lindex $orientations $side]
+        set east_end [expr {$x + $width}]
     }
     puts [format "%s: %d macros, channels %.2f um, %s" $master_name $count $gap $style]
 }
@@ -227,16 +258,32 @@ foreach port [get_ports *] {
     }
 }
 
+# North and south pins lie on M5 tracks clear of the M5 straps, which run to
+# the die edge. A pin on a strap left a short or a spacing fault there.
+lassign [track_step M5 x] track_offset track_pitch
+set track_offset [expr {double($track_offset) / $dbu}]
+set track_pitch  [expr {double($track_pitch) / $dbu}]
+lassign $strap_m5 strap_width strap_spacing strap_pitch strap_offset
+set strap_clearance 0.1
+
 set core_width [expr {double([$core xMax]) / $dbu}]
 foreach edge {north south} {
     lassign [dict get $pin_stretch_um $edge] start end
+    set free {}
+    for {set x [expr {$track_offset + ceil(($start - $track_offset) / $track_pitch) * $track_pitch}]} \
+        {$x <= $end} {set x [expr {$x + $track_pitch}]} {
+        set into_pair [expr {fmod($x - $strap_offset + $strap_clearance, $strap_pitch)}]
+        if {$into_pair > 2 * $strap_width + $strap_spacing + 2 * $strap_clearance} {
+            lappend free $x
+        }
+    }
     set ports [dict get $edge_ports $edge]
-    set pitch [expr {($end - $start) / [llength $ports]}]
+    set step [expr {double([llength $free]) / [llength $ports]}]
     set y [expr {$edge eq "north" ? $core_top : 0.0}]
     set i 0
     foreach port $ports {
-        place_pin -pin_name $port -layer [dict get $pin_layers $edge] \
-            -location [list [expr {$start + ($i + 0.5) * $pitch}] $y] -force_to_die_boundary
+        set x [lindex $free [expr {int(($i + 0.5) * $step)}]]
+        place_pin -pin_name $port -layer [dict get $pin_layers $edge] -location [list $x $y] -force_to_die_boundary
         incr i
     }
 }

@@ -21,6 +21,15 @@ LAYOUT_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 LAYOUT_COMMON   = flow/settings.tcl flow/libraries.tcl
 STAGE_COMMON    = $(LAYOUT_COMMON) flow/open_stage.tcl
+CORNER_COMMON   = flow/settings.tcl flow/open_corners.tcl
+
+FINAL_DIR      ?= $(patsubst %/layout,%/final,$(LAYOUT_DIR))
+FINAL_DB        = $(FINAL_DIR)/ccpe.odb
+FINAL_DEF       = $(FINAL_DIR)/ccpe.def
+FINAL_NETLIST   = $(FINAL_DIR)/ccpe.v
+FINAL_GDS       = $(FINAL_DIR)/ccpe.gds
+CELL_GDS        = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KLAYOUT        ?= klayout
 
 LAYOUT_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) \
                   RESULTS_DIR=$(LAYOUT_DIR) \
@@ -28,6 +37,7 @@ LAYOUT_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) \
                   NETLIST=$(LAYOUT_NETLIST) \
                   SDC_FILE=$(LAYOUT_SDC) \
                   MACRO_LEFS="$(MACRO_LEFS)" \
+                  FINAL_DIR=$(FINAL_DIR) \
                   NUM_CORES=$(LAYOUT_CORES)
 
 # ------------------------------------------------------------------------------
@@ -38,12 +48,14 @@ define layout_stage
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
 	$(LAYOUT_ENV) $(PNR) $(1) > $(LAYOUT_LOGS)/$(2).log 2>&1 || \
 		{ tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
+	$(STAGE_LOG_CHECK) $(LAYOUT_LOGS)/$(2).log
 	@grep -h -E '^(outline|macro |scan_|Design area|worst slack|tns)' $(LAYOUT_LOGS)/$(2).log || true
 endef
 
 .PHONY: layout-floorplan layout-grid layout-scan-swap layout-global-place \
         layout-scan-stitch layout-place layout-check layout-check-case \
-        layout-picture layout-clean
+        layout-clock-tree layout-global-route layout-detail-route layout-final \
+        layout-clock-report layout-clock-report-case layout-picture layout-clean
 
 layout-floorplan:    $(LAYOUT_DIR)/1_floorplan.odb
 layout-grid:         $(LAYOUT_DIR)/2_power_grid.odb
@@ -51,6 +63,10 @@ layout-scan-swap:    $(LAYOUT_DIR)/3_scan_swap.odb
 layout-global-place: $(LAYOUT_DIR)/4_global_place.odb
 layout-scan-stitch:  $(LAYOUT_DIR)/5_scan_stitch.odb
 layout-place:        $(LAYOUT_DIR)/6_detail_place.odb
+layout-clock-tree:   $(LAYOUT_DIR)/7_clock_tree.odb
+layout-global-route: $(LAYOUT_DIR)/8_global_route.odb
+layout-detail-route: $(LAYOUT_DIR)/9_detail_route.odb
+layout-final:        $(FINAL_GDS)
 
 # ------------------------------------------------------------------------------
 # Turned macro abstract
@@ -80,6 +96,54 @@ $(LAYOUT_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/4_global_pla
 
 $(LAYOUT_DIR)/6_detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/5_scan_stitch.odb $(STAGE_COMMON)
 	$(call layout_stage,flow/detail_place.tcl,6_detail_place)
+
+$(LAYOUT_DIR)/7_clock_tree.odb: flow/clock_tree.tcl $(LAYOUT_DIR)/6_detail_place.odb $(CORNER_COMMON)
+	$(call layout_stage,flow/clock_tree.tcl,7_clock_tree)
+
+$(LAYOUT_DIR)/8_global_route.odb: flow/global_route.tcl $(LAYOUT_DIR)/7_clock_tree.odb $(CORNER_COMMON)
+	$(call layout_stage,flow/global_route.tcl,8_global_route)
+
+$(LAYOUT_DIR)/9_detail_route.odb: flow/detail_route.tcl $(LAYOUT_DIR)/8_global_route.odb $(CORNER_COMMON)
+	$(call layout_stage,flow/detail_route.tcl,9_detail_route)
+
+# ------------------------------------------------------------------------------
+# Final database, netlist and GDS
+# ------------------------------------------------------------------------------
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: flow/finish.tcl $(LAYOUT_DIR)/9_detail_route.odb $(CORNER_COMMON)
+	@mkdir -p $(FINAL_DIR)
+	$(call layout_stage,flow/finish.tcl,10_finish)
+
+$(FINAL_GDS): flow/stream_gds.py $(FINAL_DEF) $(MACRO_ABSTRACT)
+	$(KLAYOUT) -zz -r flow/stream_gds.py \
+		-rd design=$(FINAL_DEF) -rd output=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(LAYOUT_LEFS)" -rd cells="$(CELL_GDS)" -rd empty='fakeram.*|fakeregfile.*' \
+		> $(LAYOUT_LOGS)/11_stream_gds.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/11_stream_gds.log; exit 1; }
+	@tail -n 3 $(LAYOUT_LOGS)/11_stream_gds.log
+
+# ------------------------------------------------------------------------------
+# Clock targets
+# ------------------------------------------------------------------------------
+# Skew and insertion delay at the slow corner and the port register window at
+# every corner, on the routed block with extracted wires. The port registers
+# are those of the functional mode as signed off, so the scan controls stay
+# under case analysis here.
+CLOCK_REPORT    = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
+                  SDC_FILE=$(LAYOUT_SDC) NUM_CORES=$(LAYOUT_CORES) CLOCK_STAGE=ccpe CLOCK_PARASITICS=extracted \
+                  $(PNR) scripts/clock_report.tcl
+
+layout-clock-report: $(FINAL_DB)
+	$(CLOCK_REPORT) > $(LAYOUT_LOGS)/clock_report.log 2>&1 || \
+		{ grep -E '^(corner|  |PASS|FAIL|INFO|clock report|Error)' $(LAYOUT_LOGS)/clock_report.log; exit 1; }
+	@grep -E '^(corner|  |PASS|FAIL|INFO|clock report)' $(LAYOUT_LOGS)/clock_report.log
+
+# One port register clocked about 100 ps late must fail the report.
+layout-clock-report-case: $(FINAL_DB)
+	@if CLOCK_CASE=tests/cases/clock_late_port_register.tcl $(CLOCK_REPORT) > $(LAYOUT_LOGS)/clock_report_case.log 2>&1 \
+		|| ! grep -q 'target(s) missed' $(LAYOUT_LOGS)/clock_report_case.log; then \
+		grep -E '^(PASS|FAIL|Error)' $(LAYOUT_LOGS)/clock_report_case.log; echo "layout-clock-report-case: the late register was not caught"; exit 1; \
+	else \
+		grep -E '^FAIL' $(LAYOUT_LOGS)/clock_report_case.log; echo "layout-clock-report-case: the late register failed as it must"; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Checks and picture

@@ -78,10 +78,19 @@ set west_pin_pitch_um 1.0
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
+# Clock nets above the leaves (the trunk and the upper tree) are held to M6
+# and M7, so the trunk runs east on M6, the highest horizontal signal layer.
 set signal_layers     M1-M7
-set clock_layers      M4-M7
+set clock_layers      M6-M7
 set supply_layers     {M8 M9}
 set route_adjustment  0.25
+
+# M5 to M7 hold no cell pins, so the routing stages keep a smaller share of
+# their tracks in reserve there. With 0.25 on every layer the global route
+# ran 1,464 tracks over the reserve in the channel between the packet buffers
+# and u_dmem1, all of them on free tracks.
+set upper_layers      M5-M7
+set upper_adjustment  0.10
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -138,3 +147,59 @@ set place_seed          1
 set max_fanout          24
 set max_wire_um         100.0
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ------------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------------
+# From the clock tree on, setup and hold are repaired at both corners together.
+set timing_corners      {slow SS fast FF}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Targets at the slow corner in ps. The builder aims at half the skew target,
+# because a tree built to 30 ps measured 40 ps once routed, most of it on the
+# branches behind clock gates. Clock pins are held to the sign-off slew limit.
+# Clock wires are estimated on M5, because the platform's default of
+# 51 ohm/um overstates a tree on the upper layers.
+set clock_port          clk
+set clock_skew_ps       40.0
+set clock_insertion_ps  450.0
+set port_window_ps      58.8
+set clock_build_skew_ps 20.0
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_sink_slew_ps  60.0
+set trunk_rule          clock_trunk
+set trunk_layers        {M6 M7}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# Routing moved hold by up to 5 ps after the last repair, so hold repair keeps
+# 10 ps in hand above the 8 ps uncertainty.
+set setup_margin_ps     5.0
+set hold_margin_ps      10.0
+set hold_buffer_percent 30
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Detailed routing starts only on a global route with no edge short of tracks
+# and with setup within route_min_slack_ps of closure.
+set route_iterations    100
+set route_min_slack_ps  -60.0
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+# Every threshold has its own fillers, because a gap takes the implant of the
+# cells beside it.
+set fill_masters        {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set fill_cells          {}
+foreach flavour $vt_flavours {
+    foreach master $fill_masters {
+        lappend fill_cells ${master}_ASAP7_75t_$flavour
+    }
+}
