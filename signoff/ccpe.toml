@@ -5,10 +5,14 @@ include = "signoff/ccpe.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A copy of a finished run can be judged with -D build=FOLDER
+[vars]
+build = "build/ccpe"
+
 [files]
-synth = "build/ccpe/synth/ccpe.v"
-def   = "build/ccpe/final/ccpe.def"
-gds   = "build/ccpe/final/ccpe.gds"
+synth = "$build/synth/ccpe.v"
+def   = "$build/final/ccpe.def"
+gds   = "$build/final/ccpe.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -35,7 +39,7 @@ sdc  = ["constraints/ccpe_bist.sdc"]
 # sign-off read the same derived file.
 [[macro]]
 name  = "fakeram7_2048x39"
-lef   = "build/ccpe/layout/abstract/fakeram7_2048x39.lef"
+lef   = "$build/layout/abstract/fakeram7_2048x39.lef"
 model = ["macros/fakeram7_2048x39.sv", "macros/macro_fault.sv"]
 
 [[macro]]
