@@ -354,7 +354,7 @@ into free write cycles. Loads see every store that came before them.
 7 Transaction Table and Ack Collector
 =====================================
 
-The table holds ``TXN_ENTRIES`` entries (32 in this build). The engine
+The table holds ``TXN_ENTRIES`` entries (16 in this build). The engine
 allocates an entry, opens it with a line address, and closes it. An open
 entry makes its line busy: the fast path defers queries on it, and
 ``TXN_MATCH`` finds it.

@@ -53,8 +53,9 @@ Common             ``sram_``, ``secded_``  Macro wrappers with collars, SEC-DED 
 =================  ======================  ===========================================================
 
 ``TXN_ENTRIES`` sets the number of concurrent transactions, and so the number
-of concurrent multicast invalidations. It is 32 in this build and may be set
-from 16 to 48. It moves the cell count more than any other parameter.
+of concurrent multicast invalidations. It may be set from 16 to 48 and moves
+the cell count more than any other parameter. It is 16 in this build, the
+value whose placed cell count comes nearest the estimate of section 7.3.
 
 2.1 Engine pipeline
 -------------------
@@ -391,3 +392,15 @@ wires.
 Cells are estimated at 48,000 and about 6,500 um2, of which about 10,000 scan
 flops take 3,600 um2. Taps, buffering and the clock tree are included in the
 estimate.
+
+The first synthesis measured about 231 logic cells for each transaction
+entry (39,835 cells at 16 entries, 43,178 at 32 and 47,233 at 48). With 32
+entries the design held 50,030 cells and 2,343 tap cells after detailed
+placement, 52,373 in all, and 57,659 cells and the taps once the clock tree,
+the hold buffers and the port buffers were in. Each entry costs about 250
+placed cells, so 16 entries come nearest 48,000 as placed, at about 48,400
+cells with taps. The clock tree, hold and port buffering then add some 7,000
+cells more, so the routed block is above the estimate even at 16 entries. The
+cause is the register count (about 11,700 scan flops, against 10,000
+estimated), about 3,000 hold buffers for the macro pins and a scan-enable
+tree of some 750 buffers.

@@ -2,7 +2,7 @@
 // ccpe.sv : coherence protocol engine top level
 // ============================================================================
 module ccpe #(
-    parameter int TXN_ENTRIES = 32
+    parameter int TXN_ENTRIES = 16
 ) (
     // North, router link
     input  logic         net_rx_valid,
