@@ -22,9 +22,9 @@ if {[info commands set_thread_count] ne "" && [info exists ::env(NUM_CORES)]} {
 # ------------------------------------------------------------------------------
 # The core is (cells + macros) / utilization at an aspect of 5:1. The cell
 # area counts the flops as scan flops, because the outline must hold the
-# design after the scan swap. It is the estimate until the RTL freeze, when
-# the measured area of the synthesized netlist replaces it.
-set cell_area_um2    6500.0
+# design after the scan swap. It was measured at the RTL freeze (7b18bfc): 7,098
+# um2 of cells and taps after the scan swap, against the estimate of 6,500.
+set cell_area_um2    7098.0
 set macro_area_um2   15217.0
 set utilization      0.53
 set aspect           5.0
@@ -64,6 +64,13 @@ set upright_rows {
 set macro_halo_um      2.0
 set min_channel_um    14.0
 set tap_distance_um   25.0
+
+# A neck is a stretch where north and south macros leave less than
+# neck_height_um between them. Placement keeps neck_free_um of its rows'
+# height free of cells on average, for the wires to the east end. Run 8 put
+# 810 gcell edges over the reserve in the 24 um of rows under u_dir1.
+set neck_height_um    40.0
+set neck_free_um      18.0
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -157,30 +164,37 @@ set timing_corners      {slow SS fast FF}
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# Targets at the slow corner in ps. The builder aims at half the skew target,
-# because a tree built to 30 ps measured 40 ps once routed, most of it on the
-# branches behind clock gates. Clock pins are held to the sign-off slew limit.
+# Targets at the slow corner in ps. The builder aims well under the skew
+# target, because routing added 20 to 25 ps to trees built to 20 ps, most of
+# it on the branches behind clock gates and on the macro clock pins in closed
+# channels. Clock pins are held to the sign-off slew limit.
 # Clock wires are estimated on M5, because the platform's default of
 # 51 ohm/um overstates a tree on the upper layers.
 set clock_port          clk
 set clock_skew_ps       40.0
 set clock_insertion_ps  450.0
 set port_window_ps      58.8
-set clock_build_skew_ps 20.0
+set clock_build_skew_ps 12.0
 set clock_wire_layer    M5
 set clock_root_buffer   BUFx24_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_sink_slew_ps  60.0
+
+# Leaf clusters span at most clock_leaf_span_um. The gated flit
+# entries of u_ni_tx spread over 200 um, and their leaves of up to 47 um
+# through the neck came out 25 ps later once routed.
+set clock_leaf_span_um  20.0
 set trunk_rule          clock_trunk
 set trunk_layers        {M6 M7}
 
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Routing moved hold by up to 5 ps after the last repair, so hold repair keeps
-# 10 ps in hand above the 8 ps uncertainty.
+# Routing and extraction took 6.4 ps of hold after the last repair (run 8,
+# +10.3 ps at global route and +3.9 ps extracted), so hold repair keeps 16 ps
+# in hand above the 8 ps uncertainty.
 set setup_margin_ps     5.0
-set hold_margin_ps      10.0
+set hold_margin_ps      16.0
 set hold_buffer_percent 30
 
 # ------------------------------------------------------------------------------
