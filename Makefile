@@ -139,7 +139,38 @@ sim:
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) checks
+
+# ----------------------------------------------------------------------------
+# Project checks on the routed block
+# ----------------------------------------------------------------------------
+# The targets that the sign-off command does not measure: scan shift through
+# every chain, known control outputs after reset, the SLVT share, clock skew
+# and insertion, and each macro's paths in func and bist apart. Each check
+# also runs on its bad case, which must fail.
+MACRO_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
+               MACRO_STAGE=ccpe MACRO_PARASITICS=extracted
+
+.PHONY: checks macro-report macro-report-case
+checks: $(FINAL_GDS)
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt
+	bash scripts/xcheck.sh $(FINAL_NETLIST)
+	python3 scripts/check_vt.py $(FINAL_DEF)
+	$(MAKE) layout-clock-report layout-clock-report-case
+	$(MAKE) macro-report macro-report-case
+
+macro-report: $(FINAL_GDS)
+	$(MACRO_REPORT) SDC_FILE=$(SDC_FUNC) MACRO_OWN=0 $(PNR) scripts/macro_paths.tcl
+	$(MACRO_REPORT) SDC_FILE=$(SDC_BIST) MACRO_OWN=1 $(PNR) scripts/macro_paths.tcl
+
+macro-report-case: $(FINAL_GDS)
+	if $(MACRO_REPORT) SDC_FILE=$(SDC_FUNC) MACRO_OWN=0 MACRO_CASE=tests/cases/macro_paths_late_clock.tcl \
+	     $(PNR) scripts/macro_paths.tcl > $(LAYOUT_REPORTS)/macro_paths_case.log 2>&1; then \
+	  echo "macro-report-case: the bad case passed"; exit 1; \
+	else \
+	  echo "macro-report-case: the bad case failed as it must"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Hand-off views
