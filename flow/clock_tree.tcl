@@ -29,7 +29,8 @@ clock_tree_synthesis \
     -buf_list $clock_buffers \
     -no_inverters \
     -max_skew $clock_build_skew_ps \
-    -max_sink_slew $clock_sink_slew_ps
+    -max_sink_slew $clock_sink_slew_ps \
+    -sink_clustering_max_diameter $clock_leaf_span_um
 
 # ------------------------------------------------------------------------------
 # Trunk

@@ -110,14 +110,28 @@ proc pin_column {inst} {
     }
     error "floorplan: [$inst getName] has no signal pin"
 }
+
+# y of the centre of a macro's first signal pin, in database units
+proc pin_row {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+            set box [$iterm getBBox]
+            return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    error "floorplan: [$inst getName] has no signal pin"
+}
 set m5_track [track_step M5 x]
+set m4_track [track_step M4 y]
 
 # Pins of an R0 macro face west and those of an MY macro face east. Every pin
 # column goes midway between two M5 tracks. On a track, or 0.008 um off one,
 # the access vias came within spacing of the ends of the macro's own M4
 # supply stripes, and the router left about 300 violations along the edge.
 # Two macros that stand back to back therefore keep a joint of 0.05 to 0.1 um,
-# wide enough for the spacing of their M1 to M4 obstructions.
+# wide enough for the spacing of their M1 to M4 obstructions. The M4 pins go
+# on M4 tracks, where they stood on the first outline, so each row moves off
+# its edge by up to one pitch.
 set joint_um 0.1
 set least_joint_um 0.05
 foreach {master_name edge west_x east_x style} $upright_rows {
@@ -152,9 +166,10 @@ foreach {master_name edge west_x east_x style} $upright_rows {
         }
         place_at $inst $x $y [lindex $orientations $side]
         set dx [on_track_shift [expr {[pin_column $inst] - [lindex $m5_track 1] / 2}] $m5_track $direction]
+        set dy [on_track_shift [pin_row $inst] $m4_track [expr {$edge eq "north" ? -1 : 1}]]
         set x [expr {$x + double($dx) / $dbu}]
         $inst setPlacementStatus PLACED
-        place_at $inst $x $y [lindex $orientations $side]
+        place_at $inst $x [expr {$y + double($dy) / $dbu}] [lindex $orientations $side]
         set east_end [expr {$x + $width}]
     }
     puts [format "%s: %d macros, channels %.2f um, %s" $master_name $count $gap $style]
