@@ -123,10 +123,13 @@ set m9_resistance     8.9e-3
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
-# Stretches may overlap by what legalization moves a flop after stitching.
+# Stretches may overlap by what placement moves a flop after stitching.
+# Setup repair and legalization at detailed placement moved boundary flops by
+# 2.1 to 6.4 um in the runs so far, against stretches of about 28.7 um, so
+# neighbours may share at most 10 um at a boundary.
 set scan_chains         16
 set scan_length_spread  0.05
-set scan_overlap_um     5.0
+set scan_overlap_um     10.0
 set scan_flop_swap {
     DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
     DFFHQNx2_ASAP7_75t_R  SDFHx2_ASAP7_75t_R
