@@ -327,11 +327,10 @@ Full scan uses 16 chains of equal length within 5%, each confined to one
 stretch of the strip. Stretch boundaries are chosen by flop count. Chains are
 stitched by location after a first global placement. Setup repair and
 legalization then move flops by a few um, so neighbouring chains may share up
-to 10 um of the strip at a stretch boundary (a stretch is about 28.7 um). On
-the estimate of
-10,000 flops a chain holds about 625 flops and loads in 6.25 us at 100 MHz. In
-``shift`` mode the macros are disabled, and each collar's bypass passes its
-write data to its read data.
+to 10 um of the strip at a stretch boundary (a stretch is about 28.7 um). The
+frozen design has about 11,000 scan flops, so a chain holds about 690 flops
+and loads in 6.9 us at 100 MHz. In ``shift`` mode the macros are disabled,
+and each collar's bypass passes its write data to its read data.
 
 Three shared controllers run March C- (10N) in parallel on all 15 macros, one
 for the three 2048 x 39, one for the four 256 x 64 and one for the eight
