@@ -400,8 +400,9 @@ entry (39,835 cells at 16 entries, 43,178 at 32 and 47,233 at 48). With 32
 entries the design held 50,030 cells and 2,343 tap cells after detailed
 placement, 52,373 in all, and 57,659 cells and the taps once the clock tree,
 the hold buffers and the port buffers were in. Each entry costs about 250
-placed cells, so 16 entries come nearest 48,000 as placed, at about 48,400
-cells with taps. The clock tree, hold and port buffering then add some 7,000
+placed cells, so 16 entries come nearest 48,000 as placed. At 16 entries the
+outline measured at the RTL freeze holds 47,022 cells and 2,470 tap cells
+after detailed placement, 49,492 in all, 3% above the estimate. The clock tree, hold and port buffering then add some 7,000
 cells more, so the routed block is above the estimate even at 16 entries. The
 cause is the register count (about 11,700 scan flops, against 10,000
 estimated), about 3,000 hold buffers for the macro pins and a scan-enable
