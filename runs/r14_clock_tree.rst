@@ -86,18 +86,77 @@ block of run 8 it failed as follows::
    FAIL  port registers slow             122.4 ps  limit   58.8 ps
    FAIL  port registers fast              60.8 ps  limit   58.8 ps
 
-5 Results
+5 Gated branches through the neck
+=================================
+
+The arrivals of run 8 were listed sink by sink with the clock path behind
+each. All 268 sinks that arrived more than 15 ps after the mean sat behind a
+clock gate, 228 of them behind the four gates of ``u_ni_tx.u_flits``. Each
+of these gates clocks 130 registers spread over x = 194 to 400 um, and its
+subtree reached them through the neck under the directory macros. Leaves
+there held 4 to 8 sinks over up to 47 um of rows, and came out 25 ps later
+than the leaves of the same gate west of the neck::
+
+   clkbuf_leaf_6__12568_   4 sinks  357.7 ps  x 293 to 337 um
+   clkbuf_leaf_3__12568_   9 sinks  332.3 ps  x 242 to 256 um
+
+Two changes followed. A leaf cluster now spans at most 20 um
+(``clock_leaf_span_um``), and the neck keeps most of its rows free of cells
+(``neck_density.rst``), so that its leaf wires are short and need no detour.
+Run 9 then measured 40.4 ps. Its earliest sinks were the clock pins of
+``u_dir0`` and ``u_dir1``, 19.5 and 18.8 ps before the mean. Their pins lie
+at the top of the closed channel between the two macros, and their leaf
+buffers stand 44 um below, at its mouth. Without these two pins the skew was
+35.1 ps. Run 10 set the builder's limit to 12 ps.
+
+On the netlist with 16 transaction entries (run 11) the skew was 43.1 ps,
+again with a gated flit register of the memory interface last::
+
+   corner slow: 10950 sinks, arrival 331.4 to 374.6 ps, mean 347.6 ps, 617 port registers
+     earliest u_regs.u_class2.count[0]$_DFF_P_/CLK, latest u_mif_tx.u_flits.g_entry[1].value[65]$_DFF_P_/CLK
+   FAIL  skew slow                        43.1 ps  limit   40.0 ps
+
+Run 12 tried the router's own repair of a routed tree, sourced as a hook
+after detailed routing. Its only round made skew, slack and rule violations
+worse and was undone::
+
+   [INFO CTS-0905] Round 1 undone: skew 61.2 ps, slew 46.2 ps, setup slack 11.4 ps, hold slack -1.7 ps, 0 pins over a limit; violations of design rules, antennas, connections 55 0 15.
+
+The hook was not kept.
+
+On the frozen outline (run 13) the skew was 42.6 ps. Every one of the 466
+sinks more than 15 ps after the mean sat behind a clock gate, most of them
+behind the gates of ``u_ni_tx.u_flits`` and of the engine's memory stage in
+the rows under the packet buffers, and the latest leaf stood at x = 230 um.
+Most of the 1,028 sinks more than 10 ps before the mean were gated registers
+of ``u_regs`` at the west end (x = 50 to 200 um)::
+
+   corner slow: 10950 sinks, arrival 369.9 to 412.5 ps, mean 383.8 ps, 617 port registers
+     earliest u_regs.u_class0.g_entry[35].value[14]$_DFF_P_/CLK, latest u_pe.u_core.mem_result_alu[10]$_DFF_P_/CLK
+   FAIL  skew slow                        42.6 ps  limit   40.0 ps
+
+The builder still balances the gated subtrees against each other only
+coarsely, and the skew target is not met. The next step is the structure of
+those subtrees (gates placed at the centre of their registers, or one gate
+for each stretch of the strip), not the builder's limit, which moved the
+routed skew by less than the change of netlist did.
+
+6 Results
 =========
 
 The routed figures of the clock report are listed below (extracted wires).
 
-=====  ======================  ===========  ===========  ==============  ==============
-Run    Builder skew limit      SS skew      SS insertion SS port window  FF port window
-=====  ======================  ===========  ===========  ==============  ==============
-4      30 ps                   40.0 ps      360.4 ps     15.4 ps         11.1 ps
-6      20 ps                   31.2 ps      398.9 ps     11.6 ps         10.8 ps
-8      20 ps, port buffers     48.0 ps      357.7 ps     13.5 ps         10.1 ps
-=====  ======================  ===========  ===========  ==============  ==============
+=====  ======================  ===========  ============  ==============  ==============
+Run    Builder skew limit      SS skew      SS insertion  SS port window  FF port window
+=====  ======================  ===========  ============  ==============  ==============
+4      30 ps                   40.0 ps      360.4 ps      15.4 ps         11.1 ps
+6      20 ps                   31.2 ps      398.9 ps      11.6 ps         10.8 ps
+8      20 ps, port buffers     48.0 ps      357.7 ps      13.5 ps         10.1 ps
+9      20 ps, 20 um leaves     40.4 ps      380.8 ps      15.0 ps         11.1 ps
+11     12 ps, 20 um leaves     43.1 ps      374.6 ps      16.5 ps         12.1 ps
+13     12 ps, 20 um leaves     42.6 ps      412.5 ps      14.7 ps         12.7 ps
+=====  ======================  ===========  ============  ==============  ==============
 
 The sign-off clock check (clock-pin slew, built tree, port registers) passed
-on run 4. The skew of run 8 misses the specification's 40 ps.
+on run 4. Runs 8 to 13 miss the specification's 40 ps of skew, run 13 by
+2.6 ps.

@@ -12,7 +12,8 @@ Timing and Layout Sign-off
 
 The routed block in ``build/ccpe/final`` was checked with
 ``signoff run signoff/ccpe.toml --only timing,layout -j 8 --out build/signoff/p3``,
-first on run 4 and then on run 8 of ``table.rst``. The other groups were not
+first on run 4 and then on run 8 of ``table.rst``, and run 13 with
+``--out build/signoff/p4``. The other groups were not
 run. Paths through the macros are estimates, because their timing views are
 typical only.
 
@@ -72,3 +73,43 @@ Verdict of the groups       FAIL (4 checks)  FAIL (routing)
 
 DRC and LVS of the GDS, and every group other than timing and layout, were
 not run here.
+
+4 Frozen outline (run 13)
+=========================
+
+Run 13 has the neck caps, the 20 um clock leaves and the outline frozen at
+458.68 x 91.80 um, on the netlist with 16 transaction entries. Placement,
+grid, macros, parasitics, slack, corners, power and IR drop passed. Two
+checks failed::
+
+   FAIL  electrical   18 of 19 items passed, 664 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: net_tx_ready
+   FAIL  routing      3 of 11 items passed, 1018 s
+           fail shorts: 11 shorts: VDD to _11136_ on M4 at 234.427 59.388 um, VDD to _11152_ on M4 at 234.427 61.692 um, ...
+
+No marker lay in the directory neck. The routing markers are those at the
+facing pin edges of ``u_pbuf3`` and ``u_pbuf4`` (``neck_density.rst``), and
+two single faults beside cells. The port ``net_tx_ready`` had its buffer in
+run 8, and why the netlist with 16 entries leaves it without one was not
+looked into.
+The clock, constraint and exception checks had not reported when this record
+was written. The skew of 42.6 ps from ``scripts/clock_report.tcl`` still
+misses the specification's 40 ps (``r14_clock_tree.rst``).
+
+The figures of run 13 are listed below beside those of run 8. Those of run
+13 other than the router's markers and the verdicts are the flow's own, with
+extracted wires, because sign-off's figures had not been read.
+
+==========================  ===============  ===============
+Figure                      Run 8            Run 13
+==========================  ===============  ===============
+Setup slack, SS             +62.1 ps         +44.9 ps
+Hold slack, FF              +4.8 ps          +15.0 ps
+Clock skew, SS              49.1 ps          42.6 ps
+Clock insertion, SS         357.7 ps         412.5 ps
+Port register skew          13.8 ps          14.7 ps
+Router violations           53               44
+Markers in the neck         34               0
+Verdict of routing          FAIL             FAIL
+Verdict of electrical       PASS             FAIL (1 port)
+==========================  ===============  ===============
