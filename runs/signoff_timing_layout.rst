@@ -92,8 +92,9 @@ facing pin edges of ``u_pbuf3`` and ``u_pbuf4`` (``neck_density.rst``), and
 two single faults beside cells. The port ``net_tx_ready`` had its buffer in
 run 8, and why the netlist with 16 entries leaves it without one was not
 looked into.
-The clock, constraint and exception checks had not reported when this record
-was written. The skew of 42.6 ps from ``scripts/clock_report.tcl`` still
+The clock, constraint, exception and SDC checks passed, and the verdict was
+``SIGNOFF FAIL ccpe (not signed off): 12 passed; failed: routing,
+electrical``. The skew of 42.6 ps from ``scripts/clock_report.tcl`` still
 misses the specification's 40 ps (``r14_clock_tree.rst``).
 
 The figures of run 13 are listed below beside those of run 8. Those of run
