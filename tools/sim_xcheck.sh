@@ -21,7 +21,7 @@ else
     files+=("$netlist" -f "$outdir/cell_models.f")
     options+=(-nospecify)
 fi
-files+=(macros/fakeram7_2048x39.sv macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv)
+files+=(macros/fakeram7_2048x39.sv macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv macros/macro_fault.sv)
 files+=(tb/xcheck_tb.sv)
 
 poppy sim "${files[@]}" "${options[@]}" --top xcheck_tb "+mode=$mode" \
