@@ -1,0 +1,44 @@
+..
+   ============================================================================
+   project_checks.rst : the project's own checks on routed run 13
+   ============================================================================
+
+=====================================
+Project Checks on Run 13
+=====================================
+
+1 Run
+=====
+
+The routed block of run 13 (commit ``07cf46c``, frozen RTL, 16 transaction
+entries) was copied to ``build/snap2`` and checked by the project's own
+scripts, which cover the targets that the sign-off command does not measure.
+Each script was also seen to fail on its bad case in ``tests/cases``.
+
+2 Results
+=========
+
+The results are listed below.
+
+=======================================  =============================================================  ======
+Check                                    Figure                                                         Result
+=======================================  =============================================================  ======
+Scan shift (``scan_shift.py``)           16 chains of 683 to 684 flops, widest 0.1% off                 PASS
+Four-state reset (``xcheck.sh``)         No control output unknown, func and bist, 600 cycles           PASS
+SLVT share (``check_vt.py``)             1.78% of cells                                                 PASS
+Macro paths, func (``macro_paths.tcl``)  Worst input setup +59.5 ps (u_pbuf7), hold +24.5 ps (u_imem)   PASS
+Macro paths, bist                        Worst input setup +61.3 ps (u_pbuf0), hold +15.6 ps (u_dmem1)  PASS
+Clock (``clock_report.tcl``)             Skew 42.6 ps at SS, insertion 412.5 ps, window about 15 ps     FAIL
+=======================================  =============================================================  ======
+
+The scan and reset checks first failed on this block because their file
+lists lacked the macro models' fault hook (``macros/macro_fault.sv``), so the
+simulator stopped at elaboration. The lists were mended and both passed.
+
+The macro report holds each collar's ownership flop at its mode's value, so
+the functional paths through the collar muxes (func) and the BIST paths
+(bist) are reported apart. The output paths of a macro are the same in both
+modes. The typical-only macro views make every macro figure an estimate.
+
+The clock skew misses the specification's 40 ps by 2.6 ps. The late sinks are
+gated registers in the middle of the strip (``r14_clock_tree.rst``).
