@@ -407,3 +407,24 @@ cells more, so the routed block is above the estimate even at 16 entries. The
 cause is the register count (about 11,700 scan flops, against 10,000
 estimated), about 3,000 hold buffers for the macro pins and a scan-enable
 tree of some 750 buffers.
+
+8 RTL Freeze
+============
+
+The RTL was frozen at commit ``7b18bfc``, with ``TXN_ENTRIES`` at 16. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test. The measured areas and the outline they fix are listed below.
+
+==================================  ===========================
+Figure                              Value
+==================================  ===========================
+Synthesized standard cells          39,801 cells, 6,232 um2
+Cells and taps after the scan swap  7,098 um2
+Macros (15, by their abstracts)     15,217 um2
+Core at 53% utilization and 5:1     458.68 x 91.80 um
+Die                                 458.68 x 91.80 um (no ring)
+Rows                                340 rows of 8,494 sites
+==================================  ===========================
+
+The core area is (7,098 + 15,217) / 0.53 = 42,104 um2. The die equals the
+core, because the power grid has no ring and the pins sit on the core edge.
