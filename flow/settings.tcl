@@ -106,9 +106,12 @@ set upper_adjustment  0.10
 # in um. M5 crosses the rails and the horizontal M4 supply pins of the upright
 # macros. M8 crosses the vertical M4 supply pins of the turned macros, at
 # least twice for each net over every one of them. M9 holds the block pins.
+# The M6 and M7 pads of the via stacks under M8 take the full strap width,
+# and M6 may be at most 0.64 um tall, so the M8 straps are 0.60 um wide.
+# A height that is a multiple of 64 nm breaks M6.W.3, which rules out 0.576.
 set rail_width_um     0.018
 set strap_m5          {0.120 0.360  5.40  1.00}
-set strap_m8          {0.800 0.800  8.00  0.20}
+set strap_m8          {0.600 0.800  8.00  0.20}
 set strap_m9          {1.600 2.000 20.00  4.00}
 set macro_grid_halo   {2.0 2.0 2.0 2.0}
 
