@@ -86,6 +86,12 @@ report_worst_slack -min -digits 1
 # Timing repair
 # ------------------------------------------------------------------------------
 repair_timing -setup -setup_margin $setup_margin_ps
+
+# The port step passes over an input that already drives a single buffer,
+# and setup repair may take that buffer out (net_tx_ready in run 13), so the
+# inputs are buffered once more after it. Outputs would get a second buffer.
+buffer_ports -inputs
+
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

@@ -26,6 +26,7 @@ report_worst_slack -min -digits 1
 # route left 424 tracks over the reserve around the new buffers, a full one 22.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
+buffer_ports -inputs
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 
@@ -38,6 +39,7 @@ global_route -verbose -congestion_iterations $route_iterations
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps
+buffer_ports -inputs
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
