@@ -175,6 +175,45 @@ foreach {master_name edge west_x east_x style} $upright_rows {
     puts [format "%s: %d macros, channels %.2f um, %s" $master_name $count $gap $style]
 }
 
+# ------------------------------------------------------------------------------
+# Register file pin edges
+# ------------------------------------------------------------------------------
+# The register files leave M4 open for 0.1 um inside their pin edge, and
+# their own M4 supply stripes end 0.024 um behind the pins. A pin reached from
+# the M5 track inside the edge gets a via pad on those stripe ends, which left
+# 42 M4 shorts and spacing faults at u_pbuf3 and u_pbuf4. That track is
+# blocked along each pin column, so the pins are reached from outside. Columns
+# within the 0.072 um spacing of an M5 strap are left as they are, because no
+# wire fits on that track anyway.
+set m5_layer     [[[$block getDataBase] getTech] findLayer M5]
+set m5_half      [expr {[$m5_layer getWidth] / 2}]
+set strap_reach  [expr {int(([lindex $strap_m5 0] / 2 + 0.072) * $dbu) + $m5_half}]
+set strap_starts [list 0 [expr {int(([lindex $strap_m5 0] + [lindex $strap_m5 1]) * $dbu)}]]
+set strap_pitch  [expr {int([lindex $strap_m5 2] * $dbu)}]
+set strap_first  [expr {int([lindex $strap_m5 3] * $dbu)}]
+set blocked 0
+foreach inst [macros_of fakeregfile_128x64] {
+    set box [$inst getBBox]
+    set column [pin_column $inst]
+    if {2 * $column < [$box xMin] + [$box xMax]} {
+        set inner [expr {$column + [lindex $m5_track 1] / 2}]
+    } else {
+        set inner [expr {$column - [lindex $m5_track 1] / 2}]
+    }
+    set near_strap 0
+    foreach start $strap_starts {
+        set offset [expr {($inner - $strap_first - $start) % $strap_pitch}]
+        if {min($offset, $strap_pitch - $offset) < $strap_reach} {
+            set near_strap 1
+        }
+    }
+    if {$near_strap} continue
+    odb::dbObstruction_create $block $m5_layer \
+        [expr {$inner - $m5_half}] [$box yMin] [expr {$inner + $m5_half}] [$box yMax]
+    incr blocked
+}
+puts "floorplan: M5 track inside the pin column blocked at $blocked register files"
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
