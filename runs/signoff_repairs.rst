@@ -102,8 +102,11 @@ with the narrower M8 straps, within the specification's 3% on each rail.
 6 Open items
 ============
 
-The sign-off DRC was not run on this block, so the absence of M6.W.2 markers
-rests on the via names in the grid, and the single V5.S.1-2-3 marker at
+The sign-off DRC was not run on this block. The two width rules M6.W.2 and
+M7.W.2 were run alone over the whole GDS, with the expressions of the
+platform's deck. They gave 4,903 M6.W.2 markers on the block of run 8, where
+the sign-off DRC checks only a share of the windows and found 541, and none on
+run 14. Neither block had an M7.W.2 marker. The single V5.S.1-2-3 marker at
 (290.00, 68.82) um and the V0.M1.AUX.3 marker at (388.24, 84.38) um of run 8
 are unchecked. The corner spacing fault at (293.03, 40.25) um is not mended,
 and the clock skew still misses the specification's 40 ps
