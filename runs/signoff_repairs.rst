@@ -95,6 +95,9 @@ there, and the routing check failed on the corner spacing fault alone::
    FAIL  routing      4 of 5 items passed, 1170 s
            fail rules/Corner_Spacing/M3: 1 ... VDD and net9215 at 293.029 40.254 um
    PASS  ir           2 of 2 items passed, 1325 s
+   PASS  clocks       15 of 15 items passed, 1758 s
+
+Sign-off read +27.6 ps of setup slack and +4.4 ps of hold slack.
 
 The static drop rose from 2.13% in run 8 to 2.65% on VDD and 2.69% on VSS
 with the narrower M8 straps, within the specification's 3% on each rail.
