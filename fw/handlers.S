@@ -132,6 +132,37 @@ start:
         srli    s9, t0, 8
         andi    s9, s9, 15
 
+        # The data memory holds whatever it held at power-up, and a word that
+        # was never written can read as an uncorrectable error, which stops
+        # the engine. Every table that a handler reads before it writes is
+        # cleared first.
+        addi    t1, s11, CONTEXTS
+        li      t2, 48
+3:      sw      zero, 0(t1)
+        sw      zero, 4(t1)
+        sw      zero, 8(t1)
+        sw      zero, 12(t1)
+        sw      zero, 16(t1)
+        sw      zero, 20(t1)
+        sw      zero, 24(t1)
+        sw      zero, 28(t1)
+        sw      zero, 32(t1)
+        sw      zero, 36(t1)
+        sw      zero, 40(t1)
+        sw      zero, 44(t1)
+        addi    t1, t1, 64
+        addi    t2, t2, -1
+        bnez    t2, 3b
+        mv      t1, s8
+        li      t2, 32
+4:      sw      zero, 0(t1)
+        sw      zero, 4(t1)
+        sw      zero, 8(t1)
+        sw      zero, 12(t1)
+        addi    t1, t1, 16
+        addi    t2, t2, -1
+        bnez    t2, 4b
+
         li      t0, 16
         sw      t0, ANSWERS(s11)
         sw      zero, VICTIM_NEXT(s11)
