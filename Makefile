@@ -7,7 +7,7 @@ SHELL          := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS        ?= 4
+THREADS        ?= 8
 
 include flow/config.mk
 include tools/tools.mk

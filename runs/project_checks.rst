@@ -42,3 +42,24 @@ modes. The typical-only macro views make every macro figure an estimate.
 
 The clock skew misses the specification's 40 ps by 2.6 ps. The late sinks are
 gated registers in the middle of the strip (``r14_clock_tree.rst``).
+
+3 Run 14
+========
+
+Run 14 (commit ``71dee43``) mended the grid via pads, the port buffer of
+``net_tx_ready`` and the packet-buffer pin edges (``signoff_repairs.rst``).
+It was copied to ``build/snap3`` and checked again. The macro path reports
+were not repeated on it.
+
+================================  ==============================================================================  ======
+Check                             Figure                                                                          Result
+================================  ==============================================================================  ======
+Scan shift (``scan_shift.py``)    16 chains of 683 to 684 flops, widest 0.1% off                                  PASS
+Four-state reset (``xcheck.sh``)  No control output unknown, func and bist                                        PASS
+SLVT share (``check_vt.py``)      3.56% of cells                                                                  PASS
+Clock (``clock_report.tcl``)      Skew 37.0 ps at SS, insertion 397.2 ps, window 18.5 ps at SS and 11.5 ps at FF  PASS
+================================  ==============================================================================  ======
+
+The skew now meets the specification's 40 ps. The change of the clock tree
+between runs 13 and 14 came only from the new grid and port buffers, so the
+margin of 3 ps is small and rests on this placement.
