@@ -74,5 +74,6 @@ their Liberty and the specification's per-macro figures give.
 
 Run 14 mended the grid via pads, the port buffer and the packet-buffer pin
 edges, and passed electrical, slack, clocks and IR drop, with one routing
-marker left (``signoff_repairs.rst``). DRC, LVS and the gate-level bench were
-not run on run 14, so they stay open in ``signoff/pending``.
+marker left (``signoff_repairs.rst``). On run 14 LVS passed (7 of 8 items; the eighth
+was the pending row of LVS itself, removed since). DRC and the gate-level
+bench stay open in ``signoff/pending`` until they pass on it.
