@@ -74,6 +74,8 @@ their Liberty and the specification's per-macro figures give.
 
 Run 14 mended the grid via pads, the port buffer and the packet-buffer pin
 edges, and passed electrical, slack, clocks and IR drop, with one routing
-marker left (``signoff_repairs.rst``). On run 14 LVS passed (7 of 8 items; the eighth
-was the pending row of LVS itself, removed since). DRC and the gate-level
-bench stay open in ``signoff/pending`` until they pass on it.
+marker left (``signoff_repairs.rst``). On run 14 LVS and the gate-level bench passed
+(``--only drc,lvs,gatesim,routing``, with the handler firmware of ``d24f1df``);
+the only items they failed were their own pending rows, removed since. DRC
+stays open in ``signoff/pending`` until it has run on run 14. The figures of
+run 14 for placement, size and slack were written to ``runs/signoff.csv``.
