@@ -76,6 +76,8 @@ Run 14 mended the grid via pads, the port buffer and the packet-buffer pin
 edges, and passed electrical, slack, clocks and IR drop, with one routing
 marker left (``signoff_repairs.rst``). On run 14 LVS and the gate-level bench passed
 (``--only drc,lvs,gatesim,routing``, with the handler firmware of ``d24f1df``);
-the only items they failed were their own pending rows, removed since. DRC
-stays open in ``signoff/pending`` until it has run on run 14. The figures of
+the only items they failed were their own pending rows, removed since. The DRC of
+run 14 found two markers, the M3 corner spacing of the router's last marker
+at (293.03, 40.25) um and one V0.M1.AUX.3 marker at (295.13, 53.32) um, and no
+M6.W.2 marker. Both stay open in ``signoff/pending``. The figures of
 run 14 for placement, size and slack were written to ``runs/signoff.csv``.
