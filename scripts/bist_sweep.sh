@@ -70,6 +70,7 @@ for macro in "${runs[@]}"; do
     if [ "$macro" != none ]; then
         args+=(+fault_macro=$macro +fault_bit=${FAULT_BIT[$macro]} +fault_cycle=$FAULT_CYCLE)
     fi
+    echo "${args[*]}" > "$outdir/bist_$macro.args"
     start=$(date +%s)
     tools/sim_bist.sh "$files" "$log" "${args[@]}"
     status=$?
