@@ -173,6 +173,76 @@ macro-report-case: $(FINAL_GDS)
 	fi
 
 # ----------------------------------------------------------------------------
+# Test results of a routed block
+# ----------------------------------------------------------------------------
+# BIST, macro path and scan tables of the block in TEST_BLOCK (its final/ and
+# layout/ folders), filled into doc/test.rst. The macro report runs with the
+# routed files marked old (-o), so that no layout stage is remade.
+TEST_BLOCK     ?= build/snap3
+TEST_RUN       ?= run 14
+TEST_DIR       ?= build/t-bist
+TEST_THREADS   ?= 3
+TEST_FAULTS    ?=
+SIGNOFF_REPORT ?=
+TEST_COMMIT    ?= $(shell git log -1 --format=%h -- rtl 2>/dev/null)
+TEST_FINAL      = $(TEST_BLOCK)/final
+TEST_NAME       = $(TEST_RUN) (``$(TEST_FINAL)``)
+
+.PHONY: test-bist test-macro-paths test-scan test-tables test-doc test-report-case
+test-bist:
+	THREADS=$(TEST_THREADS) scripts/bist_sweep.sh $(TEST_DIR)/bist/rtl
+	THREADS=$(TEST_THREADS) scripts/bist_sweep.sh $(TEST_DIR)/bist/netlist $(TEST_FINAL)/ccpe.v $(TEST_FAULTS)
+
+test-macro-paths:
+	@mkdir -p $(TEST_DIR)/macro
+	$(MAKE) --no-print-directory -o $(TEST_FINAL)/ccpe.gds macro-report THREADS=$(TEST_THREADS) \
+	  FINAL_DIR=$(TEST_FINAL) LAYOUT_DIR=$(TEST_BLOCK)/layout LAYOUT_REPORTS=$(TEST_DIR)/macro \
+	  > $(TEST_DIR)/macro/macro_paths.log 2>&1 || { tail -n 20 $(TEST_DIR)/macro/macro_paths.log; exit 1; }
+	@grep -E '^(macro|u_)' $(TEST_DIR)/macro/macro_paths.log
+
+test-scan:
+	@mkdir -p $(TEST_DIR)/scan
+	THREADS=$(TEST_THREADS) python3 scripts/scan_shift.py $(TEST_FINAL)/ccpe.v $(TEST_BLOCK)/layout/scan_chains.txt \
+	  --out $(TEST_DIR)/scan | tee $(TEST_DIR)/scan/shift.txt
+
+test-tables:
+	python3 scripts/bist_report.py --rtl $(TEST_DIR)/bist/rtl --netlist $(TEST_DIR)/bist/netlist \
+	  --rtl-name RTL --netlist-name "Netlist, $(TEST_RUN)" --out $(TEST_DIR)/doc/bist.rst
+	python3 scripts/macro_table.py $(TEST_DIR)/macro/macro_paths.log --name "$(TEST_NAME)" \
+	  --out $(TEST_DIR)/doc/macro_paths.rst
+	python3 scripts/scan_report.py --chains $(TEST_BLOCK)/layout/scan_chains.txt --def $(TEST_FINAL)/ccpe.def \
+	  --shift $(TEST_DIR)/scan/shift.txt --name "$(TEST_NAME)" --out $(TEST_DIR)/doc/scan.rst \
+	  $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT))
+	python3 scripts/test_doc.py doc/test.rst.in doc/test.rst --set RUN="$(TEST_RUN)" --set BLOCK=$(TEST_BLOCK) \
+	  --set RTL_COMMIT=$(TEST_COMMIT) --part BIST=$(TEST_DIR)/doc/bist.rst \
+	  --part MACRO_PATHS=$(TEST_DIR)/doc/macro_paths.rst --part SCAN=$(TEST_DIR)/doc/scan.rst
+
+test-doc:
+	$(MAKE) --no-print-directory test-bist
+	$(MAKE) --no-print-directory test-macro-paths
+	$(MAKE) --no-print-directory test-scan
+	$(MAKE) --no-print-directory test-tables
+
+# Each table script on the block's own outputs with one fault written in by
+# a case of tests/cases, which must fail.
+test-report-case:
+	rm -rf $(TEST_DIR)/case
+	mkdir -p $(TEST_DIR)/case/bist
+	cp $(TEST_DIR)/bist/rtl/bist_* $(TEST_DIR)/case/bist/
+	sed -i -f tests/cases/bist_two_flags.sed $(TEST_DIR)/case/bist/bist_u_dir1.log
+	sed -f tests/cases/macro_paths_negative_hold.sed $(TEST_DIR)/macro/macro_paths.log > $(TEST_DIR)/case/macro_paths.log
+	sed -f tests/cases/scan_shift_wrong_length.sed $(TEST_DIR)/scan/shift.txt > $(TEST_DIR)/case/shift.txt
+	if python3 scripts/bist_report.py --rtl $(TEST_DIR)/case/bist --netlist $(TEST_DIR)/bist/netlist \
+	     --rtl-name RTL --netlist-name netlist --out $(TEST_DIR)/case/bist.rst; then \
+	  echo "test-report-case: two cleared flags passed"; exit 1; fi
+	if python3 scripts/macro_table.py $(TEST_DIR)/case/macro_paths.log --name case --out $(TEST_DIR)/case/macro.rst; then \
+	  echo "test-report-case: a negative hold slack passed"; exit 1; fi
+	if python3 scripts/scan_report.py --chains $(TEST_BLOCK)/layout/scan_chains.txt --def $(TEST_FINAL)/ccpe.def \
+	     --shift $(TEST_DIR)/case/shift.txt --name case --out $(TEST_DIR)/case/scan.rst; then \
+	  echo "test-report-case: a wrong chain length passed"; exit 1; fi
+	@echo "test-report-case: every bad case failed as it must"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 .PHONY: views
