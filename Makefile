@@ -245,21 +245,54 @@ test-report-case:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-.PHONY: views
-views: $(VIEWS_DIR)/$(DESIGN_NAME).gds
+# The views are taken from the routed block in FINAL_DIR as it stands. They
+# hang on a content stamp of its files and never on the routing stages, so a
+# copy of a finished run (FINAL_DIR=build/snap3/final) rebuilds nothing
+# upstream.
+VIEW_CORNERS   := SS TT FF
+VIEW_MODES     := func shift bist
+VIEW_SOURCES    = $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+VIEW_STAMP      = $(VIEWS_DIR)/inputs.sha
+VIEW_FILES      = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .v .lef \
+                    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+                    $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_RUN        = DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+                  VIEW_DB=$(FINAL_DB) $(PNR) flow/views.tcl
+VIEW_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+STA            ?= sta
 
-$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS) $(FINAL_DB) $(FINAL_NETLIST) flow/views.tcl \
-                                  $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST)
-	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
-	@mkdir -p $(VIEWS_DIR)
-	for corner in slow typical fast; do \
-	  TIMING_VIEW=1 VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) SDC_FILE=$(SDC_FUNC) \
-	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -30 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+.PHONY: views
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(VIEW_STAMP): FORCE
+	@for file in $(VIEW_SOURCES); do \
+	  test -f $$file || { echo "$$file is missing: the views need a routed block" >&2; exit 1; }; \
 	done
-	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(DESIGN_NAME).v
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST) $(VIEWS_DIR)/
+	$(call content_stamp,$(VIEW_SOURCES) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST),\
+	  $(SLOW_CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS) $(LAYOUT_VERSION))
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEW_STAMP)
 	cp $(FINAL_GDS) $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(VIEW_STAMP)
+	cp $(FINAL_NETLIST) $@
+
+# One session a corner, because with several corners loaded the fast model
+# takes the slow clock-to-output. The SS session also writes the abstract.
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEW_STAMP)
+	VIEW_CORNER=$* SDC_FILE=$(SDC_FUNC) $(VIEW_RUN) > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@grep -E '^worst slack' $(VIEWS_DIR)/views_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib ;
+
+# Each mode's constraints are read on the SS parasitics and written back with
+# the port budgets' reference register resolved.
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef
+	VIEW_CORNER=SS VIEW_MODE=$* SDC_FILE=constraints/$(DESIGN_NAME)_$*.sdc $(VIEW_RUN) \
+	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
+	@grep -E '^worst slack' $(VIEWS_DIR)/views_$*.log
 
 # ----------------------------------------------------------------------------
 # Clean
