@@ -186,7 +186,7 @@ TEST_FAULTS    ?=
 SIGNOFF_REPORT ?=
 TEST_COMMIT    ?= $(shell git log -1 --format=%h -- rtl 2>/dev/null)
 TEST_FINAL      = $(TEST_BLOCK)/final
-TEST_NAME       = $(TEST_RUN) (``$(TEST_FINAL)``)
+TEST_NAME       = $(TEST_RUN) ($(TEST_FINAL))
 
 .PHONY: test-bist test-macro-paths test-scan test-tables test-doc test-report-case
 test-bist:

@@ -5,6 +5,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 LIMIT = 45000
@@ -108,6 +109,12 @@ def flag(value, index):
     if not isinstance(value, int):
         return "unknown"
     return "pass" if value >> index & 1 else "fail"
+
+
+def wrap(text):
+    if "\n" in text or not text:
+        return text
+    return textwrap.fill(text, 78, break_long_words=False, break_on_hyphens=False)
 
 
 def table(header, rows):
@@ -234,7 +241,7 @@ def main():
     verdict = "BIST REPORT FAIL" if problems else "BIST REPORT PASS"
     if not problems:
         args.out.parent.mkdir(parents=True, exist_ok=True)
-        args.out.write_text("\n".join(lines))
+        args.out.write_text("\n".join(wrap(line) for line in lines))
     print(verdict)
     return 1 if problems else 0
 

@@ -5,6 +5,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 MACROS = ["u_imem", "u_dmem0", "u_dmem1", "u_dir0", "u_dir1", "u_dir2", "u_dir3",
@@ -14,6 +15,12 @@ MODES = {"ccpe_func.sdc": "func", "ccpe_bist.sdc": "bist"}
 COMMAND = re.compile(r"SDC_FILE=\S*?(ccpe_\w+\.sdc)\s+MACRO_OWN=(\d)")
 ROW = re.compile(r"^(u_\w+)\.u_macro\s+(\S+)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s*$")
 VERDICT = "macro_paths: every macro path meets its target"
+
+
+def wrap(text):
+    if "\n" in text or not text:
+        return text
+    return textwrap.fill(text, 78, break_long_words=False, break_on_hyphens=False)
 
 
 def table(header, rows):
@@ -108,7 +115,7 @@ def main():
         print(f"macro_table: {problem}")
     if not problems:
         args.out.parent.mkdir(parents=True, exist_ok=True)
-        args.out.write_text("\n".join(lines))
+        args.out.write_text("\n".join(wrap(line) for line in lines))
     print("MACRO TABLE FAIL" if problems else "MACRO TABLE PASS")
     return 1 if problems else 0
 

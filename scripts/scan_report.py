@@ -7,6 +7,7 @@ import hashlib
 import json
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 CHAINS = 16
@@ -101,6 +102,12 @@ def find_signoff(folder, def_path):
         if same and not data.get("not_run") and "slack" in data.get("checks", {}):
             found.append(report)
     return found
+
+
+def wrap(text):
+    if "\n" in text or not text:
+        return text
+    return textwrap.fill(text, 78, break_long_words=False, break_on_hyphens=False)
 
 
 def table(header, rows):
@@ -246,7 +253,7 @@ def main():
         print(f"scan_report: {problem}")
     if not problems:
         args.out.parent.mkdir(parents=True, exist_ok=True)
-        args.out.write_text("\n".join(lines))
+        args.out.write_text("\n".join(wrap(line) for line in lines))
     print("SCAN REPORT FAIL" if problems else "SCAN REPORT PASS")
     return 1 if problems else 0
 
