@@ -76,6 +76,7 @@ foreach iterm [$net getITerms] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 
 report_clock_latency -digits 1
 report_clock_skew -digits 1

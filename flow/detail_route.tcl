@@ -1,5 +1,5 @@
 # ==============================================================================
-# detail_route.tcl : detailed route, fill and router DRC
+# detail_route.tcl : detailed route and router DRC
 # ==============================================================================
 
 set previous_stage   8_global_route
@@ -26,13 +26,10 @@ detailed_route \
     -verbose 1
 
 # ------------------------------------------------------------------------------
-# Fill and checks
+# Checks
 # ------------------------------------------------------------------------------
-filler_placement $fill_cells
-global_connect
+# Fill comes after the repair on the routed block, which needs free sites.
 check_placement -verbose
-
-detailed_route -check_only -output_drc [file join $reports_dir detail_route_drc_filled.rpt]
 
 # ------------------------------------------------------------------------------
 # Results

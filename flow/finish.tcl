@@ -2,7 +2,7 @@
 # finish.tcl : final database, DEF, netlist and routed timing
 # ==============================================================================
 
-set previous_stage   9_detail_route
+set previous_stage   10_route_repair
 set stage_parasitics none
 source [file join [file dirname [info script]] open_corners.tcl]
 
@@ -21,6 +21,7 @@ write_verilog -remove_cells [concat [list $tap_master] $fill_cells] [file join $
 # Routed timing
 # ------------------------------------------------------------------------------
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+read_sdc $::env(SDC_FILE)
 report_design_area
 report_clock_latency -digits 1
 report_clock_skew -digits 1

@@ -15,6 +15,7 @@ global_route -verbose \
     -congestion_report_file [file join $reports_dir global_route_congestion.rpt]
 
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

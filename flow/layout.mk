@@ -54,7 +54,7 @@ endef
 
 .PHONY: layout-floorplan layout-grid layout-scan-swap layout-global-place \
         layout-scan-stitch layout-place layout-check layout-check-case \
-        layout-clock-tree layout-global-route layout-detail-route layout-final \
+        layout-clock-tree layout-global-route layout-detail-route layout-route-repair layout-final \
         layout-clock-report layout-clock-report-case layout-picture layout-clean
 
 layout-floorplan:    $(LAYOUT_DIR)/1_floorplan.odb
@@ -66,6 +66,7 @@ layout-place:        $(LAYOUT_DIR)/6_detail_place.odb
 layout-clock-tree:   $(LAYOUT_DIR)/7_clock_tree.odb
 layout-global-route: $(LAYOUT_DIR)/8_global_route.odb
 layout-detail-route: $(LAYOUT_DIR)/9_detail_route.odb
+layout-route-repair: $(LAYOUT_DIR)/10_route_repair.odb
 layout-final:        $(FINAL_GDS)
 
 # ------------------------------------------------------------------------------
@@ -106,19 +107,22 @@ $(LAYOUT_DIR)/8_global_route.odb: flow/global_route.tcl $(LAYOUT_DIR)/7_clock_tr
 $(LAYOUT_DIR)/9_detail_route.odb: flow/detail_route.tcl $(LAYOUT_DIR)/8_global_route.odb $(CORNER_COMMON)
 	$(call layout_stage,flow/detail_route.tcl,9_detail_route)
 
+$(LAYOUT_DIR)/10_route_repair.odb: flow/route_repair.tcl $(LAYOUT_DIR)/9_detail_route.odb $(CORNER_COMMON)
+	$(call layout_stage,flow/route_repair.tcl,10_route_repair)
+
 # ------------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: flow/finish.tcl $(LAYOUT_DIR)/9_detail_route.odb $(CORNER_COMMON)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: flow/finish.tcl $(LAYOUT_DIR)/10_route_repair.odb $(CORNER_COMMON)
 	@mkdir -p $(FINAL_DIR)
-	$(call layout_stage,flow/finish.tcl,10_finish)
+	$(call layout_stage,flow/finish.tcl,11_finish)
 
 $(FINAL_GDS): flow/stream_gds.py $(FINAL_DEF) $(MACRO_ABSTRACT)
 	$(KLAYOUT) -zz -r flow/stream_gds.py \
 		-rd design=$(FINAL_DEF) -rd output=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(LAYOUT_LEFS)" -rd cells="$(CELL_GDS)" -rd empty='fakeram.*|fakeregfile.*' \
-		> $(LAYOUT_LOGS)/11_stream_gds.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/11_stream_gds.log; exit 1; }
-	@tail -n 3 $(LAYOUT_LOGS)/11_stream_gds.log
+		> $(LAYOUT_LOGS)/12_stream_gds.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/12_stream_gds.log; exit 1; }
+	@tail -n 3 $(LAYOUT_LOGS)/12_stream_gds.log
 
 # ------------------------------------------------------------------------------
 # Clock targets

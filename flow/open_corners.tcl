@@ -52,9 +52,16 @@ set_global_routing_layer_adjustment $upper_layers $upper_adjustment
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 1
 }
+# The constraints are read again on the stage's wires, because the port
+# reference is chosen by the clock arrivals that stand when they are read.
+# Chosen without wires in run 14, it stood 12 ps off the mean at the fast
+# corner, and the scan_in hold paths lost that much after routing.
 read_sdc $::env(SDC_FILE)
 switch $stage_parasitics {
     none      {}
     extracted { extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing }
     default   { estimate_parasitics -$stage_parasitics }
+}
+if {$stage_parasitics ne "none"} {
+    read_sdc $::env(SDC_FILE)
 }

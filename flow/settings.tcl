@@ -87,7 +87,9 @@ set west_pin_pitch_um 1.0
 # ------------------------------------------------------------------------------
 # Clock nets above the leaves (the trunk and the upper tree) are held to M6
 # and M7, so the trunk runs east on M6, the highest horizontal signal layer.
-set signal_layers     M1-M7
+# Signal wires start on M2. On M1 the router widened cell pins with patches
+# beside their V0 cuts, which breaks V0.M1.AUX.3 (run 14 at 295.13, 53.32 um).
+set signal_layers     M2-M7
 set clock_layers      M6-M7
 set supply_layers     {M8 M9}
 set route_adjustment  0.25
@@ -210,6 +212,14 @@ set hold_buffer_percent 30
 # and with setup within route_min_slack_ps of closure.
 set route_iterations    100
 set route_min_slack_ps  -60.0
+
+# Repair on the routed and extracted block. Run 14 lost 10 ps of hold from
+# the global route to extraction, and sign-off read its hold 1.6 ps below the
+# flow's extraction. A top that times the block flat reads hold a few ps
+# worse again, so the routed block keeps 10 ps.
+set route_hold_margin_ps  10.0
+set route_setup_margin_ps 5.0
+set route_repair_rounds   3
 
 # ------------------------------------------------------------------------------
 # Finish
