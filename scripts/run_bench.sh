@@ -6,19 +6,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# runs, one plusargs entry each
-RUNS=(
-    "+test=workload"
-    "+test=bist +fault_macro=u_pbuf5 +fault_bit=7 +fault_cycle=27000"
-    "+test=reset"
-    "+test=hazards"
-    "+test=directory"
-    "+test=multicast"
-    "+test=events"
-    "+test=random +seed=1"
-    "+test=random +seed=2"
-    "+test=protocol"
-)
+# runs, one plusargs entry each, as design.json lists them for sign-off
+mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
 BENCH_FILES=(
     tb/ccpe_tb_pkg.sv
