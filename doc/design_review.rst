@@ -13,64 +13,76 @@ The specification was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings R1 to R15 come
 from the first review and S1 to S6 from a second one. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
-run that covers it. Test names are bench runs (``+test=NAME`` of
-``tb/ccpe_tb.sv``), model runs (``make model``) or flow runs in ``runs/``.
+run that covers it.
+
+A name in backquotes is a run of the testbench (``+test=NAME`` in
+``tb/ccpe_tb.sv``, listed in ``design.json``), all of which run in the bench
+check of sign-off and in ``make sim``. The message and pipeline models
+(``model/msg.m`` and ``model/pipe.m``) run with ``make model`` and are named
+with the property that covers the row. Rows without a bench run say so, and
+name the flow check or run record that covers them instead.
 
 1.1 First review
 ----------------
 
 The first review's findings are listed below.
 
-===  ========  ====================================================  ====================================================  =======================================
+===  ========  ====================================================  ====================================================  ==========================================================
 ID   Severity  Failing case                                          Fix                                                   Covered by
-===  ========  ====================================================  ====================================================  =======================================
-R1   Serious   Invalidations shared channel 0 with requests that     Three classes on three channels, each with its own    ``multicast``, msg model
-               can wait, so two homes could deadlock                 credits and rows; a message waits only on later ones
-R2   Serious   A multicast product held the home and the requester,  No delivery to the sender, count less one for the     ``multicast``, msg model
-               and the home's copy waited behind its busy line       home, invalidations never wait on a busy line
+===  ========  ====================================================  ====================================================  ==========================================================
+R1   Serious   Invalidations shared channel 0 with requests that     Three classes on three channels, each with its own    ``multicast`` (ack with every request row and entry
+               can wait, so two homes could deadlock                 credits and rows; a message waits only on later ones  taken), ``events``, ``event_gate``; model/msg.m,
+                                                                                                                           "every request completes"
+R2   Serious   A multicast product held the home and the requester,  No delivery to the sender, count less one for the     ``multicast`` (counts with and without the home),
+               and the home's copy waited behind its busy line       home, invalidations never wait on a busy line         ``protocol`` (counterexample 4), ``upgrade_widened``;
+                                                                                                                           model/msg.m, "every request completes"
 R3   Serious   Transmit, row release and a same-cycle load missed    Commands wait for the store buffer; loads forward     ``hazards``
                pending store-buffer entries                          from the draining entry
-R4   Serious   The fast path could not see open transactions and     Queries match open transactions in the read stage     ``directory``, ``protocol``, pipe model
-               granted a local write during a victim recall          and defer on a match
+R4   Serious   The fast path could not see open transactions and     Queries match open transactions in the read stage     ``directory``, ``protocol`` (counterexamples 9 and 11);
+               granted a local write during a victim recall          and defer on a match                                  model/pipe.m, "single writer across local and remote"
 R5   Serious   A reset of this block alone left the neighbours out   Link-down drops partial packets, zeroes credits and   ``reset``
                of step                                               returns them after link-up
-R6   Serious   After reset or BIST the engine ran an unloaded        Engine stopped until configured, directory cleared    ``random``, ``bist``
-               memory and the directory held garbage                 with ports not ready
+R6   Serious   After reset or BIST the engine ran an unloaded        Engine stopped until configured, directory cleared    ``random`` (reset clears the directory), ``bist``, and
+               memory and the directory held garbage                 with ports not ready                                  the status checks after every reset in all runs; the
+                                                                                                                           directory clear after BIST is not checked
 R7   Serious   A double-bit directory error read as a miss           Any uncorrectable way defers and sets a fatal bit     ``directory``
-R8   Serious   Vertical straps cannot connect the turned macros'     Horizontal straps at 10 um or less over the turned    Grid check, ``layout-check``
-               north-south M4 supply pins                            macros, stacked vias to M4
-R9   Serious   The turned macros' pins may have no legal via access  Pin access and global route proved before freeze,     runs/r9_pin_access.rst
-                                                                     with a derived abstract where needed
-R10  Serious   In-line correction of a data-memory load needs        Raw word used, a nonzero syndrome stalls, sub-word    ``multicast``, msg model0
-               1,210 ps                                              stores read, merge and write
-R11  Serious   The EX address budget left out clock-to-output and    Read data ends face the middle, address in two        ``multicast``, msg model1
-               wire; the fetch check steered the next PC             copies, fetch check registered
-R12  Minor     Receive and read data both had write priority, and    Fixed write order, flit rotation over macro pairs     ``multicast``, msg model2
-               every header hit one macro pair
-R13  Minor     BIST flags cleared only by reset kept a stale pass    Every run clears the flags at its start               ``multicast``, msg model3
-R14  Minor     Clock reach and skew were understated                 M6 trunk from the west to the centre, 40 ps and       ``multicast``, msg model4
-                                                                     450 ps targets, 58.8 ps window at port registers
-R15  Minor     The two data memories abutted with no halo            Placed 4 um apart, the gap closed to cells            ``multicast``, msg model5
-===  ========  ====================================================  ====================================================  =======================================
+R8   Serious   Vertical straps cannot connect the turned macros'     Horizontal straps at 10 um or less over the turned    No bench test; sign-off grid check and
+               north-south M4 supply pins                            macros, stacked vias to M4                            ``make layout-check`` (straps across turned macros)
+R9   Serious   The turned macros' pins may have no legal via access  Pin access and global route proved before freeze,     No bench test; runs/r9_pin_access.rst and the
+                                                                     with a derived abstract where needed                  sign-off routing check
+R10  Serious   In-line correction of a data-memory load needs        Raw word used, a nonzero syndrome stalls, sub-word    ``hazards`` (corrected loads, merged byte stores);
+               1,210 ps                                              stores read, merge and write                          the timing is covered by the sign-off slack check
+R11  Serious   The EX address budget left out clock-to-output and    Read data ends face the middle, address in two        ``hazards`` (fetch with a single-bit error); the
+               wire; the fetch check steered the next PC             copies, fetch check registered                        budget is covered by the sign-off slack check
+R12  Minor     Receive and read data both had write priority, and    Fixed write order, flit rotation over macro pairs     ``workload`` (full-rate receive with read data and
+               every header hit one macro pair                                                                             stores), ``hazards``, ``events`` (read data held
+                                                                                                                           at the port)
+R13  Minor     BIST flags cleared only by reset kept a stale pass    Every run clears the flags at its start               ``bist`` (a clean run, then a run with a stuck bit)
+R14  Minor     Clock reach and skew were understated                 M6 trunk from the west to the centre, 40 ps and       No bench test; sign-off clocks check and
+                                                                     450 ps targets, 58.8 ps window at port registers      ``make layout-clock-report``
+R15  Minor     The two data memories abutted with no halo            Placed 4 um apart, the gap closed to cells            No bench test; ``make layout-check`` (macro
+                                                                                                                           positions and keep-outs)
+===  ========  ====================================================  ====================================================  ==========================================================
 
 1.2 Second review
 -----------------
 
 The second review's cases are listed below.
 
-==  ========  ====================================================  ===================================================  =========================
+==  ========  ====================================================  ===================================================  ==========================================================
 ID  Severity  Failing case                                          Fix                                                  Covered by
-==  ========  ====================================================  ===================================================  =========================
-S1  Serious   A node holding its ack until its own read's fill      The node acks at once, and the fill serves only the  msg model, ``protocol``
-              arrives deadlocks the line at the home                waiting load and is not kept
+==  ========  ====================================================  ===================================================  ==========================================================
+S1  Serious   A node holding its ack until its own read's fill      The node acks at once, and the fill serves only the  ``protocol`` (the block acks an invalidation at once);
+              arrives deadlocks the line at the home                waiting load and is not kept                         model/msg.m, "every request completes"; the
+                                                                                                                         single-use fill is not in the firmware and is untested
 S2  Serious   Ready low meant both a stall and a link drop, so a    Link-up and peer-up pins on each link; ready low     ``reset``
               one-cycle stall dropped a packet                      only stalls
-S3  Serious   A transaction closed before its directory update      ``TXN_CLOSE`` is held until every earlier directory  ``directory``, pipe model
-              was written, so the fast path granted a local write   write has reached the macros
-S4  Serious   One event queue let forwards wait behind requests,    Per-class event queues, latest class first, offered  ``events``, msg model
-              so two homes could hang                               only with room in the queues the class can use
+S3  Serious   A transaction closed before its directory update      ``TXN_CLOSE`` is held until every earlier directory  ``directory``; model/pipe.m, "single writer across
+              was written, so the fast path granted a local write   write has reached the macros                         local and remote"
+S4  Serious   One event queue let forwards wait behind requests,    Per-class event queues, latest class first, offered  ``events``, ``event_gate``; model/msg.m, "every
+              so two homes could hang                               only with room in the queues the class can use       request completes"
 S5  Serious   Read data and acks from before a reset were taken as  A 4-bit epoch in read and invalidation tags; stale   ``multicast``, ``reset``
               new ones                                              replies are dropped and counted
 S6  Serious   The write-back of a corrected data word took the      The pipeline holds two cycles and repeats the        ``hazards``
               next instruction's memory access                      access of the instruction in EX
-==  ========  ====================================================  ===================================================  =========================
+==  ========  ====================================================  ===================================================  ==========================================================

@@ -365,10 +365,11 @@ handles a waiting request as a separate event.
 10 Counterexamples and Bench Tests
 ==================================
 
-Each trace below becomes a bench test. Node numbers are those of the model:
-home 0 at group 0 member 1, sharer 1 at group 0 member 0, sharer 2 at group 1
-member 1, requester 3 at group 1 member 0. In the bench they map to home 10,
-sharers 9 and 18, and requester 17.
+Traces 1 to 7 and 11 come from the message model, and traces 8 to 10 from the
+pipeline model. Node numbers are those of the model: home 0 at group 0 member
+1, sharer 1 at group 0 member 0, sharer 2 at group 1 member 1, requester 3 at
+group 1 member 0. In the bench they map to home 10, sharers 9 and 18, and
+requester 17.
 
 1. Event gate. Nodes 2 and 3 send ``GETS`` and fill the home's request rows.
    Node 1 holds the line shared and its ``UPGRADE`` waits in its channel-0
@@ -412,6 +413,65 @@ sharers 9 and 18, and requester 17.
     shared lines. While the victim's ``INV`` is outstanding, the local socket
     queries the requested line. Expected: the query is deferred and answered
     after ``DATA_E``.
+
+10.1 Bench Runs
+---------------
+
+The bench runs the handler firmware of Section 11 as the home, and plays the
+other nodes and the memory controller. It sees only the ports, so the states
+of the caching nodes and of the local socket are not observed. The table below
+gives, for each trace, the run (``+test=NAME`` in ``tb/ccpe_tb.sv``) that
+exercises it and what that run checks.
+
+=====  ===================  =====================================================================
+Trace  Run                  Checked
+=====  ===================  =====================================================================
+1      ``event_gate``       Node 9 shares the four ways of a set and a ``GETM`` of a fifth line
+                            recalls way 0. The ``GETM`` and 39 reads queued behind it hold all
+                            40 request rows, and node 9's ``UPGRADE`` of the victim waits in
+                            the router for a credit. Node 9's ack is taken with every row
+                            full, the recall completes and the ``GETM`` is answered. The
+                            ``UPGRADE`` then takes the freed row. The 39 reads get ``DATA_S``
+                            with the owner's data, and the ``UPGRADE``, handled after them in
+                            arrival order, recalls way 1 and gets ``DATA_E`` with the memory
+                            data.
+2      ``upgrade_widened``  The products of both ``INV`` packets, no ``DATA_E`` before node
+                            17's own ack, ``DATA_E`` to node 17 carrying node 9's data, and the
+                            memory writes of both forwarded copies.
+3      ``protocol``         The memory read of the ``UPGRADE`` leaves before ``DATA_E``. The
+                            removal of the local copy is the memory controller's and is not
+                            checked.
+4      ``protocol``         One ``INV`` with groups {1, 2} and members {1, 2}, and no
+                            ``DATA_E`` before the third ack. The expected count of 3 is read
+                            from ``TXN_COUNT`` in ``multicast``, with the monitor program.
+5      ``protocol``         The home's part only: ``DATA_S`` to node 17, the ``INV`` for node
+                            9's ``GETM``, node 17's ack and ``DATA_E``. The single-use fill is
+                            on the requester side, which the firmware does not contain, so it
+                            is not tested. The block's own immediate ack of an ``INV`` is
+                            checked in the same run.
+6      ``protocol``         ``DATA_E`` to node 18 with the owner's data, ``WB_ACK`` to node 9,
+                            and no memory write of the stale data.
+7      ``protocol``         ``RECALL``, the memory write with the owner's data, then the reply.
+                            The ``QUERY`` event is taken by the firmware and not seen.
+8      ``protocol``         The reply leaves before the engine's memory read. Ready is held
+                            low for about 300 cycles, not 10.
+9      ``protocol``         The reply follows ``DATA_E`` and the ``RECALL``. The query is sent
+                            after the memory read has left, not one cycle after the open.
+10     ``directory``        Run with the monitor program instead of the firmware: an owned
+                            entry is written with ``DIR_WRITE`` and ``TXN_CLOSE`` back to back
+                            while local read queries on the line arrive every cycle, and again
+                            in eight bursts of eight queries that meet the two commands one
+                            cycle later in each round. Every query must be deferred. The
+                            ``GETS`` sequence of the trace itself is not run.
+11     ``protocol``         The reply to the local query follows ``DATA_E``.
+=====  ===================  =====================================================================
+
+Two traces differ from the model in the bench. In trace 1 the request rows
+are filled by reads of another line of the set, because the bench's pool has
+40 rows where the model has two, and the ``UPGRADE`` meets a full set again
+once it enters, which the one-line model cannot show. In trace 2 the second
+``UPGRADE`` is sent only after node 18's read has completed, as the model's
+order requires.
 
 11 Handler Firmware
 ===================
