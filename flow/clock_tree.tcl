@@ -24,10 +24,16 @@ detailed_placement
 # gives each macro its own leaf at the depth of the registers around it, which
 # kept them within 9 ps of the mean. Taking the pins off and hanging them on
 # the finished tree cost 60 ps of skew or more.
+#
+# Every net above the registers gets the builder's non-default rule. With
+# the default (half the levels), the long nets behind the store buffer and
+# flit clock gates took on coupling in routing, and run 15 came out at
+# 44.2 ps of skew at the slow corner against 32.9 ps with the rule on all.
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -no_inverters \
+    -apply_ndr full \
     -max_skew $clock_build_skew_ps \
     -max_sink_slew $clock_sink_slew_ps \
     -sink_clustering_max_diameter $clock_leaf_span_um
