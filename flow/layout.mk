@@ -70,54 +70,82 @@ layout-route-repair: $(LAYOUT_DIR)/10_route_repair.odb
 layout-final:        $(FINAL_GDS)
 
 # ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# Each stage depends on a stamp of its inputs' hashes, the thread count and
+# the tool version, which content_stamp rewrites only when they change. A
+# stage is redone when its inputs' content changes, not their dates.
+LAYOUT_STAMPS   = $(LAYOUT_DIR)/stamps
+LAYOUT_SETTINGS = $(LAYOUT_CORES) $(PLATFORM_DIR) $(LAYOUT_VERSION)
+
+# $(1) stamp name, $(2) input files; upstream files are made before hashing
+define layout_stamp
+$(LAYOUT_STAMPS)/$(1).sha: FORCE | $(2)
+	$$(call content_stamp,$(2),$$(LAYOUT_SETTINGS))
+endef
+
+# ------------------------------------------------------------------------------
 # Turned macro abstract
 # ------------------------------------------------------------------------------
-$(MACRO_ABSTRACT): scripts/macro_abstract.py
+$(eval $(call layout_stamp,abstract,scripts/macro_abstract.py))
+$(MACRO_ABSTRACT): $(LAYOUT_STAMPS)/abstract.sha
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/macro_abstract.py $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $@
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/pin_order.cfg $(LAYOUT_COMMON) \
-                               $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(MACRO_ABSTRACT)
+$(eval $(call layout_stamp,1_floorplan,flow/floorplan.tcl flow/pin_order.cfg $(LAYOUT_COMMON) \
+                                       $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(MACRO_ABSTRACT)))
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_STAMPS)/1_floorplan.sha
 	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
 
-$(LAYOUT_DIR)/2_power_grid.odb: flow/power_grid.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON)
+$(eval $(call layout_stamp,2_power_grid,flow/power_grid.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON)))
+$(LAYOUT_DIR)/2_power_grid.odb: $(LAYOUT_STAMPS)/2_power_grid.sha
 	$(call layout_stage,flow/power_grid.tcl,2_power_grid)
 
-$(LAYOUT_DIR)/3_scan_swap.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/2_power_grid.odb $(LAYOUT_COMMON)
+$(eval $(call layout_stamp,3_scan_swap,flow/scan_swap.tcl $(LAYOUT_DIR)/2_power_grid.odb $(LAYOUT_COMMON)))
+$(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_STAMPS)/3_scan_swap.sha
 	$(call layout_stage,flow/scan_swap.tcl,3_scan_swap)
 
-$(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl $(LAYOUT_DIR)/3_scan_swap.odb $(STAGE_COMMON)
+$(eval $(call layout_stamp,4_global_place,flow/global_place.tcl $(LAYOUT_DIR)/3_scan_swap.odb $(STAGE_COMMON)))
+$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_STAMPS)/4_global_place.sha
 	$(call layout_stage,flow/global_place.tcl,4_global_place)
 
-$(LAYOUT_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/4_global_place.odb $(STAGE_COMMON)
+$(eval $(call layout_stamp,5_scan_stitch,flow/scan_stitch.tcl $(LAYOUT_DIR)/4_global_place.odb $(STAGE_COMMON)))
+$(LAYOUT_DIR)/5_scan_stitch.odb: $(LAYOUT_STAMPS)/5_scan_stitch.sha
 	$(call layout_stage,flow/scan_stitch.tcl,5_scan_stitch)
 
-$(LAYOUT_DIR)/6_detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/5_scan_stitch.odb $(STAGE_COMMON)
+$(eval $(call layout_stamp,6_detail_place,flow/detail_place.tcl $(LAYOUT_DIR)/5_scan_stitch.odb $(STAGE_COMMON)))
+$(LAYOUT_DIR)/6_detail_place.odb: $(LAYOUT_STAMPS)/6_detail_place.sha
 	$(call layout_stage,flow/detail_place.tcl,6_detail_place)
 
-$(LAYOUT_DIR)/7_clock_tree.odb: flow/clock_tree.tcl $(LAYOUT_DIR)/6_detail_place.odb $(CORNER_COMMON)
+$(eval $(call layout_stamp,7_clock_tree,flow/clock_tree.tcl $(LAYOUT_DIR)/6_detail_place.odb $(CORNER_COMMON)))
+$(LAYOUT_DIR)/7_clock_tree.odb: $(LAYOUT_STAMPS)/7_clock_tree.sha
 	$(call layout_stage,flow/clock_tree.tcl,7_clock_tree)
 
-$(LAYOUT_DIR)/8_global_route.odb: flow/global_route.tcl $(LAYOUT_DIR)/7_clock_tree.odb $(CORNER_COMMON)
+$(eval $(call layout_stamp,8_global_route,flow/global_route.tcl $(LAYOUT_DIR)/7_clock_tree.odb $(CORNER_COMMON)))
+$(LAYOUT_DIR)/8_global_route.odb: $(LAYOUT_STAMPS)/8_global_route.sha
 	$(call layout_stage,flow/global_route.tcl,8_global_route)
 
-$(LAYOUT_DIR)/9_detail_route.odb: flow/detail_route.tcl $(LAYOUT_DIR)/8_global_route.odb $(CORNER_COMMON)
+$(eval $(call layout_stamp,9_detail_route,flow/detail_route.tcl $(LAYOUT_DIR)/8_global_route.odb $(CORNER_COMMON)))
+$(LAYOUT_DIR)/9_detail_route.odb: $(LAYOUT_STAMPS)/9_detail_route.sha
 	$(call layout_stage,flow/detail_route.tcl,9_detail_route)
 
-$(LAYOUT_DIR)/10_route_repair.odb: flow/route_repair.tcl $(LAYOUT_DIR)/9_detail_route.odb $(CORNER_COMMON)
+$(eval $(call layout_stamp,10_route_repair,flow/route_repair.tcl $(LAYOUT_DIR)/9_detail_route.odb $(CORNER_COMMON)))
+$(LAYOUT_DIR)/10_route_repair.odb: $(LAYOUT_STAMPS)/10_route_repair.sha
 	$(call layout_stage,flow/route_repair.tcl,10_route_repair)
 
 # ------------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: flow/finish.tcl $(LAYOUT_DIR)/10_route_repair.odb $(CORNER_COMMON)
+$(eval $(call layout_stamp,11_finish,flow/finish.tcl $(LAYOUT_DIR)/10_route_repair.odb $(CORNER_COMMON)))
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(LAYOUT_STAMPS)/11_finish.sha
 	@mkdir -p $(FINAL_DIR)
 	$(call layout_stage,flow/finish.tcl,11_finish)
 
-$(FINAL_GDS): flow/stream_gds.py $(FINAL_DEF) $(MACRO_ABSTRACT)
+$(eval $(call layout_stamp,12_stream_gds,flow/stream_gds.py $(FINAL_DEF) $(MACRO_ABSTRACT)))
+$(FINAL_GDS): $(LAYOUT_STAMPS)/12_stream_gds.sha
 	$(KLAYOUT) -zz -r flow/stream_gds.py \
 		-rd design=$(FINAL_DEF) -rd output=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(LAYOUT_LEFS)" -rd cells="$(CELL_GDS)" -rd empty='fakeram.*|fakeregfile.*' \
