@@ -111,6 +111,7 @@ platform's deck. They gave 4,903 M6.W.2 markers on the block of run 8, where
 the sign-off DRC checks only a share of the windows and found 541, and none on
 run 14. Neither block had an M7.W.2 marker. The single V5.S.1-2-3 marker at
 (290.00, 68.82) um and the V0.M1.AUX.3 marker at (388.24, 84.38) um of run 8
-are unchecked. The corner spacing fault at (293.03, 40.25) um is not mended,
-and the clock skew still misses the specification's 40 ps
-(``r14_clock_tree.rst``).
+are unchecked. The corner spacing fault at (293.03, 40.25) um is not mended.
+The project's clock report measured 37.0 ps of skew on run 14 at the slow
+corner, within the specification's 40 ps (``project_checks.rst``). Runs 15
+and 16 take these items up in ``route_closure.rst``.

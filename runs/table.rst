@@ -32,17 +32,20 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 12    Frozen outline, routed tree repair tried     detail route   +38.6      0         +16.0      248 edges       42     23,550
 13    Upright macro pins on M4 tracks              final          +44.9      0         +15.0      248 edges       44     23,550
 14    M8 at 0.6 um, inputs rebuffered, M5 blocked  final          +20.0      0         +6.0       44 edges        4      23,725
+15    Signals from M2, repair on routed wires      final          +62.2      0         +14.6      51 edges        0      23,735
+16    Tree rule on every clock level               final          +74.2      0         +16.1      73 edges        0      23,870
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
 
 The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
 9 to 13), ``global_route_reserve.rst`` (runs 2 and 3),
 ``detail_route_pin_edges.rst`` (runs 3 to 8), ``neck_density.rst`` (runs 8
-to 13), ``signoff_timing_layout.rst`` (runs 4, 8 and 13) and
-``signoff_repairs.rst`` (run 14). Run 6 is
+to 13), ``signoff_timing_layout.rst`` (runs 4, 8 and 13),
+``signoff_repairs.rst`` (run 14) and ``route_closure.rst`` (runs 15 and
+16). Run 6 is
 given at the global route stage, because its final stage was later rebuilt on
 a new netlist, where it became run 8. Runs 1 to 3 kept the first reserve and
 netlist, and the global route rows of runs 2 and 3 count edges, as the later
 ones do. Runs 9 and 10 used the netlist with 32 transaction entries, and
-runs 11 to 14 the one with 16, which has 770 fewer clock sinks. Runs 12 to
-14 have the outline frozen at 458.68 x 91.80 um. Run 12 gives the slack of
+runs 11 to 16 the one with 16, which has 770 fewer clock sinks. Runs 12 to
+16 have the outline frozen at 458.68 x 91.80 um. Run 12 gives the slack of
 its global route, because it was stopped in detailed routing.
