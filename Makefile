@@ -261,7 +261,7 @@ VIEW_RUN        = DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_
 VIEW_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 STA            ?= sta
 
-.PHONY: views
+.PHONY: views views-check views-check-case
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
@@ -293,6 +293,94 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef
 	VIEW_CORNER=SS VIEW_MODE=$* SDC_FILE=constraints/$(DESIGN_NAME)_$*.sdc $(VIEW_RUN) \
 	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	@grep -E '^worst slack' $(VIEWS_DIR)/views_$*.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------------
+# The abstract is read by KLayout against the DEF and the GDS. The netlist,
+# SPEF and SDC are timed again in OpenSTA, every corner and mode, and the
+# timing model of each corner is timed in a wrapper at the same budgets as
+# the flat netlist without port drivers.
+VIEW_CHECK     = $(VIEWS_DIR)/check
+VIEW_LIBS_SS   = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+VIEW_LIBS_TT   = $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
+VIEW_LIBS_FF   = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+VIEW_STA       = VIEWS_DIR=$(VIEWS_DIR) DESIGN_NAME=$(DESIGN_NAME) $(STA) -no_init -no_splash -threads $(THREADS) -exit
+VIEW_LAYOUT    = $(VIEW_PYTHON) scripts/views_layout.py --def $(FINAL_DEF) --gds $(VIEWS_DIR)/$(DESIGN_NAME).gds
+view_corner    = $(word 1,$(subst _, ,$*))
+view_mode      = $(word 2,$(subst _, ,$*))
+
+views-check: $(VIEW_CHECK)/layout.log \
+             $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_CHECK)/timing_$(corner)_$(mode).log)) \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/liberty_$(corner).log)
+	@grep -h -E '^views' $^
+
+$(VIEW_CHECK)/layout.log: $(VIEW_FILES) scripts/views_layout.py
+	@mkdir -p $(@D)
+	$(VIEW_LAYOUT) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef > $@.run 2>&1 || { cat $@.run; exit 1; }
+	@mv $@.run $@
+
+$(VIEW_CHECK)/timing_%.log: $(VIEW_FILES) scripts/views_timing.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$(view_corner) VIEW_MODE=$(view_mode) VIEW_LIBS="$(VIEW_LIBS_$(view_corner))" \
+	  $(VIEW_STA) scripts/views_timing.tcl > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	@mv $@.run $@
+
+$(VIEW_CHECK)/ports_%.tsv: $(VIEW_FILES) scripts/views_timing.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_MODE=func VIEW_PORTS=$@.run VIEW_LIBS="$(VIEW_LIBS_$*)" \
+	  $(VIEW_STA) scripts/views_timing.tcl > $(VIEW_CHECK)/ports_$*.log 2>&1 || { tail -20 $(VIEW_CHECK)/ports_$*.log; exit 1; }
+	@mv $@.run $@
+
+.PRECIOUS: $(VIEW_CHECK)/ports_%.tsv
+
+$(VIEW_CHECK)/liberty_%.log: $(VIEW_CHECK)/ports_%.tsv scripts/views_liberty.tcl
+	VIEW_CORNER=$* VIEW_PORTS=$< $(VIEW_STA) scripts/views_liberty.tcl > $@.run 2>&1 \
+	  || { grep -E '^(FAIL|Error|views)' $@.run; exit 1; }
+	@mv $@.run $@
+
+# The pin tables of doc/integration.rst are written from the routed DEF, and
+# the script fails where the placed order departs from the pin order file.
+VIEW_RUN_NAME  ?=
+VIEW_PINS       = $(VIEW_PYTHON) scripts/views_pins.py --def $(FINAL_DEF) --run "$(VIEW_RUN_NAME)"
+
+.PHONY: views-pins
+views-pins:
+	@test -n "$(VIEW_RUN_NAME)" || { echo "VIEW_RUN_NAME must name the routed run, such as 'run 14'" >&2; exit 1; }
+	$(VIEW_PINS) --order flow/pin_order.cfg --doc doc/integration.rst
+
+# Each check must fail on a bad input: a pin moved by 0.1 um in the
+# abstract, a port 10 ps slower in the flat list than in the model, a SPEF
+# that lacks the net of clk, and a pin order with two north ports swapped.
+views-check-case: $(VIEW_CHECK)/layout.log $(VIEW_CHECK)/ports_SS.tsv
+	@mkdir -p $(VIEW_CHECK)/case
+	awk '/PIN net_rx_valid$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 += 0.1; $$4 += 0.1 } \
+	  /END net_rx_valid$$/ { inside = 0 } { print }' $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(VIEW_CHECK)/case/moved_pin.lef
+	@if $(VIEW_LAYOUT) --lef $(VIEW_CHECK)/case/moved_pin.lef > $(VIEW_CHECK)/case/layout.log 2>&1; then \
+	  echo "views-check-case: the moved pin passed"; exit 1; \
+	else grep FAIL $(VIEW_CHECK)/case/layout.log; echo "views-check-case: the moved pin failed as it must"; fi
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$2 == "net_rx_valid" { $$3 = $$3 - 10 } { print }' \
+	  $(VIEW_CHECK)/ports_SS.tsv > $(VIEW_CHECK)/case/ports_SS.tsv
+	@if VIEW_CORNER=SS VIEW_PORTS=$(VIEW_CHECK)/case/ports_SS.tsv $(VIEW_STA) scripts/views_liberty.tcl \
+	     > $(VIEW_CHECK)/case/liberty.log 2>&1; then \
+	  echo "views-check-case: the slower port passed"; exit 1; \
+	else grep FAIL $(VIEW_CHECK)/case/liberty.log; echo "views-check-case: the slower port failed as it must"; fi
+	@mkdir -p $(VIEW_CHECK)/case/views
+	ln -sf $(abspath $(VIEWS_DIR))/$(DESIGN_NAME).v $(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_func.sdc $(VIEW_CHECK)/case/views/
+	awk '/^\*D_NET / { skip = ($$2 == clock) } !skip' clock="$$(awk '$$2 == "clk" { print $$1; exit }' \
+	  $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef)" $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef > $(VIEW_CHECK)/case/views/$(DESIGN_NAME)_SS.spef
+	@if VIEWS_DIR=$(VIEW_CHECK)/case/views VIEW_CORNER=SS VIEW_MODE=func VIEW_LIBS="$(VIEW_LIBS_SS)" \
+	     DESIGN_NAME=$(DESIGN_NAME) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_timing.tcl \
+	     > $(VIEW_CHECK)/case/timing.log 2>&1; then \
+	  echo "views-check-case: the SPEF without clk passed"; exit 1; \
+	else grep -E '^(unannotated|Error)' $(VIEW_CHECK)/case/timing.log; echo "views-check-case: the SPEF without clk failed as it must"; fi
+	sed -e 's/^north  net_rx_ready$$/north  net_rx_valid_swap/' -e 's/^north  net_rx_valid$$/north  net_rx_ready/' \
+	    -e 's/net_rx_valid_swap/net_rx_valid/' flow/pin_order.cfg > $(VIEW_CHECK)/case/pin_order.cfg
+	cp doc/integration.rst $(VIEW_CHECK)/case/integration.rst
+	@if $(VIEW_PINS) --order $(VIEW_CHECK)/case/pin_order.cfg --doc $(VIEW_CHECK)/case/integration.rst \
+	     > $(VIEW_CHECK)/case/pins.log 2>&1; then \
+	  echo "views-check-case: the swapped pin order passed"; exit 1; \
+	else grep FAIL $(VIEW_CHECK)/case/pins.log; echo "views-check-case: the swapped pin order failed as it must"; fi
 
 # ----------------------------------------------------------------------------
 # Clean
