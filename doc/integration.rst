@@ -1,0 +1,351 @@
+.. ============================================================================
+.. integration.rst : integration notes of the ccpe block
+.. ============================================================================
+
+=======================================
+Cloudywing-CC Integration Notes
+=======================================
+
+1 Block
+=======
+
+``ccpe`` is a hard block of the node controller, one of its four coherence
+protocol engines. It is a flat strip of 458.676 x 91.800 um in ASAP7 with one
+clock, ``clk`` at 850 MHz, 15 SRAM macros inside, the router link on the
+north edge, the memory-controller link on the south edge, and clock, reset,
+scan and BIST pins on the west end. Signals are routed on M1 to M7 inside the
+block, and M8 and M9 carry its supply grid.
+
+Every figure below comes from routed layout run 14 (``runs/table.rst``), its
+sign-off checks (``runs/signoff_repairs.rst``), the project's checks
+(``runs/project_checks.rst``) and its hand-off views, which were read back as
+recorded in ``runs/views.rst``. The block is not signed off. The items that
+remain open are listed in section 9. The macros have typical timing views
+only, so every timing figure through a macro is an estimate.
+
+2 Views
+=======
+
+The views are built from the routed block by ``make views`` and are not kept
+in the repository. ``FINAL_DIR`` names the folder of the routed block and
+``VIEWS_DIR`` the folder that receives the views, for example::
+
+   make views FINAL_DIR=build/ccpe/final VIEWS_DIR=build/ccpe/views
+
+The files are listed below.
+
+==========================  ================================================================
+File                        Content
+==========================  ================================================================
+``ccpe.gds``                Layout, with the macros as their abstracts' pins (empty cells)
+``ccpe.lef``                Abstract: outline, signal pins, M8 and M9 supply pins, blockages
+``ccpe.v``                  Routed netlist with the scan chains stitched, no taps or fill
+``ccpe_SS.lib``             Timing model at SS, 0.63 V, 100 C, functional mode
+``ccpe_TT.lib``             Timing model at TT, functional mode
+``ccpe_FF.lib``             Timing model at FF, functional mode
+``ccpe_SS.spef``            Parasitics for the SS netlist timing
+``ccpe_TT.spef``            Parasitics for the TT netlist timing
+``ccpe_FF.spef``            Parasitics for the FF netlist timing
+``ccpe_func.sdc``           Functional mode constraints, 1,176 ps
+``ccpe_shift.sdc``          Scan shift mode constraints, 10 ns
+``ccpe_bist.sdc``           Memory BIST mode constraints, 1,176 ps
+==========================  ================================================================
+
+Each timing model is written in a session of its own at one corner, from the
+functional constraints without port drivers, so that neither the other
+corners nor the driver of ``clk`` enter its arcs. The kit has one RC model,
+so the three SPEF files hold the same parasitics, apart from the numbering of
+some coupling nodes. The SDC files are written
+back from the routed block, so they name the register whose clock arrival
+the port budgets count from (section 6) and need no helper script.
+
+The setup and hold checks of the timing models include the block's
+on-chip variation derates, but their clock-to-output arcs do not. The top
+must therefore derate the block's cell as it derates its own cells (0.95
+early and 1.05 late) and time it with a propagated clock. So set up, the
+models gave every port's slack within 0.25 ps of the flat netlist or
+pessimistic (``runs/views.rst``).
+
+3 Outline and Layers
+====================
+
+The outline is the die of the block, with its origin at the south-west
+corner. The core equals the die, because there is no ring and the pins stand
+on the die edge.
+
+=================================  ==================================================
+Item                               Value
+=================================  ==================================================
+Size                               458.676 x 91.800 um
+Pins                               573 signal pins, on M5 (north, south) and M6 (west)
+Supply pins                        VDD and VSS straps on M8 and M9 (section 5)
+Blockages in the abstract          M1 to M9 and the threshold implant layers, whole block
+Layers the top may use over it     M9, only to join the supply straps
+=================================  ==================================================
+
+Shapes on M1 to M5 and the M9 straps reach up to 0.023 um beyond the north
+and south edges, and the abstract's blockages cover them. Signals of the top
+must not cross the block on any layer. The top's supply reaches the
+block through its M9 straps, which lie at fixed x positions (section 5), so a
+top grid whose M9 straps continue over the block must take the same x
+positions and widths.
+
+4 Pins
+======
+
+The pin order follows ``flow/pin_order.cfg``, which holds the router's order
+on the north edge (``doc/interface.rst`` section 2.2). Bus bits run from bit
+0 at the west or south end. The tables below were written by
+``scripts/views_pins.py`` from the DEF of run 14, which also fails when the
+placed order departs from the pin order file (``make views-pins``). They give
+each port's place in the order along its edge, its pin count and layer, and
+the centres of its first and last pin.
+
+.. pin tables from scripts/views_pins.py
+
+The 272 north pins of run 14 are listed below in placed order from west to
+east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
+
+=====  ======================  ====  =====  ==================
+Order  Port                    Pins  Layer  Centre (um)
+=====  ======================  ====  =====  ==================
+1      ``net_rx_credit[0:2]``  3     M5     190.860 to 191.484
+2      ``net_rx_ready``        1     M5     191.772
+3      ``net_rx_valid``        1     M5     192.108
+4      ``net_rx_vc[0:1]``      2     M5     192.396 to 192.732
+5      ``net_rx_flit[0:127]``  128   M5     193.020 to 239.868
+6      ``net_link_up``         1     M5     240.204
+7      ``net_peer_up``         1     M5     240.492
+8      ``net_tx_flit[0:127]``  128   M5     240.828 to 286.860
+9      ``net_tx_vc[0:1]``      2     M5     287.964 to 288.300
+10     ``net_tx_valid``        1     M5     288.588
+11     ``net_tx_ready``        1     M5     288.924
+12     ``net_tx_credit[0:2]``  3     M5     289.212 to 289.836
+=====  ======================  ====  =====  ==================
+
+The 262 south pins of run 14 are listed below in placed order from west to
+east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
+
+=====  =======================  ====  =====  ==================
+Order  Port                     Pins  Layer  Centre (um)
+=====  =======================  ====  =====  ==================
+1      ``mem_req_valid``        1     M5     352.860
+2      ``mem_req_ready``        1     M5     353.196
+3      ``mem_req_data[0:127]``  128   M5     353.532 to 404.748
+4      ``mem_rsp_valid``        1     M5     405.084
+5      ``mem_rsp_ready``        1     M5     405.468
+6      ``mem_rsp_data[0:127]``  128   M5     405.804 to 457.836
+7      ``mem_link_up``          1     M5     458.172
+8      ``mem_peer_up``          1     M5     458.508
+=====  =======================  ====  =====  ==================
+
+The 39 west pins of run 14 are listed below in placed order from south to
+north, with the y of each pin centre. Every pin shape is 0.070 x 0.032 um.
+
+=====  ==================  ====  =====  ================
+Order  Port                Pins  Layer  Centre (um)
+=====  ==================  ====  =====  ================
+1      ``scan_out[0:15]``  16    M6     25.872 to 40.912
+2      ``bist_fail``       1     M6     41.872
+3      ``bist_done``       1     M6     42.896
+4      ``bist_mode``       1     M6     43.920
+5      ``rst_n``           1     M6     44.880
+6      ``clk``             1     M6     45.904
+7      ``test_mode``       1     M6     46.928
+8      ``scan_en``         1     M6     47.888
+9      ``scan_in[0:15]``   16    M6     48.912 to 63.888
+=====  ==================  ====  =====  ================
+
+.. end of pin tables
+
+The north pins stand between x = 190 and 290 um, over the packet-buffer
+macros, and the south pins between x = 352 um and the east end. The west
+pins stand 1 um apart around ``clk`` at the middle of the edge. The exact
+pin shapes are those of ``ccpe.lef``.
+
+5 Supply
+========
+
+The block's supply pins are the straps of its own grid. The M8 straps run
+east to west over the whole width and the M9 straps north to south over the
+whole height. The straps are listed below. A position is the strap's south
+edge on M8 and its west edge on M9, and each net repeats at the pitch given.
+
+====  =====  ========  ==========  =====  ==========================
+Net   Layer  Straps    Width (um)  Pitch  First and last strap (um)
+====  =====  ========  ==========  =====  ==========================
+VDD   M8     12        0.60        8.0    y = 1.3 to 89.3
+VSS   M8     11        0.60        8.0    y = 7.9 to 87.9
+VDD   M9     23        1.60        20.0   x = 6.8 to 446.8
+VSS   M9     23        1.60        20.0   x = 3.2 to 443.2
+====  =====  ========  ==========  =====  ==========================
+
+The M8 straps reach the east and west edges, and the M9 straps the north and
+south edges. The grid below them reaches the M1 and M2 rails through M5
+straps, and the turned macros through stacked vias from M8.
+
+6 Clock and Port Timing
+=======================
+
+6.1 Clock
+---------
+
+``clk`` enters on M6 at the middle of the west edge and drives 10,950
+register clock pins and the 23 clock pins of the macros through one tree
+(``runs/r14_clock_tree.rst``). The timing models give the insertion delay
+from ``clk`` as an early and a late clock tree path, listed below for an
+edge of zero transition. At SS they lie within 4 ps of the early and late
+clock arrival of the register that the port budgets count from.
+
+======  ==========  =========  ===============
+Corner  Early (ps)  Late (ps)  Source, run 14
+======  ==========  =========  ===============
+SS      335.1       390.2      ``ccpe_SS.lib``
+TT      254.7       299.3      ``ccpe_TT.lib``
+FF      209.7       247.9      ``ccpe_FF.lib``
+======  ==========  =========  ===============
+
+The project's clock report on run 14 measured 37.0 ps of skew and 397.2 ps of
+insertion at SS, with the port registers within 18.5 ps of the mean arrival
+at SS and 11.5 ps at FF. The specification's limits are 40 ps, 450 ps and
+58.8 ps. These figures count the sign-off driver on ``clk``, which adds
+about 18 ps at SS to every arrival.
+
+6.2 Port budgets
+----------------
+
+Every port is registered inside the block. The budgets outside the block
+are set in ``constraints/`` and count from the clock arrival at the register
+nearest the mean arrival of the block's tree, so that the top can treat the
+block's port registers as clocked at that mean. The budgets are the same in
+every mode, at a period of 1,176 ps in func and bist and 10,000 ps in shift.
+They are listed below by interface.
+
+======================  =====  ====================  =====================  =========
+Interface               Edge   Input delay, max/min  Output delay, max/min  Load (fF)
+======================  =====  ====================  =====================  =========
+Router (``net_*``)      North  530 / 0 ps            530 / 0 ps             5
+Memory (``mem_*``)      South  470 / 0 ps            470 / 0 ps             5
+West end                West   600 / 0 ps            600 / 0 ps             10
+======================  =====  ====================  =====================  =========
+
+The least input and output delay is 0 ps in every mode, so hold at the
+ports is checked against a top path of no delay. The sign-off drives every
+input through a ``BUFx4_ASAP7_75t_R``, and the SDC files do the same. The
+pins under case analysis in each mode are those of ``doc/interface.rst``
+section 3.3. In ``func`` and ``bist`` the setup of the ``scan_in`` paths is
+not checked, because shift mode times them.
+
+The worst port slack of each interface in func mode is listed below in ps.
+It was measured on the hand-off netlist and SPEF of run 14 without port
+drivers, as the timing models see the ports (``runs/views.rst``).
+
+==========  =========  ===========  ==============================
+Interface   Direction  Setup at SS  Hold at FF
+==========  =========  ===========  ==============================
+Router      in         +104.5       +15.5 (``net_rx_flit[102]``)
+Router      out        +215.8       +53.8
+Memory      in         +34.9        +68.8
+Memory      out        +391.0       +57.3
+West end    in         +289.0       +0.4 (``scan_in[3]``)
+West end    out        +293.3       +90.5
+==========  =========  ===========  ==============================
+
+The least hold slack of the block lies on the scan inputs, which reach the
+first flop of each chain directly. At FF, ``scan_in[3]`` has +0.4 ps with a
+fast edge and no delay outside the block, and +9.2 ps with the sign-off
+driver, so the top must drive the scan inputs no faster than that driver
+or add delay ahead of them.
+
+7 Power
+=======
+
+The power of the block and the figures behind its IR-drop analysis are
+listed below.
+
+===================================  ============================================  ==========
+Figure                               Value                                         Run
+===================================  ============================================  ==========
+Power on the workload, typical       88.4 mW, of which 79.2 mW in the macros       run 13
+Macro power for the IR analysis      3.0 mW per 2048x39, 1.5 per 256x64,           all
+                                     1.2 per 128x64, 24.6 mW for the 15
+Power fed to the IR analysis         88.2 mW                                       run 14
+Static IR drop at 0.7 V              2.65% on VDD, 2.69% on VSS (18.9 mV)          run 14
+===================================  ============================================  ==========
+
+The power was measured by the sign-off command on the bench's workload run
+at the typical corner, and the macros' share rests on their typical Liberty,
+so it is an estimate. The drop was analysed with the supply fed at every M9
+strap of the block. The drop of the top's grid down to those straps adds to
+it, and only 0.31% remains below the specification's 3% on VSS.
+
+8 Bring-up
+==========
+
+8.1 Reset, links and configuration
+----------------------------------
+
+``rst_n`` is synchronous and active low. A low ``rst_n`` sampled at edge n
+acts on every unit at edge n + 4, and while the functional reset is asserted
+every valid, ready and credit output and both link-up outputs are low. After
+reset the directory clears its 256 sets in 256 cycles, and then
+``net_link_up`` and ``mem_link_up`` rise together. A link carries traffic
+while its link-up output and the peer's ``*_peer_up`` input are both high,
+and a flit presented in the first cycle after the link comes up is taken.
+When the north link comes up, the block returns one credit per free receive
+row, one credit per channel per cycle (40, 32 and 32 on channels 0 to 2).
+
+The engine stays stopped after reset. Configuration packets (``CFG_WR`` and
+``CFG_RD`` on channel 0) load the instruction memory at ``0x0001_0000 + 4i``,
+set ``NODE``, ``EPOCH`` and ``START_PC``, and start the engine by writing 1
+to bit 0 of ``CONTROL``. ``STATUS`` bit 0 then reads 1. The registers are
+defined in ``doc/interface.rst`` section 8.
+
+8.2 Memory BIST
+---------------
+
+The run starts in the first cycle after ``rst_n`` is high with ``bist_mode``
+high, and clears the 15 pass flags. ``bist_done`` rises when all three
+controllers have finished and stays high while ``bist_mode`` is high, and
+``bist_fail`` is high with it when any macro failed. A full run took 20,489
+cycles on the bench, against the specification's 45,000. The flags survive
+the fall of ``bist_mode`` and a later reset, and are read in functional mode
+through ``CFG_RD`` of ``BIST_PASS`` (``0x0000_0018``), bits 14:0 in the order
+``u_imem``, ``u_dmem0``, ``u_dmem1``, ``u_dir0`` to ``u_dir3``, ``u_pbuf0``
+to ``u_pbuf7``, with bit 15 set once a run has ended.
+
+8.3 Scan
+--------
+
+Scan shift needs ``test_mode`` and ``scan_en`` high and ``bist_mode`` low, at
+up to 100 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and
+hold 683 or 684 flops each in run 14, each in its own stretch of the strip,
+and were shifted through in simulation on the routed netlist. The macros are
+disabled in ``test_mode``, and each collar passes its registered write data
+to its read data. The chain order is written by the layout flow to
+``layout/scan_chains.txt`` beside the routed block, and
+``scripts/scan_shift.py`` reports which chains invert.
+
+9 Known Limits and Open Items
+=============================
+
+The limits of the block and the items still open on run 14 are listed below.
+
+============================================================  =====================================================
+Item                                                          State
+============================================================  =====================================================
+Macro timing views                                            Typical only and derated 10%, so macro paths are estimates
+Router marker, M3 corner spacing at (293.03, 40.25) um        Open in ``signoff/pending``
+DRC marker V0.M1.AUX.3 at (295.13, 53.32) um                  Open in ``signoff/pending``
+Full sign-off on run 14                                       Judged by groups, run 13 in full
+Hold slack at FF                                              +4.4 ps with the sign-off drivers
+Protocol counterexamples 1 and 2 as bench tests               Not yet written (``doc/design_review.rst``)
+Four surviving mutants                                        No test yet (``doc/design_review.rst``)
+Transaction entries                                           16 in this build (``TXN_ENTRIES``)
+Shift mode in OpenSTA                                         Gated registers untimed with the kit's clock gate model
+============================================================  =====================================================
+
+Because the directory and open transactions are lost when the block is reset
+alone, the system must treat such a reset as the loss of this engine's home
+lines (``doc/spec.rst`` section 4). The handlers keep at most 16 forwards
+outstanding (``doc/protocol.rst`` section 9).
