@@ -57,8 +57,8 @@ corners nor the driver of ``clk`` enter its arcs. The kit has one RC model,
 so the three SPEF files hold the same parasitics, apart from the numbering of
 some coupling nodes. The SDC files are written back from the routed block
 with the SS parasitics, so they name the register whose clock arrival the
-port budgets count from (section 6) and need no helper script. ``make
-views-check`` reads every view back in KLayout and OpenSTA
+port budgets count from (section 6) and need no helper script. The target
+``views-check`` reads every view back in KLayout and OpenSTA
 (``runs/views.rst``).
 
 The setup and hold checks of the timing models include the block's
