@@ -58,3 +58,29 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Deliberate faults
+# ----------------------------------------------------------------------------
+# Each patch plants one bug in a copy of the project, and the named bench run,
+# which passes on the clean design, must fail.
+[[fault]]
+name  = "dir_macro_stuck_bit"
+patch = "tests/cases/faults/dir_macro_stuck_bit.patch"
+fails = "bench:run/test=bist,fault_macro=u_pbuf5,fault_bit=7,fault_cycle=27000"
+
+[[fault]]
+name  = "ack_epoch_ignored"
+patch = "tests/cases/faults/ack_epoch_ignored.patch"
+fails = "bench:run/test=multicast"
+
+[[fault]]
+name  = "close_before_write"
+patch = "tests/cases/faults/close_before_write.patch"
+fails = "bench:run/test=directory"
+
+[[fault]]
+name  = "upgrade_without_data"
+patch = "tests/cases/faults/upgrade_without_data.patch"
+build = "python3 fw/assemble.py"
+fails = "bench:run/test=upgrade_widened"
