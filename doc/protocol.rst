@@ -466,6 +466,12 @@ Trace  Run                  Checked
 11     ``protocol``         The reply to the local query follows ``DATA_E``.
 =====  ===================  =====================================================================
 
+All twelve runs of the bench, ``event_gate`` and ``upgrade_widened`` among
+them, pass in the sign-off bench check of run ``build/signoff/t-final`` (in
+Verilator) and in ``scripts/run_bench.sh four-state``. The fault
+``upgrade_without_data`` of ``signoff/ccpe.toml``, which restores the
+dataless grant that trace 2 found, fails ``upgrade_widened``.
+
 Two traces differ from the model in the bench. In trace 1 the request rows
 are filled by reads of another line of the set, because the bench's pool has
 40 rows where the model has two, and the ``UPGRADE`` meets a full set again

@@ -60,6 +60,14 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+# Survivor 97 (rtl/pbuf_arbiter.sv:98, ms_use of macro 7 stuck at one) is
+# equivalent. It only adds read enables to u_pbuf7, and every reader of that
+# macro (engine load, transmit read, memory-send read) takes its output only
+# in the cycle after a read of its own, whose address the mutant leaves alone.
+
+# ----------------------------------------------------------------------------
 # Deliberate faults
 # ----------------------------------------------------------------------------
 # Each patch plants one bug in a copy of the project, and the named bench run,
