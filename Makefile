@@ -136,10 +136,13 @@ sim:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# SIGNOFF_FLAGS=--release judges the release bars as well.
+SIGNOFF_FLAGS  ?=
+
 .PHONY: signoff
 signoff: $(FINAL_GDS)
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # ----------------------------------------------------------------------------

@@ -1,8 +1,20 @@
 name,figure,value
-ccpe,cell_area_um2,8435.55
+ccpe,bench_bist_cycles,20489
+ccpe,bench_cycles,13041
+ccpe,bench_dir_cycles_per_lookup,2
+ccpe,bench_dir_decision_cycles,7
+ccpe,bench_load_use_distance,2
+ccpe,bench_rx_cycles_per_flit,1
+ccpe,bench_tx_cycles_per_flit,1
+ccpe,cell_area_um2,8581.07
 ccpe,core_area_um2,42106.5
 ccpe,die_area_um2,42106.5
-ccpe,hold_slack_ns,0.0044
+ccpe,excepted_endpoints,32
+ccpe,exceptions,11
+ccpe,hold_slack_ns,0.01583
 ccpe,period_ns,1.176
-ccpe,setup_slack_ns,0.02755
+ccpe,power_mw,88.4447
+ccpe,setup_slack_ns,0.084955
 ccpe,synth_cells,39801
+ccpe,timed_endpoints,71624
+ccpe,wire_length_um,671448
