@@ -180,9 +180,10 @@ macro-report-case: $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 # BIST, macro path and scan tables of the block in TEST_BLOCK (its final/ and
 # layout/ folders), filled into doc/test.rst. The macro report runs with the
-# routed files marked old (-o), so that no layout stage is remade.
-TEST_BLOCK     ?= build/snap3
-TEST_RUN       ?= run 14
+# routed files marked old (-o), so that no layout stage is remade. The
+# defaults name the live block of the closing run.
+TEST_BLOCK     ?= $(BUILD_DIR)
+TEST_RUN       ?= run 16
 TEST_DIR       ?= build/t-bist
 TEST_THREADS   ?= 3
 TEST_FAULTS    ?=
@@ -250,7 +251,7 @@ test-report-case:
 # ----------------------------------------------------------------------------
 # The views are taken from the routed block in FINAL_DIR as it stands. They
 # hang on a content stamp of its files and never on the routing stages, so a
-# copy of a finished run (FINAL_DIR=build/snap3/final) rebuilds nothing
+# copy of a finished run (FINAL_DIR=build/snap16/final) rebuilds nothing
 # upstream.
 VIEW_CORNERS   := SS TT FF
 VIEW_MODES     := func shift bist
@@ -344,12 +345,12 @@ $(VIEW_CHECK)/liberty_%.log: $(VIEW_CHECK)/ports_%.tsv scripts/views_liberty.tcl
 
 # The pin tables of doc/integration.rst are written from the routed DEF, and
 # the script fails where the placed order departs from the pin order file.
-VIEW_RUN_NAME  ?=
+VIEW_RUN_NAME  ?= run 16
 VIEW_PINS       = $(VIEW_PYTHON) scripts/views_pins.py --def $(FINAL_DEF) --run "$(VIEW_RUN_NAME)"
 
 .PHONY: views-pins
 views-pins:
-	@test -n "$(VIEW_RUN_NAME)" || { echo "VIEW_RUN_NAME must name the routed run, such as 'run 14'" >&2; exit 1; }
+	@test -n "$(VIEW_RUN_NAME)" || { echo "VIEW_RUN_NAME must name the routed run, such as 'run 16'" >&2; exit 1; }
 	$(VIEW_PINS) --order flow/pin_order.cfg --doc doc/integration.rst
 
 # Each check must fail on a bad input: a pin moved by 0.1 um in the
