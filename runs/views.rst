@@ -1,38 +1,41 @@
 ..
    ============================================================================
-   views.rst : hand-off views of run 14 read back
+   views.rst : hand-off views of runs 14 and 16 read back
    ============================================================================
 
 =====================================
-Hand-off Views of Run 14
+Hand-off Views of Runs 14 and 16
 =====================================
 
-1 Run
-=====
+1 Runs
+======
 
-The hand-off views were built from routed run 14 (commit ``71dee43``), whose
-database, DEF, netlist and GDS lie in ``build/snap3/final``, and read back in
-KLayout and OpenSTA::
+The hand-off views of routed run 16 were built from the copy of its
+database, DEF, netlist and GDS in ``build/snap16/final``, whose four files
+are equal to those of the live block in ``build/ccpe/final``. They were
+written to ``build/views16`` and read back in KLayout and OpenSTA::
 
-   make views FINAL_DIR=build/snap3/final VIEWS_DIR=build/t-views THREADS=3
-   make views-check views-check-case FINAL_DIR=build/snap3/final VIEWS_DIR=build/t-views THREADS=3
+   make views views-check views-check-case FINAL_DIR=build/snap16/final VIEWS_DIR=build/views16 THREADS=3
 
-``make -n`` showed no synthesis or layout stage ahead of either target. The
-views took 76 s in six router sessions (one for each corner, one for each
-mode's SDC). The read-back took about 30 minutes, nearly all of it in
-OpenSTA, on a machine shared with two layout runs.
+The views took about 2 minutes in six router sessions (one for each corner,
+one for each mode's SDC), and the read-back 23 minutes, on a machine shared
+with two DRC runs and the integration run. Every check passed and every bad
+case failed. The timing is compared with the full sign-off run on the same
+DEF, ``build/signoff/full16``.
 
-The first ``make views`` of the Makefile depended on the routed files
-themselves. With ``FINAL_DIR`` pointed at the copy, ``make -n`` listed every
-stage from synthesis to the final database, because the layout rules
-reached ``build/ccpe/layout``. The views now hang on a content stamp of the
-routed block's files, as the other stages do, and never on its rules.
+The views were first built on routed run 14 (commit ``71dee43``) from
+``build/snap3/final`` into ``build/t-views``, and that record is kept below
+as the earlier column. On that first build the views depended on the routed
+files themselves, so with ``FINAL_DIR`` pointed at a copy ``make -n`` listed
+every stage from synthesis to the final database. The views now hang on a
+content stamp of the routed block's files, as the other stages do, and
+``make -n`` shows no synthesis or layout stage ahead of them.
 
 2 Abstract against DEF and GDS
 ==============================
 
 ``scripts/views_layout.py`` reads the abstract and the GDS with KLayout and
-the DEF's pins and supply straps as text. Everything matched::
+the DEF's pins and supply straps as text. On run 16 everything matched::
 
    outline: LEF (0.000, 0.000) to (458.676, 91.800) um, DEF (0.000, 0.000) to (458.676, 91.800) um, GDS ...
    signal pins: 573 in the DEF, 573 in the LEF, 573 in the GDS, 573 on the same layer and box in all three
@@ -41,54 +44,57 @@ the DEF's pins and supply straps as text. Everything matched::
    obstruction M5: GDS metal (0.048, -0.023) to (458.520, 91.823) um, 0.000 um2 of it unblocked
    views layout: 0 faults
 
-The router's abstract first gave VDD and VSS as the stubs where the straps
-and rails meet the die edge: 0.04 um pieces of the M8 straps, and 1,032 M1 and
-M2 rail ends. ``flow/views.tcl`` now replaces the supply pins, in its own
-session, with the whole M8 and M9 straps, which the check above finds equal
-to the DEF's straps.
+Against run 14 only the extent of the M3, M6 and M7 metal moved, and every
+layer stays inside the abstract's blockages. The router's abstract first
+gave VDD and VSS as the stubs where the straps and rails meet the die edge
+(0.04 um pieces of the M8 straps, and 1,032 M1 and M2 rail ends).
+``flow/views.tcl`` replaces the supply pins, in its own session, with the
+whole M8 and M9 straps, which the check above finds equal to the DEF's
+straps.
 
 3 Netlist, SPEF and SDC in OpenSTA
 ==================================
 
 ``scripts/views_timing.tcl`` times the hand-off netlist with the SPEF and the
-SDC of each mode in its own OpenSTA session. Of the 56,664 nets, 946 drivers
-have no parasitics, and none of them drives a load (517 carry outputs of
-full adders and 429 other outputs, such as buffers that repair left without
-loads). The slacks are listed below in ps beside the sign-off of run 14
-(``signoff_repairs.rst``, reports in ``build/signoff/p5``). The bist figures
-equal the func figures at every corner, in both.
+SDC of each mode in its own OpenSTA session. Of the 57,624 nets of run 16,
+945 drivers have no parasitics, and none of them drives a load. The slacks
+are listed below in ps beside those of the sign-off run ``full16``. The bist
+figures equal the func figures at every corner, in both.
 
 ======  =====  ===========  ===============  ==========  ==============
 Corner  Mode   Setup, sta   Setup, sign-off  Hold, sta   Hold, sign-off
 ======  =====  ===========  ===============  ==========  ==============
-SS      func   +25.4        +27.6            +29.3       +28.2
-TT      func   +243.4       +246.2           +15.4       +13.3
-FF      func   +335.9       +337.8           +6.6        +4.4
-SS      bist   +25.4        +27.6            +29.3       +28.2
-SS      shift  +8,681.9     +8,688.8         +44.2       +28.2
-TT      shift  +8,887.9     +8,895.0         +24.3       +13.3
-FF      shift  +8,995.6     +8,997.9         +9.2        +4.4
+SS      func   +76.8        +85.0            +41.2       +42.2
+TT      func   +272.6       +277.6           +26.8       +26.3
+FF      func   +345.2       +352.6           +16.1       +15.8
+SS      bist   +76.8        +85.0            +41.2       +42.2
+SS      shift  +8,625.2     +8,593.7         +44.3       +42.2
+TT      shift  +8,870.8     +8,853.5         +26.8       +26.3
+FF      shift  +8,996.7     +8,989.9         +16.1       +15.8
 ======  =====  ===========  ===============  ==========  ==============
 
-In func and bist the views give setup 1.9 to 2.8 ps below the sign-off and
-hold 1.0 to 2.2 ps above it, at every corner. The router's extraction, which
-writes the views' SPEF, gives the nets 8.6% more capacitance than the
-sign-off's own extraction of the same block (126.8 against 116.7 pF summed
-over all nets) and 1.6% less resistance. The router's session that wrote
-the func SDC read +25.0 ps of setup and +29.2 ps of hold at SS, within
-0.4 ps of OpenSTA. The flow's own figure for run 14, +20.0 ps, came from the
-final stage, which loads both corners in one session and reads the
-constraints before extraction. Its budgets may therefore count from another
-register, which was not traced.
+In func and bist both tools end on the same paths. The worst setup at SS
+ends at ``u_pbuf2.u_macro/ren_in``, at FF at ``u_ni_tx.net_tx_flit[72]``,
+and the worst hold at FF at the scan input of ``u_cfg.req_data[42]``. The
+views give setup 5.0 to 8.2 ps below the sign-off and hold within 1.0 ps of
+it. The router's extraction, which writes the views' SPEF, sums to 128.7 pF
+over all nets against the sign-off's 118.8 pF, 8.3% more (8.6% on run 14).
+The router's session that wrote the func SDC read +74.2 ps of setup and
++41.1 ps of hold at SS, and the flow's final stage also read +74.2 ps of
+setup. The setup gap is
+about three times that of run 14 (1.9 to 2.8 ps), and its cause was not
+traced. The views are the pessimistic side in setup.
 
-Shift mode does not match. OpenSTA passes no rising clock edge through the
-kit's clock gate cell while its test enable is held high, so the registers
-behind clock gates have only a falling arrival in shift mode (at
-``u_regs.u_class0.g_entry[18].value[9]``, ``(clk v) f 5361.56:5423.43`` and
-no rising edge) and are not timed. The worst shift hold in OpenSTA is
-therefore an ungated register, 16 ps above the sign-off's figure at SS. The
-sign-off and the router time these registers. A top that times shift mode
-in OpenSTA with the kit's Liberty leaves them out in the same way.
+Shift mode does not match, for the reason found on run 14. OpenSTA passes
+no rising clock edge through the kit's clock gate cell while its test enable
+is held high, so the registers behind clock gates have only a falling
+arrival in shift mode and are not timed. The sign-off's worst shift setup,
+the path from ``u_txn.g_entry[3].key[12]`` to ``scan_out[15]``, and its worst
+hold at SS, into ``u_dir3.op_addr[4]``, both lie on gated clocks
+(``clknet_leaf_2__12041_`` and ``clknet_leaf_5__11884_``), so OpenSTA reports
+ungated paths instead. The sign-off and the router time these registers. A
+top that times shift mode in OpenSTA with the kit's Liberty leaves them out
+in the same way.
 
 4 Timing Models against the Flat Netlist
 ========================================
@@ -99,55 +105,45 @@ added to each delay, and compares every port's setup and hold slack with
 those of the flat netlist and SPEF, both without port drivers. The flat
 netlist's side is written by ``views_timing.tcl`` with ``VIEW_PORTS``.
 
-The first comparison used an ideal clock in the wrapper, and every port was
-off by about the insertion delay, because OpenSTA then subtracts the model's
-clock tree delay from each check. With a propagated clock the inputs matched,
-but the outputs were 31 to 37 ps optimistic in setup and 28 to 35 ps in
-hold. Their arcs are not derated: the flat arrival at ``net_tx_flit[0]``
-is 669.59 ps and the model's 637.96 ps, a ratio of 1.050. With the block's
-OCV derates (0.95 early, 1.05 late) set on the wrapper, as a top sets them
-on every cell, the results were as below.
+On run 14 the first comparison used an ideal clock in the wrapper, and every
+port was off by about the insertion delay, because OpenSTA then subtracts
+the model's clock tree delay from each check. With a propagated clock the
+inputs matched, but the outputs were 31 to 37 ps optimistic in setup and 28
+to 35 ps in hold, because their arcs are not derated (the flat arrival at
+``net_tx_flit[0]`` was 669.59 ps and the model's 637.96 ps, a ratio of
+1.050). The wrapper therefore carries the block's OCV derates (0.95 early,
+1.05 late), as a top sets them on every cell. The results of run 16 are
+listed below.
 
-======  ======  ===================  ===================  =============================
-Corner  Checks  Most optimistic      Pessimistic >5 ps    Ports
-======  ======  ===================  ===================  =============================
-SS      1,090   +0.15 ps (setup)     3                    mem_req_ready setup -20.1 ps
-TT      1,090   +0.25 ps (hold)      3                    mem_req_ready setup -10.8 ps
-FF      1,090   +0.16 ps (hold)      1                    mem_req_ready setup -5.7 ps
-======  ======  ===================  ===================  =============================
+======  ======  ===================  ===================  ==============================
+Corner  Checks  Most optimistic      Pessimistic >5 ps    Largest
+======  ======  ===================  ===================  ==============================
+SS      1,090   +0.22 ps (hold)      3                    net_tx_ready setup -11.6 ps
+TT      1,090   +0.23 ps (hold)      1                    net_tx_ready setup -7.6 ps
+FF      1,090   +0.22 ps (hold)      1                    net_tx_ready setup -5.4 ps
+======  ======  ===================  ===================  ==============================
 
-No port check of a model is more than 0.25 ps optimistic. The model is more
-than 5 ps pessimistic only at ``mem_req_ready`` and ``net_tx_ready`` in setup
-and ``mem_rsp_valid`` in hold, by up to 20.1 ps. The cause of that was not
-traced. The check fails only where a model is more than 5 ps optimistic.
+No port check of a model is more than 0.23 ps optimistic. The model is more
+than 5 ps pessimistic at ``net_tx_ready`` in setup at every corner, and at SS
+also at ``mem_req_ready`` in setup (6.9 ps) and ``mem_rsp_valid`` in hold
+(5.9 ps). The cause was not traced. The check fails only where a model is
+more than 5 ps optimistic.
 
-Without port drivers the worst hold at FF falls to +0.4 ps in OpenSTA
-(+0.1 ps in the router), from ``scan_in[3]`` into the first flop of its
-chain, ``u_txn.done_slots[3][0]``, which has +9.2 ps with the sign-off
-driver. The worst hold with the drivers, +6.6 ps, is likewise the path from
-``scan_in[2]`` into the first flop of chain 2. The models hold this port check, so a top that drives ``scan_in``
-with a fast edge and no delay sees it. The worst port slack of each interface in func mode, from the flat
-netlist without drivers, is listed below in ps.
-
-==========  =========  ==============  ==============================
-Interface   Direction  Setup at SS     Hold at FF
-==========  =========  ==============  ==============================
-Router      in         +104.5          +15.5 (``net_rx_flit[102]``)
-Router      out        +215.8          +53.8
-Memory      in         +34.9           +68.8
-Memory      out        +391.0          +57.3
-West end    in         +289.0          +0.4 (``scan_in[3]``)
-West end    out        +293.3          +90.5
-==========  =========  ==============  ==============================
+The reference register of the port budgets is
+``u_mif_tx.u_desc.g_entry[0].value[7]`` on run 16, with its clock at 289.0
+to 336.4 ps at SS. The worst port slack of each interface is listed in
+``doc/integration.rst`` section 6.2. Without port drivers the worst port hold
+at FF is +24.6 ps (``net_rx_flit[40]``), and the scan inputs have +31.1 ps
+(``scan_in[5]``), where run 14 had +0.4 ps at ``scan_in[3]``.
 
 5 Bad Inputs
 ============
 
-``make views-check-case`` gave the lines below::
+``make views-check-case`` gave the lines below on run 16::
 
    FAIL pin net_rx_valid: LEF M5 (192.196, 91.716) to (192.220, 91.800) um, DEF M5 (192.096, 91.716) to (192.120, 91.800) um
    views-check-case: the moved pin failed as it must
-   FAIL net_rx_valid setup: model 304.65 ps, flat 294.70 ps
+   FAIL net_rx_valid setup: model 320.18 ps, flat 310.21 ps
    views-check-case: the slower port failed as it must
    unannotated net with loads: clk
    views-check-case: the SPEF without clk failed as it must
@@ -157,21 +153,35 @@ West end    out        +293.3          +90.5
 6 Results and Open Items
 ========================
 
-The views of run 14 against their read-back are summed up below.
+The figures of the views of runs 14 and 16 are compared below.
+
+=====================================  ==================  ==================
+Figure                                 Run 14              Run 16
+=====================================  ==================  ==================
+Nets in the SPEF                       56,664              57,624
+SPEF capacitance, sum over nets        126.8 pF            128.7 pF
+Setup at SS, sta against sign-off      +25.4 / +27.6 ps    +76.8 / +85.0 ps
+Hold at FF, sta against sign-off       +6.6 / +4.4 ps      +16.1 / +15.8 ps
+Worst port hold at FF, no drivers      +0.4 ps             +24.6 ps
+Model, most optimistic port check      +0.25 ps            +0.23 ps
+Model, most pessimistic port check     20.1 ps             11.6 ps
+=====================================  ==================  ==================
+
+The views of run 16 against their read-back are summed up below.
 
 ================================  ======================================  ================================
 View                              Read back in                            Result
 ================================  ======================================  ================================
 ``ccpe.lef``                      KLayout, against DEF and GDS            Matched
-``ccpe.v``, SPEF, func and bist   OpenSTA, three corners                  Within 2.8 ps of the sign-off
+``ccpe.v``, SPEF, func and bist   OpenSTA, three corners                  Within 8.2 ps of the sign-off
 ``ccpe_shift.sdc``                OpenSTA, three corners                  Gated registers untimed
-``ccpe_SS/TT/FF.lib``             OpenSTA wrapper, against the netlist    Within 0.25 ps, or pessimistic
+``ccpe_SS/TT/FF.lib``             OpenSTA wrapper, against the netlist    Within 0.23 ps, or pessimistic
 ``ccpe.gds``                      KLayout, outline, pins and straps only  Matched
 ================================  ======================================  ================================
 
-The following were not checked. The GDS is the routed run's own and was
-not run through DRC or LVS here (``signoff_repairs.rst`` and
-``signoff_full.rst`` hold those). The models are written for func mode only,
-and their power and capacitance data were not compared. The abstract was
-read by KLayout, not by a top's router. The views have not yet been built on
-the closing block in ``build/ccpe/final``.
+The following were not checked. The GDS was not run through DRC or LVS
+here, since the sign-off run ``full16`` holds those for the same file. The
+models are written for func mode only, and their power and capacitance data
+were not compared. The abstract was read by KLayout, not by a top's router.
+The views were built on the copy of run 16 and have not been rebuilt by the
+closing ``make signoff`` run.
