@@ -239,8 +239,21 @@ def main():
         lines.append(table(header, rows))
         lines.append("")
         full = "a full run" if not data.get("not_run") else "a partial run (not run: " + ", ".join(data["not_run"]) + ")"
-        lines.append(f"The figures come from ``{report}``, {full} of the sign-off command on the same DEF, "
-                     f"with the verdict {data.get('verdict')}.")
+        checks = data.get("checks", {})
+        timing = checks.get("slack", {}).get("status", "missing").upper()
+        lines.append(f"The figures come from the sign-off run in ``{report.parent}``, {full} on the same DEF, "
+                     f"whose timing check gave {timing}.")
+        failed = sorted(name for name, check in checks.items() if check.get("status") == "fail")
+        stale = [name for name in failed
+                 if all(item["name"].startswith("pending/") for item in checks[name].get("items", [])
+                        if item.get("status") == "fail")]
+        if not failed:
+            lines[-1] += f" Its verdict was {data.get('verdict')}."
+        elif failed == stale:
+            lines[-1] += (f" Its verdict was {data.get('verdict')} only because the pending rows of "
+                          f"{' and '.join(stale)} had nothing left failing under them.")
+        else:
+            lines[-1] += f" Its verdict was {data.get('verdict')}, with {', '.join(failed)} failing."
     else:
         rows = [[corner, "to be filled", "to be filled", "to be filled"] for corner in CORNERS]
         lines.append(table(header, rows))
