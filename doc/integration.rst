@@ -13,15 +13,21 @@ Cloudywing-CC Integration Notes
 protocol engines. It is a flat strip of 458.676 x 91.800 um in ASAP7 with one
 clock, ``clk`` at 850 MHz, 15 SRAM macros inside, the router link on the
 north edge, the memory-controller link on the south edge, and clock, reset,
-scan and BIST pins on the west end. Signals are routed on M1 to M7 inside the
-block, and M8 and M9 carry its supply grid.
+scan and BIST pins on the west end. Signals are routed on M2 to M7 inside the
+block, and M8 and M9 carry its supply grid. The router draws no signal wire on
+M1 and reaches the cells' pins through V1.
 
-Every figure below comes from routed layout run 14 (``runs/table.rst``), its
-sign-off checks (``runs/signoff_repairs.rst``), the project's checks
-(``runs/project_checks.rst``) and its hand-off views, which were read back as
-recorded in ``runs/views.rst``. The block is not signed off. The items that
-remain open are listed in section 9. The macros have typical timing views
-only, so every timing figure through a macro is an estimate.
+Every figure below comes from routed layout run 16 (``runs/table.rst`` and
+``runs/route_closure.rst``), its full sign-off run in
+``build/signoff/full16``, the project's checks (``runs/project_checks.rst``
+and ``runs/test_results.rst``) and its hand-off views, which were read back as
+recorded in ``runs/views.rst``. The sign-off run passed every check that ran.
+Its verdict was FAIL only because the pending rows of routing and DRC had
+nothing left failing under them, and those rows have since been removed. The
+block counts as signed off once a closing ``make signoff`` run from a clean
+checkout gives SIGNOFF PASS, and that verdict is not yet known (section 9).
+The macros have typical timing views only, so every timing figure through a
+macro is an estimate.
 
 2 Views
 =======
@@ -65,8 +71,8 @@ The setup and hold checks of the timing models include the block's
 on-chip variation derates, but their clock-to-output arcs do not. The top
 must therefore derate the block's cell as it derates its own cells (0.95
 early and 1.05 late) and time it with a propagated clock. So set up, the
-models gave every port's slack within 0.25 ps of the flat netlist or
-pessimistic (``runs/views.rst``).
+models of run 16 gave every port's slack within 0.23 ps of the flat netlist
+or pessimistic (``runs/views.rst``).
 
 3 Outline and Layers
 ====================
@@ -98,14 +104,14 @@ positions and widths.
 The pin order follows ``flow/pin_order.cfg``, which holds the router's order
 on the north edge (``doc/interface.rst`` section 2.2). Bus bits run from bit
 0 at the west or south end. The tables below were written by
-``scripts/views_pins.py`` from the DEF of run 14, which also fails when the
+``scripts/views_pins.py`` from the DEF of run 16, which also fails when the
 placed order departs from the pin order file (``make views-pins``). They give
 each port's place in the order along its edge, its pin count and layer, and
 the centres of its first and last pin.
 
 .. pin tables from scripts/views_pins.py
 
-The 272 north pins of run 14 are listed below in placed order from west to
+The 272 north pins of run 16 are listed below in placed order from west to
 east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
 
 =====  ======================  ====  =====  ==================
@@ -125,7 +131,7 @@ Order  Port                    Pins  Layer  Centre (um)
 12     ``net_tx_credit[0:2]``  3     M5     289.212 to 289.836
 =====  ======================  ====  =====  ==================
 
-The 262 south pins of run 14 are listed below in placed order from west to
+The 262 south pins of run 16 are listed below in placed order from west to
 east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
 
 =====  =======================  ====  =====  ==================
@@ -141,7 +147,7 @@ Order  Port                     Pins  Layer  Centre (um)
 8      ``mem_peer_up``          1     M5     458.508
 =====  =======================  ====  =====  ==================
 
-The 39 west pins of run 14 are listed below in placed order from south to
+The 39 west pins of run 16 are listed below in placed order from south to
 north, with the y of each pin centre. Every pin shape is 0.070 x 0.032 um.
 
 =====  ==================  ====  =====  ================
@@ -192,26 +198,39 @@ straps, and the turned macros through stacked vias from M8.
 6.1 Clock
 ---------
 
-``clk`` enters on M6 at the middle of the west edge and drives 10,950
+``clk`` enters on M6 at the middle of the west edge and drives 10,935
 register clock pins and the 23 clock pins of the macros through one tree
-(``runs/r14_clock_tree.rst``). The timing models give the insertion delay
+(``runs/r14_clock_tree.rst``). Every net of the tree above the registers is
+routed with the tree's non-default rule of double spacing
+(``runs/route_closure.rst``). The timing models give the insertion delay
 from ``clk`` as an early and a late clock tree path, listed below for an
-edge of zero transition. At SS they lie within 4 ps of the early and late
-clock arrival of the register that the port budgets count from.
+edge of zero transition. At SS they lie 6.0 and 9.0 ps above the early and
+late clock arrival of the register that the port budgets count from (289.0
+and 336.4 ps).
 
 ======  ==========  =========  ===============
-Corner  Early (ps)  Late (ps)  Source, run 14
+Corner  Early (ps)  Late (ps)  Source, run 16
 ======  ==========  =========  ===============
-SS      335.1       390.2      ``ccpe_SS.lib``
-TT      254.7       299.3      ``ccpe_TT.lib``
-FF      209.7       247.9      ``ccpe_FF.lib``
+SS      295.0       345.4      ``ccpe_SS.lib``
+TT      226.2       267.1      ``ccpe_TT.lib``
+FF      185.2       222.7      ``ccpe_FF.lib``
 ======  ==========  =========  ===============
 
-The project's clock report on run 14 measured 37.0 ps of skew and 397.2 ps of
-insertion at SS, with the port registers within 18.5 ps of the mean arrival
-at SS and 11.5 ps at FF. The specification's limits are 40 ps, 450 ps and
-58.8 ps. These figures count the sign-off driver on ``clk``, which adds
-about 18 ps at SS to every arrival.
+The clock figures of run 16 are listed below against the specification's
+limits. They count the sign-off driver on ``clk``.
+
+==============================  ===============  ============  ==============
+Figure at SS                    Sign-off         Clock report  Specification
+==============================  ===============  ============  ==============
+Skew                            34.8 ps          32.9 ps       at most 40 ps
+Insertion delay                 327.9 ps (mean)  345.4 ps      at most 450 ps
+Port registers around the mean  13.4 ps          10.9 ps       within 58.8 ps
+==============================  ===============  ============  ==============
+
+The sign-off gives the insertion delay as the mean clock arrival at the port
+registers, and the clock report as that of the latest sink. The sign-off put
+the port registers within 12.5 ps of the mean arrival at TT and 12.7 ps at
+FF.
 
 6.2 Port budgets
 ----------------
@@ -239,25 +258,25 @@ section 3.3. In ``func`` and ``bist`` the setup of the ``scan_in`` paths is
 not checked, because shift mode times them.
 
 The worst port slack of each interface in func mode is listed below in ps.
-It was measured on the hand-off netlist and SPEF of run 14 without port
+It was measured on the hand-off netlist and SPEF of run 16 without port
 drivers, as the timing models see the ports (``runs/views.rst``).
 
-==========  =========  ===========  ==============================
+==========  =========  ===========  =============================
 Interface   Direction  Setup at SS  Hold at FF
-==========  =========  ===========  ==============================
-Router      in         +104.5       +15.5 (``net_rx_flit[102]``)
-Router      out        +215.8       +53.8
-Memory      in         +34.9        +68.8
-Memory      out        +391.0       +57.3
-West end    in         +289.0       +0.4 (``scan_in[3]``)
-West end    out        +293.3       +90.5
-==========  =========  ===========  ==============================
+==========  =========  ===========  =============================
+Router      in         +156.4       +24.6 (``net_rx_flit[40]``)
+Router      out        +186.0       +58.1
+Memory      in         +161.8       +36.2
+Memory      out        +336.0       +55.7
+West end    in         +244.0       +31.1 (``scan_in[5]``)
+West end    out        +284.8       +94.9
+==========  =========  ===========  =============================
 
-The least hold slack of the block lies on the scan inputs, which reach the
-first flop of each chain directly. At FF, ``scan_in[3]`` has +0.4 ps with a
-fast edge and no delay outside the block, and +9.2 ps with the sign-off
-driver, so the top must drive the scan inputs no faster than that driver
-or add delay ahead of them.
+The least hold slack of the block lies inside it, at the scan input of
+``u_cfg.req_data[42]`` with +15.8 ps at FF in the sign-off. At the ports the
+least hold is +24.6 ps with a fast edge and no delay outside the block, so
+a top path of no delay holds at every input, as long as the top's clock
+arrives at the mean arrival that the budgets assume.
 
 7 Power
 =======
@@ -268,18 +287,18 @@ listed below.
 ===================================  ============================================  ==========
 Figure                               Value                                         Run
 ===================================  ============================================  ==========
-Power on the workload, typical       88.4 mW, of which 79.2 mW in the macros       run 13
+Power on the workload, typical       88.4 mW, of which 79.2 mW in the macros       run 16
 Macro power for the IR analysis      3.0 mW per 2048x39, 1.5 per 256x64,           all
                                      1.2 per 128x64, 24.6 mW for the 15
-Power fed to the IR analysis         88.2 mW                                       run 14
-Static IR drop at 0.7 V              2.65% on VDD, 2.69% on VSS (18.9 mV)          run 14
+Power fed to the IR analysis         88.4 mW                                       run 16
+Static IR drop at 0.7 V              2.65% on VDD, 2.69% on VSS (18.9 mV)          run 16
 ===================================  ============================================  ==========
 
-The power was measured by the sign-off command on the bench's workload run
-at the typical corner, and the macros' share rests on their typical Liberty,
-so it is an estimate. The drop was analysed with the supply fed at every M9
-strap of the block. The drop of the top's grid down to those straps adds to
-it, and only 0.31% remains below the specification's 3% on VSS.
+The power was measured by the sign-off run ``full16`` on the bench's workload
+run at the typical corner, and the macros' share rests on their typical
+Liberty, so it is an estimate. The drop was analysed with the supply fed at
+every M9 strap of the block. The drop of the top's grid down to those straps
+adds to it, and only 0.31% remains below the specification's 3% on VSS.
 
 8 Bring-up
 ==========
@@ -310,42 +329,42 @@ The run starts in the first cycle after ``rst_n`` is high with ``bist_mode``
 high, and clears the 15 pass flags. ``bist_done`` rises when all three
 controllers have finished and stays high while ``bist_mode`` is high, and
 ``bist_fail`` is high with it when any macro failed. A full run took 20,489
-cycles on the bench, against the specification's 45,000. The flags survive
-the fall of ``bist_mode`` and a later reset, and are read in functional mode
-through ``CFG_RD`` of ``BIST_PASS`` (``0x0000_0018``), bits 14:0 in the order
-``u_imem``, ``u_dmem0``, ``u_dmem1``, ``u_dir0`` to ``u_dir3``, ``u_pbuf0``
-to ``u_pbuf7``, with bit 15 set once a run has ended.
+cycles on the bench and on the routed netlist of run 16, against the
+specification's 45,000 (``doc/test.rst``). The flags survive the fall of
+``bist_mode`` and a later reset, and are read in functional mode through
+``CFG_RD`` of ``BIST_PASS`` (``0x0000_0018``), bits 14:0 in the order
+``u_imem``, ``u_dmem0``, ``u_dmem1``, ``u_dir0`` to ``u_dir3``, ``u_pbuf0`` to
+``u_pbuf7``, with bit 15 set once a run has ended.
 
 8.3 Scan
 --------
 
 Scan shift needs ``test_mode`` and ``scan_en`` high and ``bist_mode`` low, at
 up to 100 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and
-hold 683 or 684 flops each in run 14, each in its own stretch of the strip,
-and were shifted through in simulation on the routed netlist. The macros are
-disabled in ``test_mode``, and each collar passes its registered write data
-to its read data. The chain order is written by the layout flow to
+hold 683 or 684 flops each in run 16, each in its own stretch of the strip,
+and were shifted through in simulation on the routed netlist of run 16. The
+macros are disabled in ``test_mode``, and each collar passes its registered
+write data to its read data. The chain order is written by the layout flow to
 ``layout/scan_chains.txt`` beside the routed block, and
 ``scripts/scan_shift.py`` reports which chains invert.
 
 9 Known Limits and Open Items
 =============================
 
-The limits of the block and the items still open on run 14 are listed below.
+The limits of the block and the items still open on run 16 are listed below.
 
-============================================================  =====================================================
-Item                                                          State
-============================================================  =====================================================
-Macro timing views                                            Typical only and derated 10%, so macro paths are estimates
-Router marker, M3 corner spacing at (293.03, 40.25) um        Open in ``signoff/pending``
-DRC marker V0.M1.AUX.3 at (295.13, 53.32) um                  Open in ``signoff/pending``
-Full sign-off on run 14                                       Judged by groups, run 13 in full
-Hold slack at FF                                              +4.4 ps with the sign-off drivers
-Protocol counterexamples 1 and 2 as bench tests               Not yet written (``doc/design_review.rst``)
-Four surviving mutants                                        No test yet (``doc/design_review.rst``)
-Transaction entries                                           16 in this build (``TXN_ENTRIES``)
-Shift mode in OpenSTA                                         Gated registers untimed with the kit's clock gate model
-============================================================  =====================================================
+==============================================  ===========================================================
+Item                                            State
+==============================================  ===========================================================
+Sign-off                                        Closing ``make signoff`` from a clean checkout, verdict not yet known
+Full sign-off on run 16 (``full16``)            Every check that ran passed, pending list now empty
+DRC in ``full16``                               0 markers beyond the stock rules in the 92 of 460 windows judged
+Router markers                                  0 in the flow and in ``full16``
+Hold slack at FF                                +15.8 ps with the sign-off drivers
+Macro timing views                              Typical only and derated 10%, so macro paths are estimates
+Transaction entries                             16 in this build (``TXN_ENTRIES``)
+Shift mode in OpenSTA                           Gated registers untimed with the kit's clock gate model
+==============================================  ===========================================================
 
 Because the directory and open transactions are lost when the block is reset
 alone, the system must treat such a reset as the loss of this engine's home
