@@ -63,3 +63,23 @@ Clock (``clock_report.tcl``)      Skew 37.0 ps at SS, insertion 397.2 ps, window
 The skew now meets the specification's 40 ps. The change of the clock tree
 between runs 13 and 14 came only from the new grid and port buffers, so the
 margin of 3 ps is small and rests on this placement.
+
+4 Run 16
+========
+
+Run 16 (``route_closure.rst``) was copied to ``build/snap16`` and its macro
+paths and scan chains were checked by ``make test-doc``
+(``test_results.rst``). The four-state reset check and the SLVT share were
+not repeated on it, and its clock figures are those of ``route_closure.rst``.
+
+================================  ==============================================================  ======
+Check                             Figure                                                          Result
+================================  ==============================================================  ======
+Scan shift (``scan_shift.py``)    16 chains of 683 to 684 flops, widest 0.1% off                  PASS
+Macro paths, func                 Worst input setup +77.0 ps (u_pbuf2), hold +35.1 ps (u_imem)    PASS
+Macro paths, bist                 Worst input setup +102.9 ps (u_dmem0), hold +27.6 ps (u_dir3)   PASS
+================================  ==============================================================  ======
+
+The worst figure of each kind rose against run 14 by 4.8 to 45.8 ps, the
+most in the output setup of ``u_dmem1``, which is the worst macro output in
+both modes.
