@@ -21,11 +21,9 @@ Every figure below comes from routed layout run 16 (``runs/table.rst`` and
 ``runs/route_closure.rst``), its full sign-off run in
 ``build/signoff/full16``, the project's checks (``runs/project_checks.rst``
 and ``runs/test_results.rst``) and its hand-off views, which were read back as
-recorded in ``runs/views.rst``. The sign-off run passed every check that ran.
-Its verdict was FAIL only because the pending rows of routing and DRC had
-nothing left failing under them, and those rows have since been removed. The
-block counts as signed off once a closing ``make signoff`` run from a clean
-checkout gives SIGNOFF PASS, and that verdict is not yet known (section 9).
+recorded in ``runs/views.rst``. The block is signed off: ``make signoff``
+with the release bars, from a clean checkout of commit ``8b05b0b``, rebuilt
+run 16 byte for byte and ended with SIGNOFF PASS (``runs/signoff_closing.rst``).
 The macros have typical timing views only, so every timing figure through a
 macro is an estimate.
 
@@ -356,9 +354,9 @@ The limits of the block and the items still open on run 16 are listed below.
 ==============================================  ===========================================================
 Item                                            State
 ==============================================  ===========================================================
-Sign-off                                        Closing ``make signoff`` from a clean checkout, verdict not yet known
+Sign-off                                        SIGNOFF PASS under the release bars, clean checkout of ``8b05b0b``
 Full sign-off on run 16 (``full16``)            Every check that ran passed, pending list now empty
-DRC in ``full16``                               0 markers beyond the stock rules in the 92 of 460 windows judged
+DRC                                             0 markers beyond the stock rules in three draws, at most 276 of 460 windows
 Router markers                                  0 in the flow and in ``full16``
 Hold slack at FF                                +15.8 ps with the sign-off drivers
 Macro timing views                              Typical only and derated 10%, so macro paths are estimates

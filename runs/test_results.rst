@@ -92,6 +92,6 @@ of each output, and each table script failed on it::
 
 No patterns were generated and no fault coverage was measured, because no
 ATPG tool is installed. Capture is neither simulated nor timed as a mode of
-its own. The closing ``make signoff`` run had not given its verdict when
-these tables were made, so ``doc/test.rst`` names run 16 and ``full16`` as
-its sources.
+its own. These tables were made from the copy of run 16 and the sign-off run
+``full16``. The closing ``make signoff`` run later rebuilt the same block
+byte for byte and passed (``signoff_closing.rst``).

@@ -183,5 +183,5 @@ The following were not checked. The GDS was not run through DRC or LVS
 here, since the sign-off run ``full16`` holds those for the same file. The
 models are written for func mode only, and their power and capacitance data
 were not compared. The abstract was read by KLayout, not by a top's router.
-The views were built on the copy of run 16 and have not been rebuilt by the
-closing ``make signoff`` run.
+The views were built on the copy of run 16. The closing ``make signoff`` run
+rebuilt that block byte for byte, but the views were not built again from it.
