@@ -17,6 +17,8 @@ SYNTH_VERSION     := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 LAYOUT_TOOL       := laypnr
 PNR                = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_VERSION    := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
+# The repair on the routed block uses the router's own commands
+ROUTE_REPAIR_HOOK := tools/route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Simulation
