@@ -38,6 +38,7 @@ LAYOUT_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) \
                   SDC_FILE=$(LAYOUT_SDC) \
                   MACRO_LEFS="$(MACRO_LEFS)" \
                   FINAL_DIR=$(FINAL_DIR) \
+                  ROUTE_REPAIR_HOOK=$(ROUTE_REPAIR_HOOK) \
                   NUM_CORES=$(LAYOUT_CORES)
 
 # ------------------------------------------------------------------------------
@@ -132,7 +133,8 @@ $(eval $(call layout_stamp,9_detail_route,flow/detail_route.tcl $(LAYOUT_DIR)/8_
 $(LAYOUT_DIR)/9_detail_route.odb: $(LAYOUT_STAMPS)/9_detail_route.sha
 	$(call layout_stage,flow/detail_route.tcl,9_detail_route)
 
-$(eval $(call layout_stamp,10_route_repair,flow/route_repair.tcl $(LAYOUT_DIR)/9_detail_route.odb $(CORNER_COMMON)))
+$(eval $(call layout_stamp,10_route_repair,flow/route_repair.tcl $(ROUTE_REPAIR_HOOK) $(LAYOUT_DIR)/9_detail_route.odb \
+                                           $(CORNER_COMMON)))
 $(LAYOUT_DIR)/10_route_repair.odb: $(LAYOUT_STAMPS)/10_route_repair.sha
 	$(call layout_stage,flow/route_repair.tcl,10_route_repair)
 

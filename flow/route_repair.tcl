@@ -17,25 +17,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------------------
-# Repair and reroute
+# Repair, reroute and marker mending
 # ------------------------------------------------------------------------------
-# The global route stage repairs on estimated wires. Here the changed nets are
-# routed and extracted again after each round, and a round that makes timing
-# worse is undone.
-repair_routed_timing \
-    -rounds $route_repair_rounds \
-    -setup_margin $route_setup_margin_ps \
-    -hold_margin $route_hold_margin_ps \
-    -extract_args $extraction
-
-# ------------------------------------------------------------------------------
-# Router markers
-# ------------------------------------------------------------------------------
-# The router leaves a marker where a pin sits under a supply via stack and no
-# track frees it (run 14, M3 corner spacing at 293.03, 40.25 um). The mending
-# step moves wires and, where needed, the cell, and routes again there.
-set markers [finish_route -verbose]
-puts "router markers after mending: $markers"
+# The global route stage repairs on estimated wires, which put 8.6 ps more on
+# the scan_in hold buffers of run 14 than extraction found. Here the router
+# repairs on extracted wires to route_hold_margin_ps and mends any marker
+# left where a pin sits under a supply via stack (run 14, M3 corner spacing
+# at 293.03, 40.25 um). The router's own commands for this stand in the hook
+# that ROUTE_REPAIR_HOOK names.
+source $::env(ROUTE_REPAIR_HOOK)
 
 # ------------------------------------------------------------------------------
 # Fill and checks
