@@ -125,6 +125,13 @@ Macro paths, func and bist      Every macro path meets its target               
 Bad cases                       Late port register and late macro clock both fail           PASS
 ==============================  ==========================================================  ======
 
+After the closing run, the router's own repair commands of stage
+``10_route_repair`` were moved from ``flow/route_repair.tcl`` into the hook
+``tools/route_repair.tcl`` (commit ``6e52db1``). Stages 10 and 11 were run
+again from the detailed route of run 16 with the hook, and gave a DEF and a
+netlist byte for byte equal to those that the closing run judged. The full
+sign-off was not repeated on that commit.
+
 4 DRC Draws
 ===========
 
