@@ -5,8 +5,9 @@
 import argparse
 import re
 import sys
-import textwrap
 from pathlib import Path
+
+from rst_table import table, wrap
 
 LIMIT = 45000
 MACROS = ["u_imem", "u_dmem0", "u_dmem1", "u_dir0", "u_dir1", "u_dir2", "u_dir3",
@@ -109,22 +110,6 @@ def flag(value, index):
     if not isinstance(value, int):
         return "unknown"
     return "pass" if value >> index & 1 else "fail"
-
-
-def wrap(text):
-    if "\n" in text or not text:
-        return text
-    return textwrap.fill(text, 78, break_long_words=False, break_on_hyphens=False)
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def main():

@@ -5,8 +5,9 @@
 import argparse
 import re
 import sys
-import textwrap
 from pathlib import Path
+
+from rst_table import table, wrap
 
 MACROS = ["u_imem", "u_dmem0", "u_dmem1", "u_dir0", "u_dir1", "u_dir2", "u_dir3",
           "u_pbuf0", "u_pbuf1", "u_pbuf2", "u_pbuf3", "u_pbuf4", "u_pbuf5", "u_pbuf6", "u_pbuf7"]
@@ -15,22 +16,6 @@ MODES = {"ccpe_func.sdc": "func", "ccpe_bist.sdc": "bist"}
 COMMAND = re.compile(r"SDC_FILE=\S*?(ccpe_\w+\.sdc)\s+MACRO_OWN=(\d)")
 ROW = re.compile(r"^(u_\w+)\.u_macro\s+(\S+)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s*$")
 VERDICT = "macro_paths: every macro path meets its target"
-
-
-def wrap(text):
-    if "\n" in text or not text:
-        return text
-    return textwrap.fill(text, 78, break_long_words=False, break_on_hyphens=False)
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def read_log(path):

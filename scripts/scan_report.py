@@ -7,8 +7,9 @@ import hashlib
 import json
 import re
 import sys
-import textwrap
 from pathlib import Path
+
+from rst_table import table, wrap
 
 CHAINS = 16
 LENGTH_SPREAD = 0.05
@@ -102,22 +103,6 @@ def find_signoff(folder, def_path):
         if same and not data.get("not_run") and "slack" in data.get("checks", {}):
             found.append(report)
     return found
-
-
-def wrap(text):
-    if "\n" in text or not text:
-        return text
-    return textwrap.fill(text, 78, break_long_words=False, break_on_hyphens=False)
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def main():
