@@ -22,7 +22,7 @@ Every figure below comes from routed layout run 16 (``runs/table.rst`` and
 ``build/signoff/full16``, the project's checks (``runs/project_checks.rst``
 and ``runs/test_results.rst``) and its hand-off views, which were read back as
 recorded in ``runs/views.rst``. The block is signed off: ``make signoff``
-with the release bars, from a clean checkout of commit ``8b05b0b``, rebuilt
+with the release bars, from a clean checkout of commit ``cf311cc``, rebuilt
 run 16 byte for byte and ended with SIGNOFF PASS (``runs/signoff_closing.rst``).
 The macros have typical timing views only, so every timing figure through a
 macro is an estimate.
@@ -354,7 +354,7 @@ The limits of the block and the items still open on run 16 are listed below.
 ==============================================  ===========================================================
 Item                                            State
 ==============================================  ===========================================================
-Sign-off                                        SIGNOFF PASS under the release bars, clean checkout of ``8b05b0b``
+Sign-off                                        SIGNOFF PASS under the release bars, clean checkout of ``cf311cc``
 Full sign-off on run 16 (``full16``)            Every check that ran passed, pending list now empty
 DRC                                             0 markers beyond the stock rules in three draws, at most 276 of 460 windows
 Router markers                                  0 in the flow and in ``full16``

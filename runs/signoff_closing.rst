@@ -18,8 +18,9 @@ run judged a copy of the block, from a separate work tree at commit
 
 It wrote ``runs/signoff.csv``. The work tree lay outside the project's
 folder, so the lock check had nothing to compare, and the four deliberate
-faults were not yet in the configuration. The closing run then rebuilt every
-stage from a clean checkout and judged the release bars too::
+faults were not yet in the configuration. The closing runs then rebuilt every
+stage from a clean checkout and judged the release bars too, first on
+commit ``8b05b0b`` and again on ``cf311cc``::
 
    make signoff SIGNOFF_FLAGS=--release THREADS=8
 
@@ -75,8 +76,8 @@ random cycles.
 3 Closing Run
 =============
 
-The closing run was made on commit ``8b05b0b`` in a clean clone beside the
-project's checkout, with ``build`` linked to an empty folder. It synthesized
+The first closing run was made on commit ``8b05b0b`` in a clean clone
+beside the project's checkout, with ``build`` linked to an empty folder. It synthesized
 the frozen RTL, ran every layout stage at 8 threads, judged the block with
 ``--release`` and then ran ``make checks``. The routed DEF and netlist came
 out byte for byte equal to those of run 16, and the whole target took 52
@@ -125,12 +126,17 @@ Macro paths, func and bist      Every macro path meets its target               
 Bad cases                       Late port register and late macro clock both fail           PASS
 ==============================  ==========================================================  ======
 
-After the closing run, the router's own repair commands of stage
+After this run, the router's own repair commands of stage
 ``10_route_repair`` were moved from ``flow/route_repair.tcl`` into the hook
-``tools/route_repair.tcl`` (commit ``6e52db1``). Stages 10 and 11 were run
-again from the detailed route of run 16 with the hook, and gave a DEF and a
-netlist byte for byte equal to those that the closing run judged. The full
-sign-off was not repeated on that commit.
+``tools/route_repair.tcl`` (commit ``6e52db1``), and three report scripts
+were given a shared table writer. The same target was therefore run again
+from a clean clone of commit ``cf311cc``. It rebuilt the same DEF, byte for
+byte, and ended the same way in 54 minutes::
+
+   SIGNOFF PASS ccpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal those above, and the project's checks passed again. This
+second run on ``cf311cc`` is the closing run of release 1.0.
 
 4 DRC Draws
 ===========
