@@ -126,8 +126,46 @@ ci-flow: synth
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-.PHONY: model sim
-model:
+# ----------------------------------------------------------------------------
+# Commands that the long targets need
+# ----------------------------------------------------------------------------
+# Each target checks its commands before it starts, so that a missing package
+# stops it at once with the command to install it, not an hour in.
+#   $(1) target, $(2) commands
+define require_commands
+	@missing=0; \
+	for command in $(2); do \
+	  command -v $$command >/dev/null 2>&1 && continue; \
+	  case $$command in \
+	    riscv64-unknown-elf-*) package=binutils-riscv64-unknown-elf ;; \
+	    rumur)                 package=rumur ;; \
+	    cc)                    package=gcc ;; \
+	    python3)               package=python3 ;; \
+	    *)                     package= ;; \
+	  esac; \
+	  if [ -n "$$package" ]; then \
+	    echo "make $(1): $$command is missing; install it with: apt-get install $$package" >&2; \
+	  else \
+	    echo "make $(1): $$command is missing; it is one of the installed tools that README.rst lists" >&2; \
+	  fi; \
+	  missing=1; \
+	done; \
+	exit $$missing
+endef
+
+RISCV_COMMANDS   := riscv64-unknown-elf-as riscv64-unknown-elf-ld riscv64-unknown-elf-objcopy riscv64-unknown-elf-nm
+SIGNOFF_COMMANDS := signoff $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) sta klayout verilator \
+                    python3 $(RISCV_COMMANDS)
+MODEL_COMMANDS   := rumur cc
+
+.PHONY: model sim require-signoff require-model
+require-signoff:
+	$(call require_commands,signoff,$(SIGNOFF_COMMANDS))
+
+require-model:
+	$(call require_commands,model,$(MODEL_COMMANDS))
+
+model: require-model
 	bash model/run_models.sh
 
 sim:
@@ -140,8 +178,9 @@ sim:
 SIGNOFF_FLAGS  ?=
 
 .PHONY: signoff
-signoff: $(FINAL_GDS)
+signoff: require-signoff
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
+	$(MAKE) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
