@@ -194,13 +194,64 @@ signoff: require-signoff
 MACRO_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
                MACRO_STAGE=ccpe MACRO_PARASITICS=extracted
 
-.PHONY: checks macro-report macro-report-case
+.PHONY: checks macro-report macro-report-case hold-pads hold-pads-case
 checks: $(FINAL_GDS)
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt
 	bash scripts/xcheck.sh $(FINAL_NETLIST)
 	python3 scripts/check_vt.py $(FINAL_DEF)
 	$(MAKE) layout-clock-report layout-clock-report-case
 	$(MAKE) macro-report macro-report-case
+	$(MAKE) hold-pads hold-pads-case
+
+# Hold pads and repair buffers of the routed block, by the pins where they end
+# and the stage that added them. Release 1.1 allows half the pads of run 16
+# (7,757) and a quarter of those that ended on scan inputs alone (5,844).
+HOLD_PADS_MAX      := 3878
+SCAN_HOLD_PADS_MAX := 1461
+HOLD_PAD_COUNT      = python3 scripts/hold_pads.py $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
+                      --stage detail_place=$(LAYOUT_DIR)/6_detail_place.def \
+                      --stage clock_tree=$(LAYOUT_DIR)/7_clock_tree.def \
+                      --stage global_route=$(LAYOUT_DIR)/8_global_route.def \
+                      --stage route_repair=$(LAYOUT_DIR)/10_route_repair.def
+
+hold-pads: $(FINAL_GDS)
+	$(HOLD_PAD_COUNT) --max-pads $(HOLD_PADS_MAX) --max-scan-pads $(SCAN_HOLD_PADS_MAX) \
+	  --rst $(LAYOUT_REPORTS)/hold_pads.rst --json $(LAYOUT_REPORTS)/hold_pads.json
+
+# Hold of each padded link without its pads, as the flow's placement, global
+# route and extraction read it and as sign-off's fast parasitics do, for the
+# run records. It needs a finished sign-off run in SIGNOFF_OUT.
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN_NAME)
+HOLD_LINKS_DIR  = $(LAYOUT_REPORTS)/hold_links
+
+.PHONY: hold-links
+hold-links: $(FINAL_GDS)
+	@mkdir -p $(HOLD_LINKS_DIR)
+	@test -f $(SIGNOFF_OUT)/parasitics/FF.spef || { echo "hold-links: no $(SIGNOFF_OUT)/parasitics/FF.spef" >&2; exit 1; }
+	for view in 7_clock_tree:placement 8_global_route:global_routing 9_detail_route:extracted; do \
+	  $(LAYOUT_ENV) LINK_STAGE=$${view%%:*} LINK_PARASITICS=$${view##*:} LINK_OUTPUT=$(HOLD_LINKS_DIR)/$${view%%:*}.tsv \
+	    $(PNR) scripts/hold_links.tcl > $(HOLD_LINKS_DIR)/$${view%%:*}.log 2>&1 || { tail -5 $(HOLD_LINKS_DIR)/$${view%%:*}.log; exit 1; }; \
+	done
+	SCAN_CONTROLS_FREE=1 DESIGN_NAME=$(DESIGN_NAME) LINK_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" LINK_NETLIST=$(FINAL_NETLIST) \
+	  LINK_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef LINK_SDC=$(SDC_FUNC) LINK_OUTPUT=$(HOLD_LINKS_DIR)/signoff_FF.tsv \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/hold_links.tcl > $(HOLD_LINKS_DIR)/signoff_FF.log 2>&1 \
+	  || { tail -5 $(HOLD_LINKS_DIR)/signoff_FF.log; exit 1; }
+	python3 scripts/hold_links_table.py placement=$(HOLD_LINKS_DIR)/7_clock_tree.tsv \
+	  global_route=$(HOLD_LINKS_DIR)/8_global_route.tsv extracted=$(HOLD_LINKS_DIR)/9_detail_route.tsv \
+	  signoff_FF=$(HOLD_LINKS_DIR)/signoff_FF.tsv | tee $(HOLD_LINKS_DIR)/hold_links.rst
+
+# Limits of a tenth of the block's own count must fail.
+hold-pads-case: $(FINAL_GDS)
+	@if $(HOLD_PAD_COUNT) --max-pads $(HOLD_PADS_MAX) --max-scan-pads $(SCAN_HOLD_PADS_MAX) \
+	     --json $(LAYOUT_REPORTS)/hold_pads_case.json > /dev/null; then \
+	  pads=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["hold_pads_total"])' $(LAYOUT_REPORTS)/hold_pads_case.json); \
+	  if $(HOLD_PAD_COUNT) --max-pads $$((pads / 10)) > $(LAYOUT_REPORTS)/hold_pads_case.log 2>&1; then \
+	    echo "hold-pads-case: a limit of $$((pads / 10)) pads passed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(LAYOUT_REPORTS)/hold_pads_case.log; echo "hold-pads-case: the tight limit failed as it must"; \
+	else \
+	  echo "hold-pads-case: the block misses its own limits"; exit 1; \
+	fi
 
 macro-report: $(FINAL_GDS)
 	$(MACRO_REPORT) SDC_FILE=$(SDC_FUNC) MACRO_OWN=0 $(PNR) scripts/macro_paths.tcl
