@@ -89,17 +89,21 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
+# Hold is left to the routing stages. Here the clock wires are estimates, and
+# for the links that run 16 padded at this stage, hold read up to 72 ps below
+# and 47 ps above sign-off's on the routed block.
 repair_timing -setup -setup_margin $setup_margin_ps
 
 # The port step passes over an input that already drives a single buffer,
 # and setup repair may take that buffer out (net_tx_ready in run 13), so the
 # inputs are buffered once more after it. Outputs would get a second buffer.
 buffer_ports -inputs
-
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 global_connect

@@ -121,7 +121,8 @@ $(eval $(call layout_stamp,6_detail_place,flow/detail_place.tcl $(LAYOUT_DIR)/5_
 $(LAYOUT_DIR)/6_detail_place.odb: $(LAYOUT_STAMPS)/6_detail_place.sha
 	$(call layout_stage,flow/detail_place.tcl,6_detail_place)
 
-$(eval $(call layout_stamp,7_clock_tree,flow/clock_tree.tcl $(LAYOUT_DIR)/6_detail_place.odb $(CORNER_COMMON)))
+$(eval $(call layout_stamp,7_clock_tree,flow/clock_tree.tcl flow/scan_order.tcl $(LAYOUT_DIR)/6_detail_place.odb \
+                                         $(CORNER_COMMON)))
 $(LAYOUT_DIR)/7_clock_tree.odb: $(LAYOUT_STAMPS)/7_clock_tree.sha
 	$(call layout_stage,flow/clock_tree.tcl,7_clock_tree)
 

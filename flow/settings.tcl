@@ -146,6 +146,11 @@ set scan_flop_swap {
     DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
     DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
+
+# Once the tree stands, each chain runs from late to early leaves, and leaves
+# within scan_leaf_window_ps of each other count as equally late.
+set scan_leaf_window_ps 3.0
+
 set scan_enable_fanout  24
 set scan_enable_buffer  BUFx4_ASAP7_75t_R
 set scan_out_gate       AND2x2_ASAP7_75t_R
@@ -198,11 +203,15 @@ set trunk_layers        {M6 M7}
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# Routing and extraction took 6.4 ps of hold after the last repair (run 8,
-# +10.3 ps at global route and +3.9 ps extracted), so hold repair keeps 16 ps
-# in hand above the 8 ps uncertainty.
-set setup_margin_ps     5.0
-set hold_margin_ps      16.0
+# Setup repair aims 80 ps above closure. Release 1.1 must keep the +85.0 ps
+# of run 16 at the slow corner in sign-off, which read 10.8 ps above the
+# flow's extraction there, and a margin of 5 ps left +67.5 ps (run 19).
+# Hold is first repaired on global routes. Against sign-off's extraction of
+# the routed block, those read hold within -2.7 to +4.0 ps on nine in ten of
+# the padded links of run 16, so the repair aims 4 ps above the routed
+# block's margin, and the routed-block repair mends the rest.
+set setup_margin_ps     80.0
+set hold_margin_ps      14.0
 set hold_buffer_percent 30
 
 # ------------------------------------------------------------------------------
@@ -216,9 +225,10 @@ set route_min_slack_ps  -60.0
 # Repair on the routed and extracted block. Run 14 lost 10 ps of hold from
 # the global route to extraction, and sign-off read its hold 1.6 ps below the
 # flow's extraction. A top that times the block flat reads hold a few ps
-# worse again, so the routed block keeps 10 ps.
+# worse again, so the routed block keeps 10 ps. Setup keeps the margin of
+# the earlier stages.
 set route_hold_margin_ps  10.0
-set route_setup_margin_ps 5.0
+set route_setup_margin_ps $setup_margin_ps
 set route_repair_rounds   3
 
 # ------------------------------------------------------------------------------
