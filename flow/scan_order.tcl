@@ -199,10 +199,10 @@ foreach flops $chains {
 # ------------------------------------------------------------------------------
 # Stitching again
 # ------------------------------------------------------------------------------
-# QN of each flop drives SI of the next. Buffers without loads are then
-# removed, repeatedly, so that whole trees go: those of the old links, and the
-# tree that timing-driven placement built on scan_en before the stitch gave
-# it a tree of its own (309 buffers). They are removed only now, because
+# QN of each flop drives SI of the next. Buffers and inverters without loads
+# are then removed, repeatedly, so that whole trees go: those of the old
+# links, and the tree that timing-driven placement built on scan_en before
+# the stitch gave it a tree of its own (429 cells drove nothing in run 16). They are removed only now, because
 # removing them before detailed placement moved the cells that the clock tree
 # is built on, and trees 22 and 43 ps deeper came out in two trials.
 foreach order $ordered {
@@ -225,7 +225,7 @@ set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
         odb::dbInst_destroy $inst
@@ -243,7 +243,7 @@ puts [format "scan_order: links %.0f um long before, %.0f um after" \
           [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
 puts [format "scan_order: links whose capture clock is over %.1f ps later: %d before (worst %.1f ps), %d after (worst %.1f ps)" \
           $scan_leaf_window_ps $late_before $worst_before $late_after $worst_after]
-puts "scan_order: $removed buffers without loads removed"
+puts "scan_order: $removed buffers and inverters without loads removed"
 
 # ------------------------------------------------------------------------------
 # Chain order
