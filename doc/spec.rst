@@ -402,11 +402,36 @@ placement, 52,373 in all, and 57,659 cells and the taps once the clock tree,
 the hold buffers and the port buffers were in. Each entry costs about 250
 placed cells, so 16 entries come nearest 48,000 as placed. At 16 entries the
 outline measured at the RTL freeze holds 47,022 cells and 2,470 tap cells
-after detailed placement, 49,492 in all, 3% above the estimate. The clock tree, hold and port buffering then add some 7,000
-cells more, so the routed block is above the estimate even at 16 entries. The
-cause is the register count (about 11,700 scan flops, against 10,000
-estimated), about 3,000 hold buffers for the macro pins and a scan-enable
-tree of some 750 buffers.
+after detailed placement, 49,492 in all, 3% above the estimate. This placed
+count fixed ``TXN_ENTRIES``.
+
+The routed block holds more cells, because the clock tree, the port buffers,
+the hold pads and the repair buffers come after detailed placement. The
+table below counts the routed blocks of release 1.0 (run 16) and release 1.1
+(run 21) by kind, with ``make hold-pads``.
+
+=====================  ==========  ==========
+Cells, routed block    Run 16      Run 21
+=====================  ==========  ==========
+Logic                  29,110      29,004
+Flops                  10,935      10,935
+Clock gates            223         223
+Clock tree             1,289       1,289
+Hold pads              7,757       2,085
+Rebuffers              6,141       5,687
+Port buffers           554         555
+Other repair buffers   749         565
+All but taps           56,758      50,343
+Taps                   2,470       2,470
+All                    59,228      52,813
+=====================  ==========  ==========
+
+Besides the buffering, the registers exceed the estimate, with 10,935 scan
+flops against 10,000. Of the 7,757 hold pads of run 16, 5,844 ended on scan
+inputs alone, 1,205 on data inputs alone and 115 on macro pins. Run 21
+keeps 2,085, of which 555 end on scan inputs alone, because the chains are
+put in clock-tree order and hold is repaired only once wires are routed
+(``runs/hold_pads.rst``). The ``scan_en`` tree holds 642 buffers.
 
 8 RTL Freeze
 ============

@@ -34,18 +34,23 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 14    M8 at 0.6 um, inputs rebuffered, M5 blocked  final          +20.0      0         +6.0       44 edges        4      23,725
 15    Signals from M2, repair on routed wires      final          +62.2      0         +14.6      51 edges        0      23,735
 16    Tree rule on every clock level               final          +74.2      0         +16.1      73 edges        0      23,870
+17    Chains in tree order, hold on routed wires   final          +32.3      0         +10.6      69 edges        0      23,285
+18    As run 17, dead scan_en tree cut at stitch   final          +12.7      0         +10.4      195 edges       0      23,327
+19    Run 16 placement, leaves in 3 ps windows     final          +67.5      0         +12.7      64 edges        0      23,320
+20    Setup repair aims 80 ps above closure        final          +103.1     0         +13.4      83 edges        0      23,377
+21    Dead inverters removed too (release 1.1)     final          +104.9     0         +11.7      229 edges       0      23,344
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
 
 The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
 9 to 13), ``global_route_reserve.rst`` (runs 2 and 3),
 ``detail_route_pin_edges.rst`` (runs 3 to 8), ``neck_density.rst`` (runs 8
 to 13), ``signoff_timing_layout.rst`` (runs 4, 8 and 13),
-``signoff_repairs.rst`` (run 14) and ``route_closure.rst`` (runs 15 and
-16). Run 6 is
+``signoff_repairs.rst`` (run 14), ``route_closure.rst`` (runs 15 and
+16) and ``hold_pads.rst`` (runs 16 to 21). Run 6 is
 given at the global route stage, because its final stage was later rebuilt on
 a new netlist, where it became run 8. Runs 1 to 3 kept the first reserve and
 netlist, and the global route rows of runs 2 and 3 count edges, as the later
 ones do. Runs 9 and 10 used the netlist with 32 transaction entries, and
-runs 11 to 16 the one with 16, which has 770 fewer clock sinks. Runs 12 to
-16 have the outline frozen at 458.68 x 91.80 um. Run 12 gives the slack of
+runs 11 to 21 the one with 16, which has 770 fewer clock sinks. Runs 12 to
+21 have the outline frozen at 458.68 x 91.80 um. Run 12 gives the slack of
 its global route, because it was stopped in detailed routing.
