@@ -6,15 +6,15 @@ ccpe,bench_dir_decision_cycles,7
 ccpe,bench_load_use_distance,2
 ccpe,bench_rx_cycles_per_flit,1
 ccpe,bench_tx_cycles_per_flit,1
-ccpe,cell_area_um2,8581.07
+ccpe,cell_area_um2,8054.72
 ccpe,core_area_um2,42106.5
 ccpe,die_area_um2,42106.5
 ccpe,excepted_endpoints,32
 ccpe,exceptions,11
-ccpe,hold_slack_ns,0.01583
+ccpe,hold_slack_ns,0.011004
 ccpe,period_ns,1.176
-ccpe,power_mw,88.4447
-ccpe,setup_slack_ns,0.084955
+ccpe,power_mw,88.4236
+ccpe,setup_slack_ns,0.114363
 ccpe,synth_cells,39801
 ccpe,timed_endpoints,71624
-ccpe,wire_length_um,671448
+ccpe,wire_length_um,670295

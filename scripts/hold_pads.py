@@ -17,7 +17,6 @@ NETS = re.compile(r"^\s*NETS\s+\d+\s*;(.*?)^\s*END\s+NETS", re.MULTILINE | re.DO
 PINS = re.compile(r"^\s*PINS\s+\d+\s*;(.*?)^\s*END\s+PINS", re.MULTILINE | re.DOTALL)
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.MULTILINE)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-DEF_UNITS = re.compile(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", re.MULTILINE)
 PORT = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+\S+.*?\+\s+DIRECTION\s+(\w+)", re.MULTILINE | re.DOTALL)
 
 # Instance name prefixes of the cells that the layout tools add
