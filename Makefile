@@ -273,7 +273,7 @@ macro-report-case: $(FINAL_GDS)
 # routed files marked old (-o), so that no layout stage is remade. The
 # defaults name the live block of the closing run.
 TEST_BLOCK     ?= $(BUILD_DIR)
-TEST_RUN       ?= run 16
+TEST_RUN       ?= run 21
 TEST_DIR       ?= build/t-bist
 TEST_THREADS   ?= 3
 TEST_FAULTS    ?=
@@ -435,7 +435,7 @@ $(VIEW_CHECK)/liberty_%.log: $(VIEW_CHECK)/ports_%.tsv scripts/views_liberty.tcl
 
 # The pin tables of doc/integration.rst are written from the routed DEF, and
 # the script fails where the placed order departs from the pin order file.
-VIEW_RUN_NAME  ?= run 16
+VIEW_RUN_NAME  ?= run 21
 VIEW_PINS       = $(VIEW_PYTHON) scripts/views_pins.py --def $(FINAL_DEF) --run "$(VIEW_RUN_NAME)"
 
 .PHONY: views-pins

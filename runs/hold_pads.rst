@@ -109,19 +109,16 @@ end on logic (4,610), data inputs (359), macro pins (145) and mixes (333).
 
 The fixes below were made in the flow, each with its reason in the script.
 
-=========================  ==================================================
-Script                     Change
-=========================  ==================================================
-``flow/scan_order.tcl``    After the tree, each chain is put in clock-tree
-                           order, late leaves first
-``flow/scan_order.tcl``    Buffers and inverters without loads are removed
-                           after the tree
-``flow/clock_tree.tcl``    No hold repair on placement estimates
-``flow/settings.tcl``      Hold repair on global routes aims at 14 ps
-``tools/route_repair.tcl`` The routed-block repair pads only ends under its
-                           margin
-``flow/settings.tcl``      Setup repair aims 80 ps above closure
-=========================  ==================================================
+==========================  ==============================================================
+Script                      Change
+==========================  ==============================================================
+``flow/scan_order.tcl``     After the tree, each chain is put in clock-tree order
+``flow/scan_order.tcl``     Buffers and inverters without loads are removed after the tree
+``flow/clock_tree.tcl``     No hold repair on placement estimates
+``flow/settings.tcl``       Hold repair on global routes aims at 14 ps
+``tools/route_repair.tcl``  The routed-block repair pads only ends under its margin
+``flow/settings.tcl``       Setup repair aims 80 ps above closure
+==========================  ==============================================================
 
 The chain order keeps each chain's flops, its first and last flop and so its
 stretch and length. Leaves within 3 ps of the latest one left count as
@@ -142,19 +139,19 @@ stages 1 to 6 are byte for byte those of run 16.
 The runs below are given as the flow read them after fill, on its own
 extraction. Pads count as in section 2.
 
-====  ==========================================  ==========  =========  =========  ====  ========
-Run   Change from the run before                  Setup (ps)  Hold (ps)  Hold pads  SI    Overflow
-====  ==========================================  ==========  =========  =========  ====  ========
-16    Release 1.0                                 +74.2       +16.1      7,757      5,844 73
-17    Fixes of section 4 but the setup margin,    +32.3       +10.6      1,677      331   69
-      strict leaf order, scan_en open until
-      the stitch
-18    scan_en on the flops from the swap, dead    +12.7       +10.4      1,968      390   195
+====  ============================================  ==========  =========  =========  =======  ========
+Run   Change from the run before                    Setup (ps)  Hold (ps)  Hold pads  SI only  Overflow
+====  ============================================  ==========  =========  =========  =======  ========
+16    Release 1.0                                   +74.2       +16.1      7,757      5,844    73
+17    Section 4 without the setup margin, strict    +32.3       +10.6      1,677      331      69
+      leaf order, scan_en open until the stitch
+18    scan_en on the flops from the swap, dead      +12.7       +10.4      1,968      390      195
       tree removed at the stitch
-19    Dead tree removed after the tree, leaves    +67.5       +12.7      1,853      566   64
+19    Dead tree removed after the tree, leaves      +67.5       +12.7      1,853      566      64
       within 3 ps taken by distance
-20    Setup repair aims 80 ps above closure       +103.1      +13.4      2,090      562   83
-====  ==========================================  ==========  =========  =========  ====  ========
+20    Setup repair aims 80 ps above closure         +103.1      +13.4      2,090      562      83
+21    Inverters of dead trees removed too           +104.9      +11.7      2,085      555      229
+====  ============================================  ==========  =========  =========  =======  ========
 
 Runs 17 and 18 met the pad targets with room to spare but lost setup to
 their deeper trees. Run 19 kept run 16's tree and still ended 6.7 ps below
@@ -164,3 +161,80 @@ after them changed nothing, since 48.6 ps met its 5 ps margin. With a
 margin of 80 ps every repair works on the worst paths, and run 20 ended at
 +103.1 ps. Run 20 left 309 inverters of the old ``scan_en`` tree in place,
 which the sweep passed over, and the sweep now takes inverters as well.
+
+6 Release 1.1 against release 1.0
+=================================
+
+Run 21 is the block of commit ``2da26fc``, built in a clean clone and judged
+by a full sign-off run that recorded ``runs/signoff.csv``. The release run of
+``runs/signoff_release.rst`` rebuilt it byte for byte. The figures of runs 16
+and 21 are listed below. Power is that of sign-off on the bench's workload at
+TT, and the clock figures come from the clock report on extracted wires
+(``make layout-clock-report``).
+
+=======================================  ==============  ==============
+Figure                                   Run 16          Run 21
+=======================================  ==============  ==============
+Hold pads on scan inputs (SI) only       5,844           555
+Hold pads on data inputs (D) only        1,205           904
+Hold pads on logic                       545             520
+Hold pads on macro pins                  115             104
+Hold pads on SI and logic                47              2
+Hold pads on other mixes                 1               0
+Hold pads in all                         7,757           2,085
+Rebuffers                                6,141           5,687
+Cells that drive nothing                 694             0
+Placed cells without taps                56,758          50,343
+Standard-cell area without taps          8,581 um2       8,055 um2
+SLVT share                               2.89%           5.94%
+Power, total                             88.44 mW        88.42 mW
+Power, clock                             3.51 mW         3.51 mW
+Power, sequential                        4.31 mW         4.31 mW
+Power, combinational                     1.45 mW         1.43 mW
+Power, leakage                           1.97 mW         1.99 mW
+Power, macros                            79.17 mW        79.17 mW
+Setup at SS, sign-off                    +85.0 ps        +114.4 ps
+Hold at FF, sign-off                     +15.8 ps        +11.0 ps
+Hold at FF, flow's extraction            +16.1 ps        +11.7 ps
+Clock skew at SS                         32.9 ps         33.9 ps
+Clock insertion at SS                    345.4 ps        348.6 ps
+Port registers around the mean           10.9 ps         13.3 ps
+IR drop, VDD and VSS                     2.65%, 2.69%    2.65%, 2.69%
+Global route edges over the reserve      73              229
+Router markers                           0               0
+Signal wire                              671.4 mm        670.3 mm
+=======================================  ==============  ==============
+
+Every target of release 1.1 is met: 555 pads end on scan inputs alone
+against at most 1,461, 2,085 pads in all against at most 3,878, setup at SS
+is +114.4 ps against at least +85.0 ps, and hold at FF holds +11.7 ps on the
+flow's extraction and +11.0 ps in sign-off. The power hardly moved: the
+combinational share fell by 0.02 mW and leakage rose by 0.01 mW, while the
+setup repair at an 80 ps margin took the SLVT share from 2.89% to 5.94% of
+the cells (run 19, at 5 ps, had 1.59%). The global route of run 21 ran 229
+edges over the reserve, none of them short of tracks, and the detailed route
+left no marker.
+
+``make hold-links`` on run 21, with the fast parasitics of the recording
+sign-off run, gives the links as listed below. The 10,368 links that run
+from a flop's output straight to the next flop's scan input without a pad
+hold 11.0 ps or more in sign-off (26.0 ps at the median). The 394 padded
+links that end on scan inputs carry the 555 pads, and 252 of them would
+read under 10 ps without them, against 1,972 on run 16.
+
+==============  ======  =====  =====  =====  =====  =======  ========
+Padded SI link  Min     10%    50%    90%    Max    Under 0  Under 10
+==============  ======  =====  =====  =====  =====  =======  ========
+Placement       -11.1   2.7    11.5   19.2   48.3   9        154
+Global route    -25.2   -3.8   8.0    14.2   23.3   69       242
+Extracted       -17.6   -2.6   8.6    15.0   31.0   64       233
+Sign-off FF     -19.1   -3.8   7.9    13.8   28.0   67       252
+==============  ======  =====  =====  =====  =====  =======  ========
+
+The worst hold path of run 21 in sign-off is the shift link from
+``u_ni_tx.u_flits.g_entry[3].value[2]`` to
+``u_ni_tx.u_flits.g_entry[0].value[47]``, positions 500 and 501 of chain 7,
+with +11.0 ps and no pad. It runs between the clock gates of two flit
+entries, and sign-off has the capture clock 30.8 ps after the launch clock,
+derates included. How far apart the order saw the two leaves on the clock
+tree stage's estimates was not recorded.

@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   views.rst : hand-off views of runs 14 and 16 read back
+   views.rst : hand-off views of runs 14, 16 and 21 read back
    ============================================================================
 
 =====================================
-Hand-off Views of Runs 14 and 16
+Hand-off Views of Runs 14, 16 and 21
 =====================================
 
 1 Runs
@@ -185,3 +185,58 @@ models are written for func mode only, and their power and capacitance data
 were not compared. The abstract was read by KLayout, not by a top's router.
 The views were built on the copy of run 16. The closing ``make signoff`` run
 rebuilt that block byte for byte, but the views were not built again from it.
+
+7 Views of Run 21
+=================
+
+The views of release 1.1 were built from routed run 21 in a clean clone of
+commit ``2da26fc``, whose block is byte for byte the one that the release
+run rebuilt, and read back there::
+
+   make views views-check views-check-case THREADS=3 VIEW_RUN_NAME="run 21"
+
+The views took 24 minutes with the read-back, beside a sign-off run. Every
+check passed and every bad case failed. The abstract, DEF and GDS matched as
+on run 16 (573 signal pins, 12 and 11 M8 straps, 23 and 23 M9 straps, no
+unblocked metal). The timing of the netlist, SPEF and SDC in OpenSTA is
+listed below in ps beside the sign-off run that recorded
+``runs/signoff.csv`` on the same DEF.
+
+======  =====  ===========  ===============  ==========  ==============
+Corner  Mode   Setup, sta   Setup, sign-off  Hold, sta   Hold, sign-off
+======  =====  ===========  ===============  ==========  ==============
+SS      func   +105.4       +114.4           +40.9       +40.5
+TT      func   +309.3       +308.1           +25.1       +24.1
+FF      func   +380.4       +374.2           +11.0       +11.0
+SS      shift  +8,946.4     +8,582.7         +40.9       +40.5
+TT      shift  +9,273.9     +8,831.2         +25.1       +24.1
+FF      shift  +9,421.1     +8,955.7         +14.6       +11.0
+======  =====  ===========  ===============  ==========  ==============
+
+The bist figures equal the func figures in both tools. Setup at SS reads
+9.0 ps below sign-off, as on run 16, but at TT and FF it reads 1.2 and
+6.2 ps above it, where run 16 read below at every corner. The cause was not
+traced. Shift mode differs for the reason of section 3. Of the 51,636 nets,
+515 drivers have no parasitics, and none of them drives a load.
+
+The timing models compared with the flat netlist as listed below.
+
+======  ======  ===================  ===================  ==============================
+Corner  Checks  Most optimistic      Pessimistic >5 ps    Largest
+======  ======  ===================  ===================  ==============================
+SS      1,090   +0.28 ps (hold)      3                    net_tx_ready setup -11.7 ps
+TT      1,090   +0.26 ps (hold)      2                    net_tx_ready setup -7.5 ps
+FF      1,090   +0.25 ps (hold)      2                    net_tx_ready setup -5.5 ps
+======  ======  ===================  ===================  ==============================
+
+The reference register of the port budgets is now
+``u_pe.u_core.u_regfile.g_row[5].value[23]``, with its clock at 294.4 to
+345.7 ps at SS. Without port drivers, the worst port hold at FF fell from
++24.6 ps on run 16 to +1.4 ps on run 21, at ``scan_in[5]``, and to +9.2 ps
+at ``net_rx_flit[57]`` and +15.9 ps at ``mem_peer_up``. Run 16 padded the
+input paths at the clock tree stage to 16 ps with the sign-off driver on
+every input, while run 21 pads them on global routes to 14 ps with the same
+driver, and the driver's own delay is what a top path of no delay loses.
+The sign-off, which drives each input through a ``BUFx4_ASAP7_75t_R``, holds
+at every port. A top must give ``scan_in`` at least the delay of such a
+buffer, as ``doc/integration.rst`` section 6.2 says.
