@@ -17,13 +17,13 @@ scan and BIST pins on the west end. Signals are routed on M2 to M7 inside the
 block, and M8 and M9 carry its supply grid. The router draws no signal wire on
 M1 and reaches the cells' pins through V1.
 
-Every figure below comes from routed layout run 16 (``runs/table.rst`` and
-``runs/route_closure.rst``), its full sign-off run in
-``build/signoff/full16``, the project's checks (``runs/project_checks.rst``
-and ``runs/test_results.rst``) and its hand-off views, which were read back as
-recorded in ``runs/views.rst``. The block is signed off: ``make signoff``
-with the release bars, from a clean checkout of commit ``cf311cc``, rebuilt
-run 16 byte for byte and ended with SIGNOFF PASS (``runs/signoff_closing.rst``).
+Every figure below comes from routed layout run 21 of release 1.1
+(``runs/table.rst`` and ``runs/hold_pads.rst``), the full sign-off run that
+recorded ``runs/signoff.csv`` on it, the project's checks and its hand-off
+views, which were read back as recorded in ``runs/views.rst`` section 7. The
+block is signed off: ``make signoff`` with the release bars, from a clean
+checkout of commit ``3e8adb9``, rebuilt run 21 byte for byte and ended with
+SIGNOFF PASS (``runs/signoff_release.rst``).
 The macros have typical timing views only, so every timing figure through a
 macro is an estimate.
 
@@ -69,7 +69,7 @@ The setup and hold checks of the timing models include the block's
 on-chip variation derates, but their clock-to-output arcs do not. The top
 must therefore derate the block's cell as it derates its own cells (0.95
 early and 1.05 late) and time it with a propagated clock. So set up, the
-models of run 16 gave every port's slack within 0.23 ps of the flat netlist
+models of run 21 gave every port's slack within 0.28 ps of the flat netlist
 or pessimistic (``runs/views.rst``).
 
 3 Outline and Layers
@@ -102,14 +102,14 @@ positions and widths.
 The pin order follows ``flow/pin_order.cfg``, which holds the router's order
 on the north edge (``doc/interface.rst`` section 2.2). Bus bits run from bit
 0 at the west or south end. The tables below were written by
-``scripts/views_pins.py`` from the DEF of run 16, which also fails when the
+``scripts/views_pins.py`` from the DEF of run 21, which also fails when the
 placed order departs from the pin order file (``make views-pins``). They give
 each port's place in the order along its edge, its pin count and layer, and
 the centres of its first and last pin.
 
 .. pin tables from scripts/views_pins.py
 
-The 272 north pins of run 16 are listed below in placed order from west to
+The 272 north pins of run 21 are listed below in placed order from west to
 east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
 
 =====  ======================  ====  =====  ==================
@@ -129,7 +129,7 @@ Order  Port                    Pins  Layer  Centre (um)
 12     ``net_tx_credit[0:2]``  3     M5     289.212 to 289.836
 =====  ======================  ====  =====  ==================
 
-The 262 south pins of run 16 are listed below in placed order from west to
+The 262 south pins of run 21 are listed below in placed order from west to
 east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
 
 =====  =======================  ====  =====  ==================
@@ -145,7 +145,7 @@ Order  Port                     Pins  Layer  Centre (um)
 8      ``mem_peer_up``          1     M5     458.508
 =====  =======================  ====  =====  ==================
 
-The 39 west pins of run 16 are listed below in placed order from south to
+The 39 west pins of run 21 are listed below in placed order from south to
 north, with the y of each pin centre. Every pin shape is 0.070 x 0.032 um.
 
 =====  ==================  ====  =====  ================
@@ -202,32 +202,32 @@ register clock pins and the 23 clock pins of the macros through one tree
 routed with the tree's non-default rule of double spacing
 (``runs/route_closure.rst``). The timing models give the insertion delay
 from ``clk`` as an early and a late clock tree path, listed below for an
-edge of zero transition. At SS they lie 6.0 and 9.0 ps above the early and
-late clock arrival of the register that the port budgets count from (289.0
-and 336.4 ps).
+edge of zero transition. At SS they lie 2.9 and 1.6 ps above the early and
+late clock arrival of the register that the port budgets count from (294.4
+and 345.7 ps).
 
 ======  ==========  =========  ===============
-Corner  Early (ps)  Late (ps)  Source, run 16
+Corner  Early (ps)  Late (ps)  Source, run 21
 ======  ==========  =========  ===============
-SS      295.0       345.4      ``ccpe_SS.lib``
-TT      226.2       267.1      ``ccpe_TT.lib``
-FF      185.2       222.7      ``ccpe_FF.lib``
+SS      297.3       347.3      ``ccpe_SS.lib``
+TT      228.6       269.3      ``ccpe_TT.lib``
+FF      189.4       225.2      ``ccpe_FF.lib``
 ======  ==========  =========  ===============
 
-The clock figures of run 16 are listed below against the specification's
+The clock figures of run 21 are listed below against the specification's
 limits. They count the sign-off driver on ``clk``.
 
 ==============================  ===============  ============  ==============
 Figure at SS                    Sign-off         Clock report  Specification
 ==============================  ===============  ============  ==============
-Skew                            34.8 ps          32.9 ps       at most 40 ps
-Insertion delay                 327.9 ps (mean)  345.4 ps      at most 450 ps
-Port registers around the mean  13.4 ps          10.9 ps       within 58.8 ps
+Skew                            35.1 ps          33.9 ps       at most 40 ps
+Insertion delay                 335.6 ps (mean)  348.6 ps      at most 450 ps
+Port registers around the mean  14.9 ps          13.3 ps       within 58.8 ps
 ==============================  ===============  ============  ==============
 
 The sign-off gives the insertion delay as the mean clock arrival at the port
 registers, and the clock report as that of the latest sink. The sign-off put
-the port registers within 12.5 ps of the mean arrival at TT and 12.7 ps at
+the port registers within 14.1 ps of the mean arrival at TT and 14.5 ps at
 FF.
 
 6.2 Port budgets
@@ -256,25 +256,30 @@ section 3.3. In ``func`` and ``bist`` the setup of the ``scan_in`` paths is
 not checked, because shift mode times them.
 
 The worst port slack of each interface in func mode is listed below in ps.
-It was measured on the hand-off netlist and SPEF of run 16 without port
+It was measured on the hand-off netlist and SPEF of run 21 without port
 drivers, as the timing models see the ports (``runs/views.rst``).
 
 ==========  =========  ===========  =============================
 Interface   Direction  Setup at SS  Hold at FF
 ==========  =========  ===========  =============================
-Router      in         +156.4       +24.6 (``net_rx_flit[40]``)
-Router      out        +186.0       +58.1
-Memory      in         +161.8       +36.2
-Memory      out        +336.0       +55.7
-West end    in         +244.0       +31.1 (``scan_in[5]``)
-West end    out        +284.8       +94.9
+Router      in         +202.6       +9.2 (``net_rx_flit[57]``)
+Router      out        +245.2       +69.1
+Memory      in         +157.3       +15.9
+Memory      out        +408.3       +70.9
+West end    in         +243.2       +1.4 (``scan_in[5]``)
+West end    out        +267.8       +98.0
 ==========  =========  ===========  =============================
 
 The least hold slack of the block lies inside it, at the scan input of
-``u_cfg.req_data[42]`` with +15.8 ps at FF in the sign-off. At the ports the
-least hold is +24.6 ps with a fast edge and no delay outside the block, so
-a top path of no delay holds at every input, as long as the top's clock
-arrives at the mean arrival that the budgets assume.
+``u_ni_tx.u_flits.g_entry[0].value[47]`` with +11.0 ps at FF in the
+sign-off. At the ports the least hold with a fast edge and no delay outside
+the block is +1.4 ps at ``scan_in[5]``, and +9.2 ps on the router link.
+Release 1.0 had +24.6 ps there, because its hold repair padded every end to
+16 ps, twice. A top path of no delay therefore still holds at every input,
+as long as the top's clock arrives at the mean arrival that the budgets
+assume, but with little to spare on ``scan_in``. A top should drive the
+scan inputs from a register through at least one buffer, as the sign-off
+drives every input through a ``BUFx4_ASAP7_75t_R``.
 
 7 Power
 =======
@@ -285,14 +290,14 @@ listed below.
 ===================================  ============================================  ==========
 Figure                               Value                                         Run
 ===================================  ============================================  ==========
-Power on the workload, typical       88.4 mW, of which 79.2 mW in the macros       run 16
+Power on the workload, typical       88.4 mW, of which 79.2 mW in the macros       run 21
 Macro power for the IR analysis      3.0 mW per 2048x39, 1.5 per 256x64,           all
                                      1.2 per 128x64, 24.6 mW for the 15
-Power fed to the IR analysis         88.4 mW                                       run 16
-Static IR drop at 0.7 V              2.65% on VDD, 2.69% on VSS (18.9 mV)          run 16
+Power fed to the IR analysis         88.4 mW                                       run 21
+Static IR drop at 0.7 V              2.65% on VDD, 2.69% on VSS (18.9 mV)          run 21
 ===================================  ============================================  ==========
 
-The power was measured by the sign-off run ``full16`` on the bench's workload
+The power was measured by the sign-off run on the bench's workload
 run at the typical corner, and the macros' share rests on their typical
 Liberty, so it is an estimate. The drop was analysed with the supply fed at
 every M9 strap of the block. The drop of the top's grid down to those straps
@@ -327,7 +332,7 @@ The run starts in the first cycle after ``rst_n`` is high with ``bist_mode``
 high, and clears the 15 pass flags. ``bist_done`` rises when all three
 controllers have finished and stays high while ``bist_mode`` is high, and
 ``bist_fail`` is high with it when any macro failed. A full run took 20,489
-cycles on the bench and on the routed netlist of run 16, against the
+cycles on the bench and on the routed netlist of run 21, against the
 specification's 45,000 (``doc/test.rst``). The flags survive the fall of
 ``bist_mode`` and a later reset, and are read in functional mode through
 ``CFG_RD`` of ``BIST_PASS`` (``0x0000_0018``), bits 14:0 in the order
@@ -339,8 +344,8 @@ specification's 45,000 (``doc/test.rst``). The flags survive the fall of
 
 Scan shift needs ``test_mode`` and ``scan_en`` high and ``bist_mode`` low, at
 up to 100 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and
-hold 683 or 684 flops each in run 16, each in its own stretch of the strip,
-and were shifted through in simulation on the routed netlist of run 16. The
+hold 683 or 684 flops each in run 21, each in its own stretch of the strip,
+and were shifted through in simulation on the routed netlist of run 21. The
 macros are disabled in ``test_mode``, and each collar passes its registered
 write data to its read data. The chain order is written by the layout flow to
 ``layout/scan_chains.txt`` beside the routed block, and
@@ -349,16 +354,16 @@ write data to its read data. The chain order is written by the layout flow to
 9 Known Limits and Open Items
 =============================
 
-The limits of the block and the items still open on run 16 are listed below.
+The limits of the block and the items still open on run 21 are listed below.
 
 ==============================================  ===========================================================
 Item                                            State
 ==============================================  ===========================================================
-Sign-off                                        SIGNOFF PASS under the release bars, clean checkout of ``cf311cc``
-Full sign-off on run 16 (``full16``)            Every check that ran passed, pending list now empty
-DRC                                             0 markers beyond the stock rules in three draws, at most 276 of 460 windows
-Router markers                                  0 in the flow and in ``full16``
-Hold slack at FF                                +15.8 ps with the sign-off drivers
+Sign-off                                        SIGNOFF PASS under the release bars, clean checkout of ``3e8adb9``
+Recording sign-off run on run 21                Every check passed, no pending list
+DRC                                             0 markers beyond the stock rules in the draw of 92 of 460 windows
+Router markers                                  0 in the flow and in sign-off
+Hold slack at FF                                +11.0 ps with the sign-off drivers, +1.4 ps at ``scan_in[5]`` without
 Macro timing views                              Typical only and derated 10%, so macro paths are estimates
 Transaction entries                             16 in this build (``TXN_ENTRIES``)
 Shift mode in OpenSTA                           Gated registers untimed with the kit's clock gate model

@@ -325,7 +325,10 @@ and 450 ps of insertion delay, and port registers must arrive within 58.8 ps
 
 Full scan uses 16 chains of equal length within 5%, each confined to one
 stretch of the strip. Stretch boundaries are chosen by flop count. Chains are
-stitched by location after a first global placement. Setup repair and
+stitched by location after a first global placement, and once the clock tree
+stands, the flops of each chain are put in clock-tree order, from late leaves
+to early ones, so that a shift link seldom captures on a later clock than it
+launches on. Setup repair and
 legalization then move flops by a few um, so neighbouring chains may share up
 to 10 um of the strip at a stretch boundary (a stretch is about 28.7 um). The
 frozen design has about 11,000 scan flops, so a chain holds about 690 flops
