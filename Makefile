@@ -12,15 +12,15 @@ THREADS        ?= 8
 include flow/config.mk
 include tools/tools.mk
 
-BUILD_DIR      ?= build/$(DESIGN_NAME)
+BUILD_DIR      ?= build/$(LEVEL)
 SYNTH_DIR      := $(BUILD_DIR)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN_NAME).v
 SYNTH_STAGES   := $(SYNTH_DIR)/stages
 EQUIV_DIR      := $(BUILD_DIR)/equiv
 VIEWS_DIR      := $(BUILD_DIR)/views
-SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
-export THREADS DESIGN_NAME RTL_FILE_LIST TXN_ENTRIES CLOCK_PORT FLOW_HOME
+export THREADS DESIGN_NAME RTL_FILE_LIST TXN_ENTRIES CLOCK_PORT FLOW_HOME CLOCK_PERIOD_PS GRADE_SETTINGS
 export PLATFORM PLATFORM_DIR SLOW_CELL_LIBS FAST_CELL_LIBS TYPICAL_CELL_LIBS
 export MACRO_LIBS KIT_MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE_CELLS
 export SYNTH_EFFORT SLVT_PRICE SLVT_MAX_PERCENT
@@ -55,6 +55,7 @@ FORCE:
 # the floorplan and scan check (layout-check). Layout reads the functional
 # constraints with SCAN_CONTROLS_FREE=1, as synthesis does.
 LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_DIR     := $(BUILD_DIR)/layout
 LAYOUT_SDC     := $(SDC_FUNC)
 LAYOUT_CORES   := $(THREADS)
 include flow/layout.mk
@@ -77,7 +78,7 @@ FINAL_NETLIST  ?=
 synth: $(SYNTH_NETLIST)
 
 SYNTH_INPUTS   := $(RTL_FILE_LIST) $(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SCRIPT) $(SDC_FUNC)
-SYNTH_SETTINGS := $(TXN_ENTRIES) $(SYNTH_EFFORT) $(SLVT_PRICE) $(SLVT_MAX_PERCENT) \
+SYNTH_SETTINGS := $(CLOCK_PERIOD_PS) $(TXN_ENTRIES) $(SYNTH_EFFORT) $(SLVT_PRICE) $(SLVT_MAX_PERCENT) \
                   $(DONT_USE_CELLS) $(SLOW_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_VERSION)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -174,11 +175,22 @@ sim:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# SIGNOFF_FLAGS=--release judges the release bars as well.
+# Both grades are built side by side and then judged one after the other,
+# each followed by the project's checks. SIGNOFF_FLAGS=--release judges the
+# release bars as well.
 SIGNOFF_FLAGS  ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-level $(addprefix layout-,$(LEVELS))
 signoff: require-signoff
+	$(MAKE) -j $(words $(LEVELS)) $(addprefix layout-,$(LEVELS))
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || exit 1; \
+	done
+
+$(addprefix layout-,$(LEVELS)):
+	$(MAKE) --no-print-directory layout-final LEVEL=$(patsubst layout-%,%,$@)
+
+signoff-level: require-signoff
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
 	$(MAKE) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -221,7 +233,7 @@ hold-pads: $(FINAL_GDS)
 # Hold of each padded link without its pads, as the flow's placement, global
 # route and extraction read it and as sign-off's fast parasitics do, for the
 # run records. It needs a finished sign-off run in SIGNOFF_OUT.
-SIGNOFF_OUT    ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_OUT    ?= build/signoff/$(LEVEL)
 HOLD_LINKS_DIR  = $(LAYOUT_REPORTS)/hold_links
 
 .PHONY: hold-links
@@ -364,7 +376,7 @@ $(VIEW_STAMP): FORCE
 	  test -f $$file || { echo "$$file is missing: the views need a routed block" >&2; exit 1; }; \
 	done
 	$(call content_stamp,$(VIEW_SOURCES) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST),\
-	  $(SLOW_CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS) $(LAYOUT_VERSION))
+	  $(CLOCK_PERIOD_PS) $(SLOW_CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS) $(LAYOUT_VERSION))
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEW_STAMP)
 	cp $(FINAL_GDS) $@
@@ -481,4 +493,4 @@ views-check-case: $(VIEW_CHECK)/layout.log $(VIEW_CHECK)/ports_SS.tsv
 # ----------------------------------------------------------------------------
 .PHONY: clean
 clean:
-	rm -rf $(BUILD_DIR) $(LAYOUT_DIR) build/signoff/$(DESIGN_NAME) build/signoff/$(DESIGN_NAME).early
+	rm -rf $(BUILD_DIR) build/signoff/$(LEVEL) build/signoff/$(LEVEL).early

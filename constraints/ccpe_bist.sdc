@@ -5,7 +5,12 @@
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 1176 [get_ports clk]
+# The period is the grade's: 1176 ps for the 850 MHz block and 1000 ps for
+# the 1 GHz grade. The port budgets outside the block stay the same in ps.
+if {![info exists ::env(CLOCK_PERIOD_PS)]} {
+    error "CLOCK_PERIOD_PS must give the clock period of the grade in ps"
+}
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 

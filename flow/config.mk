@@ -53,9 +53,27 @@ DONT_USE_CELLS    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 
 
 # ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# Each grade is a sign-off level of the same RTL, outline and pins, with its
+# own build folder. The constraints and the layout settings take the period
+# from CLOCK_PERIOD_PS, and a grade's own layout settings from GRADE_SETTINGS.
+LEVEL             ?= ccpe
+LEVELS            := ccpe ccpe_1ghz
+
+ifeq ($(LEVEL),ccpe)
+CLOCK_PERIOD_PS   := 1176
+GRADE_SETTINGS    :=
+else ifeq ($(LEVEL),ccpe_1ghz)
+CLOCK_PERIOD_PS   := 1000
+GRADE_SETTINGS    := flow/ccpe_1ghz.tcl
+else
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-SYNTH_CLOCK_PS    := 1176
 SYNTH_EFFORT      := medium
 SLVT_MAX_PERCENT  := 25
 # Weight on the leakiest threshold of each cell, raised from the default 0.04

@@ -19,9 +19,9 @@ LAYOUT_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                   $(MACRO_LEFS)
 
-LAYOUT_COMMON   = flow/settings.tcl flow/libraries.tcl
+LAYOUT_COMMON   = flow/settings.tcl flow/libraries.tcl $(GRADE_SETTINGS)
 STAGE_COMMON    = $(LAYOUT_COMMON) flow/open_stage.tcl
-CORNER_COMMON   = flow/settings.tcl flow/open_corners.tcl
+CORNER_COMMON   = flow/settings.tcl flow/open_corners.tcl $(GRADE_SETTINGS)
 
 FINAL_DIR      ?= $(patsubst %/layout,%/final,$(LAYOUT_DIR))
 FINAL_DB        = $(FINAL_DIR)/ccpe.odb
@@ -77,7 +77,7 @@ layout-final:        $(FINAL_GDS)
 # the tool version, which content_stamp rewrites only when they change. A
 # stage is redone when its inputs' content changes, not their dates.
 LAYOUT_STAMPS   = $(LAYOUT_DIR)/stamps
-LAYOUT_SETTINGS = $(LAYOUT_CORES) $(PLATFORM_DIR) $(LAYOUT_VERSION)
+LAYOUT_SETTINGS = $(LAYOUT_CORES) $(CLOCK_PERIOD_PS) $(PLATFORM_DIR) $(LAYOUT_VERSION)
 
 # $(1) stamp name, $(2) input files; upstream files are made before hashing
 define layout_stamp
@@ -188,7 +188,7 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py \
                   --chains $(LAYOUT_DIR)/scan_chains.txt \
                   --settings flow/settings.tcl \
                   --pin-order flow/pin_order.cfg \
-                  --limits signoff/ccpe.limits.toml \
+                  --limits signoff/$(LEVEL).limits.toml \
                   $(addprefix --lef ,$(LAYOUT_LEFS))
 
 layout-check: $(LAYOUT_DIR)/6_detail_place.odb

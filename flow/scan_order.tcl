@@ -17,10 +17,12 @@ set scan_masters [lsort -unique [dict values $scan_flop_swap]]
 # ------------------------------------------------------------------------------
 # Chains as stitched
 # ------------------------------------------------------------------------------
-# A link may pass through buffers that repair put on long wires, and the
-# first flop of a chain hangs on scan_in through its port buffer.
+# A link may pass through buffers, or pairs of inverters, that repair put on
+# long wires, and the first flop of a chain hangs on scan_in through its port
+# buffer.
 proc scan_source {iterm} {
     global scan_masters
+    set inversions 0
     while {1} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
@@ -41,9 +43,14 @@ proc scan_source {iterm} {
         }
         set master [[$driver getMaster] getName]
         if {$master in $scan_masters} {
+            if {$inversions % 2} {
+                error "scan_order: the link into [[$iterm getInst] getName] inverts"
+            }
             return [list flop $driver]
         }
-        if {![string match BUF* $master]} {
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![string match BUF* $master]} {
             error "scan_order: [$driver getName] ($master) stands in a scan link"
         }
         set iterm [$driver findITerm A]

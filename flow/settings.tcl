@@ -186,7 +186,7 @@ set timing_corners      {slow SS fast FF}
 set clock_port          clk
 set clock_skew_ps       40.0
 set clock_insertion_ps  450.0
-set port_window_ps      58.8
+set port_window_ps      [expr {0.05 * $::env(CLOCK_PERIOD_PS)}]
 set clock_build_skew_ps 12.0
 set clock_wire_layer    M5
 set clock_root_buffer   BUFx24_ASAP7_75t_L
@@ -242,4 +242,12 @@ foreach flavour $vt_flavours {
     foreach master $fill_masters {
         lappend fill_cells ${master}_ASAP7_75t_$flavour
     }
+}
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# A grade's own file changes the settings above where its clock needs it.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
 }

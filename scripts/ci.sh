@@ -5,7 +5,7 @@
 set -uo pipefail
 
 threads="${THREADS:-8}"
-config=signoff/ccpe.toml
+grade_threads="${GRADE_THREADS:-4}"
 logs=build/ci
 mkdir -p "$logs"
 
@@ -13,40 +13,57 @@ passed=0
 failed=0
 
 record() {
-    local name="$1" status="$2"
+    local name="$1" status="$2" log="$3"
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "ci: $name passed"
     else
         failed=$((failed + 1))
-        echo "ci: $name FAILED (exit $status), log $logs/$name.log"
-        tail -n 40 "$logs/$name.log"
+        echo "ci: $name FAILED (exit $status), log $log"
+        tail -n 40 "$log"
     fi
 }
 
-# function checks beside the flow
-signoff run "$config" --only lock,design,bench,coverage,mutants -j 4 \
+# The RTL and the testbench are the same for both grades, so the function
+# checks run once, on the 850 MHz block's configuration.
+signoff run signoff/ccpe.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci-function >"$logs/function.log" 2>&1 &
 function_job=$!
 
-# flow through placement, floorplan check and equivalence
-make ci-flow THREADS="$threads" >"$logs/flow.log" 2>&1
-record flow $?
+# Each grade's flow through placement, floorplan check and equivalence, and
+# the constraints and taps on its placed layout
+level_flow() {
+    local level="$1" level_threads="$2"
+    make ci-flow LEVEL="$level" THREADS="$level_threads" >"$logs/flow_$level.log" 2>&1 || return 1
+    local placed="build/$level/layout/6_detail_place.def"
+    if [ ! -f "$placed" ]; then
+        echo "missing $placed" >"$logs/early_$level.log"
+        return 2
+    fi
+    signoff run "signoff/$level.toml" --early "$placed" -j "$level_threads" \
+        --out "build/signoff/ci-early-$level" >"$logs/early_$level.log" 2>&1 || return 3
+}
 
-# constraints and taps on the placed layout
-if [ -f build/ccpe/layout/6_detail_place.def ]; then
-    signoff run "$config" --early build/ccpe/layout/6_detail_place.def -j "$threads" \
-        --out build/signoff/ci-early >"$logs/early.log" 2>&1
-    record early $?
-else
-    echo "missing build/ccpe/layout/6_detail_place.def" >"$logs/early.log"
-    record early 1
-fi
+level_flow ccpe_1ghz "$grade_threads" &
+grade_job=$!
+for level in ccpe ccpe_1ghz; do
+    if [ "$level" = ccpe ]; then
+        level_flow ccpe "$threads"
+    else
+        wait "$grade_job"
+    fi
+    status=$?
+    case $status in
+        0) record "flow and early check of $level" 0 "$logs/flow_$level.log" ;;
+        1) record "flow of $level" 1 "$logs/flow_$level.log" ;;
+        *) record "early check of $level" "$status" "$logs/early_$level.log" ;;
+    esac
+done
 
 wait "$function_job"
-record function $?
+record function $? "$logs/function.log"
 
-grep -h -E "^SIGNOFF " "$logs/function.log" "$logs/early.log" 2>/dev/null
+grep -h -E "^SIGNOFF " "$logs/function.log" "$logs"/early_*.log 2>/dev/null
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
