@@ -17,8 +17,10 @@ SYNTH_VERSION     := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 LAYOUT_TOOL       := laypnr
 PNR                = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_VERSION    := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
-# The repair on the routed block uses the router's own commands
+# The repair on the routed block and the clock tree repair on global routes
+# use the router's own commands
 ROUTE_REPAIR_HOOK := tools/route_repair.tcl
+CLOCK_REPAIR_HOOK := tools/clock_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Simulation
