@@ -238,3 +238,88 @@ with +11.0 ps and no pad. It runs between the clock gates of two flit
 entries, and sign-off has the capture clock 30.8 ps after the launch clock,
 derates included. How far apart the order saw the two leaves on the clock
 tree stage's estimates was not recorded.
+
+6.1 Worst hold link of run 21
+-----------------------------
+
+The chain order did not leave this link late. By the early clock arrivals
+that ``flow/scan_order.tcl`` reads, the capture flop
+``u_ni_tx.u_flits.g_entry[0].value[47]`` is clocked 0.08 ps before the launch
+flop ``u_ni_tx.u_flits.g_entry[3].value[2]`` on the clock tree stage's
+placement estimates, and 0.80 ps before it on sign-off's fast parasitics.
+Sign-off's 30.8 ps is the capture's late arrival (236.0 ps) against the
+launch's early one (205.2 ps). The two clocks part at ``clkbuf_leaf_1_clk``,
+and each then runs through its own flit entry's clock gate and four buffers,
+about 90 ps to the flop. The hold check gives back the 16.7 ps of
+pessimism above the common buffer. The 14.1 ps that remain are the spread
+between the early and the late delays of the two branches below it, which
+the derates of 0.95 and 1.05 and the slower slews of the late analysis
+open. The order compares early
+arrivals at both ends, where this spread does not appear, so it counted the
+two leaves as equal, and by that measure they are.
+
+The link shows none of the other causes that were tested. It is at positions 500
+and 501 of the 683 flops of chain 7, away from the fixed first and last
+flops, and all of chain 7 lies in one stretch. Both leaves arrived later
+after routing, the launch by 13.8 ps and the capture by 13.1 ps, so the
+capture moved from 0.08 to 0.80 ps ahead. The ten worst shift links in
+sign-off (+11.0 to +13.7 ps) all cross between two leaves, and on every one
+of them the capture clock is within 2 ps of the launch by early arrival in
+both views. The links that do capture late hold more. The 78 links over the
+window in sign-off hold +17.7 ps or more, and +33.3 ps at the median.
+
+The links of run 21 whose capture clock is more than 3 ps later than their
+launch, by early arrival at the fast corner, are counted below among its
+10,919 links. The first and last link of each chain start or end at a flop
+that the order keeps in place.
+
+========================================  =======  ===========  ==========  ===============================
+Arrivals                                  Over     First links  Last links  Worst
+                                          3 ps
+========================================  =======  ===========  ==========  ===============================
+Order's own log, as it read them          17       not logged   not logged  11.9 ps
+Clock tree stage, placement estimates     27       6            8           11.83 ps, chain 9, position 0
+Sign-off's fast parasitics                78       6            7           19.89 ps, chain 6, position 381
+========================================  =======  ===========  ==========  ===============================
+
+The order logged 17 on the arrivals that it read, before the setup repair,
+the second round of port buffers and the placement that follow it in the
+same stage. The stage's database gives 27 on the same estimates. Of the 78
+links in sign-off, 25 were over the window at the clock tree stage as well,
+and 53 crossed it later, 47 of them into gated branches, mostly those of
+``u_ni_tx.u_flits.g_entry[2]`` (12), ``u_pe.u_core.u_mem_gate`` (9) and
+``u_pe.u_store_buffer.g_entry[2]`` (5). From the estimates to sign-off the
+flop clocks arrived 10.1 ps later at the median, but single leaves moved
+from 12 ps less than that to 11 ps more. The capture flops of the 53
+links moved 4.8 ps more than the median on average. On nine links in ten
+the difference between capture and launch changed by less than 0.31 ps.
+
+The counts come from ``scripts/scan_link_clocks.tcl``, which lists the
+early clock arrival at both ends of every link of ``scan_chains.txt``. It
+was run from this checkout on run 21's own layout, routed block and sign-off
+folders, kept from the clean clone that built it, and the commands below
+give their paths as they stand in that clone::
+
+   PNR="$(make -s --eval 'print-%: ; @echo $($*)' print-PNR THREADS=4)"
+   PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 RESULTS_DIR=build/ccpe/layout REPORTS_DIR=build/trace/links \
+     SDC_FILE=constraints/ccpe_func.sdc SCAN_CONTROLS_FREE=1 CLOCK_PERIOD_PS=1176 NUM_CORES=4 \
+     LINK_STAGE=7_clock_tree LINK_PARASITICS=placement LINK_CHAINS=build/ccpe/layout/scan_chains.txt \
+     LINK_WINDOW_PS=3.0 LINK_OUTPUT=build/trace/links/7_clock_tree.tsv $PNR scripts/scan_link_clocks.tcl
+
+   SCAN_CONTROLS_FREE=1 DESIGN_NAME=ccpe CLOCK_PERIOD_PS=1176 \
+     LINK_LIBS="$(make -s --eval 'print-%: ; @echo $($*)' print-VIEW_LIBS_FF)" \
+     LINK_NETLIST=build/ccpe/final/ccpe.v LINK_SPEF=build/signoff/ccpe/parasitics/FF.spef \
+     LINK_SDC=constraints/ccpe_func.sdc LINK_CHAINS=build/ccpe/layout/scan_chains.txt \
+     LINK_WINDOW_PS=3.0 LINK_OUTPUT=build/trace/links/signoff_FF.tsv \
+     sta -no_init -no_splash -threads 4 -exit scripts/scan_link_clocks.tcl
+
+They print the two summary lines below, and the split by chain end, leaf
+and gate was taken from the two tables they write::
+
+   scan link clocks: 10919 links, 27 capture over 3.0 ps later than they launch, worst 11.83 ps at chain 9 position 0
+   scan link clocks: 10919 links, 78 capture over 3.0 ps later than they launch, worst 19.89 ps at chain 6 position 381
+
+The hold slacks are those of sign-off's own fast-corner table. The arrivals
+that the order itself read were not recorded per link, and the global route
+and extracted stages were not counted. How much of the 14.1 ps the derates
+make and how much the slews was not split.

@@ -240,3 +240,134 @@ driver, and the driver's own delay is what a top path of no delay loses.
 The sign-off, which drives each input through a ``BUFx4_ASAP7_75t_R``, holds
 at every port. A top must give ``scan_in`` at least the delay of such a
 buffer, as ``doc/integration.rst`` section 6.2 says.
+
+7.1 Cause of the Setup Difference
+---------------------------------
+
+Two ingredients account for the whole difference: the parasitics, and the
+register that the port budgets count from. The views' netlist and func SDC,
+timed in OpenSTA with sign-off's SPEF and with sign-off's reference register
+of each corner, read 114.36, 308.09 and 374.22 ps at SS, TT and FF, within
+0.01 ps of the recording sign-off run (114.363, 308.087 and 374.218 ps). The
+worst setup of each of the four combinations on run 21 is listed below in ps.
+
+====================================  ========  ========  ========
+SPEF and reference register           SS        TT        FF
+====================================  ========  ========  ========
+Views' SPEF, views' register          +105.45   +309.35   +380.38
+Sign-off's SPEF, views' register      +114.36   +314.58   +383.06
+Views' SPEF, sign-off's register      +105.45   +305.84   +374.68
+Sign-off's SPEF, sign-off's register  +114.36   +308.09   +374.22
+Sign-off run                          +114.36   +308.09   +374.22
+====================================  ========  ========  ========
+
+Everything else in the constraints is the same in both. Once the units are
+aligned, the views' func SDC and the SDC that sign-off wrote back at each
+corner differ only in the reference pin of the port budgets. Both carry the
+derates of 0.95 and 1.05 (0.90 and 1.10 on the macros), 35 ps of setup
+uncertainty, the ``BUFx4_ASAP7_75t_R`` driver on every input, the same
+loads, the propagated clock and the false paths of the scan ports.
+Sign-off also reads the sequential libraries with the ``when`` condition
+of the clock gate's CLK to GCLK arc removed, and times the database in its
+own build of the timer. Since the two swaps close the gap to 0.01 ps, none
+of these moves the func setup. The change in slack that each ingredient gives is
+listed below, with the parasitics swapped first.
+
+============================================  =======  =======  =======
+Ingredient                                    SS       TT       FF
+============================================  =======  =======  =======
+Parasitics, sign-off's SPEF for the views'    +8.91    +5.23    +2.68
+Reference register, sign-off's of the corner  0.00     -6.49    -8.84
+Derates, uncertainty, drivers and loads       0.00     0.00     0.00
+Sign-off less views                           +8.91    -1.26    -6.16
+============================================  =======  =======  =======
+
+With the register swapped first, on the views' SPEF, the split at TT is
+-3.51 and +2.25 ps and at FF -5.70 and -0.46 ps. The order matters because
+the whole clock tree, the reference register's clock included, arrives
+5 to 6 ps earlier on the views' SPEF (mean register clock 329.5 against
+335.6 ps at SS, 210.7 against 215.9 ps at FF).
+
+The router's extraction sums to 128.69 pF over all nets against sign-off's
+118.66 pF, 8.5% more (8.4% on the clock nets and on the data nets alike),
+but gives the trunk of the clock tree 3 to 4% less (``clknet_1_0_0_clk``
+24.09 against 25.16 fF). The worst path at SS runs from
+``u_pe.u_core.wb_rd[3]`` to ``u_pe.u_core.mem_result_alu[0]`` through 29
+cells, each up to 1.8 ps slower on the views' SPEF, 8.8 ps in all. The
+first two levels below the root of the tree are 1.5 to 2.9 ps faster each,
+so launch and capture clocks both arrive about 4.3 ps earlier and cancel.
+The data path's 8.8 ps is what remains.
+
+The port budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``). ``flow/views.tcl`` resolves it once, in the SS
+session on the router's SPEF, and writes it into the SDC that serves all
+three corners. Sign-off resolves it at each corner on its own SPEF. The
+views' register, ``u_pe.u_core.u_regfile.g_row[5].value[23]``, sits behind
+the clock gate of its register-file row. It is 0.04 ps from the mean at SS
+on the router's SPEF, but 4.3 ps below the mean at TT and 6.7 ps below it
+at FF (2.8, 6.7 and 8.7 ps at SS, TT and FF on sign-off's SPEF). An earlier
+reference launches every input earlier and gives it that much more setup
+slack, and takes as much from every output. The worst paths at TT and FF
+start at ports, so the views read high there. The worst at SS runs between
+registers and does not see the reference.
+
+The same paths are compared term by term below, in ps, as the views read
+them and as sign-off does. At TT and FF the launch is the reference
+register's late clock, ahead of the 470 and 530 ps budgets of
+``mem_req_ready`` and ``net_tx_ready``.
+
+=================  =======  ========  =======  ========  =======  ========
+Term               SS       SS        TT       TT        FF       FF
+                   views    sign-off  views    sign-off  views    sign-off
+=================  =======  ========  =======  ========  =======  ========
+Launch clock       348.22   352.59    268.44   278.35    219.25   231.52
+Data path          977.26   968.43    315.58   313.47    195.91   195.72
+Capture clock      315.61   319.90    241.36   248.20    200.57   206.60
+Setup time         36.75    36.85     18.97    19.29     16.04    16.15
+Pessimism removed  11.06    11.34     0.00     0.00      0.00     0.00
+Slack              +105.45  +114.36   +309.36  +308.09   +380.38  +374.22
+=================  =======  ========  =======  ========  =======  ========
+
+The paths are ``u_pe.u_core.wb_rd[3]`` to ``u_pe.u_core.mem_result_alu[0]``
+at SS, ``mem_req_ready`` to ``u_mif_tx.mem_req_data[107]`` at TT (the views'
+worst ends at ``mem_req_data[108]``, 0.01 ps lower) and ``net_tx_ready`` to
+``u_ni_tx.net_tx_flit[74]`` at FF. A top that reads the views' SDC at TT or
+FF therefore counts the block's port budgets from a clock 4.3 or 6.7 ps
+ahead of the mean of the views' own SPEF. The views' SDC was not changed
+here. One SDC for each corner, with the register resolved at that corner,
+would remove the reference term.
+
+Each session was one run of ``scripts/views_trace.tcl``, which times the
+views' netlist with another SPEF (``TRACE_SPEF``) or with another reference
+register in place of the one in the views' SDC (``TRACE_REFERENCE``), and
+prints the terms of the worst path and of the paths to ``TRACE_ENDPOINTS``.
+The sessions were run from this checkout on the views of section 7 and on
+the files of the recording sign-off run, kept from their clones. The
+command below gives their paths as they stand there (``build/ccpe/views``
+and ``build/signoff/ccpe``). At TT, for example::
+
+   CLOCK_PERIOD_PS=1176 VIEWS_DIR=build/ccpe/views DESIGN_NAME=ccpe VIEW_CORNER=TT \
+     VIEW_LIBS="$(make -s --eval 'print-%: ; @echo $($*)' print-VIEW_LIBS_TT)" \
+     TRACE_SPEF=build/signoff/ccpe/parasitics/TT.spef \
+     TRACE_REFERENCE="$(awk -F'\t' '$1 == "reference" { print $3 }' build/signoff/ccpe/timing/func/TT/sta.tsv)" \
+     TRACE_ENDPOINTS='u_mif_tx.mem_req_data[107]$_DFFE_PP_/D' \
+     sta -no_init -no_splash -threads 4 -exit scripts/views_trace.tcl
+
+The four sessions of a corner leave out ``TRACE_SPEF``, ``TRACE_REFERENCE``
+or both. For another level, such as the 1 GHz grade, the same command takes
+that level's views and sign-off folders. The means and offsets of the
+reference registers were computed in a scratch OpenSTA session with the
+``::clock_arrival::latencies`` procedure of the SDC file that the
+constraints source (``/opt/signoff/sdc.tcl``), without the macros, as
+sign-off takes them. The capacitance sums come from the ``*D_NET`` totals
+of the two SPEF files.
+With ``TRACE_SDC=constraints/ccpe_func.sdc`` the project's SDC picks the
+register itself. On sign-off's SPEF this matches sign-off at SS and TT, but
+at FF OpenSTA alone, which has no database to tell it the macros, counts the
+15 macro clock pins in the mean and picks
+``u_mif_tx.u_flits.g_entry[3].value[122]`` (373.83 ps against 374.22 ps).
+
+Only func setup was traced. Hold, which reads within 1.0 ps of sign-off,
+and the output ports were not compared term by term. The split of the
+capacitance between the metal layers in the two extractions was not
+examined, nor why run 16 read below sign-off at TT and FF.
