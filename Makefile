@@ -175,20 +175,17 @@ sim:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both grades are built side by side and then judged one after the other,
-# each followed by the project's checks. SIGNOFF_FLAGS=--release judges the
-# release bars as well.
+# Both grades are built and judged side by side, each followed by the
+# project's checks, and make's output is kept together by level.
+# SIGNOFF_FLAGS=--release judges the release bars as well.
 SIGNOFF_FLAGS  ?=
 
-.PHONY: signoff signoff-level $(addprefix layout-,$(LEVELS))
+.PHONY: signoff signoff-level $(addprefix signoff-,$(LEVELS))
 signoff: require-signoff
-	$(MAKE) -j $(words $(LEVELS)) $(addprefix layout-,$(LEVELS))
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-level LEVEL=$$level || exit 1; \
-	done
+	$(MAKE) -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-,$(LEVELS))
 
-$(addprefix layout-,$(LEVELS)):
-	$(MAKE) --no-print-directory layout-final LEVEL=$(patsubst layout-%,%,$@)
+$(addprefix signoff-,$(LEVELS)):
+	$(MAKE) --no-print-directory signoff-level LEVEL=$(patsubst signoff-%,%,$@)
 
 signoff-level: require-signoff
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
@@ -208,8 +205,8 @@ MACRO_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR
 
 .PHONY: checks macro-report macro-report-case hold-pads hold-pads-case
 checks: $(FINAL_GDS)
-	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt
-	bash scripts/xcheck.sh $(FINAL_NETLIST)
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt --out $(BUILD_DIR)/scan_shift
+	XCHECK_DIR=$(BUILD_DIR)/xcheck bash scripts/xcheck.sh $(FINAL_NETLIST)
 	python3 scripts/check_vt.py $(FINAL_DEF)
 	$(MAKE) layout-clock-report layout-clock-report-case
 	$(MAKE) macro-report macro-report-case
@@ -265,6 +262,24 @@ hold-pads-case: $(FINAL_GDS)
 	  echo "hold-pads-case: the block misses its own limits"; exit 1; \
 	fi
 
+# Setup slack by cone and interface group of a layout stage in func and bist,
+# for the run records. CONE_STAGE names a stage of the layout folder, or ccpe
+# for the routed block in the final folder.
+CONE_STAGE     ?= 8_global_route
+CONE_DIR        = $(if $(filter ccpe,$(CONE_STAGE)),$(FINAL_DIR),$(LAYOUT_DIR))
+
+.PHONY: cone-report
+cone-report:
+	@test -f $(CONE_DIR)/$(CONE_STAGE).odb || { echo "cone-report: no $(CONE_DIR)/$(CONE_STAGE).odb" >&2; exit 1; }
+	@mkdir -p $(LAYOUT_REPORTS)
+	for mode in func bist; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(CONE_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) NUM_CORES=$(THREADS) \
+	    SCAN_CONTROLS_FREE=1 CONE_STAGE=$(CONE_STAGE) SDC_FILE=constraints/ccpe_$$mode.sdc \
+	    $(PNR) scripts/cone_report.tcl > $(LAYOUT_REPORTS)/cone_$(CONE_STAGE)_$$mode.log 2>&1 \
+	    || { tail -n 5 $(LAYOUT_REPORTS)/cone_$(CONE_STAGE)_$$mode.log; exit 1; }; \
+	  echo "mode $$mode"; grep -E '^(cone|group)' $(LAYOUT_REPORTS)/cone_$(CONE_STAGE)_$$mode.log; \
+	done
+
 macro-report: $(FINAL_GDS)
 	$(MACRO_REPORT) SDC_FILE=$(SDC_FUNC) MACRO_OWN=0 $(PNR) scripts/macro_paths.tcl
 	$(MACRO_REPORT) SDC_FILE=$(SDC_BIST) MACRO_OWN=1 $(PNR) scripts/macro_paths.tcl
@@ -296,8 +311,9 @@ TEST_NAME       = $(TEST_RUN) ($(TEST_FINAL))
 
 .PHONY: test-bist test-macro-paths test-scan test-tables test-doc test-report-case
 test-bist:
-	THREADS=$(TEST_THREADS) scripts/bist_sweep.sh $(TEST_DIR)/bist/rtl
-	THREADS=$(TEST_THREADS) scripts/bist_sweep.sh $(TEST_DIR)/bist/netlist $(TEST_FINAL)/ccpe.v $(TEST_FAULTS)
+	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(TEST_THREADS) scripts/bist_sweep.sh $(TEST_DIR)/bist/rtl
+	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(TEST_THREADS) scripts/bist_sweep.sh $(TEST_DIR)/bist/netlist \
+	  $(TEST_FINAL)/ccpe.v $(TEST_FAULTS)
 
 test-macro-paths:
 	@mkdir -p $(TEST_DIR)/macro
@@ -487,6 +503,34 @@ views-check-case: $(VIEW_CHECK)/layout.log $(VIEW_CHECK)/ports_SS.tsv
 	     > $(VIEW_CHECK)/case/pins.log 2>&1; then \
 	  echo "views-check-case: the swapped pin order passed"; exit 1; \
 	else grep FAIL $(VIEW_CHECK)/case/pins.log; echo "views-check-case: the swapped pin order failed as it must"; fi
+
+# ----------------------------------------------------------------------------
+# Speed grades' abstracts
+# ----------------------------------------------------------------------------
+# The 1 GHz grade's abstract must equal the 850 MHz block's outside the
+# outline: the macro's header, every pin in the same order, and the supply
+# straps. The obstructions may differ.
+LEF_REFERENCE  ?= build/ccpe/views/$(DESIGN_NAME).lef
+LEF_GRADE      ?= build/ccpe_1ghz/views/$(DESIGN_NAME).lef
+LEF_CASE_DIR   ?= build/lef_compare_case
+LEF_COMPARE     = $(VIEW_PYTHON) scripts/compare_lef.py
+
+.PHONY: lef-compare lef-compare-case
+lef-compare:
+	$(LEF_COMPARE) --reference $(LEF_REFERENCE) --grade $(LEF_GRADE)
+
+# The reference with pin net_rx_valid moved by 0.1 um must fail on that pin.
+lef-compare-case:
+	@mkdir -p $(LEF_CASE_DIR)
+	awk '/PIN net_rx_valid$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 += 0.1; $$4 += 0.1 } \
+	  /END net_rx_valid$$/ { inside = 0 } { print }' $(LEF_REFERENCE) > $(LEF_CASE_DIR)/moved_pin.lef
+	@status=0; \
+	$(LEF_COMPARE) --reference $(LEF_REFERENCE) --grade $(LEF_CASE_DIR)/moved_pin.lef \
+	  > $(LEF_CASE_DIR)/compare.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL pin net_rx_valid:' $(LEF_CASE_DIR)/compare.log; then \
+	  cat $(LEF_CASE_DIR)/compare.log; echo "lef-compare-case: the moved pin did not fail as it must"; exit 1; \
+	fi; \
+	grep '^FAIL' $(LEF_CASE_DIR)/compare.log; echo "lef-compare-case: the moved pin failed as it must"
 
 # ----------------------------------------------------------------------------
 # Clean

@@ -63,9 +63,11 @@ LEVELS            := ccpe ccpe_1ghz
 
 ifeq ($(LEVEL),ccpe)
 CLOCK_PERIOD_PS   := 1176
+CLOCK_PERIOD_NS   := 1.176
 GRADE_SETTINGS    :=
 else ifeq ($(LEVEL),ccpe_1ghz)
 CLOCK_PERIOD_PS   := 1000
+CLOCK_PERIOD_NS   := 1.0
 GRADE_SETTINGS    := flow/ccpe_1ghz.tcl
 else
 $(error LEVEL must be one of $(LEVELS))

@@ -21,6 +21,27 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------------------
+# Clock tree repair
+# ------------------------------------------------------------------------------
+# The tree is evened out again on the global routes, whose arrivals came
+# within 6 ps of the routed block's (standard deviation over the sinks, run
+# 22), where the placement estimates of the tree stage missed the spread of
+# long gated branches by up to 25 ps. The router's own command for this
+# stands in the hook that CLOCK_REPAIR_HOOK names.
+if {$clock_repair_skew_ps > 0} {
+    report_clock_skew -digits 1
+    global_route -start_incremental
+    source $::env(CLOCK_REPAIR_HOOK)
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    read_sdc $::env(SDC_FILE)
+    report_clock_skew -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # The nets are routed again in full after the repair, because an incremental

@@ -45,7 +45,34 @@ define_pdn_grid -name turned_macros -macro -voltage_domains CORE \
     -orient {R90 R270 MXR90 MYR90} -halo $macro_grid_halo -default
 add_pdn_connect -grid turned_macros -layers {M4 M8} -cut_pitch $cut_pitch_v6
 
+# Macros with M5 straps of their own, which replace the core straps over them
+# and join M8 directly. The grid has no halo, because the macros of a pair
+# abut and a halo would cut the neighbour's straps and the rails beside the row.
+set block    [ord::get_db_block]
+set m5_layer [[ord::get_db_tech] findLayer M5]
+set keepouts {}
+foreach {master strap} $macro_straps_m5 {
+    lassign $strap width spacing pitch offset
+    define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -halo {0 0 0 0}
+    add_pdn_stripe -grid $master -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+    add_pdn_connect -grid $master -layers {M4 M5}
+    add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch $cut_pitch_v6
+
+    # The north pins overlap the top edge of these macros and lie over some
+    # of their straps, so an M5 blockage holds the straps back from that edge
+    # while the grid is built, and is removed afterwards.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set box [$inst getBBox]
+        set bottom [expr {[$box yMax] - int($strap_keepout_um * [$block getDbUnitsPerMicron])}]
+        lappend keepouts [odb::dbObstruction_create $block $m5_layer [$box xMin] $bottom [$box xMax] [$box yMax]]
+    }
+}
+
 pdngen -failed_via_report [file join $reports_dir power_grid_vias.rpt]
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
 # ------------------------------------------------------------------------------
 # Checks and results

@@ -17,6 +17,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------------------
+# Clock balance
+# ------------------------------------------------------------------------------
+if {$clock_balance_early_ps > 0} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# ------------------------------------------------------------------------------
 # Repair, reroute and marker mending
 # ------------------------------------------------------------------------------
 # The global route stage repairs on estimated wires, which put 8.6 ps more on

@@ -117,6 +117,12 @@ set strap_m8          {0.600 0.800  8.00  0.20}
 set strap_m9          {1.600 2.000 20.00  4.00}
 set macro_grid_halo   {2.0 2.0 2.0 2.0}
 
+# Masters that get M5 straps of their own, as master and strap pairs. Over
+# such a macro the core M5 straps give way to these, which stay at least
+# strap_keepout_um clear of its top edge. None by default.
+set macro_straps_m5   {}
+set strap_keepout_um  0.40
+
 # Via stacks through V6 and V8 need a wider cut pitch than the default arrays.
 set cut_pitch_v6      0.078
 set cut_pitch_v8      0.114
@@ -200,6 +206,11 @@ set clock_leaf_span_um  20.0
 set trunk_rule          clock_trunk
 set trunk_layers        {M6 M7}
 
+# Skew that the clock tree repair on global routes aims at, at the slow
+# corner. The builder balances the tree on placement estimates, and 0 leaves
+# the tree as built.
+set clock_repair_skew_ps 0.0
+
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
@@ -230,6 +241,11 @@ set route_min_slack_ps  -60.0
 set route_hold_margin_ps  10.0
 set route_setup_margin_ps $setup_margin_ps
 set route_repair_rounds   3
+
+# Leaves of the routed tree whose earliest sink arrives more than this many
+# ps before the mean get a delay stage ahead of the repair
+# (flow/clock_balance.tcl). 0 leaves the tree as routed.
+set clock_balance_early_ps 0.0
 
 # ------------------------------------------------------------------------------
 # Finish

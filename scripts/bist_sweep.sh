@@ -32,7 +32,7 @@ ORDER=(u_imem u_dmem0 u_dmem1 u_dir0 u_dir1 u_dir2 u_dir3
 # The first run of the test ends near cycle 23,000, so the fault starts in
 # the idle time before the second run.
 FAULT_CYCLE=27000
-PERIOD_NS=1.176
+PERIOD_NS="${PERIOD_NS:-1.176}"
 
 macros=("$@")
 [ ${#macros[@]} -gt 0 ] || macros=("${ORDER[@]}")

@@ -26,3 +26,21 @@ sdc  = ["constraints/ccpe_shift.sdc"]
 name = "bist"
 sdc  = ["constraints/ccpe_bist.sdc"]
 vars = { CLOCK_PERIOD_PS = "1000" }
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# A top built for the 850 MHz block leaves the grade 2.64% of drop on each
+# rail at its current, within the specification's 3%. The figure is the
+# worse rail's.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.64
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload runs at the grade's period, so that power and IR drop are
+# those of 1 GHz
+[power]
+workload = "test=workload +period_ns=1.0"
