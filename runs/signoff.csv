@@ -18,3 +18,22 @@ ccpe,setup_slack_ns,0.114363
 ccpe,synth_cells,39801
 ccpe,timed_endpoints,71624
 ccpe,wire_length_um,670295
+ccpe_1ghz,bench_bist_cycles,20489
+ccpe_1ghz,bench_cycles,13041
+ccpe_1ghz,bench_dir_cycles_per_lookup,2
+ccpe_1ghz,bench_dir_decision_cycles,7
+ccpe_1ghz,bench_load_use_distance,2
+ccpe_1ghz,bench_rx_cycles_per_flit,1
+ccpe_1ghz,bench_tx_cycles_per_flit,1
+ccpe_1ghz,cell_area_um2,8113.54
+ccpe_1ghz,core_area_um2,42106.5
+ccpe_1ghz,die_area_um2,42106.5
+ccpe_1ghz,excepted_endpoints,32
+ccpe_1ghz,exceptions,11
+ccpe_1ghz,hold_slack_ns,0.009479
+ccpe_1ghz,period_ns,1
+ccpe_1ghz,power_mw,103.771
+ccpe_1ghz,setup_slack_ns,0.076306
+ccpe_1ghz,synth_cells,39859
+ccpe_1ghz,timed_endpoints,71624
+ccpe_1ghz,wire_length_um,687077
