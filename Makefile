@@ -296,12 +296,14 @@ macro-report-case: $(FINAL_GDS)
 # Test results of a routed block
 # ----------------------------------------------------------------------------
 # BIST, macro path and scan tables of the block in TEST_BLOCK (its final/ and
-# layout/ folders), filled into doc/test.rst. The macro report runs with the
-# routed files marked old (-o), so that no layout stage is remade. The
-# defaults name the live block of the closing run.
+# layout/ folders), for each grade, filled into doc/test.rst. The macro
+# report runs with the routed files marked old (-o), so that no layout stage
+# is remade. The defaults name the closing runs of the two grades.
+TEST_RUN_ccpe      ?= run 21
+TEST_RUN_ccpe_1ghz ?= run 24
 TEST_BLOCK     ?= $(BUILD_DIR)
-TEST_RUN       ?= run 21
-TEST_DIR       ?= build/t-bist
+TEST_RUN       ?= $(TEST_RUN_$(LEVEL))
+TEST_DIR       ?= build/t-$(LEVEL)
 TEST_THREADS   ?= 3
 TEST_FAULTS    ?=
 SIGNOFF_REPORT ?=
@@ -309,7 +311,7 @@ TEST_COMMIT    ?= $(shell git log -1 --format=%h -- rtl 2>/dev/null)
 TEST_FINAL      = $(TEST_BLOCK)/final
 TEST_NAME       = $(TEST_RUN) ($(TEST_FINAL))
 
-.PHONY: test-bist test-macro-paths test-scan test-tables test-doc test-report-case
+.PHONY: test-bist test-macro-paths test-scan test-tables test-grade test-doc test-report-case
 test-bist:
 	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(TEST_THREADS) scripts/bist_sweep.sh $(TEST_DIR)/bist/rtl
 	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(TEST_THREADS) scripts/bist_sweep.sh $(TEST_DIR)/bist/netlist \
@@ -335,15 +337,29 @@ test-tables:
 	python3 scripts/scan_report.py --chains $(TEST_BLOCK)/layout/scan_chains.txt --def $(TEST_FINAL)/ccpe.def \
 	  --shift $(TEST_DIR)/scan/shift.txt --name "$(TEST_NAME)" --out $(TEST_DIR)/doc/scan.rst \
 	  $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT))
-	python3 scripts/test_doc.py doc/test.rst.in doc/test.rst --set RUN="$(TEST_RUN)" --set BLOCK=$(TEST_BLOCK) \
-	  --set RTL_COMMIT=$(TEST_COMMIT) --part BIST=$(TEST_DIR)/doc/bist.rst \
-	  --part MACRO_PATHS=$(TEST_DIR)/doc/macro_paths.rst --part SCAN=$(TEST_DIR)/doc/scan.rst
 
-test-doc:
+# The three runs and the tables of one grade
+test-grade:
 	$(MAKE) --no-print-directory test-bist
 	$(MAKE) --no-print-directory test-macro-paths
 	$(MAKE) --no-print-directory test-scan
 	$(MAKE) --no-print-directory test-tables
+
+# Both grades, then the document. The grade's block and run follow
+# TEST_BLOCK_1GHZ and TEST_RUN_ccpe_1ghz.
+TEST_BLOCK_1GHZ ?= build/ccpe_1ghz
+TEST_DIR_1GHZ   ?= build/t-ccpe_1ghz
+
+test-doc:
+	$(MAKE) --no-print-directory test-grade LEVEL=ccpe
+	$(MAKE) --no-print-directory test-grade LEVEL=ccpe_1ghz TEST_BLOCK=$(TEST_BLOCK_1GHZ) TEST_DIR=$(TEST_DIR_1GHZ) \
+	  SIGNOFF_REPORT=
+	python3 scripts/test_doc.py doc/test.rst.in doc/test.rst --set RUN="$(TEST_RUN_ccpe)" --set BLOCK=$(TEST_BLOCK) \
+	  --set RTL_COMMIT=$(TEST_COMMIT) --part BIST=$(TEST_DIR)/doc/bist.rst \
+	  --part MACRO_PATHS=$(TEST_DIR)/doc/macro_paths.rst --part SCAN=$(TEST_DIR)/doc/scan.rst \
+	  --set GRADE_RUN="$(TEST_RUN_ccpe_1ghz)" --set GRADE_BLOCK=$(TEST_BLOCK_1GHZ) \
+	  --part GRADE_BIST=$(TEST_DIR_1GHZ)/doc/bist.rst --part GRADE_MACRO_PATHS=$(TEST_DIR_1GHZ)/doc/macro_paths.rst \
+	  --part GRADE_SCAN=$(TEST_DIR_1GHZ)/doc/scan.rst
 
 # Each table script on the block's own outputs with one fault written in by
 # a case of tests/cases, which must fail.
