@@ -11,9 +11,10 @@ Cloudywing-CC Design Review
 
 The specification was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings R1 to R15 come
-from the first review and S1 to S6 from a second one. Each row gives the
-failing case, its severity, the fix now in the specification, and the test or
-run that covers it.
+from the first review, S1 to S6 from a second one, and G1 to G5 from the
+review of the 1 GHz speed grade (section 1.3). Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it.
 
 A name in backquotes is a run of the testbench (``+test=NAME`` in
 ``tb/ccpe_tb.sv``, listed in ``design.json``), all of which run in the bench
@@ -86,3 +87,35 @@ S5  Serious   Read data and acks from before a reset were taken as  A 4-bit epoc
 S6  Serious   The write-back of a corrected data word took the      The pipeline holds two cycles and repeats the        ``hazards``
               next instruction's memory access                      access of the instruction in EX
 ==  ========  ====================================================  ===================================================  ==========================================================
+
+1.3 Review of the 1 GHz speed grade
+-----------------------------------
+
+The 1 GHz speed grade (``doc/spec.rst`` section 9) was reviewed before it was
+built, against the requirements and the reports of the routed 850 MHz block
+(run 21). Its cases are listed below. None of them has a bench run, because
+the grade runs the testbench of the 850 MHz block unchanged. Where the grade's
+runs turned out otherwise than the fix expected, the Fix column says so.
+
+==  ========  ====================================================  ====================================================  ==========================================================
+ID  Severity  Failing case                                          Fix                                                   Covered by
+==  ========  ====================================================  ====================================================  ==========================================================
+G1  Serious   The 1 GHz slack table used pre-layout estimates and   Table rebuilt from run 21's reports, every failing    No bench test; ``runs/grade_1ghz.rst`` section 2.1 (cone
+              named one cone, while run 21's slacks less 176 ps     cone on the repair list. Resynthesized and repaired   table, run 22), the grade's sign-off setup in func and
+              fail six, down to -61.6 ps on the worst register      at 1,000 ps, no cone failed in run 22                 bist, and the macro path report
+              path
+G2  Serious   Moving the engine east for the packet-buffer          Engine kept in place and judged against both macro    No bench test; ``runs/grade_1ghz.rst`` section 2.2
+              enables adds about 0.85 ps/um to the ``u_dmem0``      rows, long wires buffered. Both rows met with 84 ps   (placed timing of both cones, run 22)
+              enables, the worst macro input (run 21 less 176 ps,   or more in run 22, so the engine did not move
+              -42.0 ps)
+G3  Serious   The memory-controller inputs used 513.7 ps inside     Inputs on the repair list, with a register at the     No bench test; ``runs/grade_1ghz.rst`` section 2.3 (all six
+              in run 21, and 1 GHz leaves 495 ps with the pins      pin as the RTL fallback. Buffered at the pins, they   interface groups against 435, 495 and 365 ps, run 22)
+              fixed by the drop-in                                  used 415 ps in run 22, so no register was added
+G4  Serious   The grid aimed at 3% for the block alone. Scaled to   The grade aims at 2.64% per rail under the locked     No bench test; ``runs/grid_1ghz.rst`` (IR per rail, grid
+              1 GHz, VSS drops about 3.17%, a top built for the     3%. The limit was the M4-to-M5 connection of the      runs A and C) and the grade's sign-off ir check
+              850 MHz block leaves the grade 2.64%, and wider M8    register files, not the M8 pitch, and M5 straps of
+              straps gain about 6% at most                          their own fixed it (1.83% per rail, grid run C)
+G5  Minor     More M8 straps drop more via stacks, whose M6 and     Stacks counted, M6 and M7 overflow read at global     No bench test; ``runs/grid_1ghz.rst`` (via stacks, and
+              M7 pads take tracks on the clock trunk's layer,       route. The M8 pitch was kept, and the new straps      M6 and M7 overflow by layer)
+              with 229 edges over the reserve in run 21             added stacks only where M6 pads already stood
+==  ========  ====================================================  ====================================================  ==========================================================

@@ -15,7 +15,8 @@ clock, ``clk`` at 850 MHz, 15 SRAM macros inside, the router link on the
 north edge, the memory-controller link on the south edge, and clock, reset,
 scan and BIST pins on the west end. Signals are routed on M2 to M7 inside the
 block, and M8 and M9 carry its supply grid. The router draws no signal wire on
-M1 and reaches the cells' pins through V1.
+M1 and reaches the cells' pins through V1. A speed grade at 1 GHz with the
+same outline and pins is described in section 10.
 
 Every figure below comes from routed layout run 21 of release 1.1
 (``runs/table.rst`` and ``runs/hold_pads.rst``), the full sign-off run that
@@ -373,3 +374,87 @@ Because the directory and open transactions are lost when the block is reset
 alone, the system must treat such a reset as the loss of this engine's home
 lines (``doc/spec.rst`` section 4). The handlers keep at most 16 forwards
 outstanding (``doc/protocol.rst`` section 9).
+
+10 Speed Grade at 1 GHz
+=======================
+
+10.1 Level and views
+--------------------
+
+The block is also built as a speed grade at 1 GHz, level ``ccpe_1ghz``, from
+the same RTL. It runs ``clk`` at 1,000 ps in func and bist and at 10 ns in
+shift, and is specified in ``doc/spec.rst`` section 9. The top module is
+``ccpe`` in both grades, so a top takes one grade or the other. The build,
+view and sign-off targets of the Makefile take ``LEVEL=ccpe_1ghz``, and the
+grade builds in ``build/ccpe_1ghz`` beside ``build/ccpe``. ``make signoff``
+builds both levels to GDS and signs off each against its own configuration in
+``signoff/``.
+
+The views are made from the routed grade block by::
+
+   make views LEVEL=ccpe_1ghz
+
+into ``build/ccpe_1ghz/views``. They are the files of section 2 under the
+same names (GDS, abstract, netlist, a timing model and SPEF for each corner,
+and the SDC of all three modes), with func and bist at 1,000 ps.
+``make views-check LEVEL=ccpe_1ghz`` reads them back as the 850 MHz block's
+views are read back. The port budgets outside the block are those of
+section 6.2, unchanged in ps, and the top derates the grade's timing models
+as section 2 sets out.
+
+10.2 Abstract and pins
+----------------------
+
+The grade's abstract differs from the 850 MHz block's only inside the
+outline. ``make lef-compare`` compares ``build/ccpe_1ghz/views/ccpe.lef``
+with ``build/ccpe/views/ccpe.lef`` through ``scripts/compare_lef.py``, which
+fails on any difference in the macro's name, class, origin, size, symmetry or
+site, in the pins, their order, direction and use, or in any pin shape, the
+M8 and M9 supply straps included. Only the blockages may differ.
+``make lef-compare-case`` moves ``net_rx_valid`` by 0.1 um in a copy of the
+850 MHz abstract and must see the comparison fail on that pin. The pin tables
+of section 4 and the straps of section 5 therefore stand for both grades.
+
+10.3 Supply and IR share
+------------------------
+
+The supply pins of the grade are the M8 and M9 straps of section 5, in the
+same places. Inside the outline the grade adds M5 straps of their own over
+the eight packet-buffer register files (``doc/spec.rst`` section 9.5).
+
+Power rises with the clock. The IR analysis of the grade takes 3.53 mW per
+2048x39, 1.77 mW per 256x64 and 1.42 mW per 128x64, the figures of section 7
+scaled by 1000/850 and rounded up. The grade's target holds the block's
+static drop to at most 2.64% on each rail, which leaves the top 0.36% of the
+specification's 3% at 1 GHz. A top whose grid was built for the 850 MHz block
+drops about that much once the block draws the grade's current, so it can
+take either grade without a change. The bar of the grade's sign-off ir check
+stays at 3%, and the 2.64% is read against its figures.
+
+10.4 Measured figures
+---------------------
+
+The grade's measured power, drop, clock and timing figures are listed below
+by the run that gave them.
+
+==============================  ================
+Figure                          Grid run C
+==============================  ================
+Power on the workload, TT       103.65 mW
+Static IR drop on VDD           1.833% (12.8 mV)
+Static IR drop on VSS           1.826% (12.8 mV)
+Setup at SS, func
+Setup at SS, bist
+Hold at FF
+Skew at SS
+Insertion delay at SS
+Port registers around the mean
+==============================  ================
+
+Grid run C is the grade's flow with the grid of ``doc/spec.rst`` section 9.5
+and the clock tree settings of run 22 (``runs/grid_1ghz.rst``). Only the
+power, ir, grid, routing and drc checks of sign-off ran on it, so its timing
+rows are empty, and no views were made of it. The workload ran at 1,000 ps at the
+typical corner, and the macros' share of the power rests on their typical
+Liberty, so power and drop are estimates. The power of grid run C is 17.3%
+above that of run 21 in section 7.

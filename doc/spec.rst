@@ -28,8 +28,9 @@ cycles ("Performance Evaluation of Instruction Set Architecture of MBP-light",
 section 4.2 and Table 2).
 
 The block is one flat level, taken from RTL to GDS in ASAP7 at 850 MHz. It
-holds about 48,000 standard cells and 15 SRAM macros. Ports, packets and
-registers are defined in ``doc/interface.rst``, and the coherence protocol in
+holds about 48,000 standard cells and 15 SRAM macros. A speed grade of the
+same RTL at 1 GHz is specified in section 9. Ports, packets and registers are
+defined in ``doc/interface.rst``, and the coherence protocol in
 ``doc/protocol.rst``.
 
 2 Units
@@ -456,3 +457,210 @@ Rows                                340 rows of 8,494 sites
 
 The core area is (7,098 + 15,217) / 0.53 = 42,104 um2. The die equals the
 core, because the power grid has no ring and the pins sit on the core edge.
+
+9 Speed Grade at 1 GHz
+======================
+
+9.1 Grade
+---------
+
+The block is also built and signed off as a speed grade at 1 GHz, level
+``ccpe_1ghz``. The grade is the RTL frozen at commit ``7b18bfc``, synthesized
+and laid out for a clock of 1,000 ps in ``func`` and ``bist``, with ``shift``
+kept at 100 MHz. It is a drop-in for the 850 MHz block, which keeps signing
+off beside it. The top module ``ccpe``, the testbench and its figures, every
+cycle latency of section 7.1, the outline of section 8, the pins by name,
+edge, order, layer and position, and the M9 supply straps are the same in both
+grades, so a top can take either one. Only the layout inside the outline
+differs.
+
+The grade's limits stand in ``signoff/ccpe_1ghz.limits.toml``. Its own layout
+settings are in ``flow/ccpe_1ghz.tcl``, which is read after the block's
+settings and overrides them. An RTL
+change for the grade needs a reason from a path report that the flow cannot
+mend. It must keep every cycle latency and the testbench, and it applies to
+both grades, so the 850 MHz block must then sign off again. BIST runs at
+1 GHz, so the collar and controller paths must meet 1 GHz in ``bist``. Scan
+is as in section 6.
+
+9.2 Clocks
+----------
+
+The clock of each mode is listed below, with the corners of the block.
+
+======  ========  ===================  ===============================================
+Mode    Period    Uncertainty          Corners
+======  ========  ===================  ===============================================
+func    1,000 ps  Setup 35, hold 8 ps  Setup at SS, 0.63 V, 100 C, 5% OCV, hold at FF
+bist    1,000 ps  Setup 35, hold 8 ps  As in func
+shift   10 ns     Setup 35, hold 8 ps  As in func
+======  ========  ===================  ===============================================
+
+The functional and BIST constraints take the period from ``CLOCK_PERIOD_PS``
+in ``flow/config.mk``, which is 1000 for this level.
+
+9.3 Port budgets
+----------------
+
+The delays outside the block are those of the 850 MHz block, unchanged in ps.
+The time left inside is the period less the outside delay and the setup
+uncertainty, for the router ports 1,000 - 530 - 35 = 435 ps. The budgets of
+each interface are listed below.
+
+=================  =====  ===========================================================  =======  ======
+Interface          Edge   Ports                                                        Outside  Inside
+=================  =====  ===========================================================  =======  ======
+Router             North  ``net_*``                                                    530 ps   435 ps
+Memory controller  South  ``mem_*``                                                    470 ps   495 ps
+West end           West   ``clk``, ``rst_n``, ``scan_*``, ``test_mode``, ``bist_*``    600 ps   365 ps
+=================  =====  ===========================================================  =======  ======
+
+9.4 Timing cones
+----------------
+
+Cell and wire delays do not depend on the period, so the layout of run 21
+would lose 1,176 - 1,000 = 176 ps of slack on every path at 1 GHz. Taken
+from run 21's sign-off, macro path and port reports, seven cones would then
+fail. Run 21's setup repair aimed at 80 ps above closure, so these figures
+mark where the repair stopped and not the floor of the paths.
+
+Every failing cone is repaired, not the worst alone. The means, in order, are
+SLVT cells on the failing cones within the limit of 25% of cells, sizing, and
+buffering and layer assignment of the long wires from the engine to the
+packet-buffer pins (about 190 um) and to the ``u_dmem0`` address pins (about
+175 um). The macros' clock-to-output is fixed, so a macro's output cone
+recovers only in the logic after the macro. The engine is not moved east
+toward the packet buffers, because each um adds about 0.85 ps to the
+``u_dmem0`` enables, which were the worst macro input of run 21. Its position
+is judged against both macro rows. The macros may move inside the outline
+where a path report shows the need, and the pins may not.
+
+The worst setup slack of each cone is listed below in ps, in ``func`` unless
+the row says otherwise. The first column is run 21's slack less 176 ps. The
+others were measured on run 22, the 850 MHz floorplan and grid with synthesis
+at 1,000 ps, by ``make cone-report LEVEL=ccpe_1ghz`` on the placed block with
+ideal clocks, on the global route and on the routed block with the flow's
+extraction (``runs/grade_1ghz.rst``).
+
+=========================================  ================  ==========  ==========  ==========
+Cone                                       Run 21 less 176   Run 22      Run 22      Run 22
+                                                             placed      global      routed
+                                                                         route
+=========================================  ================  ==========  ==========  ==========
+Worst register path                        -61.6             +59.1       +86.6       +92.3
+``u_dmem0`` address and enables            -42.0             +89.0       +104.8      +128.9
+``u_imem`` read data                       -32.4             +100.8      +107.7      +110.2
+``u_dmem1`` read data                      -31.9             +78.3       +94.6       +120.1
+``u_pbuf3`` enables and address            -19.5             +135.1      +116.3      +124.0
+Memory-controller inputs                   -18.7             +106.0      +79.1       +80.5
+``u_pbuf0`` inputs, ``bist``               -16.4             +117.4      +105.6      +125.0
+Packet-buffer read data, worst of eight    +20.7             +109.9      +113.9      +162.2
+Router inputs                              +26.6             +90.5       +77.9       +88.6
+=========================================  ================  ==========  ==========  ==========
+
+Resynthesized and repaired at 1,000 ps, run 22 met every cone at every stage,
+with 14.70% SLVT cells in the routed block. The worst register path in
+``bist`` read +49.6, +60.4 and +60.5 ps at the three stages. No RTL change
+was needed, and the engine and the macros stay where the 850 MHz floorplan
+puts them.
+
+9.5 Power grid
+--------------
+
+Macro access power rises with the clock, so the IR analysis takes the macro
+power of section 5.3 scaled by 1000/850 and rounded up, as listed below. The
+dynamic power of the logic rises in the same ratio.
+
+==================  ======================  ==============
+Macro               Instances               Power for IR
+==================  ======================  ==============
+fakeram7_2048x39    3                       3.53 mW each
+fakeram_256x64      4                       1.77 mW each
+fakeregfile_128x64  8                       1.42 mW each
+==================  ======================  ==============
+
+The specification's 3% per rail is shared with the top, whose grid drop down
+to the block's M9 straps adds to the block's own. Run 21 dropped 2.69% on
+VSS, which leaves a top built for the 850 MHz block 3 - 2.69 = 0.31%. At
+1 GHz the block draws 1000/850 of that current, 17.6% more, and the same top
+then drops about 0.36%. The grade therefore aims at 3 - 0.36 = 2.64% or less
+on each rail, so that it can replace the 850 MHz block under an unchanged top
+grid. The locked bar of sign-off stays at 3%.
+
+The grade keeps the 850 MHz grid and adds M5 straps over the packet-buffer
+register files. At 1 GHz the 850 MHz grid dropped 3.11% on VDD and 3.16% on
+VSS in grid run A, worst at these eight macros, while every other instance
+stayed under 6 mV. Their supply pins are horizontal M4 lines that reach the
+grid only where an M5 strap crosses them, and the core M5 straps of each net,
+5.40 um apart, cross an 8.36 um macro once or twice, as its position falls.
+Each register file now has M5 straps of its own, which take the place of the
+core straps over it and join every M8 strap of their net that crosses the
+macro. They are listed below.
+
+=================================  ===============================================
+Item                               Value
+=================================  ===============================================
+Straps                             Three VDD and VSS pairs on M5
+Width and spacing                  0.12 um, VDD to VSS 0.36 um, so 0.60 um a pair
+Pitch                              2.70 um, half the core M5 pitch
+Offset from the macro's west edge  (8.36 - 2 x 2.70 - 0.60) / 2 = 1.18 um
+Keep-out from the top edge         0.40 um
+Halo                               None
+=================================  ===============================================
+
+The north pins (M5) overlap the top of the register files. With straps up to
+the top edge, grid run B left a spacing fault at each of the 17 pins over a
+VDD strap, so an M5 blockage holds the straps 0.40 um clear of that edge while
+the grid is built, and is removed afterwards. Each register file then keeps
+129 of its 132 VDD vias. The macro grid has no halo, because a halo would cut
+the straps of the neighbour in a back-to-back pair and leave the rails under
+the macro row without a via up.
+
+The straps were chosen on estimates made before the grade was built. Each
+candidate grid was built on run 21's floorplan and put in place of the grid
+of run 21's routed block, and the IR analysis of run 21's sign-off then ran
+on it with every instance's power scaled by 1000/850. The same analysis at
+run 21's own power gives its sign-off figures. The estimates are listed
+below.
+
+================================================  ========  ========
+Grid on run 21's routed block, estimate           VDD       VSS
+================================================  ========  ========
+850 MHz grid                                      3.12%     3.17%
+Two register-file pairs, pitch 4.00, offset 1.88  2.35%     2.30%
+Three register-file pairs, up to the top edge     1.83%     1.83%
+Three pairs with the keep-out                     1.84%     1.83%
+M8 pitch 4.00 um, no register-file straps         1.77%     1.78%
+================================================  ========  ========
+
+Two pairs would leave less than 0.3 points under 2.64%, on macro power that
+rests on typical-only models, so three pairs were taken. Halving the M8 pitch
+gains as much, but it doubles the via stacks under M8, whose pads take M6,
+the layer of the clock trunk. The register-file straps add stacks only at
+rows that the M8 straps already block. The M8 pitch and width, the stacks to
+the rails and the M9 straps are those of the 850 MHz block. The measured
+drop of the grid runs is recorded in ``runs/grid_1ghz.rst``.
+
+9.6 Clock tree
+--------------
+
+The clock targets of the grade are listed below.
+
+=================================================================  ==============================
+Target                                                             Value
+=================================================================  ==============================
+Skew at SS                                                         At most 40 ps
+Insertion delay at SS                                              At most 450 ps
+Port registers around the mean arrival                             Within 50 ps (5% of 1,000 ps)
+Hold after repair, on the flow's extracted wires                   At least 10 ps
+Hold at an input with no outside delay, a fast edge and no buffer  At least 0 ps
+=================================================================  ==============================
+
+The trunk and branches are those of section 5.4. Synthesized for 1 GHz, the
+registers of the gated query keys of ``u_mif_rx`` spread over 140 um of the
+strip, and the tree settings of the 850 MHz block routed at 51.9 ps of skew in
+run 22. The grade's tree therefore starts at BUFx6f and is repaired on the
+global routes. Each leaf of the routed tree with a sink more than 17 ps before
+the mean arrival then gets a copy of its driver as a delay stage
+(``flow/clock_balance.tcl``), which took the skew of run 23's routed block
+from 42.6 to 34.8 ps (``runs/grade_1ghz.rst`` section 3).

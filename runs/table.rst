@@ -39,6 +39,9 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 19    Run 16 placement, leaves in 3 ps windows     final          +67.5      0         +12.7      64 edges        0      23,320
 20    Setup repair aims 80 ps above closure        final          +103.1     0         +13.4      83 edges        0      23,377
 21    Dead inverters removed too (release 1.1)     final          +104.9     0         +11.7      229 edges       0      23,344
+22    1 GHz grade on the 850 MHz flow              final          +80.5      0         +11.9      262 edges       0      23,479
+23    Grade: tree from BUFx6f, repaired, straps    final          +77.7      0         +10.6      68 edges        0      23,398
+24    Grade: delay stages on early leaves          final          +80.8      0         +10.4      68 edges        0      23,398
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
 
 The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
@@ -46,7 +49,9 @@ The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
 ``detail_route_pin_edges.rst`` (runs 3 to 8), ``neck_density.rst`` (runs 8
 to 13), ``signoff_timing_layout.rst`` (runs 4, 8 and 13),
 ``signoff_repairs.rst`` (run 14), ``route_closure.rst`` (runs 15 and
-16) and ``hold_pads.rst`` (runs 16 to 21). Run 6 is
+16) ``hold_pads.rst`` (runs 16 to 21) and ``grade_1ghz.rst`` (runs 22 to 24).
+Runs 22 to 24 are the 1 GHz grade, timed at 1,000 ps on its own synthesized
+netlist, and runs 23 and 24 carry its power grid (``grid_1ghz.rst``). Run 6 is
 given at the global route stage, because its final stage was later rebuilt on
 a new netlist, where it became run 8. Runs 1 to 3 kept the first reserve and
 netlist, and the global route rows of runs 2 and 3 count edges, as the later
