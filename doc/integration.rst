@@ -429,32 +429,33 @@ static drop to at most 2.64% on each rail, which leaves the top 0.36% of the
 specification's 3% at 1 GHz. A top whose grid was built for the 850 MHz block
 drops about that much once the block draws the grade's current, so it can
 take either grade without a change. The bar of the grade's sign-off ir check
-stays at 3%, and the 2.64% is read against its figures.
+stays at the specification's 3%, and a goal of the grade's configuration
+holds the worse rail to 2.64%.
 
 10.4 Measured figures
 ---------------------
 
-The grade's measured power, drop, clock and timing figures are listed below
-by the run that gave them.
+The grade's measured figures are listed below from run 24, the closing run
+of the grade, and its recording sign-off run, beside the 850 MHz block's run
+21 of section 7.
 
-==============================  ================
-Figure                          Grid run C
-==============================  ================
-Power on the workload, TT       103.65 mW
-Static IR drop on VDD           1.833% (12.8 mV)
-Static IR drop on VSS           1.826% (12.8 mV)
-Setup at SS, func
-Setup at SS, bist
-Hold at FF
-Skew at SS
-Insertion delay at SS
-Port registers around the mean
-==============================  ================
+==============================  ======================  ======================
+Figure                          ``ccpe_1ghz``, run 24   ``ccpe``, run 21
+==============================  ======================  ======================
+Power on the workload, TT       103.77 mW               88.42 mW
+Of it in the macros             92.86 mW                79.17 mW
+Static IR drop on VDD           1.83% (12.8 mV)         2.65% (18.6 mV)
+Static IR drop on VSS           1.83% (12.8 mV)         2.69% (18.9 mV)
+Setup at SS, func and bist      +76.3 ps                +114.4 ps
+Hold at FF                      +9.5 ps                 +11.0 ps
+Skew at SS                      34.8 ps                 33.9 ps
+Insertion delay at SS           406.1 ps                348.6 ps
+Port registers around the mean  17.4 ps                 13.3 ps
+==============================  ======================  ======================
 
-Grid run C is the grade's flow with the grid of ``doc/spec.rst`` section 9.5
-and the clock tree settings of run 22 (``runs/grid_1ghz.rst``). Only the
-power, ir, grid, routing and drc checks of sign-off ran on it, so its timing
-rows are empty, and no views were made of it. The workload ran at 1,000 ps at the
-typical corner, and the macros' share of the power rests on their typical
-Liberty, so power and drop are estimates. The power of grid run C is 17.3%
-above that of run 21 in section 7.
+The workload ran at 1,000 ps at the typical corner, and the macros' share of
+the power rests on their typical Liberty, so power and drop are estimates.
+The grade's power is 17.4% above the 850 MHz block's. Skew, insertion delay
+and the port register window come from the project's clock report at SS
+(``runs/grade_1ghz.rst`` section 4). The grid was chosen in grid runs A to C
+(``runs/grid_1ghz.rst``).

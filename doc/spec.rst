@@ -585,7 +585,8 @@ VSS, which leaves a top built for the 850 MHz block 3 - 2.69 = 0.31%. At
 1 GHz the block draws 1000/850 of that current, 17.6% more, and the same top
 then drops about 0.36%. The grade therefore aims at 3 - 0.36 = 2.64% or less
 on each rail, so that it can replace the 850 MHz block under an unchanged top
-grid. The locked bar of sign-off stays at 3%.
+grid. The locked bar of sign-off stays at 3%, and a goal of the grade's
+sign-off configuration holds the worse rail to 2.64%.
 
 The grade keeps the 850 MHz grid and adds M5 straps over the packet-buffer
 register files. At 1 GHz the 850 MHz grid dropped 3.11% on VDD and 3.16% on

@@ -154,10 +154,10 @@ Estimate on M3 for clock wires                   429.8         56.4         same
 Tree from BUFx6f up                              386.3         46.6         kept
 As above, with the router's tree repair          386.7         35.4         kept (run 23)
 Repair after the full reroute of the stage       395.6         47.0         not kept (run 23 reads 49.9)
-Builder skew limit of 6 ps                       same tree as run 23        not kept
+Builder skew limit of 6 ps                       as run 23     as run 23    same tree, not kept
 Leaves of at most 12 um                          445.2         53.4         not kept
-Clock gate copies allowed                        same tree as run 23        not kept
-Router's tree repair on the routed block         undone by the command      not kept
+Clock gate copies allowed                        as run 23     as run 23    same tree, not kept
+Router's tree repair on the routed block         -             -            round undone by the command
 ===============================================  ============  ===========  ===================================
 
 Run 23 routed at 42.6 ps of skew and 403.8 ps of insertion delay. Its
@@ -179,3 +179,86 @@ stages on leaves of 1 to 13 sinks, which then arrived from 7.6 ps before to
 
 Setup fell from +77.7 to +67.5 ps and hold from +10.6 to +9.8 ps on the
 flow's extraction, which the routed-block repair then mends.
+
+4 Closing Run
+=============
+
+Run 24 is the committed flow of the grade, built from run 23's placement and
+global route (the same bytes up to the detailed route) with the delay stages
+of section 3. The routed-block repair then took setup to +80.8 ps and hold
+to +10.4 ps on the flow's extraction, with no router marker. The full
+sign-off run that recorded ``runs/signoff.csv`` (``signoff run
+signoff/ccpe_1ghz.toml -j 8 --record``, 48 minutes) ended::
+
+   SIGNOFF PASS ccpe_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+``make checks LEVEL=ccpe_1ghz`` passed on the same block: scan shift through
+all 16 chains, the four-state reset check, 13.49% SLVT, the clock report
+(34.8 ps of skew and 406.1 ps of insertion delay at SS, port registers
+within 17.4 ps of the mean at SS and 16.9 ps at FF), the macro paths in
+``func`` and ``bist`` and 2,238 hold pads, each with its bad case failing.
+
+5 Against the 850 MHz Block
+===========================
+
+The closing runs of the two grades are compared below: run 21, which the
+850 MHz block rebuilds byte for byte, and the grade's run 24, each with its
+recording sign-off run. Slack and power come from sign-off, skew, insertion
+and window from the clock report, and the pad counts from ``make
+hold-pads``.
+
+==========================================  ======================  ======================
+Figure                                      ``ccpe``, run 21        ``ccpe_1ghz``, run 24
+==========================================  ======================  ======================
+Clock period in func and bist               1,176 ps                1,000 ps
+Setup at SS, func and bist                  +114.4 ps               +76.3 ps
+Hold at FF, sign-off                        +11.0 ps                +9.5 ps
+Hold at FF, flow's extraction               +11.7 ps                +10.4 ps
+Least input hold at FF without drivers      +1.4 ps (``scan_in``)   +10.7 ps (``scan_in``)
+Hold pads (on scan inputs alone)            2,085 (555)             2,238 (585)
+Rebuffers                                   5,687                   4,940
+SLVT share of cells                         5.94%                   13.49%
+Placed cells without taps                   50,343                  50,560
+Standard-cell area                          8,054.7 um2             8,113.5 um2
+Power on the workload at TT                 88.42 mW                103.77 mW
+  clock                                     3.51 mW                 4.14 mW
+  sequential                                4.31 mW                 5.08 mW
+  combinational                             1.43 mW                 1.69 mW
+  leakage                                   1.99 mW                 2.04 mW
+  macros                                    79.17 mW                92.86 mW
+Static IR drop, VDD                         2.65% (18.6 mV)         1.83% (12.8 mV)
+Static IR drop, VSS                         2.69% (18.9 mV)         1.83% (12.8 mV)
+Clock skew at SS                            33.9 ps                 34.8 ps
+Clock insertion delay at SS                 348.6 ps                406.1 ps
+Port registers around the mean, SS          13.3 ps                 17.4 ps
+Overflow on M6, first and repaired route    22, 57 edges            65, 82 edges
+Overflow on M7                              0                       0
+Overflow, stage total                       229 edges               68 edges
+M8 to M5 via stacks                         1,454                   1,542
+M8 to M4 via stacks (turned macros)         3,472                   3,472
+M5 to M4 vias on register-file pins         1,056                   2,088
+Router markers, DRC beyond stock, LVS       0, 0, clean             0, 0, clean
+==========================================  ======================  ======================
+
+The grade spends 38 ps of its 176 ps shorter period on less slack and the
+rest on faster cells (SLVT from 5.94 to 13.49% of the cells, 59 um2 more
+area). Its power rises by 17.4%, almost all of it in the macros, whose power
+for IR was scaled by 1000/850, yet its drop is lower than the 850 MHz
+block's, because the register files, which set the 850 MHz block's worst
+drop, have three M5 straps of each net of their own. Run 24 holds 0.81
+points under the grade's 2.64% on each rail. The via stacks of the grid are
+those of grid runs A and C (``grid_1ghz.rst``), whose grid stages equal those
+of runs 21 and 24. The M6 overflow counts come from the global route stage's
+congestion reports before and after its repair, and the stage total from its
+last, incremental route.
+
+6 Not Checked
+=============
+
+The macros have typical timing views only, so every path through them, and
+the power and drop that they add, are estimates. Sign-off's DRC judged a
+share of the windows. The plan's register at the memory-controller pins was
+not needed and was not tried. The 2.64% target is a goal of the grade's
+sign-off configuration, judged on its worse rail. The clock tree attempts of
+section 3 were judged on one placement each, and the delay stages were
+tried on run 23 alone before the flow took them.

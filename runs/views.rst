@@ -371,3 +371,73 @@ Only func setup was traced. Hold, which reads within 1.0 ps of sign-off,
 and the output ports were not compared term by term. The split of the
 capacitance between the metal layers in the two extractions was not
 examined, nor why run 16 read below sign-off at TT and FF.
+
+8 Views of Run 24, the 1 GHz Grade
+==================================
+
+The views of the 1 GHz grade were built from routed run 24 in
+``build/ccpe_1ghz`` and read back by::
+
+   make views views-check views-check-case LEVEL=ccpe_1ghz THREADS=4
+
+Every check passed and every bad case failed. The abstract, DEF and GDS
+agreed (``views layout: 0 faults``), and ``make lef-compare`` found the
+grade's abstract equal to that of the 850 MHz block's views, built by ``make
+views LEVEL=ccpe`` from the block that rebuilds run 21, outside the outline::
+
+   lef compare: 575 pins in both, 0 in the reference only, 0 in the grade only, 69 supply shapes, 0 faults
+
+``make lef-compare-case`` failed on the moved ``net_rx_valid`` as it must.
+The timing models agreed with the flat netlist at every corner, with 1,090
+port checks compared and none optimistic by over 5 ps. Up to two were
+pessimistic by more, the hold of ``mem_rsp_valid`` by 6.9 to 8.1 ps and the
+setup of ``net_tx_ready`` at TT by 5.4 ps.
+
+The slacks of the views' netlist, SPEF and SDC in OpenSTA are listed below
+in ps beside those of the recording sign-off run of run 24. The bist figures
+equal the func figures at every corner, in both.
+
+======  =====  ===========  ===============  ==========  ==============
+Corner  Mode   Setup, sta   Setup, sign-off  Hold, sta   Hold, sign-off
+======  =====  ===========  ===============  ==========  ==============
+SS      func   +81.3        +76.3            +34.6       +34.6
+TT      func   +173.1       +171.9           +23.5       +22.8
+FF      func   +217.5       +219.0           +10.4       +9.5
+SS      shift  +9,084.0     +8,621.6         +34.6       +34.6
+TT      shift  +9,274.5     +8,849.3         +24.0       +22.8
+FF      shift  +9,363.7     +8,982.4         +14.6       +9.5
+======  =====  ===========  ===============  ==========  ==============
+
+Without port drivers, the least input hold at FF is +10.7 ps at
+``scan_in[2]``, then +12.4 ps at ``mem_rsp_data[74]``, so the grade holds
+at every input with no outside delay and an ideal edge.
+
+8.1 Cause of the Setup Difference
+---------------------------------
+
+The same four sessions as in section 7.1, on the views of run 24 and the
+sign-off files of its recording run, give the func setup below in ps. The
+worst path at every corner starts at ``net_tx_ready`` and ends at a flit
+register of ``u_ni_tx``, so its launch is the reference register's clock.
+
+====================================  ========  ========  ========
+SPEF and reference register           SS        TT        FF
+====================================  ========  ========  ========
+Views' SPEF, views' register          +81.33    +173.10   +217.50
+Sign-off's SPEF, views' register      +78.51    +170.60   +215.24
+Views' SPEF, sign-off's register      +79.13    +176.44   +222.54
+Sign-off's SPEF, sign-off's register  +76.31    +171.95   +219.00
+Sign-off run                          +76.31    +171.95   +219.00
+====================================  ========  ========  ========
+
+The two ingredients account for the whole difference here too. With the
+parasitics swapped first, sign-off's SPEF takes 2.82, 2.50 and 2.26 ps at
+SS, TT and FF. At SS the reference register's clock, from which the input
+delay counts, arrives 9.3 ps later on sign-off's SPEF, the capturing flop's
+clock 7.6 ps later, and the data path and setup time add 1.1 ps. Sign-off's
+reference register then moves the slack by -2.20, +1.35 and +3.76 ps.
+On the grade the views read 5.0 ps above sign-off at SS and 1.2 and 1.5 ps
+away from it at TT and FF. The reference registers were
+``u_pe.u_core.u_regfile.g_row[19].value[5]`` in the views and
+``u_txn.g_entry[14].key[14]`` (SS), ``u_regs.u_class0.g_entry[15].value[11]``
+(TT) and ``u_dir.decide_word[0][46]`` (FF) in sign-off. Hold was not traced.
