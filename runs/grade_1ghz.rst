@@ -198,6 +198,14 @@ all 16 chains, the four-state reset check, 13.49% SLVT, the clock report
 within 17.4 ps of the mean at SS and 16.9 ps at FF), the macro paths in
 ``func`` and ``bist`` and 2,238 hold pads, each with its bad case failing.
 
+The scan order of the tree stage left 20 of the 10,919 shift links with a
+capture clock over 3 ps later than their launch (worst 9.5 ps). On sign-off's
+fast parasitics ``scripts/scan_link_clocks.tcl`` counts 171 (worst 27.4 ps,
+chain 8, position 380), against 78 on run 21, because the repair on global
+routes and the delay stages move leaves after the order was taken. The
+routed-block repair pads the links that then miss hold, and sign-off's worst
+hold stays at +9.5 ps.
+
 5 Against the 850 MHz Block
 ===========================
 

@@ -12,14 +12,7 @@ if {[info exists ::env(LINK_STAGE)]} {
     set stage_parasitics $::env(LINK_PARASITICS)
     source [file join flow open_corners.tcl]
 } else {
-    foreach library $::env(LINK_LIBS) {
-        read_liberty $library
-    }
-    read_verilog $::env(LINK_NETLIST)
-    link_design $::env(DESIGN_NAME)
-    read_spef $::env(LINK_SPEF)
-    set ::clock_tree_built 1
-    read_sdc $::env(LINK_SDC)
+    source [file join [file dirname [info script]] open_netlist.tcl]
 }
 
 # ----------------------------------------------------------------------------
