@@ -1,11 +1,15 @@
 ..
    ============================================================================
-   signoff_release.rst : sign-off of release 1.1, routed run 21
+   signoff_release.rst : sign-off of releases 1.1 and 1.2
    ============================================================================
 
 =====================================
-Sign-off of Release 1.1
+Sign-off of Releases 1.1 and 1.2
 =====================================
+
+Release 1.2 adds the 1 GHz grade ``ccpe_1ghz`` beside the 850 MHz block and
+is recorded in section 5. Sections 1 to 4 record release 1.1, whose block is
+the 850 MHz block of release 1.2 byte for byte.
 
 1 Runs
 ======
@@ -98,3 +102,53 @@ of 10 um, in the draw of the default seed, and no other seed was drawn for
 run 21. The views and the tables of ``doc/test.rst`` were made from the
 block of the clean clone at ``2da26fc``, which is byte for byte the same DEF
 and netlist.
+
+5 Release 1.2
+=============
+
+The grade's routed run 24 was judged in full with the record written, on the
+project's checkout at commit ``26304d6`` with the layout built there at 8
+threads::
+
+   signoff run signoff/ccpe_1ghz.toml -j 8 --record
+
+It took 48 minutes and ended::
+
+   SIGNOFF PASS ccpe_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The 19 figures of the grade were added to ``runs/signoff.csv`` (commit
+``72442ea``), beside the 850 MHz block's rows of release 1.1, which the block
+keeps. A clean clone of commit ``861f987``, with ``build`` linked to an
+empty folder, then ran the release target::
+
+   make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+The target synthesized the frozen RTL for each level and built and judged
+the two levels side by side, each followed by the project's checks. The 850
+MHz block's final DEF and netlist came out equal to run 21's, and the
+grade's to run 24's. It took 56 minutes and ended with::
+
+   SIGNOFF PASS ccpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record check of each level found its figures within 2% of
+``runs/signoff.csv``. The project's checks passed for both levels, each with
+its bad case failing, as listed below.
+
+=================================  ==============================  ==============================
+Check                              ``ccpe``, run 21                ``ccpe_1ghz``, run 24
+=================================  ==============================  ==============================
+Scan shift, 16 chains              SCAN PASS, 683.4 flops mean     SCAN PASS, 683.4 flops mean
+Four-state reset                   XCHECK PASS                     XCHECK PASS
+SLVT share                         5.94%                           13.49%
+Skew and insertion at SS           33.9 ps, 348.6 ps               34.8 ps, 406.1 ps
+Port registers, SS and FF          13.3 ps, 12.8 ps (58.8)         17.4 ps, 16.9 ps (50.0)
+Macro paths in func and bist       every macro met                 every macro met
+Hold pads (on scan inputs alone)   2,085 (555)                     2,238 (585)
+=================================  ==============================  ==============================
+
+The grade's sign-off figures are compared with run 21's in
+``grade_1ghz.rst`` section 5. Its views were built and read back from run
+24 (``views.rst`` section 8), and the 850 MHz block's views are those of
+run 21 (``views.rst`` section 7), whose block is unchanged.
+
