@@ -16,7 +16,7 @@ source [file join [file dirname [info script]] .. flow open_corners.tcl]
 set period [get_property [get_clocks clk] period]
 
 # ------------------------------------------------------------------------------
-# Slack helpers
+# Worst paths
 # ------------------------------------------------------------------------------
 # Each row is the worst setup path of its cone at the slow corner, with the
 # pin where it ends or starts.
