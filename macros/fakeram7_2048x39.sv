@@ -25,7 +25,6 @@ module fakeram7_2048x39 (
 
     // test fault
     macro_fault #(.WIDTH(39)) u_fault (
-        .clk   (clk),
         .stuck (stuck)
     );
 

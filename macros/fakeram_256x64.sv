@@ -25,7 +25,6 @@ module fakeram_256x64 (
 
     // test fault
     macro_fault #(.WIDTH(64)) u_fault (
-        .clk   (clk),
         .stuck (stuck)
     );
 

@@ -32,7 +32,6 @@ module fakeregfile_128x64 (
 
     // test fault
     macro_fault #(.WIDTH(64)) u_fault (
-        .clk   (rclk),
         .stuck (stuck)
     );
 

@@ -8,26 +8,37 @@
 module macro_fault #(
     parameter int WIDTH = 64
 ) (
-    input  logic             clk,
     output logic [WIDTH-1:0] stuck
 );
 
     string       target;
     int unsigned bit_index;
     int unsigned start_cycle;
-    int unsigned cycle;
+    real         period_ns;
     logic        selected;
 
     // decode the plusargs
     initial begin
+        stuck       = '0;
         selected    = 1'b0;
         bit_index   = 0;
         start_cycle = 0;
+        period_ns   = 1.176;
         if ($value$plusargs("fault_macro=%s", target)) begin
             selected = path_holds($sformatf("%m"), target);
         end
         void'($value$plusargs("fault_bit=%d", bit_index));
         void'($value$plusargs("fault_cycle=%d", start_cycle));
+        void'($value$plusargs("period_ns=%f", period_ns));
+
+        // The macro clock stops in idle cycles, so the start is counted in
+        // the bench's periods, in ns as its timescale gives them. The bit is
+        // set on the falling edge after that many periods, and the first read
+        // that sees it is the one a free-running clock would have given.
+        if (selected) begin
+            #(start_cycle * period_ns);
+            stuck = WIDTH'(1) << bit_index;
+        end
     end
 
     function automatic logic path_holds(string path, string name);
@@ -40,12 +51,5 @@ module macro_fault #(
         end
         return 1'b0;
     endfunction
-
-    // count cycles
-    always_ff @(posedge clk) begin
-        cycle <= cycle + 1;
-    end
-
-    assign stuck = (selected && cycle >= start_cycle) ? (WIDTH'(1) << bit_index) : '0;
 
 endmodule

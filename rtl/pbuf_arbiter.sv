@@ -7,6 +7,7 @@ module pbuf_arbiter (
 
     input  logic [7:0]   load_claim,
     input  logic         load_enable,
+    input  logic         load_clock_enable,
     input  logic [6:0]   load_row,
 
     input  logic         tx_rd_valid,
@@ -42,6 +43,7 @@ module pbuf_arbiter (
     output logic         store_drain,
 
     output logic [7:0]   pb_ren,
+    output logic [7:0]   pb_read_clock_enable,
     output logic [55:0]  pb_raddr,
     input  logic [511:0] pb_rdata,
     output logic [7:0]   pb_wen,
@@ -102,6 +104,12 @@ module pbuf_arbiter (
 
         assign pb_ren[m]          = (load_claim[m] && load_enable) || tx_use || ms_use;
         assign pb_raddr[7*m +: 7] = load_claim[m] ? load_row : (tx_use ? tx_rd_row : ms_rd_row);
+
+        // The read gate opens on each request, ahead of the grants that the
+        // engine's address decides
+        assign pb_read_clock_enable[m] = load_clock_enable
+                                      || (tx_rd_valid && tx_pair == 2'(m / 2))
+                                      || (ms_rd_valid && ms_pair == 2'(m / 2));
 
         assign pb_wen[m]            = rx_use || md_use || store_use;
         assign pb_waddr[7*m +: 7]   = rx_use ? rx_wr_row : (md_use ? md_wr_row : store_row);

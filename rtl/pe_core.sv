@@ -21,6 +21,7 @@ module pe_core (
     input  logic [38:0]  imem_rdata,
 
     output logic [1:0]   dmem_ce,
+    output logic         dmem0_clock_enable,
     output logic [1:0]   dmem_we,
     output logic [21:0]  dmem_addr,
     output logic [77:0]  dmem_wdata,
@@ -38,6 +39,7 @@ module pe_core (
 
     output logic [7:0]   pbuf_load_claim,
     output logic         pbuf_load_enable,
+    output logic         pbuf_load_clock_enable,
     output logic [6:0]   pbuf_load_row,
     input  logic [511:0] pbuf_rdata,
 
@@ -454,6 +456,22 @@ module pe_core (
     assign pbuf_load_enable = region_pbuf;
     assign pbuf_load_row    = pbuf_address[12:6];
 
+    // Early macro clock enables
+    // A gate's enable is due one gate delay and the gate's setup ahead of
+    // the macro, so the gates of data-memory bank 0 and of the engine's
+    // packet-buffer reads open on any live load or store whose base register
+    // lies within one offset of the region. These need no address add and
+    // no kill from the data-memory syndrome, and they cover every cycle in
+    // which the macro's own enable is set, because an offset is 12 bits.
+    logic [18:0] base_block;
+    logic        base_near_bank0;
+    logic        base_near_pbuf;
+
+    assign base_block      = forward_a[31:13];
+    assign base_near_bank0 = base_block == 19'h07FFF || base_block == 19'h08000 || base_block == 19'h08001;
+    assign base_near_pbuf  = base_block == 19'h0FFFF || base_block == 19'h10000 || base_block == 19'h10001;
+    assign pbuf_load_clock_enable = ex_valid && ex_load && base_near_pbuf;
+
     // ------------------------------------------------------------------------
     // Memory stage
     // ------------------------------------------------------------------------
@@ -578,6 +596,7 @@ module pe_core (
 
     assign dmem_ce[0] = port_override[0] || (dmem_request[0] && !dmem_block[0]);
     assign dmem_ce[1] = port_override[1] || (dmem_request[1] && !dmem_block[1]);
+    assign dmem0_clock_enable = port_override[0] || (ex_valid && (ex_load || ex_store) && base_near_bank0);
     assign dmem_we[0] = mem_port[0] || (cfg_port_dmem[0] && cfg_write_q) || (dmem_request[0] && !dmem_block[0] && ex_word_store);
     assign dmem_we[1] = mem_port[1] || (cfg_port_dmem[1] && cfg_write_q) || (dmem_request[1] && !dmem_block[1] && ex_word_store);
 

@@ -6,13 +6,15 @@ module sram_128x64 (
     input  logic        test_mode,
     input  logic        scan_en,
 
-    // Functional read port
+    // Functional read port, with the read clock's enable
     input  logic        ren,
+    input  logic        read_clock_enable,
     input  logic [6:0]  raddr,
     output logic [63:0] rdata,
 
-    // Functional write port
+    // Functional write port, with the write clock's enable
     input  logic        wen,
+    input  logic        write_clock_enable,
     input  logic [6:0]  waddr,
     input  logic [63:0] wdata,
     input  logic [7:0]  wbyte,
@@ -31,6 +33,10 @@ module sram_128x64 (
 
     logic        own;
     logic        gated_clk;
+    logic        read_gate_enable;
+    logic        write_gate_enable;
+    logic        read_clk;
+    logic        write_clk;
     logic        op_clear;
     logic        op_ce;
     logic        op_compare;
@@ -58,6 +64,35 @@ module sram_128x64 (
         .test_enable (scan_en),
         .gclk        (gated_clk)
     );
+
+    // Macro clock gates, one a port. The kit's macro views charge every edge
+    // of each clock pin, so a pin runs only in cycles with an access on its
+    // port, and through the whole of a BIST run. The strongest gate of the
+    // kit drives the 25 fF pin itself, in about 50 ps at SS, because an
+    // ICGx1 takes 195 ps and the tree builder puts no buffer on a net with
+    // one sink.
+    assign read_gate_enable  = own | read_clock_enable;
+    assign write_gate_enable = own | write_clock_enable;
+
+    ICGx8DC_ASAP7_75t_R u_read_gate (
+        .CLK  (clk),
+        .ENA  (read_gate_enable),
+        .SE   (scan_en),
+        .GCLK (read_clk)
+    );
+
+    ICGx8DC_ASAP7_75t_R u_write_gate (
+        .CLK  (clk),
+        .ENA  (write_gate_enable),
+        .SE   (scan_en),
+        .GCLK (write_clk)
+    );
+
+    // Each gate must be open in every cycle in which its port is enabled
+    always_ff @(posedge clk) begin
+        assert (macro_ren !== 1'b1 || read_gate_enable === 1'b1);
+        assert (macro_wen !== 1'b1 || write_gate_enable === 1'b1);
+    end
 
     // BIST operation, control bits
     always_ff @(posedge clk) begin
@@ -98,8 +133,8 @@ module sram_128x64 (
     end
 
     fakeregfile_128x64 u_macro (
-        .rclk      (clk),
-        .wclk      (clk),
+        .rclk      (read_clk),
+        .wclk      (write_clk),
         .ren_in    (macro_ren),
         .raddr_in  (macro_raddr),
         .rdata_out (macro_rdata),

@@ -6,8 +6,9 @@ module sram_2048x39 (
     input  logic        test_mode,
     input  logic        scan_en,
 
-    // Functional port
+    // Functional port, with the macro clock's enable
     input  logic        ce,
+    input  logic        clock_enable,
     input  logic        we,
     input  logic [10:0] addr,
     input  logic [38:0] wdata,
@@ -27,6 +28,8 @@ module sram_2048x39 (
 
     logic        own;
     logic        gated_clk;
+    logic        macro_gate_enable;
+    logic        macro_clk;
     logic        op_clear;
     logic        op_ce;
     logic        op_compare;
@@ -51,6 +54,25 @@ module sram_2048x39 (
         .test_enable (scan_en),
         .gclk        (gated_clk)
     );
+
+    // Macro clock gate. The kit's macro views charge every edge of the clock
+    // pin, so the pin runs only in cycles with an access, and through the
+    // whole of a BIST run. The strongest gate of the kit drives the 25 fF
+    // pin itself, in about 50 ps at SS, because an ICGx1 takes 195 ps and
+    // the tree builder puts no buffer on a net with one sink.
+    assign macro_gate_enable = own | clock_enable;
+
+    ICGx8DC_ASAP7_75t_R u_macro_gate (
+        .CLK  (clk),
+        .ENA  (macro_gate_enable),
+        .SE   (scan_en),
+        .GCLK (macro_clk)
+    );
+
+    // The gate must be open in every cycle in which the macro is enabled
+    always_ff @(posedge clk) begin
+        assert (macro_ce !== 1'b1 || macro_gate_enable === 1'b1);
+    end
 
     // BIST operation, control bits
     always_ff @(posedge clk) begin
@@ -82,7 +104,7 @@ module sram_2048x39 (
     assign macro_wdata = own ? {39{op_data}} : wdata;
 
     fakeram7_2048x39 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (macro_ce),
         .we_in   (macro_we),
         .addr_in (macro_addr),

@@ -49,7 +49,7 @@ python3 tests/gen_cases.py > /dev/null
 files="$outdir/files.f"
 if [ -z "$netlist" ]; then
     grep -v '^//' rtl/files.f > "$files"
-    echo tb/models/ICGx1_ASAP7_75t_R.sv >> "$files"
+    printf "%s\n" tb/models/ICGx1_ASAP7_75t_R.sv macros/cells/ICGx8DC_ASAP7_75t_R.sv >> "$files"
 else
     python3 scripts/cell_models.py "$netlist" "$outdir" > /dev/null || exit 1
     { echo "$netlist"; cat "$outdir/cell_models.f"; } > "$files"

@@ -12,6 +12,7 @@ mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("des
 BENCH_FILES=(
     tb/ccpe_tb_pkg.sv
     tb/models/ICGx1_ASAP7_75t_R.sv
+    macros/cells/ICGx8DC_ASAP7_75t_R.sv
     tb/router_model.sv
     tb/memory_model.sv
     tb/port_checker.sv
