@@ -20,6 +20,31 @@ proc rising_arrival {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
+# Clock gate that drives a macro clock pin, through any tree buffers
+proc macro_gate {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 # ------------------------------------------------------------------------------
 # Sinks
 # ------------------------------------------------------------------------------
@@ -36,7 +61,6 @@ set macro_pins    {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [$pin instance]
     if {[dict exists $macros [get_full_name $cell]]} {
-        lappend macro_pins $pin
         continue
     }
     set gate 0
@@ -47,6 +71,16 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     }
     if {!$gate} {
         lappend register_pins $pin
+    }
+}
+
+# Every clock pin of a macro, because the register file's write clock has
+# its own gate and the timer lists only its read clock among the registers
+foreach name [dict keys $macros] {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+        if {[sta::is_clock $pin]} {
+            lappend macro_pins $pin
+        }
     }
 }
 
@@ -125,6 +159,19 @@ foreach corner [dict keys $timing_corners] {
               $corner [dict size $arrivals] $earliest $latest $mean $port_count]
     puts "  earliest [lindex $ranked 0], latest [lindex $ranked end-1]"
     puts "  macro clock pins against the mean: [join $macro_text {, }]"
+    if {$corner eq $slow_corner} {
+        foreach pin $macro_pins {
+            set name [get_full_name $pin]
+            set gate [macro_gate $pin]
+            if {$gate eq "" || ![dict exists $arrivals $name]} {
+                puts "  macro pin $name: no clock gate"
+                continue
+            }
+            set lead [expr {[dict get $arrivals $name] - [rising_arrival [get_pins $gate/CLK] $corner]}]
+            puts [format "  macro pin %s: slew %.1f ps, gate %s %.1f ps ahead" $name \
+                      [get_property $pin slew_max_rise] $gate $lead]
+        }
+    }
     puts "  port register furthest from the mean: $worst_port"
     if {$corner eq $slow_corner} {
         judge "insertion delay $corner" $latest   $clock_insertion_ps

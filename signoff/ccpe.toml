@@ -26,3 +26,12 @@ sdc  = ["constraints/ccpe_shift.sdc"]
 name = "bist"
 sdc  = ["constraints/ccpe_bist.sdc"]
 vars = { CLOCK_PERIOD_PS = "1176" }
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# The macro clock gates must take the workload's power at TT at least 30%
+# below the 88.42 mW of the ungated block
+[[goal]]
+figure = "power_mw"
+max = 61.9

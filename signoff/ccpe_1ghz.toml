@@ -37,6 +37,12 @@ vars = { CLOCK_PERIOD_PS = "1000" }
 figure = "ir_drop_pct"
 max = 2.64
 
+# The macro clock gates must take the workload's power at TT at least 30%
+# below the 103.77 mW of the ungated grade
+[[goal]]
+figure = "power_mw"
+max = 72.6
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
