@@ -203,10 +203,11 @@ signoff-level: require-signoff
 MACRO_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
                MACRO_STAGE=ccpe MACRO_PARASITICS=extracted
 
-.PHONY: checks macro-report macro-report-case hold-pads hold-pads-case
+.PHONY: checks macro-report macro-report-case hold-pads hold-pads-case xcheck-case
 checks: $(FINAL_GDS)
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt --out $(BUILD_DIR)/scan_shift
 	XCHECK_DIR=$(BUILD_DIR)/xcheck bash scripts/xcheck.sh $(FINAL_NETLIST)
+	$(MAKE) xcheck-case
 	python3 scripts/check_vt.py $(FINAL_DEF)
 	$(MAKE) layout-clock-report layout-clock-report-case
 	$(MAKE) macro-report macro-report-case
@@ -284,6 +285,11 @@ macro-report: $(FINAL_GDS)
 	$(MACRO_REPORT) SDC_FILE=$(SDC_FUNC) MACRO_OWN=0 $(PNR) scripts/macro_paths.tcl
 	$(MACRO_REPORT) SDC_FILE=$(SDC_BIST) MACRO_OWN=1 $(PNR) scripts/macro_paths.tcl
 
+# The late clock fails every macro. The late gate enable must fail the enable
+# setup of u_pbuf3's write gate and nothing else, because that macro's own
+# pins are timed against the gated clock.
+GATE_CASE_LOG   = $(LAYOUT_REPORTS)/macro_paths_gate_case.log
+
 macro-report-case: $(FINAL_GDS)
 	if $(MACRO_REPORT) SDC_FILE=$(SDC_FUNC) MACRO_OWN=0 MACRO_CASE=tests/cases/macro_paths_late_clock.tcl \
 	     $(PNR) scripts/macro_paths.tcl > $(LAYOUT_REPORTS)/macro_paths_case.log 2>&1; then \
@@ -291,6 +297,43 @@ macro-report-case: $(FINAL_GDS)
 	else \
 	  echo "macro-report-case: the bad case failed as it must"; \
 	fi
+	if $(MACRO_REPORT) SDC_FILE=$(SDC_FUNC) MACRO_OWN=0 MACRO_CASE=tests/cases/macro_paths_late_gate.tcl \
+	     $(PNR) scripts/macro_paths.tcl > $(GATE_CASE_LOG) 2>&1; then \
+	  echo "macro-report-case: the late gate enable passed"; exit 1; \
+	fi
+	grep '^macro_paths: failing ' $(GATE_CASE_LOG) || true
+	if [ "$$(grep -c '^macro_paths: failing ' $(GATE_CASE_LOG))" -ne 1 ] \
+	   || ! grep -q '^macro_paths: failing u_pbuf3.u_write_gate enable setup -' $(GATE_CASE_LOG); then \
+	  echo "macro-report-case: the late gate enable did not fail alone, log $(GATE_CASE_LOG)"; exit 1; \
+	fi
+	echo "macro-report-case: the late gate enable failed alone as it must"
+
+# Four-state reset check on two small netlists, in which a macro clock gate
+# enable or the net_link_up flop never sees reset. The first must fail on its
+# gate probe with every port known, the second on its port.
+XCHECK_CASE_DIR = $(BUILD_DIR)/xcheck_case
+
+xcheck-case:
+	@mkdir -p $(XCHECK_CASE_DIR)
+	if XCHECK_DIR=$(XCHECK_CASE_DIR)/gate bash scripts/xcheck.sh tests/cases/xcheck_unreset_gate.v \
+	     > $(XCHECK_CASE_DIR)/gate.log 2>&1; then \
+	  echo "xcheck-case: the unreset gate enable passed"; exit 1; \
+	fi
+	grep -E '^gate probe: .* (ENA|GCLK) = ' $(XCHECK_CASE_DIR)/gate.log || true
+	for mode in func bist; do \
+	  grep -q '^XCHECK PASS' $(XCHECK_CASE_DIR)/gate/$$mode/$$mode.log \
+	    || { echo "xcheck-case: the ports of the unreset gate case were not known in $$mode"; exit 1; }; \
+	  grep -q "^gate probe: $$mode u_pbuf5.u_read_gate FAIL," $(XCHECK_CASE_DIR)/gate/$$mode/$$mode.log \
+	    || { echo "xcheck-case: no probe failed on the unreset gate enable in $$mode"; exit 1; }; \
+	done
+	echo "xcheck-case: the unreset gate enable failed on its probe as it must"
+	if XCHECK_DIR=$(XCHECK_CASE_DIR)/link bash scripts/xcheck.sh tests/cases/xcheck_unreset_link.v \
+	     > $(XCHECK_CASE_DIR)/link.log 2>&1; then \
+	  echo "xcheck-case: the unreset link flop passed"; exit 1; \
+	fi
+	grep -E '^xcheck: (func|bist) cycle [0-9]+ net_link_up = x' $(XCHECK_CASE_DIR)/link.log \
+	  || { echo "xcheck-case: the unreset link flop did not fail on net_link_up"; exit 1; }
+	echo "xcheck-case: the unreset link flop failed on its port as it must"
 
 # ----------------------------------------------------------------------------
 # Test results of a routed block
@@ -322,7 +365,7 @@ test-macro-paths:
 	$(MAKE) --no-print-directory -o $(TEST_FINAL)/ccpe.gds macro-report THREADS=$(TEST_THREADS) \
 	  FINAL_DIR=$(TEST_FINAL) LAYOUT_DIR=$(TEST_BLOCK)/layout LAYOUT_REPORTS=$(TEST_DIR)/macro \
 	  > $(TEST_DIR)/macro/macro_paths.log 2>&1 || { tail -n 20 $(TEST_DIR)/macro/macro_paths.log; exit 1; }
-	@grep -E '^(macro|u_)' $(TEST_DIR)/macro/macro_paths.log
+	@grep -E '^(macro|gate|u_)' $(TEST_DIR)/macro/macro_paths.log
 
 test-scan:
 	@mkdir -p $(TEST_DIR)/scan

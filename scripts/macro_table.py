@@ -14,7 +14,9 @@ MACROS = ["u_imem", "u_dmem0", "u_dmem1", "u_dir0", "u_dir1", "u_dir2", "u_dir3"
 MODES = {"ccpe_func.sdc": "func", "ccpe_bist.sdc": "bist"}
 
 COMMAND = re.compile(r"SDC_FILE=\S*?(ccpe_\w+\.sdc)\s+MACRO_OWN=(\d)")
-ROW = re.compile(r"^(u_\w+)\.u_macro\s+(\S+)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s+(-?[\d.]+|none)\s*$")
+SLACK = r"(-?[\d.]+|none)"
+GATE_SLACK = r"(-?[\d.]+|none|held|stopped)"
+ROW = re.compile(rf"^(u_\w+)\.u_macro\s+(\S+)" + rf"\s+{SLACK}" * 4 + rf"\s+{GATE_SLACK}" * 2 + r"\s*$")
 VERDICT = "macro_paths: every macro path meets its target"
 
 
@@ -64,32 +66,41 @@ def main():
                 problems.append(f"{mode}: no row for {macro}")
                 continue
             master, values = row[0], row[1:]
-            for value in values:
-                if value == "none" or float(value) < 0:
+            # Only a gate enable can read held, when it is constant at 1, and
+            # in bist the ownership flop must hold every one so
+            for index, value in enumerate(values):
+                if value == "held":
+                    continue
+                if mode == "bist" and index >= 4:
+                    problems.append(f"{mode}: {macro} has a gate enable that is not held at 1 ({value})")
+                elif value in ("none", "stopped") or float(value) < 0:
                     problems.append(f"{mode}: {macro} has slack {value}")
             rows.append([f"``{macro}``", mode, master, *values])
 
     worst = {}
     for row in rows:
-        for index, kind in ((3, "input setup"), (4, "input hold"), (5, "output setup")):
+        for index, kind in ((3, "input setup"), (4, "input hold"), (5, "output setup"), (7, "gate enable setup")):
             key = (row[1], kind)
-            if row[index] != "none" and (key not in worst or float(row[index]) < worst[key][0]):
+            if re.fullmatch(r"-?[\d.]+", row[index]) and (key not in worst or float(row[index]) < worst[key][0]):
                 worst[key] = (float(row[index]), row[0])
 
     lines = []
     lines.append(f"The macro paths of {args.name} are listed below in ps, as the worst slack over the slow "
                  "(SS) and fast (FF) corners with extracted parasitics. In ``func`` each collar's ownership "
                  "flop is held at 0, so the paths run through the collar muxes from the functional logic, and "
-                 "in ``bist`` it is held at 1, so they run from the BIST controllers. The macros have typical "
-                 "timing views only, so **every figure here is an estimate**.")
+                 "in ``bist`` it is held at 1, so they run from the BIST controllers. The gate columns give the "
+                 "slack at the enable pin of the macro's clock gate, or the worse of the two gates of a 128x64 "
+                 "register file. In "
+                 "``bist`` the ownership flop holds every gate enable at 1, so these have no timed path and "
+                 "read held. The macros have typical timing views only, so **every figure here is an estimate**.")
     lines.append("")
-    lines.append(table(["Macro", "Mode", "Master", "Input setup", "Input hold", "Output setup", "Output hold"],
-                       rows))
+    lines.append(table(["Macro", "Mode", "Master", "Input setup", "Input hold", "Output setup", "Output hold",
+                        "Gate setup", "Gate hold"], rows))
     lines.append("")
     if worst:
         parts = []
         for mode in ("func", "bist"):
-            for kind in ("input setup", "input hold", "output setup"):
+            for kind in ("input setup", "input hold", "output setup", "gate enable setup"):
                 if (mode, kind) in worst:
                     value, macro = worst[(mode, kind)]
                     parts.append(f"{kind} in {mode} +{value:.1f} ps ({macro})")
