@@ -67,10 +67,10 @@ module sram_128x64 (
 
     // Macro clock gates, one a port. The kit's macro views charge every edge
     // of each clock pin, so a pin runs only in cycles with an access on its
-    // port, and through the whole of a BIST run. The strongest gate of the
-    // kit drives the 25 fF pin itself, in about 50 ps at SS, because an
-    // ICGx1 takes 195 ps and the tree builder puts no buffer on a net with
-    // one sink.
+    // port, and through the whole of a BIST run. The kit's strongest gate is
+    // used, because an ICGx1 drives the 25 fF pin in about 195 ps with 385 ps
+    // of slew at SS. Where a pin lies in a channel closed to cells, layout
+    // places the gate at the channel's mouth and buffers the wire to the pin.
     assign read_gate_enable  = own | read_clock_enable;
     assign write_gate_enable = own | write_clock_enable;
 

@@ -57,9 +57,10 @@ module sram_2048x39 (
 
     // Macro clock gate. The kit's macro views charge every edge of the clock
     // pin, so the pin runs only in cycles with an access, and through the
-    // whole of a BIST run. The strongest gate of the kit drives the 25 fF
-    // pin itself, in about 50 ps at SS, because an ICGx1 takes 195 ps and
-    // the tree builder puts no buffer on a net with one sink.
+    // whole of a BIST run. The kit's strongest gate is used, because an
+    // ICGx1 drives the 25 fF pin in about 195 ps with 385 ps of slew at SS.
+    // Where a pin lies in a channel closed to cells, layout places the gate
+    // at the channel's mouth and buffers the wire to the pin.
     assign macro_gate_enable = own | clock_enable;
 
     ICGx8DC_ASAP7_75t_R u_macro_gate (
