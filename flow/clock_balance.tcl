@@ -6,7 +6,8 @@
 # the mean gets a copy of its own driver between the driver and its sinks.
 # Arrivals are the midpoint of the early and late rising edge at the slow
 # corner on extracted wires, over the register and macro clock pins, as the
-# clock report measures them.
+# clock report measures them. The timer lists only the read clock of a
+# register file among the registers, so the macros' pins are added.
 proc clock_leaf_arrival {pin} {
     with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -19,7 +20,16 @@ proc clock_leaves {} {
     set leaves [dict create]
     set sum    0.0
     set count  0
-    foreach pin [all_registers -clock_pins -edge_triggered] {
+    set pins [all_registers -clock_pins -edge_triggered]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+            if {[sta::is_clock $pin] && $pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+    }
+    foreach pin $pins {
         set gate 0
         foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
             if {[sta::is_clock $output]} {

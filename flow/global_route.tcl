@@ -39,6 +39,14 @@ if {$clock_repair_skew_ps > 0} {
     report_clock_skew -digits 1
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
+
+    # The repair moves leaves by up to 25 ps, so the chains are put in order
+    # again on the repaired tree
+    global_route -start_incremental
+    source [file join [file dirname [info script]] scan_order.tcl]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    read_sdc $::env(SDC_FILE)
 }
 
 # ------------------------------------------------------------------------------

@@ -127,7 +127,7 @@ $(eval $(call layout_stamp,7_clock_tree,flow/clock_tree.tcl flow/scan_order.tcl 
 $(LAYOUT_DIR)/7_clock_tree.odb: $(LAYOUT_STAMPS)/7_clock_tree.sha
 	$(call layout_stage,flow/clock_tree.tcl,7_clock_tree)
 
-$(eval $(call layout_stamp,8_global_route,flow/global_route.tcl $(CLOCK_REPAIR_HOOK) $(LAYOUT_DIR)/7_clock_tree.odb \
+$(eval $(call layout_stamp,8_global_route,flow/global_route.tcl flow/scan_order.tcl $(CLOCK_REPAIR_HOOK) $(LAYOUT_DIR)/7_clock_tree.odb \
                                            $(CORNER_COMMON)))
 $(LAYOUT_DIR)/8_global_route.odb: $(LAYOUT_STAMPS)/8_global_route.sha
 	$(call layout_stage,flow/global_route.tcl,8_global_route)
@@ -136,7 +136,7 @@ $(eval $(call layout_stamp,9_detail_route,flow/detail_route.tcl $(LAYOUT_DIR)/8_
 $(LAYOUT_DIR)/9_detail_route.odb: $(LAYOUT_STAMPS)/9_detail_route.sha
 	$(call layout_stage,flow/detail_route.tcl,9_detail_route)
 
-$(eval $(call layout_stamp,10_route_repair,flow/route_repair.tcl flow/clock_balance.tcl $(ROUTE_REPAIR_HOOK) \
+$(eval $(call layout_stamp,10_route_repair,flow/route_repair.tcl flow/clock_balance.tcl flow/scan_order.tcl $(ROUTE_REPAIR_HOOK) \
                                            $(LAYOUT_DIR)/9_detail_route.odb $(CORNER_COMMON)))
 $(LAYOUT_DIR)/10_route_repair.odb: $(LAYOUT_STAMPS)/10_route_repair.sha
 	$(call layout_stage,flow/route_repair.tcl,10_route_repair)

@@ -26,6 +26,31 @@ if {$clock_balance_early_ps > 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan order on the balanced tree
+# ------------------------------------------------------------------------------
+# Delay stages move their leaves by a stage delay, so the chains are put in
+# order again, and the scan nets that change are routed again.
+if {$clock_balance_early_ps > 0 && $delayed > 0} {
+    source [file join [file dirname [info script]] scan_order.tcl]
+    global_route -start_incremental
+    foreach net_name [lsort -unique $::scan_order_nets] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [file join $reports_dir scan_order_drc.rpt] -verbose 0
+    extract_parasitics {*}$extraction -for_timing
+    read_sdc $::env(SDC_FILE)
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# ------------------------------------------------------------------------------
 # Repair, reroute and marker mending
 # ------------------------------------------------------------------------------
 # The global route stage repairs on estimated wires, which put 8.6 ps more on

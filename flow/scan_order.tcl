@@ -2,7 +2,9 @@
 # scan_order.tcl : scan chains put in clock-tree order
 # ==============================================================================
 
-# Sourced by clock_tree.tcl once the tree stands and clocks are propagated.
+# Sourced once the tree stands and clocks are propagated, and again after
+# each later stage that changes the tree. The nets whose scan inputs change
+# are left in scan_order_nets for the stage to route again.
 # Each chain keeps its flops, so its length and stretch stay as stitched, and
 # its first and last flop, so the scan_in and scan_out wiring stays. The flops
 # between them are ordered by leaf clock net, late leaves first, so that a
@@ -18,7 +20,8 @@ set scan_masters [lsort -unique [dict values $scan_flop_swap]]
 # Chains as stitched
 # ------------------------------------------------------------------------------
 # A link may pass through buffers, or pairs of inverters, that repair put on
-# long wires, and the first flop of a chain hangs on scan_in through its port
+# long wires or as hold pads, clock inverters among them once the block is
+# routed, and the first flop of a chain hangs on scan_in through its port
 # buffer.
 proc scan_source {iterm} {
     global scan_masters
@@ -48,9 +51,9 @@ proc scan_source {iterm} {
             }
             return [list flop $driver]
         }
-        if {[string match INV* $master]} {
+        if {[regexp {^(CK)?INV} $master]} {
             incr inversions
-        } elseif {![string match BUF* $master]} {
+        } elseif {![regexp {^(CK)?BUF} $master]} {
             error "scan_order: [$driver getName] ($master) stands in a scan link"
         }
         set iterm [$driver findITerm A]
@@ -124,6 +127,7 @@ proc link_figures {flops} {
 # more on run 16, so a few ps against the capture cost nothing.
 set dbu     [$block getDbUnitsPerMicron]
 set ordered {}
+set ::scan_order_nets {}
 set before  {0 0 0.0}
 set after   {0 0 0.0}
 
@@ -221,6 +225,7 @@ foreach order $ordered {
         }
         set scan_input [$capture findITerm SI]
         if {[$scan_input getNet] ne $net} {
+            lappend ::scan_order_nets [[$scan_input getNet] getName] [$net getName]
             $scan_input disconnect
             $scan_input connect $net
         }
@@ -232,7 +237,7 @@ set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(CK)?(BUF|INV)} [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
         odb::dbInst_destroy $inst
