@@ -436,7 +436,7 @@ VIEW_SOURCES    = $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 VIEW_STAMP      = $(VIEWS_DIR)/inputs.sha
 VIEW_FILES      = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .v .lef \
                     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-                    $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+                    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
 VIEW_RUN        = DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(VIEWS_DIR) \
                   VIEW_DB=$(FINAL_DB) $(PNR) flow/views.tcl
 VIEW_PYTHON    ?= $(or $(PYTHON_EXE),python3)
@@ -468,10 +468,15 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEW_STA
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib ;
 
-# Each mode's constraints are read on the SS parasitics and written back with
-# the port budgets' reference register resolved.
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef
-	VIEW_CORNER=SS VIEW_MODE=$* SDC_FILE=constraints/$(DESIGN_NAME)_$*.sdc $(VIEW_RUN) \
+# Each mode's constraints are written back once a corner, such as
+# ccpe_func_TT.sdc, from a session with that corner's libraries and SPEF.
+# The register nearest the mean clock arrival, from which the port budgets
+# count, is not the same register at every corner.
+sdc_mode       = $(firstword $(subst _, ,$*))
+sdc_corner     = $(lastword $(subst _, ,$*))
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+	VIEW_CORNER=$(sdc_corner) VIEW_MODE=$(sdc_mode) SDC_FILE=constraints/$(DESIGN_NAME)_$(sdc_mode).sdc $(VIEW_RUN) \
 	  > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -30 $(VIEWS_DIR)/views_$*.log; exit 1; }
 	@grep -E '^worst slack' $(VIEWS_DIR)/views_$*.log
 
@@ -532,7 +537,9 @@ views-pins:
 
 # Each check must fail on a bad input: a pin moved by 0.1 um in the
 # abstract, a port 10 ps slower in the flat list than in the model, a SPEF
-# that lacks the net of clk, and a pin order with two north ports swapped.
+# that lacks the net of clk, the SS func constraints timed at FF, the FF
+# shift constraints beside them, and a pin order with two north ports
+# swapped.
 views-check-case: $(VIEW_CHECK)/layout.log $(VIEW_CHECK)/ports_SS.tsv
 	@mkdir -p $(VIEW_CHECK)/case
 	awk '/PIN net_rx_valid$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 += 0.1; $$4 += 0.1 } \
@@ -547,7 +554,7 @@ views-check-case: $(VIEW_CHECK)/layout.log $(VIEW_CHECK)/ports_SS.tsv
 	  echo "views-check-case: the slower port passed"; exit 1; \
 	else grep FAIL $(VIEW_CHECK)/case/liberty.log; echo "views-check-case: the slower port failed as it must"; fi
 	@mkdir -p $(VIEW_CHECK)/case/views
-	ln -sf $(abspath $(VIEWS_DIR))/$(DESIGN_NAME).v $(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_func.sdc $(VIEW_CHECK)/case/views/
+	ln -sf $(abspath $(VIEWS_DIR))/$(DESIGN_NAME).v $(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_func_SS.sdc $(VIEW_CHECK)/case/views/
 	awk '/^\*D_NET / { skip = ($$2 == clock) } !skip' clock="$$(awk '$$2 == "clk" { print $$1; exit }' \
 	  $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef)" $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef > $(VIEW_CHECK)/case/views/$(DESIGN_NAME)_SS.spef
 	@if VIEWS_DIR=$(VIEW_CHECK)/case/views VIEW_CORNER=SS VIEW_MODE=func VIEW_LIBS="$(VIEW_LIBS_SS)" \
@@ -555,6 +562,27 @@ views-check-case: $(VIEW_CHECK)/layout.log $(VIEW_CHECK)/ports_SS.tsv
 	     > $(VIEW_CHECK)/case/timing.log 2>&1; then \
 	  echo "views-check-case: the SPEF without clk passed"; exit 1; \
 	else grep -E '^(unannotated|Error)' $(VIEW_CHECK)/case/timing.log; echo "views-check-case: the SPEF without clk failed as it must"; fi
+	@mkdir -p $(VIEW_CHECK)/case/reference
+	ln -sf $(abspath $(VIEWS_DIR))/$(DESIGN_NAME).v $(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_FF.spef $(VIEW_CHECK)/case/reference/
+	ln -sf $(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_func_SS.sdc $(VIEW_CHECK)/case/reference/$(DESIGN_NAME)_func_FF.sdc
+	@if VIEWS_DIR=$(VIEW_CHECK)/case/reference VIEW_CORNER=FF VIEW_MODE=func VIEW_LIBS="$(VIEW_LIBS_FF)" \
+	     DESIGN_NAME=$(DESIGN_NAME) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_timing.tcl \
+	     > $(VIEW_CHECK)/case/reference.log 2>&1; then \
+	  echo "views-check-case: the SS constraints at FF passed"; exit 1; fi; \
+	grep -E '^views timing: corner FF mode func reference' $(VIEW_CHECK)/case/reference.log; \
+	if ! grep -q 'ps from the mean clock arrival at FF' $(VIEW_CHECK)/case/reference.log; then \
+	  tail -5 $(VIEW_CHECK)/case/reference.log; echo "views-check-case: the SS constraints at FF failed on another check"; exit 1; fi; \
+	echo "views-check-case: the SS constraints at FF failed as it must"
+	ln -sf $(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_shift_FF.sdc $(VIEW_CHECK)/case/reference/
+	@if VIEWS_DIR=$(VIEW_CHECK)/case/reference VIEW_CORNER=FF VIEW_MODE=shift VIEW_LIBS="$(VIEW_LIBS_FF)" \
+	     DESIGN_NAME=$(DESIGN_NAME) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_timing.tcl \
+	     > $(VIEW_CHECK)/case/reference_shift.log 2>&1; then \
+	  echo "views-check-case: the FF shift constraints beside the SS func constraints passed"; exit 1; fi; \
+	grep -E '^views timing: corner FF mode shift reference' $(VIEW_CHECK)/case/reference_shift.log; \
+	if ! grep -q 'name different reference registers' $(VIEW_CHECK)/case/reference_shift.log; then \
+	  tail -5 $(VIEW_CHECK)/case/reference_shift.log; \
+	  echo "views-check-case: the FF shift constraints beside the SS func constraints failed on another check"; exit 1; fi; \
+	echo "views-check-case: the FF shift constraints beside the SS func constraints failed as it must"
 	sed -e 's/^north  net_rx_ready$$/north  net_rx_valid_swap/' -e 's/^north  net_rx_valid$$/north  net_rx_ready/' \
 	    -e 's/net_rx_valid_swap/net_rx_valid/' flow/pin_order.cfg > $(VIEW_CHECK)/case/pin_order.cfg
 	cp doc/integration.rst $(VIEW_CHECK)/case/integration.rst

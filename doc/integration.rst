@@ -51,20 +51,28 @@ File                        Content
 ``ccpe_SS.spef``            Parasitics for the SS netlist timing
 ``ccpe_TT.spef``            Parasitics for the TT netlist timing
 ``ccpe_FF.spef``            Parasitics for the FF netlist timing
-``ccpe_func.sdc``           Functional mode constraints, 1,176 ps
-``ccpe_shift.sdc``          Scan shift mode constraints, 10 ns
-``ccpe_bist.sdc``           Memory BIST mode constraints, 1,176 ps
+``ccpe_func_CORNER.sdc``    Functional mode constraints at SS, TT or FF, 1,176 ps
+``ccpe_shift_CORNER.sdc``   Scan shift mode constraints at SS, TT or FF, 10 ns
+``ccpe_bist_CORNER.sdc``    Memory BIST mode constraints at SS, TT or FF, 1,176 ps
 ==========================  ================================================================
 
 Each timing model is written in a session of its own at one corner, from the
 functional constraints without port drivers, so that neither the other
 corners nor the driver of ``clk`` enter its arcs. The kit has one RC model,
 so the three SPEF files hold the same parasitics, apart from the numbering of
-some coupling nodes. The SDC files are written back from the routed block
-with the SS parasitics, so they name the register whose clock arrival the
-port budgets count from (section 6) and need no helper script. The target
-``views-check`` reads every view back in KLayout and OpenSTA
-(``runs/views.rst``).
+some coupling nodes. The target ``views-check`` reads every view back in
+KLayout and OpenSTA (``runs/views.rst``).
+
+The SDC of each mode is written back from the routed block once for each
+corner (``ccpe_func_SS.sdc``, ``ccpe_func_TT.sdc``, ``ccpe_func_FF.sdc``),
+in a session with that corner's libraries and parasitics only. Each file
+names the register nearest the mean clock arrival at its corner, from which
+the port budgets count (section 6.2), so it needs no helper script. The
+three files of a mode differ only in that register. A top must time each
+corner with the SDC of the same corner, beside that corner's timing model,
+or netlist and SPEF. Read at another corner, an SDC moves every port budget
+by its register's distance from that corner's mean, which was up to 6.7 ps
+on run 21.
 
 The setup and hold checks of the timing models include the block's
 on-chip variation derates, but their clock-to-output arcs do not. The top
@@ -256,31 +264,45 @@ pins under case analysis in each mode are those of ``doc/interface.rst``
 section 3.3. In ``func`` and ``bist`` the setup of the ``scan_in`` paths is
 not checked, because shift mode times them.
 
+The registers that the SDC files of run 21 name at each corner (section 2)
+are listed below, with their clock arrival for an edge of zero transition
+at ``clk``.
+
+======  ==============================================  ==============
+Corner  Register                                        Clock (ps)
+======  ==============================================  ==============
+SS      ``u_pe.u_core.u_regfile.g_row[5].value[23]``    294.4 to 345.7
+TT      ``u_pbuf5.check_expect[1]``                     228.1 to 266.6
+FF      ``u_ni_tx.net_tx_flit[116]``                    192.0 to 220.8
+======  ==============================================  ==============
+
 The worst port slack of each interface in func mode is listed below in ps.
 It was measured on the hand-off netlist and SPEF of run 21 without port
-drivers, as the timing models see the ports (``runs/views.rst``).
+drivers, as the timing models see the ports, each corner with its own SDC
+(``runs/views.rst`` section 9).
 
 ==========  =========  ===========  =============================
 Interface   Direction  Setup at SS  Hold at FF
 ==========  =========  ===========  =============================
-Router      in         +202.6       +9.2 (``net_rx_flit[57]``)
-Router      out        +245.2       +69.1
-Memory      in         +157.3       +15.9
-Memory      out        +408.3       +70.9
-West end    in         +243.2       +1.4 (``scan_in[5]``)
-West end    out        +267.8       +98.0
+Router      in         +202.6       +16.1 (``net_rx_flit[57]``)
+Router      out        +245.2       +62.1
+Memory      in         +157.3       +22.8
+Memory      out        +408.3       +64.0
+West end    in         +243.2       +8.4 (``scan_in[5]``)
+West end    out        +267.8       +91.0
 ==========  =========  ===========  =============================
 
 The least hold slack of the block lies inside it, at the scan input of
 ``u_ni_tx.u_flits.g_entry[0].value[47]`` with +11.0 ps at FF in the
 sign-off. At the ports the least hold with a fast edge and no delay outside
-the block is +1.4 ps at ``scan_in[5]``, and +9.2 ps on the router link.
-Release 1.0 had +24.6 ps there, because its hold repair padded every end to
-16 ps, twice. A top path of no delay therefore still holds at every input,
-as long as the top's clock arrives at the mean arrival that the budgets
-assume, but with little to spare on ``scan_in``. A top should drive the
-scan inputs from a register through at least one buffer, as the sign-off
-drives every input through a ``BUFx4_ASAP7_75t_R``.
+the block is +8.4 ps at ``scan_in[5]``, and +16.1 ps on the router link.
+Views that counted the FF budgets from the SS register, 6.7 ps before the
+FF mean, read +1.4 ps at ``scan_in[5]``. A top path of no delay therefore
+holds at every input, as long as the top's clock arrives at the mean
+arrival that the budgets assume, but with little to spare on ``scan_in``.
+A top should drive the scan inputs from a register through at least one
+buffer, as the sign-off drives every input through a
+``BUFx4_ASAP7_75t_R``.
 
 7 Power
 =======
@@ -364,7 +386,7 @@ Sign-off                                        SIGNOFF PASS under the release b
 Recording sign-off run on run 21                Every check passed, no pending list
 DRC                                             0 markers beyond the stock rules in the draw of 92 of 460 windows
 Router markers                                  0 in the flow and in sign-off
-Hold slack at FF                                +11.0 ps with the sign-off drivers, +1.4 ps at ``scan_in[5]`` without
+Hold slack at FF                                +11.0 ps with the sign-off drivers, +8.4 ps at ``scan_in[5]`` without
 Macro timing views                              Typical only and derated 10%, so macro paths are estimates
 Transaction entries                             16 in this build (``TXN_ENTRIES``)
 Shift mode in OpenSTA                           Gated registers untimed with the kit's clock gate model
@@ -396,7 +418,7 @@ The views are made from the routed grade block by::
 
 into ``build/ccpe_1ghz/views``. They are the files of section 2 under the
 same names (GDS, abstract, netlist, a timing model and SPEF for each corner,
-and the SDC of all three modes), with func and bist at 1,000 ps.
+and the SDC of each mode for each corner), with func and bist at 1,000 ps.
 ``make views-check LEVEL=ccpe_1ghz`` reads them back as the 850 MHz block's
 views are read back. The port budgets outside the block are those of
 section 6.2, unchanged in ps, and the top derates the grade's timing models

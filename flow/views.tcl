@@ -38,13 +38,14 @@ read_spef $spef
 # ----------------------------------------------------------------------------
 # Port budgets count from the register nearest the mean clock arrival of the
 # extracted tree. The SDC of each mode is written with that register named,
-# so that the top needs no helper to read it.
+# so that the top needs no helper to read it. The register is resolved on
+# this corner's libraries alone and holds at this corner only.
 set ::clock_tree_built 1
 if {[info exists ::env(VIEW_MODE)]} {
     read_sdc $::env(SDC_FILE)
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
-    write_sdc -digits 4 [file join $views ${design}_$::env(VIEW_MODE).sdc]
+    write_sdc -digits 4 [file join $views ${design}_$::env(VIEW_MODE)_$corner.sdc]
     exit
 }
 

@@ -441,3 +441,120 @@ away from it at TT and FF. The reference registers were
 ``u_pe.u_core.u_regfile.g_row[19].value[5]`` in the views and
 ``u_txn.g_entry[14].key[14]`` (SS), ``u_regs.u_class0.g_entry[15].value[11]``
 (TT) and ``u_dir.decide_word[0][46]`` (FF) in sign-off. Hold was not traced.
+
+9 One SDC for Each Corner
+=========================
+
+Sections 7.1 and 8.1 traced part of the views' setup difference at TT and
+FF to the register that the port budgets count from. The views wrote the SDC
+of each mode once, in the SS session, so the register nearest the SS mean
+served all three corners. On the router's SPEF of run 21 it lies 4.34 ps
+before the TT mean and 6.67 ps before the FF mean, and on run 24 2.55 and
+3.38 ps after them. Every port budget at TT and FF moved by about as much,
+so run 21 read setup high and input hold low at those corners, and run 24
+the reverse.
+
+The views now write the SDC of each mode once for each corner
+(``ccpe_func_SS.sdc``, ``ccpe_func_TT.sdc``, ``ccpe_func_FF.sdc`` and the
+same for shift and bist), each in a router session with that corner's
+libraries and SPEF alone, as the timing models are written. The three files
+of a mode differ only in the register. ``views-check`` times each corner
+with its own SDC, and ``scripts/views_timing.tcl`` fails where the register
+that the SDC names is clocked more than 1 ps from the mean clock arrival of
+the corner, as ``mean_clock_arrival`` of the SDC helper gives it. In shift
+mode OpenSTA does not time the gated clocks (section 3), so the shift file
+must name the register of the func file of its corner instead. Two new bad
+cases of ``views-check-case`` time the SS func file at FF, and the FF shift
+file beside it, and fail on run 21 as below::
+
+   views timing: corner FF mode func reference u_pe.u_core.u_regfile.g_row[5].value[23]$_DFF_P_/CLK at 204.02 ps, -6.68 ps from the mean of 210.70 ps
+   views-check-case: the SS constraints at FF failed as it must
+
+One SDC for all corners was also considered. With the three corners loaded
+in one session, ``at_mean_arrival`` takes the register whose largest
+distance from the mean of any corner is least. On the router's SPEF that
+distance is 0.38 ps on run 21 (``u_mif_tx.u_flits.g_entry[0].value[37]``)
+and 0.29 ps on run 24 (``u_dir.decide_word[2][30]``), against at most
+0.04 ps for the register of each corner. Such a file would need a session
+with several corners, which the views avoid, while sign-off resolves the
+register one corner at a time. The files were therefore split by corner.
+
+9.1 Runs
+--------
+
+The views of both grades were built from copies of the routed blocks of
+release 1.2, runs 21 and 24 as the release run rebuilt them, in build
+folders of their own, and read back side by side. For the 850 MHz block::
+
+   make views views-check views-check-case LEVEL=ccpe BUILD_DIR=COPY \
+     FINAL_DIR=COPY/final VIEWS_DIR=COPY/views THREADS=2 \
+     -o COPY/final/ccpe.odb -o COPY/final/ccpe.def -o COPY/final/ccpe.v -o COPY/final/ccpe.gds
+
+The twelve router sessions took 2.3 minutes, and the read-back 30 and
+37 minutes. Every check passed and every bad case failed. The SS files name
+the same registers as before, and their slacks are unchanged. The timing
+models still agree with the flat netlist, which now takes the budgets of its
+own corner, with no port check more than 0.28 ps optimistic.
+
+9.2 Results
+-----------
+
+The func setup of the views' netlist and SPEF in OpenSTA is listed below
+in ps, with the former SDC and with the SDC of each corner, beside the
+recording sign-off runs. The offset is the named register's distance from
+the corner's mean clock arrival on the router's SPEF, without the macros as
+sign-off takes it. The bist figures equal the func figures.
+
+=======  ======  =======  =======  ========  ========  ========  ==========
+Block    Corner  Offset,  Offset,  Setup,    Setup,    Setup,    Sign-off
+                 before   after    before    after     sign-off  less after
+=======  ======  =======  =======  ========  ========  ========  ==========
+run 21   SS      -0.04    -0.04    +105.45   +105.45   +114.36   +8.91
+run 21   TT      -4.34    -0.02    +309.35   +304.33   +308.09   +3.76
+run 21   FF      -6.67    +0.04    +380.38   +373.90   +374.22   +0.32
+run 24   SS      +0.01    +0.01    +81.33    +81.33    +76.31    -5.02
+run 24   TT      +2.55    -0.02    +173.10   +176.88   +171.95   -4.93
+run 24   FF      +3.38    0.00     +217.50   +220.58   +219.00   -1.58
+=======  ======  =======  =======  ========  ========  ========  ==========
+
+The worst paths are those of sections 7.1 and 8.1, from ``mem_req_ready``
+and ``net_tx_ready`` at TT and FF, and only their launch moved. What remains
+at TT and FF is the parasitics' term of those sections with the register
+swapped first (+2.25 and -0.46 ps on run 21, -4.49 and -3.54 ps on run 24),
+and a term of 0.4 to 2.0 ps from the choice between registers near the mean.
+The helper ranks registers by the midpoint of their early and late clock,
+while setup launches the inputs at the late clock, and two registers at the
+mean can differ there. At TT on run 21 the views' register and sign-off's,
+timed on the router's SPEF, lie 0.02 and 0.62 ps before the mean but
+launch at 273.46 and 271.94 ps, which makes the 1.51 ps between +304.33
+and +305.84 ps. The 2.20 ps register term at SS in section 8.1 has the same
+cause.
+
+Hold at the ports moved with the register. The least hold at FF is listed
+below in ps, with the sign-off drivers and, for the inputs, without them.
+
+=======  =======  =======  ======================  ======================
+Block    Hold,    Hold,    Input hold without      Input hold without
+         before   after    drivers, before         drivers, after
+=======  =======  =======  ======================  ======================
+run 21   +11.0    +11.7    +1.40 (``scan_in[5]``)  +8.35 (``scan_in[5]``)
+run 24   +10.4    +9.9     +10.7 (``scan_in[2]``)  +7.05 (``scan_in[2]``)
+=======  =======  =======  ======================  ======================
+
+With the SDC of each corner, the worst hold at FF now lies on the same path
+as in sign-off, for both grades. On run 21 it was the path from
+``scan_in[5]`` to ``u_pe.u_core.mem_result_alu[22]``, counted from the early
+register, and is now the path into the scan input of
+``u_ni_tx.u_flits.g_entry[0].value[47]`` (+11.7 ps, sign-off +11.0 ps). On
+run 24 it was the path into the scan input of
+``u_ni_tx.u_flits.g_entry[3].value[11]``, and is now the path from
+``mem_rsp_data[74]`` to ``u_mif_rx.in_data[74]`` (+9.9 ps, sign-off
++9.5 ps). The worst port slack of each interface in ``doc/integration.rst``
+section 6.2 was taken again from these views.
+
+Hold was not traced term by term, and neither were the output ports. The
+register of the shift files was compared with that of the func files, not
+with the mean. The single-SDC figures come from a scratch OpenSTA
+session that loaded the three corners and the helper's
+``::clock_arrival::latencies`` without the macros. The views of the live
+build folders were not rebuilt.

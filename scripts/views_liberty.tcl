@@ -60,7 +60,7 @@ link_design ${design}_model
 # takes the late clock arrival of the reference register for setup and the
 # early one for hold, for inputs and outputs alike. The derates and the clock
 # tree are in the model already.
-set source [open [file join $views ${design}_func.sdc]]
+set source [open [file join $views ${design}_func_$corner.sdc]]
 foreach line [split [string map [list "\\\n" " "] [read $source]] "\n"] {
     if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load|set_case_analysis|set_false_path)} $line]
             || [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {

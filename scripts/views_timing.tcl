@@ -43,7 +43,7 @@ if {$loaded} {
 # With VIEW_PORTS the set_driving_cell lines are left out, as they were when
 # the timing model was written, and the slack of every port is listed for the
 # model to be compared with.
-set sdc_file [file join $views ${design}_$mode.sdc]
+set sdc_file [file join $views ${design}_${mode}_$corner.sdc]
 if {[info exists ::env(VIEW_PORTS)]} {
     set source [open $sdc_file]
     set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^set_driving_cell }]
@@ -51,6 +51,51 @@ if {[info exists ::env(VIEW_PORTS)]} {
     eval [join $lines "\n"]
 } else {
     read_sdc $sdc_file
+}
+
+# ----------------------------------------------------------------------------
+# Reference register
+# ----------------------------------------------------------------------------
+# Each corner's SDC must name a register clocked at that corner's mean
+# arrival, or the top moves every port budget by the difference. OpenSTA
+# has no database to tell it the macros, so its mean counts their clock pins
+# too, which moves it by less than the tolerance.
+set source [open $sdc_file]
+set reference ""
+regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} [read $source] -> reference
+close $source
+if {$reference eq ""} {
+    error "$sdc_file names no reference register"
+}
+
+# In shift mode OpenSTA passes no rising edge through the kit's clock gates
+# while their test enable is high, so a gated reference register has no
+# arrival here. The shift file must then name the register of the func file
+# of its corner, which is checked against the mean.
+if {$mode eq "shift"} {
+    set source [open [file join $views ${design}_func_$corner.sdc]]
+    set functional ""
+    regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} [read $source] -> functional
+    close $source
+    puts "views timing: corner $corner mode shift reference $reference, func reference $functional"
+    if {$reference ne $functional} {
+        error "the shift and func constraints at $corner name different reference registers"
+    }
+} else {
+    set reference_tolerance 1.0
+    set ::reference_pin [get_pins $reference]
+    with_output_to_variable text {report_arrival -digits 3 $::reference_pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $reference"
+    }
+    source /opt/signoff/sdc.tcl
+    set mean [mean_clock_arrival clk]
+    set offset [expr {($early + $late) / 2 - $mean}]
+    puts [format "views timing: corner %s mode %s reference %s at %.2f ps, %+.2f ps from the mean of %.2f ps" \
+        $corner $mode $reference [expr {($early + $late) / 2}] $offset $mean]
+    if {abs($offset) > $reference_tolerance} {
+        error "the reference register of $sdc_file is more than $reference_tolerance ps from the mean clock arrival at $corner"
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -79,17 +124,6 @@ proc port_slack {side args} {
 }
 
 set table [open $::env(VIEW_PORTS) w]
-set reference ""
-foreach line $lines {
-    if {[regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> reference]} {
-        break
-    }
-}
-set ::reference_pin [get_pins $reference]
-with_output_to_variable text {report_arrival -digits 3 $::reference_pin}
-if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at $reference"
-}
 puts $table "reference\t$reference\t$early\t$late"
 
 foreach port [get_ports *] {

@@ -6,7 +6,7 @@ set views  $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
 set spef   [expr {[info exists ::env(TRACE_SPEF)] ? $::env(TRACE_SPEF) : [file join $views ${design}_$corner.spef]}]
-set sdc    [expr {[info exists ::env(TRACE_SDC)] ? $::env(TRACE_SDC) : [file join $views ${design}_func.sdc]}]
+set sdc    [expr {[info exists ::env(TRACE_SDC)] ? $::env(TRACE_SDC) : [file join $views ${design}_func_$corner.sdc]}]
 set ends   [expr {[info exists ::env(TRACE_ENDPOINTS)] ? $::env(TRACE_ENDPOINTS) : {}}]
 
 # ----------------------------------------------------------------------------
