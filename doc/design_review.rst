@@ -11,8 +11,9 @@ Cloudywing-CC Design Review
 
 The specification was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings R1 to R15 come
-from the first review, S1 to S6 from a second one, and G1 to G5 from the
-review of the 1 GHz speed grade (section 1.3). Each row gives the failing
+from the first review, S1 to S6 from a second one, G1 to G5 from the
+review of the 1 GHz speed grade (section 1.3), and C1 to C5 from the review
+of the macro clock gates (section 1.4). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it.
 
@@ -118,4 +119,40 @@ G4  Serious   The grid aimed at 3% for the block alone. Scaled to   The grade ai
 G5  Minor     More M8 straps drop more via stacks, whose M6 and     Stacks counted, M6 and M7 overflow read at global     No bench test; ``runs/grid_1ghz.rst`` (via stacks, and
               M7 pads take tracks on the clock trunk's layer,       route. The M8 pitch was kept, and the new straps      M6 and M7 overflow by layer)
               with 229 edges over the reserve in run 21             added stacks only where M6 pads already stood
+==  ========  ====================================================  ====================================================  ==========================================================
+
+1.4 Review of macro clock gating
+--------------------------------
+
+The macro clock gates (``doc/spec.rst`` section 10) were reviewed before
+they were built, against the requirements, the wrappers, the macro models,
+the locked BIST monitors and the kit's macro and clock gate views. The cases
+are listed below. Where the runs turned out otherwise than the fix expected,
+the Fix column says so.
+
+==  ========  ====================================================  ====================================================  ==========================================================
+ID  Severity  Failing case                                          Fix                                                   Covered by
+==  ========  ====================================================  ====================================================  ==========================================================
+C1  Serious   A bare ICGx1 drives the 25 fF macro pin in about      The kit's strongest gate, ICGx8DC, in each wrapper,   No bench test; ``runs/gating.rst`` section 2 (pin slew,
+              194 ps with 385 ps of slew at SS, which takes the     about 50 ps to the pin. The gates of ``u_dmem0`` and  gate lead, insertion and gate enable slack of runs 25 and
+              insertion to about 596 ps and ``u_dmem1``'s output    of the packet-buffer reads open on an early enable    26 against runs 21 and 24), the clock report and the
+              setup to about -100 ps. With a buffer, the enable     without the address add. Layout put the register-     macro path report of each grade
+              still loses about 90 ps, and ``u_dmem0``'s worst      file and directory gates at the mouths of their
+              input ends near -3 ps at 1 GHz                        closed channels with a tree buffer after each. The
+                                                                    pins came out at 23 to 44 ps of slew, the gates 51
+                                                                    to 70 ps ahead, every gate enable above +120 ps
+C2  Serious   The stuck-bit hook of the macro models counts the     The hook counts its start in the bench's periods      ``bist`` (fault in ``u_pbuf5``), the sign-off fault
+              macro's clock edges, which stop in idle cycles, so                                                          ``dir_macro_stuck_bit``, and the BIST sweep of all 15
+              the ``bist`` fault run and the BIST sweep start the                                                         macros on RTL and on each grade's netlist (``make
+              fault too late and fail on the clean design (12 of                                                          test-doc``)
+              15 macros)
+C3  Minor     The plan claimed that the macro clocks stop in        The gates take ``scan_en`` on their test enable, as   Shift timing in sign-off and the scan shift simulation of
+              shift, but the gates' test enable is held at 1        the collars' gates do, and no saving in shift is      each grade's netlist
+              there                                                 claimed
+C4  Minor     Sign-off adds the macro power for IR to every         The breakdown and the floor of 26.5 and 31.0 mW are   No bench test; ``runs/gating.rst`` section 3 (power by
+              macro whatever its activity, so part of the macro     stated, and the 30% target rests on the clock pins    part, macro kind and pin, ``scripts/power_table.py``) and
+              power cannot be gated                                 alone                                                 the ``power_mw`` goal of each grade
+C5  Minor     The macro path report reads only the macro's own      Each gate's enable pin joins its macro's row, and     ``make macro-report`` and ``macro-report-case`` (a late
+              pins, which are timed against the gated clock, and    the four-state check gets a probe in every gate       gate enable must fail alone), ``make xcheck-case`` (an
+              the four-state check watches the ports only                                                                 unreset gate enable must fail on its probe)
 ==  ========  ====================================================  ====================================================  ==========================================================

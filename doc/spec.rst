@@ -231,7 +231,7 @@ pin settings are given in ``doc/interface.rst`` section 3.3.
 and reaches every unit through a pipelined tree of fixed depth. The functional
 reset is the registered ``rst_n`` or the registered ``bist_mode``. Clock gates
 are ASAP7 ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on their
-test enable.
+test enable. The macro clock gates stand in the SRAM wrappers (section 10).
 
 A reset of this block alone takes both links down. Both sides drop any partial
 packet, zero their credit counts for the other side, and return their full
@@ -317,7 +317,8 @@ The clock enters at the west end. A trunk on M6, the highest horizontal signal
 layer, at double width and spacing, runs along the middle of the strip to its
 centre and branches east and west. No leaf then lies more than about 275 um
 from the branch point, and the clock path to the east end is about 500 um.
-Macro clock pins hang on the register tree. The targets at SS are 40 ps of skew
+Macro clock pins hang on the register tree behind their gates (section 10),
+whose clock pins the tree takes early by the gate's lead. The targets at SS are 40 ps of skew
 and 450 ps of insertion delay, and port registers must arrive within 58.8 ps
 (5% of the period) of the mean arrival.
 
@@ -665,3 +666,117 @@ global routes. Each leaf of the routed tree with a sink more than 17 ps before
 the mean arrival then gets a copy of its driver as a delay stage
 (``flow/clock_balance.tcl``), which took the skew of run 23's routed block
 from 42.6 to 34.8 ps (``runs/grade_1ghz.rst`` section 3).
+
+10 Macro Clock Gating
+=====================
+
+10.1 Gates
+----------
+
+The kit's macro views charge 1.345 pJ on each rise and each fall of a macro
+clock pin, whatever the enables, so every clock pin costs 2.69 pJ a cycle
+whether its port is used or not. Each of the 23 macro clock pins therefore
+has its own clock gate in its wrapper, in the same RTL for both grades. The
+gates are listed below.
+
+==================  =====================  ==============  ====================================================
+Wrapper             Gate                   Pin             Functional enable
+==================  =====================  ==============  ====================================================
+``sram_2048x39``    ``u_macro_gate``       ``clk``         ``clock_enable``: ``imem_ce`` (``u_imem``),
+                                                           the early enable of bank 0 (``u_dmem0``), or
+                                                           ``dmem_ce[1]`` (``u_dmem1``)
+``sram_256x64``     ``u_macro_gate``       ``clk``         ``clock_enable``: the way's ``dir_mac_ce``
+``sram_128x64``     ``u_read_gate``        ``rclk``        ``read_clock_enable``: the early read enable
+``sram_128x64``     ``u_write_gate``       ``wclk``        ``write_clock_enable``: the port's ``pb_wen``
+==================  =====================  ==============  ====================================================
+
+Each gate is an ``ICGx8DC_ASAP7_75t_R``, the strongest of the kit, because
+an ``ICGx1_ASAP7_75t_R`` drives the 25 fF pin in about 195 ps with 385 ps
+of slew at SS, and the ICGx8DC in about 50 ps with 53 ps. The gate's enable
+is the functional enable ORed with the collar's ownership register (``own``,
+``bist_mode`` delayed by one cycle), so the macro clocks run through a whole
+BIST run and one cycle after it, when the BIST monitors report. The test
+enable is ``scan_en``, as on the collars' own gates, so every gate is open
+in ``shift`` and no saving is claimed there. Each wrapper keeps its macro as
+``u_macro`` and keeps every port, with one input added for each gate's
+enable. An assertion in the wrapper flags any cycle in which a macro is
+enabled with its gate closed.
+
+The gates of ``u_dmem0`` and of the engine's packet-buffer reads open on an
+earlier enable, a live load or store in EX (a load alone for the packet
+buffer) whose base register lies within one offset of the region. Bits
+31 to 13 of the base register must be one of three values, the region's
+block or either neighbour (``0x07FFF`` to ``0x08001`` for bank 0 and
+``0x0FFFF`` to ``0x10001`` for the packet buffer). An offset has 12 bits, so
+every address in the region comes from such a base, and the enable covers
+every cycle in which the macro's own enable is set. It needs no address add
+and no kill from the data-memory syndrome. The read gate of each packet-buffer
+macro also opens on any transmit or memory-send read request for its pair,
+ahead of the grant.
+
+10.2 Power
+----------
+
+The macro power of release 1.2 divides as listed below, from the sign-off
+power of run 21 and run 24 on the workload at TT.
+
+=================================================  ========  ========
+Part of the macro power                            850 MHz   1 GHz
+=================================================  ========  ========
+Clock pins, 23 x 2.69 pJ a cycle                   52.6 mW   61.9 mW
+Leakage, 0.129 mW a macro                          1.9 mW    1.9 mW
+Macro power for IR, added to each instance         24.6 mW   29.0 mW
+Address, data and enable pins                      <0.1 mW   <0.1 mW
+=================================================  ========  ========
+
+Only the clock pins can be gated, so the macros cannot fall below 26.5 mW at
+850 MHz or 31.0 mW at 1 GHz. At a mean pin duty d on the workload the block
+saves 52.6 x (1 - d) mW at 850 MHz, and the target of 30% below release 1.2
+(61.9 and 72.6 mW) needs d below about 0.5. The workload's duties are in
+section 10.4. The saving depends on the duty of whatever workload the top
+runs, which the instruction memory dominates, since it fetches in about 89%
+of the workload's cycles.
+
+10.3 Timing
+-----------
+
+A gated port's enable now ends at the gate's enable pin. The gate, and on a
+long wire a tree buffer after it, lead the macro pin by 51 to 70 ps at SS,
+and the gate's setup at SS is about 55 to 58 ps against the macro's 50 ps.
+The tree builder takes each gate's clock pin early by that lead, so the
+macro pins stay near the mean arrival of the registers. An enable cone then
+has about 60 to 80 ps less than the macro's own enable pin, which is why the
+gates of ``u_dmem0`` and of the packet-buffer reads start from the early
+enable of section 10.1. Their macros' worst inputs held +87.0 ps
+(``u_dmem0``) and +110.5 ps (``u_pbuf5``) in run 24's macro path report.
+Address and data pins keep their setup to the macro pin, and hold at the
+macro inputs is taken against the gated clock.
+
+The clock pins of the register files and directory ways lie at the north
+end of channels under 14 um wide, which are closed to cells. Layout places
+their gates at the channel's mouth, up to 45 um from the pin, with a tree
+buffer on the wire. Skew and insertion targets stay at 40 and 450 ps at SS,
+with the port registers within 5% of the period of the mean.
+
+10.4 Duty
+---------
+
+The duty of each pin is the share of the workload's cycles in which it
+rises, taken from sign-off's activity of the routed netlist. The figures
+of the 850 MHz block are listed below; the grade's are the same to 0.001.
+
+==============================  ============  ===============  =============
+Pins                            Gate enable   Port enable      Duty
+==============================  ============  ===============  =============
+``u_imem``                      0.894         0.894            0.894
+``u_dmem0``                     0.076         0.076            0.076
+``u_dmem1``                     0.000         0.000            0.000
+``u_dir0`` to ``u_dir3``        0.024         0.024            0.024
+``u_pbuf*`` read clocks         0.042-0.048   0.005-0.018      0.042-0.048
+``u_pbuf*`` write clocks        0.009-0.021   0.009-0.021      0.009-0.021
+Mean of 23 pins                                                0.066
+==============================  ============  ===============  =============
+
+The early read enables of the packet buffer cost about 0.27 of one pin's
+duty in all, 0.6 mW at 850 MHz. The early enable of bank 0 costs two cycles
+of the workload.
