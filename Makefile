@@ -203,7 +203,7 @@ signoff-level: require-signoff
 MACRO_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FINAL_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) \
                MACRO_STAGE=ccpe MACRO_PARASITICS=extracted
 
-.PHONY: checks macro-report macro-report-case hold-pads hold-pads-case xcheck-case
+.PHONY: checks macro-report macro-report-case hold-pads hold-pads-case xcheck-case unit-test
 checks: $(FINAL_GDS)
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LAYOUT_DIR)/scan_chains.txt --out $(BUILD_DIR)/scan_shift
 	XCHECK_DIR=$(BUILD_DIR)/xcheck bash scripts/xcheck.sh $(FINAL_NETLIST)
@@ -334,6 +334,13 @@ xcheck-case:
 	grep -E '^xcheck: (func|bist) cycle [0-9]+ net_link_up = x' $(XCHECK_CASE_DIR)/link.log \
 	  || { echo "xcheck-case: the unreset link flop did not fail on net_link_up"; exit 1; }
 	echo "xcheck-case: the unreset link flop failed on its port as it must"
+
+# Receive events of ni_rx in a unit testbench, on the RTL and on a copy whose
+# last-flit event term is stuck at one, which must fail
+UNIT_DIR ?= build/unit
+
+unit-test:
+	UNIT_DIR=$(UNIT_DIR) THREADS=2 bash scripts/unit_test.sh
 
 # ----------------------------------------------------------------------------
 # Test results of a routed block

@@ -30,6 +30,10 @@ signoff run signoff/ccpe.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci-function >"$logs/function.log" 2>&1 &
 function_job=$!
 
+# Unit test of the receive events, RTL and bad case, in seconds
+THREADS=2 bash scripts/unit_test.sh >"$logs/unit_test.log" 2>&1
+record "unit test" $? "$logs/unit_test.log"
+
 # Each grade's flow through placement, floorplan check and equivalence, and
 # the constraints and taps on its placed layout
 level_flow() {
