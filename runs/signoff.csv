@@ -6,18 +6,18 @@ ccpe,bench_dir_decision_cycles,7
 ccpe,bench_load_use_distance,2
 ccpe,bench_rx_cycles_per_flit,1
 ccpe,bench_tx_cycles_per_flit,1
-ccpe,cell_area_um2,8054.72
+ccpe,cell_area_um2,7954.96
 ccpe,core_area_um2,42106.5
 ccpe,die_area_um2,42106.5
 ccpe,excepted_endpoints,32
 ccpe,exceptions,11
-ccpe,hold_slack_ns,0.011004
+ccpe,hold_slack_ns,0.01031
 ccpe,period_ns,1.176
-ccpe,power_mw,88.4236
-ccpe,setup_slack_ns,0.114363
-ccpe,synth_cells,39801
-ccpe,timed_endpoints,71624
-ccpe,wire_length_um,670295
+ccpe,power_mw,38.9453
+ccpe,setup_slack_ns,0.144168
+ccpe,synth_cells,39218
+ccpe,timed_endpoints,71693
+ccpe,wire_length_um,666499
 ccpe_1ghz,bench_bist_cycles,20489
 ccpe_1ghz,bench_cycles,13041
 ccpe_1ghz,bench_dir_cycles_per_lookup,2
@@ -25,15 +25,15 @@ ccpe_1ghz,bench_dir_decision_cycles,7
 ccpe_1ghz,bench_load_use_distance,2
 ccpe_1ghz,bench_rx_cycles_per_flit,1
 ccpe_1ghz,bench_tx_cycles_per_flit,1
-ccpe_1ghz,cell_area_um2,8113.54
+ccpe_1ghz,cell_area_um2,8036.63
 ccpe_1ghz,core_area_um2,42106.5
 ccpe_1ghz,die_area_um2,42106.5
 ccpe_1ghz,excepted_endpoints,32
 ccpe_1ghz,exceptions,11
-ccpe_1ghz,hold_slack_ns,0.009479
+ccpe_1ghz,hold_slack_ns,0.006458
 ccpe_1ghz,period_ns,1
-ccpe_1ghz,power_mw,103.771
-ccpe_1ghz,setup_slack_ns,0.076306
-ccpe_1ghz,synth_cells,39859
-ccpe_1ghz,timed_endpoints,71624
-ccpe_1ghz,wire_length_um,687077
+ccpe_1ghz,power_mw,45.715
+ccpe_1ghz,setup_slack_ns,0.08456
+ccpe_1ghz,synth_cells,39642
+ccpe_1ghz,timed_endpoints,71693
+ccpe_1ghz,wire_length_um,668750
