@@ -42,6 +42,10 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 22    1 GHz grade on the 850 MHz flow              final          +80.5      0         +11.9      262 edges       0      23,479
 23    Grade: tree from BUFx6f, repaired, straps    final          +77.7      0         +10.6      68 edges        0      23,398
 24    Grade: delay stages on early leaves          final          +80.8      0         +10.4      68 edges        0      23,398
+25    Macro clock gates (release 1.3)              final          +123.0     0         +10.3      167 edges       0      23,244
+26    Grade: macro clock gates                     final          +81.7      0         +10.5      not kept        -      not kept
+28    Grade: scan order after tree repair on GR    final          +84.3      0         +10.1      not kept        -      not kept
+29    Grade: delay stages 12 ps early, reordered   final          +83.2      0         +10.0      51 edges        0      23,326
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
 
 The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
@@ -49,7 +53,8 @@ The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
 ``detail_route_pin_edges.rst`` (runs 3 to 8), ``neck_density.rst`` (runs 8
 to 13), ``signoff_timing_layout.rst`` (runs 4, 8 and 13),
 ``signoff_repairs.rst`` (run 14), ``route_closure.rst`` (runs 15 and
-16) ``hold_pads.rst`` (runs 16 to 21) and ``grade_1ghz.rst`` (runs 22 to 24).
+16) ``hold_pads.rst`` (runs 16 to 21), ``grade_1ghz.rst`` (runs 22 to 24) and
+``gating.rst`` (runs 25 to 29).
 Runs 22 to 24 are the 1 GHz grade, timed at 1,000 ps on its own synthesized
 netlist, and runs 23 and 24 carry its power grid (``grid_1ghz.rst``). Run 6 is
 given at the global route stage, because its final stage was later rebuilt on
@@ -59,3 +64,8 @@ ones do. Runs 9 and 10 used the netlist with 32 transaction entries, and
 runs 11 to 21 the one with 16, which has 770 fewer clock sinks. Runs 12 to
 21 have the outline frozen at 458.68 x 91.80 um. Run 12 gives the slack of
 its global route, because it was stopped in detailed routing.
+Runs 25 to 29 carry the macro clock gates of release 1.3
+(``gating.rst``). Run 27 rebuilt run 25 after a flow change that left the
+850 MHz block byte for byte the same, and is not listed. The overflow, DRC
+count and area of runs 26 and 28 were not kept, because later runs rebuilt
+their folders first.
