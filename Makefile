@@ -349,8 +349,8 @@ unit-test:
 # layout/ folders), for each grade, filled into doc/test.rst. The macro
 # report runs with the routed files marked old (-o), so that no layout stage
 # is remade. The defaults name the closing runs of the two grades.
-TEST_RUN_ccpe      ?= run 21
-TEST_RUN_ccpe_1ghz ?= run 24
+TEST_RUN_ccpe      ?= run 25
+TEST_RUN_ccpe_1ghz ?= run 29
 TEST_BLOCK     ?= $(BUILD_DIR)
 TEST_RUN       ?= $(TEST_RUN_$(LEVEL))
 TEST_DIR       ?= build/t-$(LEVEL)
@@ -534,7 +534,7 @@ $(VIEW_CHECK)/liberty_%.log: $(VIEW_CHECK)/ports_%.tsv scripts/views_liberty.tcl
 
 # The pin tables of doc/integration.rst are written from the routed DEF, and
 # the script fails where the placed order departs from the pin order file.
-VIEW_RUN_NAME  ?= run 21
+VIEW_RUN_NAME  ?= run 25
 VIEW_PINS       = $(VIEW_PYTHON) scripts/views_pins.py --def $(FINAL_DEF) --run "$(VIEW_RUN_NAME)"
 
 .PHONY: views-pins
