@@ -18,13 +18,13 @@ block, and M8 and M9 carry its supply grid. The router draws no signal wire on
 M1 and reaches the cells' pins through V1. A speed grade at 1 GHz with the
 same outline and pins is described in section 10.
 
-Every figure below comes from routed layout run 21 of release 1.1
-(``runs/table.rst`` and ``runs/hold_pads.rst``), the full sign-off run that
+Every figure below comes from routed layout run 25 of release 1.3
+(``runs/table.rst`` and ``runs/gating.rst``), the full sign-off run that
 recorded ``runs/signoff.csv`` on it, the project's checks and its hand-off
-views, which were read back as recorded in ``runs/views.rst`` section 7. The
-block is signed off: ``make signoff`` with the release bars, from a clean
-checkout of commit ``3e8adb9``, rebuilt run 21 byte for byte and ended with
-SIGNOFF PASS (``runs/signoff_release.rst``).
+views, which were read back as recorded in ``runs/views.rst`` section 10.
+The block is signed off: ``make signoff`` with the release bars, from a
+clean checkout of commit ``fbedaf4``, rebuilt run 25 byte for byte and ended
+with SIGNOFF PASS (``runs/signoff_release.rst`` section 6).
 The macros have typical timing views only, so every timing figure through a
 macro is an estimate.
 
@@ -78,7 +78,7 @@ The setup and hold checks of the timing models include the block's
 on-chip variation derates, but their clock-to-output arcs do not. The top
 must therefore derate the block's cell as it derates its own cells (0.95
 early and 1.05 late) and time it with a propagated clock. So set up, the
-models of run 21 gave every port's slack within 0.28 ps of the flat netlist
+models of run 25 gave every port's slack within 0.18 ps of the flat netlist
 or pessimistic (``runs/views.rst``).
 
 3 Outline and Layers
@@ -111,14 +111,14 @@ positions and widths.
 The pin order follows ``flow/pin_order.cfg``, which holds the router's order
 on the north edge (``doc/interface.rst`` section 2.2). Bus bits run from bit
 0 at the west or south end. The tables below were written by
-``scripts/views_pins.py`` from the DEF of run 21, which also fails when the
+``scripts/views_pins.py`` from the DEF of run 25, which also fails when the
 placed order departs from the pin order file (``make views-pins``). They give
 each port's place in the order along its edge, its pin count and layer, and
 the centres of its first and last pin.
 
 .. pin tables from scripts/views_pins.py
 
-The 272 north pins of run 21 are listed below in placed order from west to
+The 272 north pins of run 25 are listed below in placed order from west to
 east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
 
 =====  ======================  ====  =====  ==================
@@ -138,7 +138,7 @@ Order  Port                    Pins  Layer  Centre (um)
 12     ``net_tx_credit[0:2]``  3     M5     289.212 to 289.836
 =====  ======================  ====  =====  ==================
 
-The 262 south pins of run 21 are listed below in placed order from west to
+The 262 south pins of run 25 are listed below in placed order from west to
 east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
 
 =====  =======================  ====  =====  ==================
@@ -154,7 +154,7 @@ Order  Port                     Pins  Layer  Centre (um)
 8      ``mem_peer_up``          1     M5     458.508
 =====  =======================  ====  =====  ==================
 
-The 39 west pins of run 21 are listed below in placed order from south to
+The 39 west pins of run 25 are listed below in placed order from south to
 north, with the y of each pin centre. Every pin shape is 0.070 x 0.032 um.
 
 =====  ==================  ====  =====  ================
@@ -206,37 +206,38 @@ straps, and the turned macros through stacked vias from M8.
 ---------
 
 ``clk`` enters on M6 at the middle of the west edge and drives 10,935
-register clock pins and the 23 clock pins of the macros through one tree
-(``runs/r14_clock_tree.rst``). Every net of the tree above the registers is
+register clock pins and the 23 clock gates of the macros through one tree
+(``runs/r14_clock_tree.rst``), and each gate drives one macro clock pin
+(``doc/spec.rst`` section 10). Every net of the tree above the registers is
 routed with the tree's non-default rule of double spacing
 (``runs/route_closure.rst``). The timing models give the insertion delay
 from ``clk`` as an early and a late clock tree path, listed below for an
-edge of zero transition. At SS they lie 2.9 and 1.6 ps above the early and
-late clock arrival of the register that the port budgets count from (294.4
-and 345.7 ps).
+edge of zero transition. At SS they lie 0.5 and 2.3 ps above the early and
+late clock arrival of the register that the port budgets count from (289.7
+and 337.4 ps).
 
 ======  ==========  =========  ===============
-Corner  Early (ps)  Late (ps)  Source, run 21
+Corner  Early (ps)  Late (ps)  Source, run 25
 ======  ==========  =========  ===============
-SS      297.3       347.3      ``ccpe_SS.lib``
-TT      228.6       269.3      ``ccpe_TT.lib``
-FF      189.4       225.2      ``ccpe_FF.lib``
+SS      290.2       339.7      ``ccpe_SS.lib``
+TT      225.8       260.5      ``ccpe_TT.lib``
+FF      187.5       215.5      ``ccpe_FF.lib``
 ======  ==========  =========  ===============
 
-The clock figures of run 21 are listed below against the specification's
+The clock figures of run 25 are listed below against the specification's
 limits. They count the sign-off driver on ``clk``.
 
 ==============================  ===============  ============  ==============
 Figure at SS                    Sign-off         Clock report  Specification
 ==============================  ===============  ============  ==============
-Skew                            35.1 ps          33.9 ps       at most 40 ps
-Insertion delay                 335.6 ps (mean)  348.6 ps      at most 450 ps
-Port registers around the mean  14.9 ps          13.3 ps       within 58.8 ps
+Skew                            29.9 ps          34.3 ps       at most 40 ps
+Insertion delay                 329.9 ps (mean)  341.7 ps      at most 450 ps
+Port registers around the mean  11.7 ps          12.4 ps       within 58.8 ps
 ==============================  ===============  ============  ==============
 
 The sign-off gives the insertion delay as the mean clock arrival at the port
 registers, and the clock report as that of the latest sink. The sign-off put
-the port registers within 14.1 ps of the mean arrival at TT and 14.5 ps at
+the port registers within 9.2 ps of the mean arrival at TT and 10.2 ps at
 FF.
 
 6.2 Port budgets
@@ -264,44 +265,42 @@ pins under case analysis in each mode are those of ``doc/interface.rst``
 section 3.3. In ``func`` and ``bist`` the setup of the ``scan_in`` paths is
 not checked, because shift mode times them.
 
-The registers that the SDC files of run 21 name at each corner (section 2)
+The registers that the SDC files of run 25 name at each corner (section 2)
 are listed below, with their clock arrival for an edge of zero transition
 at ``clk``.
 
-======  ==============================================  ==============
-Corner  Register                                        Clock (ps)
-======  ==============================================  ==============
-SS      ``u_pe.u_core.u_regfile.g_row[5].value[23]``    294.4 to 345.7
-TT      ``u_pbuf5.check_expect[1]``                     228.1 to 266.6
-FF      ``u_ni_tx.net_tx_flit[116]``                    192.0 to 220.8
-======  ==============================================  ==============
+======  ==================================================  ==============
+Corner  Register                                            Clock (ps)
+======  ==================================================  ==============
+SS      ``u_regs.u_pool.free[123]``                         289.7 to 337.4
+TT      ``u_regs.g_txq[2].u_queue.g_entry[2].value[12]``    222.3 to 260.4
+FF      ``u_regs.g_txq[0].u_queue.g_entry[1].value[5]``     185.4 to 216.3
+======  ==================================================  ==============
 
 The worst port slack of each interface in func mode is listed below in ps.
-It was measured on the hand-off netlist and SPEF of run 21 without port
+It was measured on the hand-off netlist and SPEF of run 25 without port
 drivers, as the timing models see the ports, each corner with its own SDC
-(``runs/views.rst`` section 9).
+(``runs/views.rst`` section 10).
 
 ==========  =========  ===========  =============================
 Interface   Direction  Setup at SS  Hold at FF
 ==========  =========  ===========  =============================
-Router      in         +202.6       +16.1 (``net_rx_flit[57]``)
-Router      out        +245.2       +62.1
-Memory      in         +157.3       +22.8
-Memory      out        +408.3       +64.0
-West end    in         +243.2       +8.4 (``scan_in[5]``)
-West end    out        +267.8       +91.0
+Router      in         +177.6       +16.7 (``net_rx_flit[41]``)
+Router      out        +252.0       +65.4
+Memory      in         +200.9       +14.5 (``mem_req_ready``)
+Memory      out        +448.8       +55.1
+West end    in         +262.1       +13.3 (``scan_in[2]``)
+West end    out        +245.0       +92.6
 ==========  =========  ===========  =============================
 
 The least hold slack of the block lies inside it, at the scan input of
-``u_ni_tx.u_flits.g_entry[0].value[47]`` with +11.0 ps at FF in the
-sign-off. At the ports the least hold with a fast edge and no delay outside
-the block is +8.4 ps at ``scan_in[5]``, and +16.1 ps on the router link.
-Views that counted the FF budgets from the SS register, 6.7 ps before the
-FF mean, read +1.4 ps at ``scan_in[5]``. A top path of no delay therefore
-holds at every input, as long as the top's clock arrives at the mean
-arrival that the budgets assume, but with little to spare on ``scan_in``.
-A top should drive the scan inputs from a register through at least one
-buffer, as the sign-off drives every input through a
+``u_cfg.value[3]`` with +10.3 ps at FF in the sign-off. At the ports the
+least hold with a fast edge and no delay outside the block is +13.3 ps at
+``scan_in[2]``, and +14.5 ps on the memory link. A top path of no delay
+therefore holds at every input, as long as the top's clock arrives at the
+mean arrival that the budgets assume. The 1 GHz grade has less to spare
+there (section 10.4). A top should drive the scan inputs from a register
+through at least one buffer, as the sign-off drives every input through a
 ``BUFx4_ASAP7_75t_R``.
 
 7 Power
@@ -313,18 +312,29 @@ listed below.
 ===================================  ============================================  ==========
 Figure                               Value                                         Run
 ===================================  ============================================  ==========
-Power on the workload, typical       88.4 mW, of which 79.2 mW in the macros       run 21
+Power on the workload, typical       38.9 mW, of which 30.1 mW in the macros       run 25
+Macro clock pins on the workload     3.5 mW, at a mean duty of 0.066 on 23 pins    run 25
 Macro power for the IR analysis      3.0 mW per 2048x39, 1.5 per 256x64,           all
                                      1.2 per 128x64, 24.6 mW for the 15
-Power fed to the IR analysis         88.4 mW                                       run 21
-Static IR drop at 0.7 V              2.65% on VDD, 2.69% on VSS (18.9 mV)          run 21
+Power fed to the IR analysis         38.9 mW                                       run 25
+Static IR drop at 0.7 V              0.67% on VDD, 0.68% on VSS (4.8 mV)           run 25
 ===================================  ============================================  ==========
 
-The power was measured by the sign-off run on the bench's workload
-run at the typical corner, and the macros' share rests on their typical
-Liberty, so it is an estimate. The drop was analysed with the supply fed at
-every M9 strap of the block. The drop of the top's grid down to those straps
-adds to it, and only 0.31% remains below the specification's 3% on VSS.
+Each macro clock pin is gated in the block, so a macro draws its clock
+energy (2.69 pJ a rising edge at TT) only in the cycles in which it is used
+(``doc/spec.rst`` section 10). The figures above therefore hold for the
+bench's workload alone, in which the instruction memory fetches in 89% of
+the cycles and every other pin rises in under 8% of them. The saving
+against the free-running clocks of release 1.2 (88.4 mW) depends on the
+duty of the top's own traffic. Each pin adds 2.3 mW at 850 MHz when it
+rises in every cycle, so a top whose traffic kept every macro busy in
+every cycle would draw up to 49.5 mW more than the figure above, which is
+release 1.2's figure.
+The power was measured by the sign-off run on the bench's workload run at
+the typical corner, and the macros' share rests on their typical Liberty, so
+it is an estimate. The drop was analysed with the supply fed at every M9
+strap of the block. The drop of the top's grid down to those straps adds to
+it.
 
 8 Bring-up
 ==========
@@ -355,7 +365,7 @@ The run starts in the first cycle after ``rst_n`` is high with ``bist_mode``
 high, and clears the 15 pass flags. ``bist_done`` rises when all three
 controllers have finished and stays high while ``bist_mode`` is high, and
 ``bist_fail`` is high with it when any macro failed. A full run took 20,489
-cycles on the bench and on the routed netlist of run 21, against the
+cycles on the bench and on the routed netlist of run 25, against the
 specification's 45,000 (``doc/test.rst``). The flags survive the fall of
 ``bist_mode`` and a later reset, and are read in functional mode through
 ``CFG_RD`` of ``BIST_PASS`` (``0x0000_0018``), bits 14:0 in the order
@@ -367,8 +377,8 @@ specification's 45,000 (``doc/test.rst``). The flags survive the fall of
 
 Scan shift needs ``test_mode`` and ``scan_en`` high and ``bist_mode`` low, at
 up to 100 MHz. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` and
-hold 683 or 684 flops each in run 21, each in its own stretch of the strip,
-and were shifted through in simulation on the routed netlist of run 21. The
+hold 683 or 684 flops each in run 25, each in its own stretch of the strip,
+and were shifted through in simulation on the routed netlist of run 25. The
 macros are disabled in ``test_mode``, and each collar passes its registered
 write data to its read data. The chain order is written by the layout flow to
 ``layout/scan_chains.txt`` beside the routed block, and
@@ -377,16 +387,17 @@ write data to its read data. The chain order is written by the layout flow to
 9 Known Limits and Open Items
 =============================
 
-The limits of the block and the items still open on run 21 are listed below.
+The limits of the block and the items still open on run 25 are listed below.
 
 ==============================================  ===========================================================
 Item                                            State
 ==============================================  ===========================================================
-Sign-off                                        SIGNOFF PASS under the release bars, clean checkout of ``3e8adb9``
-Recording sign-off run on run 21                Every check passed, no pending list
+Sign-off                                        SIGNOFF PASS under the release bars, clean checkout of ``fbedaf4``
+Recording sign-off run on run 25                Every check passed, no pending list
 DRC                                             0 markers beyond the stock rules in the draw of 92 of 460 windows
 Router markers                                  0 in the flow and in sign-off
-Hold slack at FF                                +11.0 ps with the sign-off drivers, +8.4 ps at ``scan_in[5]`` without
+Hold slack at FF                                +10.3 ps with the sign-off drivers, +13.3 ps at ``scan_in[2]`` without
+Power                                           On the bench's workload, so it depends on the top's macro duty
 Macro timing views                              Typical only and derated 10%, so macro paths are estimates
 Transaction entries                             16 in this build (``TXN_ENTRIES``)
 Shift mode in OpenSTA                           Gated registers untimed with the kit's clock gate model
@@ -457,27 +468,29 @@ holds the worse rail to 2.64%.
 10.4 Measured figures
 ---------------------
 
-The grade's measured figures are listed below from run 24, the closing run
-of the grade, and its recording sign-off run, beside the 850 MHz block's run
-21 of section 7.
+The grade's measured figures are listed below from run 29, the closing run
+of the grade in release 1.3, and its recording sign-off run, beside the
+850 MHz block's run 25 of section 7.
 
 ==============================  ======================  ======================
-Figure                          ``ccpe_1ghz``, run 24   ``ccpe``, run 21
+Figure                          ``ccpe_1ghz``, run 29   ``ccpe``, run 25
 ==============================  ======================  ======================
-Power on the workload, TT       103.77 mW               88.42 mW
-Of it in the macros             92.86 mW                79.17 mW
-Static IR drop on VDD           1.83% (12.8 mV)         2.65% (18.6 mV)
-Static IR drop on VSS           1.83% (12.8 mV)         2.69% (18.9 mV)
-Setup at SS, func and bist      +76.3 ps                +114.4 ps
-Hold at FF                      +9.5 ps                 +11.0 ps
-Skew at SS                      34.8 ps                 33.9 ps
-Insertion delay at SS           406.1 ps                348.6 ps
-Port registers around the mean  17.4 ps                 13.3 ps
+Power on the workload, TT       45.71 mW                38.95 mW
+Of it in the macros             35.11 mW                30.05 mW
+Static IR drop on VDD           0.46% (3.2 mV)          0.67% (4.7 mV)
+Static IR drop on VSS           0.46% (3.2 mV)          0.68% (4.8 mV)
+Setup at SS, func and bist      +84.6 ps                +144.2 ps
+Hold at FF                      +6.5 ps                 +10.3 ps
+Skew at SS                      38.6 ps                 34.3 ps
+Insertion delay at SS           373.9 ps                341.7 ps
+Port registers around the mean  13.5 ps                 12.4 ps
 ==============================  ======================  ======================
 
 The workload ran at 1,000 ps at the typical corner, and the macros' share of
 the power rests on their typical Liberty, so power and drop are estimates.
-The grade's power is 17.4% above the 850 MHz block's. Skew, insertion delay
-and the port register window come from the project's clock report at SS
-(``runs/grade_1ghz.rst`` section 4). The grid was chosen in grid runs A to C
-(``runs/grid_1ghz.rst``).
+As at 850 MHz, the macro clock pins draw power only in the cycles in which
+their macros are used, so the grade's power depends on the top's workload
+duty (section 7). Each pin that rises in every cycle adds 2.69 mW at 1 GHz.
+Skew, insertion delay and the port register window come from the project's
+clock report at SS (``runs/gating.rst`` section 5). The grid was chosen in
+grid runs A to C (``runs/grid_1ghz.rst``).

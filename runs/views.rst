@@ -558,3 +558,62 @@ with the mean. The single-SDC figures come from a scratch OpenSTA
 session that loaded the three corners and the helper's
 ``::clock_arrival::latencies`` without the macros. The views of the live
 build folders were not rebuilt.
+
+10 Views of Release 1.3
+=======================
+
+The views of both grades were built from the routed blocks of runs 25 and
+29, which the release run rebuilt byte for byte, in build folders of their
+own, and read back side by side, each with the SDC of its own corner::
+
+   make views views-check views-check-case LEVEL=ccpe BUILD_DIR=COPY \
+     FINAL_DIR=COPY/final VIEWS_DIR=COPY/views THREADS=2 \
+     -o COPY/final/ccpe.odb -o COPY/final/ccpe.def -o COPY/final/ccpe.v -o COPY/final/ccpe.gds
+
+The same command with ``LEVEL=ccpe_1ghz`` built the grade's. Both took
+about 37 minutes beside the release run. Every check passed and every bad
+case failed, the two reference cases of section 9 included. The register
+that each corner's SDC names lies within 0.03 ps of that corner's mean
+clock arrival on both grades. The timing models agree with the flat netlist
+at every port to 0.18 ps (850 MHz, TT hold at ``scan_in[9]``) and 0.24 ps
+(grade, SS hold at ``scan_in[12]``), or are pessimistic. ``make
+lef-compare`` found the grade's abstract equal to the 850 MHz block's
+outside the outline (575 pins, 69 supply shapes), and the pin tables that
+``make views-pins`` wrote from run 25 equal those of run 21 apart from the
+run's name.
+
+The func figures of the views' netlist and SPEF in OpenSTA are listed below
+in ps beside the recording sign-off runs. The bist figures equal the func
+figures.
+
+=======  ======  ========  ========  ========  ========
+Block    Corner  Setup,    Setup,    Hold,     Hold,
+                 views     sign-off  views     sign-off
+=======  ======  ========  ========  ========  ========
+run 25   SS      +130.1    +144.2    +32.8     +32.0
+run 25   TT      +294.9    +296.4    +21.0     +20.6
+run 25   FF      +367.6    +367.6    +10.2     +10.3
+run 29   SS      +83.1     +84.6     +28.0     +27.2
+run 29   TT      +191.3    +190.7    +17.7     +17.2
+run 29   FF      +235.8    +236.9    +9.0      +6.5
+=======  ======  ========  ========  ========  ========
+
+The views read the 850 MHz block's SS setup 14.1 ps below sign-off, where
+run 21 read 8.9 ps below it, and the grade's FF hold 2.5 ps above it. Neither
+difference was traced. Section 7.1 traced the earlier ones to the router's
+extraction in the views' SPEF, which has more capacitance than sign-off's.
+
+The least input hold at FF with a fast edge, no delay outside the block and
+no driver is listed below, from the views' port tables.
+
+=======  ==========================  ==========================
+Block    Least input hold at FF      Least on the router link
+=======  ==========================  ==========================
+run 25   +13.3 ps (``scan_in[2]``)   +16.7 ps (``net_rx_flit[41]``)
+run 29   +1.6 ps (``scan_in[4]``)    +2.4 ps (``net_rx_flit[42]``)
+=======  ==========================  ==========================
+
+Both grades hold at every input without a driver, as release 1.3 asks, but
+the grade's margin is under 3 ps at ``scan_in`` and on the router link. Its
+sign-off, which drives each input through a ``BUFx4_ASAP7_75t_R``, holds
+there. Output ports were not compared with sign-off port by port.

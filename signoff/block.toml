@@ -40,10 +40,17 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 # ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
-# Survivor 97 (rtl/pbuf_arbiter.sv:98, ms_use of macro 7 stuck at one) is
-# equivalent. It only adds read enables to u_pbuf7, and every reader of that
-# macro (engine load, transmit read, memory-send read) takes its output only
-# in the cycle after a read of its own, whose address the mutant leaves alone.
+# Survivor 97 (rtl/pbuf_arbiter.sv:100, the pair compare of ms_use for macro
+# 7 stuck at one) is equivalent, and sign-off proves it. It only adds read
+# enables to u_pbuf7, and every reader of that macro (engine load, transmit
+# read, memory-send read) takes its output only in the cycle after a read of
+# its own, whose address the mutant leaves alone.
+#
+# Survivor 104 (rtl/ni_rx.sv:213, the valid, packet and drop terms of the
+# last data flit's event stuck at one) is not equivalent. It raises extra
+# events while the last flit of a data packet waits, for dropped packets and
+# after a link drop, which this bench never sends. The unit testbench
+# tests/ni_rx_events_tb.sv catches it (make unit-test).
 
 # ----------------------------------------------------------------------------
 # Deliberate faults
