@@ -16,6 +16,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from rst_table import table
+
 MACRO_KINDS = ("fakeram7_2048x39", "fakeram_256x64", "fakeregfile_128x64")
 MACRO_PINS = {
     "fakeram7_2048x39": ("clk",),
@@ -126,16 +128,6 @@ def macro_rows(run):
     instance_total = sum(entry[3] for entry in kinds.values())
     fixed = float(figures["macro_power_mw"]) - instance_total
     return kinds, instance_total, fixed
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def figure(run, key):
