@@ -13,6 +13,10 @@ set scan_masters [lsort -unique [dict values $scan_flop_swap]]
 # ------------------------------------------------------------------------------
 # Stretches
 # ------------------------------------------------------------------------------
+if {$scan_stitch_legalized} {
+    detailed_placement
+}
+
 # Flops are sorted west to east and cut into stretches of equal count, so a
 # stretch boundary falls wherever the flop count says, not at a fixed width.
 set flops {}
