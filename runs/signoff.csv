@@ -25,15 +25,15 @@ ccpe_1ghz,bench_dir_decision_cycles,7
 ccpe_1ghz,bench_load_use_distance,2
 ccpe_1ghz,bench_rx_cycles_per_flit,1
 ccpe_1ghz,bench_tx_cycles_per_flit,1
-ccpe_1ghz,cell_area_um2,8036.63
+ccpe_1ghz,cell_area_um2,8085.12
 ccpe_1ghz,core_area_um2,42106.5
 ccpe_1ghz,die_area_um2,42106.5
 ccpe_1ghz,excepted_endpoints,32
 ccpe_1ghz,exceptions,11
-ccpe_1ghz,hold_slack_ns,0.006458
+ccpe_1ghz,hold_slack_ns,0.005987
 ccpe_1ghz,period_ns,1
-ccpe_1ghz,power_mw,45.715
-ccpe_1ghz,setup_slack_ns,0.08456
+ccpe_1ghz,power_mw,45.5102
+ccpe_1ghz,setup_slack_ns,0.085251
 ccpe_1ghz,synth_cells,39642
 ccpe_1ghz,timed_endpoints,71693
-ccpe_1ghz,wire_length_um,668750
+ccpe_1ghz,wire_length_um,667987
