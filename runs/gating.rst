@@ -23,8 +23,9 @@ Run   Level      Change                                                      Jud
 25    ccpe       Gated RTL on the release 1.2 flow                           power, clock and macro path reports
 26    ccpe_1ghz  Gated RTL on the release 1.2 flow                           power, clock and macro path reports
 28    ccpe_1ghz  Scan order again after the tree repair on global routes     clock report (skew 42.0 ps, failed)
-29    ccpe_1ghz  Delay stages on leaves 12 ps early, scan order again on     full sign-off (section 5)
-                 the routed block
+29    ccpe_1ghz  Delay stages on leaves 12 ps early, scan order again on     full sign-off, floorplan check of CI
+                 the routed block                                            (chain stretches, failed)
+30    ccpe_1ghz  Chains stitched on legalized positions                      full sign-off (section 5)
 ====  =========  ==========================================================  ===========================================
 
 Run 25 is also the closing run of the 850 MHz block. After the scan order
@@ -192,11 +193,50 @@ The order after the routed stages removes the hold pads of every link that
 it changes (383 cells on run 29), and the repair that follows pads the new
 links on extracted wires.
 
+Run 29 passed the full sign-off and every check of ``make signoff``, but
+the floorplan and scan check of ``make ci`` failed on its placed block::
+
+   FAIL chain stretches: each chain in its own stretch, largest overlap of neighbours 21.1 um
+
+Global placement had left ``u_ni_tx.net_tx_valid`` inside the closed
+channel between ``u_dir2`` and ``u_dir3`` (x 359.0 um), the stitch put it at
+the east end of chain 9, and legalization at detailed placement moved it to
+x 383.1 um, east of ``u_dir3`` and 21.1 um into chain 10's stretch, against
+the 10 um that ``flow/settings.tcl`` allows. Global placement leaves 12 to
+13 flops inside halos and closed channels on each grade, and on the 850 MHz
+block none of them lies at a stretch boundary (1.8 um at most). Run 30
+legalizes the grade's placement before the stitch, so that each chain is
+cut from the flops where detailed placement keeps them
+(``scan_stitch_legalized`` in ``flow/ccpe_1ghz.tcl``). The 850 MHz block
+keeps its stitch and rebuilt run 25 byte for byte.
+
+===========================================  ============  ============
+Figure                                       Run 29        Run 30
+===========================================  ============  ============
+Largest stretch overlap, detailed placement  21.1 um       3.1 um
+Cells at detailed placement with taps        48,176        49,105
+Delay stages on the routed tree              74            45
+Skew at SS                                   38.6 ps       33.9 ps
+Insertion at SS                              373.9 ps      399.6 ps
+Port registers around the mean, SS and FF    13.5, 11.2    11.7, 10.6
+Late links after the order, routed block     25 of 121     39 of 208
+Hold pads, all (on scan inputs alone)        1,726 (113)   2,293 (106)
+SLVT share of cells                          19.45%        18.15%
+Setup on the flow's extraction               +83.2 ps      +84.4 ps
+Hold on the flow's extraction                +10.0 ps      +10.2 ps
+Overflow, stage total                        51 edges      93 edges
+===========================================  ============  ============
+
+The legalized stitch changed every later stage of the grade. Detailed
+placement added 929 cells more than run 29's, and the routed block 567
+hold pads more, which were not traced cell by cell.
+
+
 5 Release Runs Against Release 1.2
 ==================================
 
-The routed blocks of commit ``4803564`` were judged in full, each with the
-record written::
+The routed blocks of commit ``4803564`` (runs 25 and 29) were judged in
+full, each with the record written::
 
    signoff run signoff/ccpe.toml -D build=COPY -j 7 --record
    signoff run signoff/ccpe_1ghz.toml -D build=COPY -j 7 --record
@@ -204,46 +244,48 @@ record written::
 Both ended ``SIGNOFF PASS`` with 29 checks passed (not applicable: frozen,
 antenna, rebuilt, levels, record), in 46 and 45 minutes side by side. The
 850 MHz block rebuilt run 25 (flow setup +123.0 ps, hold +10.3 ps, 167
-overflow edges) and the grade rebuilt run 29 (+83.2 ps, +10.0 ps, 51
-edges). The release run (``signoff_release.rst`` section 6) then built
-both again from a clean checkout, byte for byte. The closing runs of the two releases are compared below for each
-grade. Slack, power, IR drop, cells and area come from sign-off, skew,
-insertion and window from the project's clock report at SS, pad counts from
-``make hold-pads``, the input hold without drivers from the views' read-back
-(``views.rst`` section 10), and the late shift links from
+overflow edges) and the grade rebuilt run 29 (+83.2 ps, +10.0 ps, 51 edges).
+Run 30, which replaced run 29 (section 4), was judged and recorded the same
+way and passed (29 checks, 45 minutes). The release runs
+(``signoff_release.rst`` section 6) built both grades again from clean
+checkouts, byte for byte. The closing runs of the two releases are compared
+below for each grade. Slack, power, IR drop, cells and area come from
+sign-off, skew, insertion and window from the project's clock report at SS,
+pad counts from ``make hold-pads``, the input hold without drivers from the
+views' read-back (``views.rst`` section 10), and the late shift links from
 ``scripts/scan_link_clocks.tcl`` on sign-off's FF parasitics.
 
 ==========================================  ==============  ==============  ==============  ==============
-Figure                                      Run 21 (1.2)    Run 25 (1.3)    Run 24 (1.2)    Run 29 (1.3)
+Figure                                      Run 21 (1.2)    Run 25 (1.3)    Run 24 (1.2)    Run 30 (1.3)
 ==========================================  ==============  ==============  ==============  ==============
 Grade                                       850 MHz         850 MHz         1 GHz           1 GHz
-Power on the workload at TT                 88.42 mW        38.95 mW        103.77 mW       45.71 mW
+Power on the workload at TT                 88.42 mW        38.95 mW        103.77 mW       45.51 mW
   macros                                    79.17 mW        30.05 mW        92.86 mW        35.11 mW
-  clock tree                                3.51 mW         3.12 mW         4.14 mW         3.59 mW
+  clock tree                                3.51 mW         3.12 mW         4.14 mW         3.37 mW
   registers                                 4.31 mW         4.31 mW         5.08 mW         5.08 mW
-  logic                                     1.43 mW         1.46 mW         1.69 mW         1.94 mW
+  logic                                     1.43 mW         1.46 mW         1.69 mW         1.96 mW
   leakage, all cells                        1.99 mW         1.99 mW         2.04 mW         2.07 mW
 Macro clock pins, 2048x39 (3)               6.88 mW         2.24 mW         8.09 mW         2.63 mW
 Macro clock pins, 256x64 (4)                9.15 mW         0.22 mW         10.76 mW        0.26 mW
 Macro clock pins, 128x64 (8)                36.60 mW        1.06 mW         43.05 mW        1.25 mW
 Macro leakage and power for IR              26.53 mW        26.53 mW        30.96 mW        30.96 mW
 Mean clock pin duty, 23 pins                1 (free)        0.066           1 (free)        0.066
-Setup at SS, func and bist                  +114.4 ps       +144.2 ps       +76.3 ps        +84.6 ps
-Hold at FF, sign-off                        +11.0 ps        +10.3 ps        +9.5 ps         +6.5 ps
-Hold at FF, flow's extraction               +11.7 ps        +10.3 ps        +10.4 ps        +10.0 ps
-Least input hold at FF without drivers      +8.4 ps         +13.3 ps        +7.1 ps         +1.6 ps
-Hold pads (on scan inputs alone)            2,085 (555)     1,661 (482)     2,238 (585)     1,726 (113)
-Shift links capturing over 3 ps late        78              65              171             45
-SLVT share of cells                         5.94%           5.85%           13.49%          19.45%
-Placed cells without taps                   50,343          49,173          50,560          50,229
-Standard-cell area                          8,054.7 um2     7,955.0 um2     8,113.5 um2     8,036.6 um2
+Setup at SS, func and bist                  +114.4 ps       +144.2 ps       +76.3 ps        +85.3 ps
+Hold at FF, sign-off                        +11.0 ps        +10.3 ps        +9.5 ps         +6.0 ps
+Hold at FF, flow's extraction               +11.7 ps        +10.3 ps        +10.4 ps        +10.2 ps
+Least input hold at FF without drivers      +8.4 ps         +13.3 ps        +7.1 ps         +6.8 ps
+Hold pads (on scan inputs alone)            2,085 (555)     1,661 (482)     2,238 (585)     2,293 (106)
+Shift links capturing over 3 ps late        78              65              171             41
+SLVT share of cells                         5.94%           5.85%           13.49%          18.15%
+Placed cells without taps                   50,343          49,173          50,560          50,706
+Standard-cell area                          8,054.7 um2     7,955.0 um2     8,113.5 um2     8,085.1 um2
 Static IR drop, VDD                         2.65%           0.67% (4.7 mV)  1.83%           0.46% (3.2 mV)
 Static IR drop, VSS                         2.69%           0.68% (4.8 mV)  1.83%           0.46% (3.2 mV)
-Clock skew at SS                            33.9 ps         34.3 ps         34.8 ps         38.6 ps
-Clock insertion delay at SS                 348.6 ps        341.7 ps        406.1 ps        373.9 ps
-Port registers around the mean, SS          13.3 ps         12.4 ps         17.4 ps         13.5 ps
-Overflow on M6, first and repaired route    22, 57 edges    30, 36 edges    65, 82 edges    40, 39 edges
-Overflow, stage total                       229 edges       167 edges       68 edges        51 edges
+Clock skew at SS                            33.9 ps         34.3 ps         34.8 ps         33.9 ps
+Clock insertion delay at SS                 348.6 ps        341.7 ps        406.1 ps        399.6 ps
+Port registers around the mean, SS          13.3 ps         12.4 ps         17.4 ps         11.7 ps
+Overflow on M6, first and repaired route    22, 57 edges    30, 36 edges    65, 82 edges    27, 36 edges
+Overflow, stage total                       229 edges       167 edges       68 edges        93 edges
 Router markers, DRC beyond stock, LVS       0, 0, clean     0, 0, clean     0, 0, clean     0, 0, clean
 ==========================================  ==============  ==============  ==============  ==============
 
@@ -255,18 +297,18 @@ of the instruction memory, which fetches in 89% of the cycles. The rest of
 the block moved by less than 0.5 mW, apart from the clock tree, which lost
 the load of the macro pins to the gates. The drop fell with the current, to
 a quarter of release 1.2's on each grade. Setup rose by 29.8 ps at 850 MHz and
-8.3 ps at 1 GHz. The worst paths are now from ``u_dir.check_raw`` to
+9.0 ps at 1 GHz. The worst paths are now from ``u_dir.check_raw`` to
 ``u_dir.decide_match`` (run 25) and from ``mem_rsp_valid`` into
-``u_mif_rx.in_data`` (run 29), neither through a macro, and the change was
+``u_mif_rx.in_data`` (run 30), neither through a macro, and the change was
 not traced term by term. Hold at FF in sign-off fell on the grade to
-+6.5 ps, on a shift link into ``u_ni_tx.u_flits.g_entry[1].value[112]``,
-against +10.0 ps on the flow's extraction of the same block. The grade's
-late shift links fell from 171 to 45, because its chains are now put in
++6.0 ps, on a shift link into ``u_pe.u_store_buffer.g_entry[1].entry_data[14]``,
+against +10.2 ps on the flow's extraction of the same block. The grade's
+late shift links fell from 171 to 41, because its chains are now put in
 order after the last clock stage (section 4), and its pads on scan inputs
-alone from 585 to 113. The grade's SLVT share rose from 13.49% to 19.45%,
+alone from 585 to 106. The grade's SLVT share rose from 13.49% to 18.15%,
 under the 25% limit, and where the repair spent it was not traced. The
 input hold of runs 21 and 24 is that of their views with the SDC of each
-corner (``views.rst`` section 9), as for runs 25 and 29.
+corner (``views.rst`` section 9), as for runs 25 and 30.
 
 6 Not Checked
 =============
@@ -280,7 +322,10 @@ directory ways, whose channels are closed to cells. Run 26's pin figures and
 the overflow and area of runs 26 and 28 were lost when later runs rebuilt
 their folders. The differences in setup and in the grade's SLVT share
 between the releases were not traced to their paths. The grade's sign-off
-hold at FF (+6.5 ps) is 3.5 ps below the flow's on its own extraction, on a
+hold at FF (+6.0 ps) is 4.2 ps below the flow's on its own extraction, on a
 shift link, and was not traced either. The sign-off's mutation check leaves
 a control mutant of ``ni_rx`` alive (``signoff/block.toml``), which only the
-project's unit testbench catches.
+project's unit testbench catches. Only the grade stitches its chains on
+legalized positions. The 850 MHz block keeps the stitch of run 25, in which
+global placement leaves 12 flops inside halos and closed channels, none of
+them at a stretch boundary.

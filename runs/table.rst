@@ -46,6 +46,7 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 26    Grade: macro clock gates                     final          +81.7      0         +10.5      not kept        -      not kept
 28    Grade: scan order after tree repair on GR    final          +84.3      0         +10.1      not kept        -      not kept
 29    Grade: delay stages 12 ps early, reordered   final          +83.2      0         +10.0      51 edges        0      23,326
+30    Grade: chains stitched on legal positions    final          +84.4      0         +10.2      93 edges        0      23,374
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
 
 The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
@@ -54,7 +55,7 @@ The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
 to 13), ``signoff_timing_layout.rst`` (runs 4, 8 and 13),
 ``signoff_repairs.rst`` (run 14), ``route_closure.rst`` (runs 15 and
 16) ``hold_pads.rst`` (runs 16 to 21), ``grade_1ghz.rst`` (runs 22 to 24) and
-``gating.rst`` (runs 25 to 29).
+``gating.rst`` (runs 25 to 30).
 Runs 22 to 24 are the 1 GHz grade, timed at 1,000 ps on its own synthesized
 netlist, and runs 23 and 24 carry its power grid (``grid_1ghz.rst``). Run 6 is
 given at the global route stage, because its final stage was later rebuilt on
@@ -64,7 +65,7 @@ ones do. Runs 9 and 10 used the netlist with 32 transaction entries, and
 runs 11 to 21 the one with 16, which has 770 fewer clock sinks. Runs 12 to
 21 have the outline frozen at 458.68 x 91.80 um. Run 12 gives the slack of
 its global route, because it was stopped in detailed routing.
-Runs 25 to 29 carry the macro clock gates of release 1.3
+Runs 25 to 30 carry the macro clock gates of release 1.3
 (``gating.rst``). Run 27 rebuilt run 25 after a flow change that left the
 850 MHz block byte for byte the same, and is not listed. The overflow, DRC
 count and area of runs 26 and 28 were not kept, because later runs rebuilt

@@ -562,25 +562,26 @@ build folders were not rebuilt.
 10 Views of Release 1.3
 =======================
 
-The views of both grades were built from the routed blocks of runs 25 and
-29, which the release run rebuilt byte for byte, in build folders of their
+The views of both grades were built from the routed blocks of runs 25, 29
+and 30, which release runs rebuilt byte for byte, in build folders of their
 own, and read back side by side, each with the SDC of its own corner::
 
    make views views-check views-check-case LEVEL=ccpe BUILD_DIR=COPY \
      FINAL_DIR=COPY/final VIEWS_DIR=COPY/views THREADS=2 \
      -o COPY/final/ccpe.odb -o COPY/final/ccpe.def -o COPY/final/ccpe.v -o COPY/final/ccpe.gds
 
-The same command with ``LEVEL=ccpe_1ghz`` built the grade's. Both took
-about 37 minutes beside the release run. Every check passed and every bad
+The same command with ``LEVEL=ccpe_1ghz`` built the grade's. Each took
+about 37 minutes beside a sign-off run. Every check passed and every bad
 case failed, the two reference cases of section 9 included. The register
-that each corner's SDC names lies within 0.03 ps of that corner's mean
-clock arrival on both grades. The timing models agree with the flat netlist
-at every port to 0.18 ps (850 MHz, TT hold at ``scan_in[9]``) and 0.24 ps
-(grade, SS hold at ``scan_in[12]``), or are pessimistic. ``make
-lef-compare`` found the grade's abstract equal to the 850 MHz block's
-outside the outline (575 pins, 69 supply shapes), and the pin tables that
-``make views-pins`` wrote from run 25 equal those of run 21 apart from the
-run's name.
+that each corner's SDC names lies within 0.04 ps of that corner's mean
+clock arrival on every block. The timing models agree with the flat netlist
+at every port to 0.18 ps (run 25, TT hold at ``scan_in[9]``), 0.24 ps (run
+29) and 0.22 ps (run 30, SS hold at ``scan_in[15]``), or are pessimistic.
+``make lef-compare`` found the abstract of runs 29 and 30 equal to run
+25's outside the outline (575 pins, 69 supply shapes), and the pin tables
+that ``make views-pins`` wrote from run 25 equal those of run 21 apart from
+the run's name. Run 30 is the grade of release 1.3, and run 29 was
+replaced by it (``gating.rst`` section 4).
 
 The func figures of the views' netlist and SPEF in OpenSTA are listed below
 in ps beside the recording sign-off runs. The bist figures equal the func
@@ -596,24 +597,29 @@ run 25   FF      +367.6    +367.6    +10.2     +10.3
 run 29   SS      +83.1     +84.6     +28.0     +27.2
 run 29   TT      +191.3    +190.7    +17.7     +17.2
 run 29   FF      +235.8    +236.9    +9.0      +6.5
+run 30   SS      +86.5     +85.3     +29.9     +25.4
+run 30   TT      +193.5    +195.1    +18.1     +14.7
+run 30   FF      +234.7    +234.2    +10.2     +6.0
 =======  ======  ========  ========  ========  ========
 
 The views read the 850 MHz block's SS setup 14.1 ps below sign-off, where
-run 21 read 8.9 ps below it, and the grade's FF hold 2.5 ps above it. Neither
-difference was traced. Section 7.1 traced the earlier ones to the router's
-extraction in the views' SPEF, which has more capacitance than sign-off's.
+run 21 read 8.9 ps below it, and the grade's hold up to 4.5 ps above it.
+Neither difference was traced. Section 7.1 traced the earlier ones to the
+router's extraction in the views' SPEF, which has more capacitance than
+sign-off's.
 
 The least input hold at FF with a fast edge, no delay outside the block and
 no driver is listed below, from the views' port tables.
 
-=======  ==========================  ==========================
+=======  ==========================  ===================================
 Block    Least input hold at FF      Least on the router link
-=======  ==========================  ==========================
+=======  ==========================  ===================================
 run 25   +13.3 ps (``scan_in[2]``)   +16.7 ps (``net_rx_flit[41]``)
 run 29   +1.6 ps (``scan_in[4]``)    +2.4 ps (``net_rx_flit[42]``)
-=======  ==========================  ==========================
+run 30   +6.8 ps (``scan_in[4]``)    +13.9 ps (``net_tx_ready``)
+=======  ==========================  ===================================
 
-Both grades hold at every input without a driver, as release 1.3 asks, but
-the grade's margin is under 3 ps at ``scan_in`` and on the router link. Its
-sign-off, which drives each input through a ``BUFx4_ASAP7_75t_R``, holds
-there. Output ports were not compared with sign-off port by port.
+Every block holds at every input without a driver, as release 1.3 asks.
+The sign-off, which drives each input through a ``BUFx4_ASAP7_75t_R``,
+holds there too. Output ports were not compared with sign-off port by
+port.
