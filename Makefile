@@ -350,7 +350,7 @@ unit-test:
 # report runs with the routed files marked old (-o), so that no layout stage
 # is remade. The defaults name the closing runs of the two grades.
 TEST_RUN_ccpe      ?= run 25
-TEST_RUN_ccpe_1ghz ?= run 29
+TEST_RUN_ccpe_1ghz ?= run 30
 TEST_BLOCK     ?= $(BUILD_DIR)
 TEST_RUN       ?= $(TEST_RUN_$(LEVEL))
 TEST_DIR       ?= build/t-$(LEVEL)

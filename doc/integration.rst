@@ -298,8 +298,9 @@ The least hold slack of the block lies inside it, at the scan input of
 least hold with a fast edge and no delay outside the block is +13.3 ps at
 ``scan_in[2]``, and +14.5 ps on the memory link. A top path of no delay
 therefore holds at every input, as long as the top's clock arrives at the
-mean arrival that the budgets assume. The 1 GHz grade has less to spare
-there (section 10.4). A top should drive the scan inputs from a register
+mean arrival that the budgets assume. The 1 GHz grade holds +6.8 ps at
+``scan_in[4]`` and +13.9 ps on the router link there (``runs/views.rst``
+section 10). A top should drive the scan inputs from a register
 through at least one buffer, as the sign-off drives every input through a
 ``BUFx4_ASAP7_75t_R``.
 
@@ -468,22 +469,22 @@ holds the worse rail to 2.64%.
 10.4 Measured figures
 ---------------------
 
-The grade's measured figures are listed below from run 29, the closing run
+The grade's measured figures are listed below from run 30, the closing run
 of the grade in release 1.3, and its recording sign-off run, beside the
 850 MHz block's run 25 of section 7.
 
 ==============================  ======================  ======================
-Figure                          ``ccpe_1ghz``, run 29   ``ccpe``, run 25
+Figure                          ``ccpe_1ghz``, run 30   ``ccpe``, run 25
 ==============================  ======================  ======================
-Power on the workload, TT       45.71 mW                38.95 mW
+Power on the workload, TT       45.51 mW                38.95 mW
 Of it in the macros             35.11 mW                30.05 mW
 Static IR drop on VDD           0.46% (3.2 mV)          0.67% (4.7 mV)
 Static IR drop on VSS           0.46% (3.2 mV)          0.68% (4.8 mV)
-Setup at SS, func and bist      +84.6 ps                +144.2 ps
-Hold at FF                      +6.5 ps                 +10.3 ps
-Skew at SS                      38.6 ps                 34.3 ps
-Insertion delay at SS           373.9 ps                341.7 ps
-Port registers around the mean  13.5 ps                 12.4 ps
+Setup at SS, func and bist      +85.3 ps                +144.2 ps
+Hold at FF                      +6.0 ps                 +10.3 ps
+Skew at SS                      33.9 ps                 34.3 ps
+Insertion delay at SS           399.6 ps                341.7 ps
+Port registers around the mean  11.7 ps                 12.4 ps
 ==============================  ======================  ======================
 
 The workload ran at 1,000 ps at the typical corner, and the macros' share of

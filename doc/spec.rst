@@ -736,8 +736,8 @@ saves 52.6 x (1 - d) mW at 850 MHz, and the target of 30% below release 1.2
 section 10.4. The saving depends on the duty of whatever workload the top
 runs, which the instruction memory dominates, since it fetches in about 89%
 of the workload's cycles.
-With the gates, the block drew 38.95 mW at 850 MHz (run 25) and 45.71 mW
-at 1 GHz (run 29) on the workload, 30.05 and 35.11 mW of it in the macros.
+With the gates, the block drew 38.95 mW at 850 MHz (run 25) and 45.51 mW
+at 1 GHz (run 30) on the workload, 30.05 and 35.11 mW of it in the macros.
 
 10.3 Timing
 -----------
