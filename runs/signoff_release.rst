@@ -155,27 +155,37 @@ run 21 (``views.rst`` section 7), whose block is unchanged.
 6 Release 1.3
 =============
 
-The gated blocks of commit ``4803564`` were first judged in full with the
-record written, each grade in its own checkout, side by side::
+The gated blocks of commit ``4803564``, runs 25 and 29, were first judged
+in full with the record written, each grade in its own checkout, side by
+side::
 
    signoff run signoff/ccpe.toml -D build=COPY -j 7 --record
    signoff run signoff/ccpe_1ghz.toml -D build=COPY -j 7 --record
 
-Both took 46 minutes and ended::
+Both took about 46 minutes and ended::
 
    SIGNOFF PASS ccpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
    SIGNOFF PASS ccpe_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The 19 figures of each level were written to ``runs/signoff.csv`` (commit
-``fbedaf4``). A clean clone of that commit, with ``build`` linked to an
-empty folder, then ran the release target::
+Their figures were written to ``runs/signoff.csv`` (commit ``fbedaf4``), and
+a clean clone of that commit, with ``build`` linked to an empty folder, ran
+the release target::
 
    make signoff SIGNOFF_FLAGS=--release THREADS=8
 
-It built both levels from the frozen RTL side by side, the 850 MHz block's
-final DEF and netlist equal to run 25's and the grade's routed DEF equal to
-run 29's, judged each and ran the project's checks. It took 60 minutes and
-ended with::
+It rebuilt runs 25 and 29 byte for byte, ended ``SIGNOFF PASS`` with 30
+checks on each level in 60 minutes, and the project's checks passed. CI on
+the commit that declared the release then failed: the floorplan and scan
+check of the grade's placed block found two chains 21.1 um into each
+other's stretch, against 10 um. The grade was rebuilt as run 30, with its
+chains stitched on legalized positions (``gating.rst`` section 4), judged
+in full with the record written (45 minutes, ``SIGNOFF PASS ccpe_1ghz: 29
+passed``) and recorded at commit ``14dbfea``. The 850 MHz block was not
+changed, and its rows of ``runs/signoff.csv`` stand from ``fbedaf4``.
+
+A clean clone of ``14dbfea`` then ran the release target again. It built
+the 850 MHz block byte for byte as run 25 and the grade as run 30, took
+62 minutes and ended with::
 
    SIGNOFF PASS ccpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS ccpe_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
@@ -185,18 +195,21 @@ The record check of each level found its 21 figures within 2% of
 its bad case failing, as listed below.
 
 =================================  ==============================  ==============================
-Check                              ``ccpe``, run 25                ``ccpe_1ghz``, run 29
+Check                              ``ccpe``, run 25                ``ccpe_1ghz``, run 30
 =================================  ==============================  ==============================
 Scan shift, 16 chains              SCAN PASS, 683.4 flops mean     SCAN PASS, 683.4 flops mean
 Four-state reset, 23 gate probes   XCHECK PASS in func and bist    XCHECK PASS in func and bist
-SLVT share                         5.85%                           19.45%
-Skew and insertion at SS           34.3 ps, 341.7 ps               38.6 ps, 373.9 ps
-Port registers, SS and FF          12.4 ps, 9.3 ps (58.8)          13.5 ps, 11.2 ps (50.0)
+SLVT share                         5.85%                           18.15%
+Skew and insertion at SS           34.3 ps, 341.7 ps               33.9 ps, 399.6 ps
+Port registers, SS and FF          12.4 ps, 9.3 ps (58.8)          11.7 ps, 10.6 ps (50.0)
 Macro paths and gate enables       every macro met                 every macro met
-Hold pads (on scan inputs alone)   1,661 (482)                     1,726 (113)
+Hold pads (on scan inputs alone)   1,661 (482)                     2,293 (106)
 =================================  ==============================  ==============================
 
-The views of both grades, the tables of ``doc/test.rst`` and the layout
-picture were made from blocks equal to the release run's (``views.rst``
-section 10, ``make test-doc``). The DRC judged 92 of the 460 windows of
-10 um, in the draw of the default seed, and no other seed was drawn.
+CI (``.ci/run``) passed from a clean clone of ``d50aea1`` with the system
+PATH only and an empty HOME in 16 minutes, beside the second release run,
+with the grade's stretches 3.1 um apart at most. The views of both grades,
+the tables of ``doc/test.rst`` and the layout picture were made from blocks
+equal to the release runs' (``views.rst`` section 10, ``make test-doc``).
+The DRC judged 92 of the 460 windows of 10 um, in the draw of the default
+seed, and no other seed was drawn.
