@@ -522,7 +522,7 @@ and ``net_tx_ready`` at TT and FF, and only their launch moved. What remains
 at TT and FF is the parasitics' term of those sections with the register
 swapped first (+2.25 and -0.46 ps on run 21, -4.49 and -3.54 ps on run 24),
 and a term of 0.4 to 2.0 ps from the choice between registers near the mean.
-The helper ranks registers by the midpoint of their early and late clock,
+The SDC helper ranks registers by the midpoint of their early and late clock,
 while setup launches the inputs at the late clock, and two registers at the
 mean can differ there. At TT on run 21 the views' register and sign-off's,
 timed on the router's SPEF, lie 0.02 and 0.62 ps before the mean but
@@ -555,7 +555,7 @@ section 6.2 was taken again from these views.
 Hold was not traced term by term, and neither were the output ports. The
 register of the shift files was compared with that of the func files, not
 with the mean. The single-SDC figures come from a scratch OpenSTA
-session that loaded the three corners and the helper's
+session that loaded the three corners and the SDC helper's
 ``::clock_arrival::latencies`` without the macros. The views of the live
 build folders were not rebuilt.
 
