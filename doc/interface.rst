@@ -274,6 +274,40 @@ A credit is returned when the engine frees a row of a receive pool, and at once
 for a configuration packet or an ``ACK``, which use no row. After a link comes
 up, the credits of all rows free at that moment are returned.
 
+4.5 Packets beyond the credits
+------------------------------
+
+A sender within its credits always finds a free row. A router that overruns
+its credits (a fault, or a credit count lost in the router) can send a flit
+that finds its pool empty, and the block then drops the packet whole. A
+dropped packet is never announced to the engine, none of its flits is written
+and it returns no credit of its own. The rows that it had taken go back to the
+pool as the table below states. Every credit returned on a channel since the
+link came up therefore equals the rows free at link up, plus the rows released
+since, plus the configuration packets and ``ACK`` packets taken on that
+channel.
+
+The outcome depends on the flit that is refused.
+
+==========================================  ===========================  ===============================================
+Refused flit                                Header row                   Credit of the header row
+==========================================  ===========================  ===============================================
+Header of any packet                        none taken                   none owed
+First data flit of a data packet (1.4)      released in the same cycle   returned once, one cycle after the release
+First data flit of a data packet (1.0-1.3)  kept until reset             lost until reset
+==========================================  ===========================  ===============================================
+
+The release of a refused packet's header row is counted a cycle late in the
+pool's free count and in the credit return, as every release is. The row is
+free again in the next cycle, so the next header on that channel, which can
+arrive at the earliest in the cycle after the refused packet's last data flit,
+can take it even when it is the pool's only free row. The three later data
+flits of the refused packet are dropped and take no row. A link drop in the
+cycle after a refusal releases nothing more, because the packet no longer
+holds a row. Releases 1.0 to 1.3 keep the header row, so 40 such packets on
+channel 0, or 32 on channel 1 or 2, leave that channel without rows until
+reset.
+
 5 Memory Link
 =============
 
