@@ -58,8 +58,17 @@ LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_DIR     := $(BUILD_DIR)/layout
 LAYOUT_SDC     := $(SDC_FUNC)
 LAYOUT_CORES   := $(THREADS)
+ifneq ($(ECO_BASE),)
+LAYOUT_NETLIST := build/$(ECO_BASE)/synth/$(DESIGN_NAME).v
+LAYOUT_DIR     := build/$(ECO_BASE)/layout
+endif
 include flow/layout.mk
 LAYOUT_ENV     += SCAN_CONTROLS_FREE=1
+
+# A functional ECO level changes its grade's routed block by script
+ifneq ($(ECO_BASE),)
+include eco/eco1/eco.mk
+endif
 
 # Last netlist of the CI flow, placed and scan-stitched, written beside the
 # database by the detailed placement stage
@@ -175,14 +184,20 @@ sim:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both grades are built and judged side by side, each followed by the
-# project's checks, and make's output is kept together by level.
-# SIGNOFF_FLAGS=--release judges the release bars as well.
+# Both grades are routed side by side first, because each ECO level starts
+# from its grade's routed block. Then every level is built and judged side by
+# side, each followed by the project's checks, and make's output is kept
+# together by level. SIGNOFF_FLAGS=--release judges the release bars as well.
 SIGNOFF_FLAGS  ?=
+SIGNOFF_JOBS   ?= $(THREADS)
 
-.PHONY: signoff signoff-level $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-level $(addprefix signoff-,$(LEVELS)) $(addprefix route-,$(GRADE_LEVELS))
 signoff: require-signoff
-	$(MAKE) -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-,$(LEVELS))
+	$(MAKE) -j $(words $(GRADE_LEVELS)) --output-sync=recurse $(addprefix route-,$(GRADE_LEVELS))
+	$(MAKE) -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-,$(LEVELS)) ECO_BASE_BUILT=1
+
+$(addprefix route-,$(GRADE_LEVELS)):
+	$(MAKE) --no-print-directory layout-final LEVEL=$(patsubst route-%,%,$@)
 
 $(addprefix signoff-,$(LEVELS)):
 	$(MAKE) --no-print-directory signoff-level LEVEL=$(patsubst signoff-%,%,$@)
@@ -190,7 +205,7 @@ $(addprefix signoff-,$(LEVELS)):
 signoff-level: require-signoff
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
 	$(MAKE) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 # ----------------------------------------------------------------------------

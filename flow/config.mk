@@ -58,14 +58,19 @@ DONT_USE_CELLS    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # Each grade is a sign-off level of the same RTL, outline and pins, with its
 # own build folder. The constraints and the layout settings take the period
 # from CLOCK_PERIOD_PS, and a grade's own layout settings from GRADE_SETTINGS.
+# A functional ECO level takes its grade's settings and routed block
+# (ECO_BASE) and has a build folder of its own.
 LEVEL             ?= ccpe
-LEVELS            := ccpe ccpe_1ghz
+GRADE_LEVELS      := ccpe ccpe_1ghz
+ECO_LEVELS        := ccpe_eco1 ccpe_1ghz_eco1
+LEVELS            := $(GRADE_LEVELS) $(ECO_LEVELS)
+ECO_BASE          := $(filter $(GRADE_LEVELS),$(patsubst %_eco1,%,$(filter $(ECO_LEVELS),$(LEVEL))))
 
-ifeq ($(LEVEL),ccpe)
+ifeq ($(or $(ECO_BASE),$(LEVEL)),ccpe)
 CLOCK_PERIOD_PS   := 1176
 CLOCK_PERIOD_NS   := 1.176
 GRADE_SETTINGS    :=
-else ifeq ($(LEVEL),ccpe_1ghz)
+else ifeq ($(or $(ECO_BASE),$(LEVEL)),ccpe_1ghz)
 CLOCK_PERIOD_PS   := 1000
 CLOCK_PERIOD_NS   := 1.0
 GRADE_SETTINGS    := flow/ccpe_1ghz.tcl

@@ -1,0 +1,138 @@
+# ==============================================================================
+# eco.mk : functional ECO 1 on a frozen grade's routed block
+# ==============================================================================
+
+# The ECO level reads its grade's layout folder (scan chains, stage DEFs) and
+# writes only into its own build folder.
+ECO_SCRIPTS    := eco/eco1
+BASE_BUILD     := build/$(ECO_BASE)
+BASE_FINAL     := $(BASE_BUILD)/final
+FINAL_DIR      := $(BUILD_DIR)/final
+LAYOUT_REPORTS := $(BUILD_DIR)/reports
+LAYOUT_LOGS    := $(BUILD_DIR)/logs
+ECO_STAMPS     := $(BUILD_DIR)/stamps
+
+# ------------------------------------------------------------------------------
+# Patched copies
+# ------------------------------------------------------------------------------
+# RTL, bench and model patches are applied to copies in the build folder. The
+# design takes ni_rx.sv from the copy and every other file from rtl/, so that
+# the project's fault patches still reach the files that they change.
+ECO_PATCHES    := $(sort $(wildcard $(ECO_SCRIPTS)/*.patch))
+ECO_PATCHED    := $(shell sed -n 's@^+++ b/\([^ \t]*\).*@\1@p' $(ECO_PATCHES) | sort -u)
+ECO_COPIES     := $(addprefix $(BUILD_DIR)/,$(ECO_PATCHED))
+RTL_FILE_LIST  := $(BUILD_DIR)/rtl/files.f
+RTL_FILES      := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(BUILD_DIR)/$(file),$(file)))
+ECO_DESIGN     := $(BUILD_DIR)/design.json
+
+.PHONY: eco-copies
+eco-copies: $(ECO_STAMPS)/copies.sha
+
+$(ECO_STAMPS)/copies.sha: FORCE
+	@mkdir -p $(BUILD_DIR)
+	python3 $(ECO_SCRIPTS)/copies.py --out $(BUILD_DIR) --patches $(ECO_SCRIPTS)
+	$(call content_stamp,$(ECO_PATCHES) $(ECO_COPIES) $(RTL_FILE_LIST) $(ECO_DESIGN),)
+
+# Synthesis of the patched design is the equivalence reference
+$(SYNTH_DIR)/inputs.sha: | $(ECO_STAMPS)/copies.sha
+
+# ------------------------------------------------------------------------------
+# Grade's routed block
+# ------------------------------------------------------------------------------
+# make builds the grade first, unless the caller has just built it
+# (ECO_BASE_BUILT=1), so that two makes never hash the same stages at once.
+# The grade is always built at its own thread count: the layout stages hash
+# it, and any other count would route a different block.
+BASE_FILES     := $(BASE_FINAL)/ccpe.odb $(BASE_FINAL)/ccpe.def $(BASE_FINAL)/ccpe.v $(BASE_FINAL)/ccpe.gds
+BASE_THREADS   := 8
+
+$(ECO_STAMPS)/base.sha: FORCE
+ifneq ($(ECO_BASE_BUILT),1)
+	$(MAKE) --no-print-directory LEVEL=$(ECO_BASE) THREADS=$(BASE_THREADS) $(BASE_FINAL)/ccpe.gds
+endif
+	@for file in $(BASE_FILES); do test -f $$file || { echo "$$file is missing" >&2; exit 1; }; done
+	$(call content_stamp,$(BASE_FILES),)
+
+# ------------------------------------------------------------------------------
+# Release nets
+# ------------------------------------------------------------------------------
+ECO_NETS       := $(BUILD_DIR)/eco/release_nets.tcl
+
+$(ECO_STAMPS)/nets.sha: FORCE | $(ECO_STAMPS)/base.sha
+	$(call content_stamp,$(ECO_SCRIPTS)/release_nets.py $(BASE_FINAL)/ccpe.v,$(SLOW_CELL_LIBS))
+
+$(ECO_NETS): $(ECO_STAMPS)/nets.sha
+	@mkdir -p $(dir $@)
+	python3 $(ECO_SCRIPTS)/release_nets.py $(BASE_FINAL)/ccpe.v $(addprefix --lib ,$(SLOW_CELL_LIBS)) \
+	  --tcl $@ > $(BUILD_DIR)/eco/release_nets.log 2>&1 || { cat $(BUILD_DIR)/eco/release_nets.log; exit 1; }
+	@grep -v '^  load' $(BUILD_DIR)/eco/release_nets.log
+
+# ------------------------------------------------------------------------------
+# ECO stage
+# ------------------------------------------------------------------------------
+ECO_INPUTS     := $(ECO_SCRIPTS)/eco.tcl $(ECO_NETS) $(BASE_FILES) $(CORNER_COMMON) $(LAYOUT_SDC)
+ECO_ENV         = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BASE_FINAL) REPORTS_DIR=$(LAYOUT_REPORTS) \
+                  SDC_FILE=$(LAYOUT_SDC) SCAN_CONTROLS_FREE=1 NUM_CORES=$(LAYOUT_CORES) \
+                  ECO_NETS=$(ECO_NETS) ECO_FINAL_DIR=$(FINAL_DIR)
+
+# The ECO stage runs at the grade's thread count, whatever make was given
+$(ECO_STAMPS)/eco.sha $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): override THREADS := $(BASE_THREADS)
+$(ECO_STAMPS)/eco.sha $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): LAYOUT_CORES := $(BASE_THREADS)
+
+$(ECO_STAMPS)/eco.sha: FORCE | $(ECO_NETS) $(ECO_STAMPS)/base.sha
+	$(call content_stamp,$(ECO_INPUTS),$(LAYOUT_SETTINGS))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(ECO_STAMPS)/eco.sha
+	@mkdir -p $(FINAL_DIR) $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	$(ECO_ENV) $(PNR) $(ECO_SCRIPTS)/eco.tcl > $(LAYOUT_LOGS)/eco.log 2>&1 || \
+		{ tail -n 30 $(LAYOUT_LOGS)/eco.log; exit 1; }
+	$(STAGE_LOG_CHECK) $(LAYOUT_LOGS)/eco.log
+	@grep -E '^(start cells|release net|new cells|far ends|  u_regs|removed fill|nets rerouted|worst slack)' \
+		$(LAYOUT_LOGS)/eco.log
+
+# The sign-off configuration reads the turned macro abstract from the
+# level's own layout folder, made as the grade's is
+ECO_ABSTRACT   := $(BUILD_DIR)/layout/abstract/fakeram7_2048x39.lef
+
+$(ECO_STAMPS)/abstract.sha: FORCE
+	$(call content_stamp,scripts/macro_abstract.py,$(PLATFORM_DIR))
+
+$(ECO_ABSTRACT): $(ECO_STAMPS)/abstract.sha
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/macro_abstract.py $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $@
+
+ECO_LEFS       := $(filter-out $(MACRO_ABSTRACT),$(LAYOUT_LEFS)) $(ECO_ABSTRACT)
+
+$(ECO_STAMPS)/gds.sha: FORCE | $(FINAL_DEF) $(ECO_ABSTRACT)
+	$(call content_stamp,flow/stream_gds.py $(FINAL_DEF) $(ECO_ABSTRACT),)
+
+$(FINAL_GDS): $(ECO_STAMPS)/gds.sha
+	$(KLAYOUT) -zz -r flow/stream_gds.py \
+		-rd design=$(FINAL_DEF) -rd output=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(ECO_LEFS)" -rd cells="$(CELL_GDS)" -rd empty='fakeram.*|fakeregfile.*' \
+		> $(LAYOUT_LOGS)/stream_gds.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/stream_gds.log; exit 1; }
+	@tail -n 3 $(LAYOUT_LOGS)/stream_gds.log
+
+.PHONY: eco final
+eco final: $(FINAL_GDS)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# The ECO netlist against the patched RTL, with the patched synthesis as hints
+.PHONY: eco-equiv
+eco-equiv: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	rm -f $(EQUIV_DIR)/passed
+	$(EQUIV_RUN) $(FINAL_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)
+	touch $(EQUIV_DIR)/passed
+
+# ------------------------------------------------------------------------------
+# Checks of the ECO netlist
+# ------------------------------------------------------------------------------
+# Besides the grade's checks, the full BIST run and a stuck bit in each macro
+# on the ECO netlist
+.PHONY: eco-bist
+checks: eco-bist
+
+eco-bist: $(FINAL_GDS)
+	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(THREADS) scripts/bist_sweep.sh $(BUILD_DIR)/bist $(FINAL_NETLIST)
