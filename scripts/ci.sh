@@ -30,9 +30,18 @@ signoff run signoff/ccpe.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci-function >"$logs/function.log" 2>&1 &
 function_job=$!
 
-# Unit test of the receive events, RTL and bad case, in seconds
+# Bench of functional ECO 1 on its patched copies of ni_rx.sv and the bench
+{
+    make eco-copies LEVEL=ccpe_eco1 &&
+    signoff run signoff/ccpe_eco1.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco1
+} >"$logs/eco_bench.log" 2>&1 &
+eco_bench_job=$!
+
+# Unit tests of the receive unit, RTL and bad cases, in seconds
 THREADS=2 bash scripts/unit_test.sh >"$logs/unit_test.log" 2>&1
 record "unit test" $? "$logs/unit_test.log"
+THREADS=2 bash eco/eco1/unit_test.sh >"$logs/eco_unit_test.log" 2>&1
+record "ECO unit test" $? "$logs/eco_unit_test.log"
 
 # Each grade's flow through placement, floorplan check and equivalence, and
 # the constraints and taps on its placed layout
@@ -66,8 +75,10 @@ done
 
 wait "$function_job"
 record function $? "$logs/function.log"
+wait "$eco_bench_job"
+record "ECO bench" $? "$logs/eco_bench.log"
 
-grep -h -E "^SIGNOFF " "$logs/function.log" "$logs"/early_*.log 2>/dev/null
+grep -h -E "^SIGNOFF " "$logs/function.log" "$logs/eco_bench.log" "$logs"/early_*.log 2>/dev/null
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
