@@ -559,9 +559,13 @@ views-pins:
 
 # Each check must fail on a bad input: a pin moved by 0.1 um in the
 # abstract, a port 10 ps slower in the flat list than in the model, a SPEF
-# that lacks the net of clk, the SS func constraints timed at FF, the FF
-# shift constraints beside them, and a pin order with two north ports
-# swapped.
+# that lacks the net of clk, the FF func constraints with their reference at
+# the instruction memory's clock gate, the FF shift constraints beside the SS
+# func constraints, and a pin order with two north ports swapped. The gate's
+# clock pin is taken early by its lead over the macro pin, so it is never
+# near the mean arrival. The SS register of the ECO level's run stood within
+# 0.25 ps of the FF mean, so the SS constraints alone were no bad input there.
+REFERENCE_CASE_PIN := u_imem.u_macro_gate/CLK
 views-check-case: $(VIEW_CHECK)/layout.log $(VIEW_CHECK)/ports_SS.tsv
 	@mkdir -p $(VIEW_CHECK)/case
 	awk '/PIN net_rx_valid$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 += 0.1; $$4 += 0.1 } \
@@ -586,15 +590,18 @@ views-check-case: $(VIEW_CHECK)/layout.log $(VIEW_CHECK)/ports_SS.tsv
 	else grep -E '^(unannotated|Error)' $(VIEW_CHECK)/case/timing.log; echo "views-check-case: the SPEF without clk failed as it must"; fi
 	@mkdir -p $(VIEW_CHECK)/case/reference
 	ln -sf $(abspath $(VIEWS_DIR))/$(DESIGN_NAME).v $(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_FF.spef $(VIEW_CHECK)/case/reference/
-	ln -sf $(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_func_SS.sdc $(VIEW_CHECK)/case/reference/$(DESIGN_NAME)_func_FF.sdc
+	rm -f $(VIEW_CHECK)/case/reference/$(DESIGN_NAME)_func_FF.sdc
+	sed 's@-reference_pin \[get_pins {[^}]*}\]@-reference_pin [get_pins {$(REFERENCE_CASE_PIN)}]@' \
+	  $(VIEWS_DIR)/$(DESIGN_NAME)_func_FF.sdc > $(VIEW_CHECK)/case/reference/$(DESIGN_NAME)_func_FF.sdc
 	@if VIEWS_DIR=$(VIEW_CHECK)/case/reference VIEW_CORNER=FF VIEW_MODE=func VIEW_LIBS="$(VIEW_LIBS_FF)" \
 	     DESIGN_NAME=$(DESIGN_NAME) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_timing.tcl \
 	     > $(VIEW_CHECK)/case/reference.log 2>&1; then \
-	  echo "views-check-case: the SS constraints at FF passed"; exit 1; fi; \
+	  echo "views-check-case: the reference at the clock gate passed"; exit 1; fi; \
 	grep -E '^views timing: corner FF mode func reference' $(VIEW_CHECK)/case/reference.log; \
 	if ! grep -q 'ps from the mean clock arrival at FF' $(VIEW_CHECK)/case/reference.log; then \
-	  tail -5 $(VIEW_CHECK)/case/reference.log; echo "views-check-case: the SS constraints at FF failed on another check"; exit 1; fi; \
-	echo "views-check-case: the SS constraints at FF failed as it must"
+	  tail -5 $(VIEW_CHECK)/case/reference.log; echo "views-check-case: the reference at the clock gate failed on another check"; exit 1; fi; \
+	echo "views-check-case: the reference at the clock gate failed as it must"
+	ln -sf $(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_func_SS.sdc $(VIEW_CHECK)/case/reference/$(DESIGN_NAME)_func_FF.sdc
 	ln -sf $(abspath $(VIEWS_DIR))/$(DESIGN_NAME)_shift_FF.sdc $(VIEW_CHECK)/case/reference/
 	@if VIEWS_DIR=$(VIEW_CHECK)/case/reference VIEW_CORNER=FF VIEW_MODE=shift VIEW_LIBS="$(VIEW_LIBS_FF)" \
 	     DESIGN_NAME=$(DESIGN_NAME) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_timing.tcl \
