@@ -14,7 +14,7 @@ import klayout.lay as lay
 MACRO_AREA_UM2 = 50.0
 SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 MACRO_SIZE = re.compile(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", re.M | re.S)
-COMPONENT = re.compile(r"^\s*-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", re.M | re.S)
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", re.M | re.S)
 MARKER = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
 
 # layer, fill, frame, dither pattern, on top of what is listed before
@@ -31,7 +31,11 @@ STYLES = [
     ("MACROS",     0x203060, 0x101830, 0),
     ("PINS",       0xff2020, 0xff2020, 0),
     ("CONGESTION", 0xff0000, 0xff0000, 0),
+    ("MARKED",     0xffd000, 0xe07000, 0),
 ]
+
+# A marked cell is a few sites wide, so it is drawn with this margin
+MARK_MARGIN_UM = 2.0
 
 
 def read_layout(def_path, lef_paths):
@@ -55,27 +59,29 @@ def master_sizes(lef_paths):
 
 
 def placed_boxes(def_path, sizes):
-    """Yield (master, box in um) for every placed component of the DEF."""
+    """Yield (name, master, box in um) for every placed component of the DEF."""
     with open(def_path) as design:
         text = design.read()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for master, x, y, orient in COMPONENT.findall(section):
+    for name, master, x, y, orient in COMPONENT.findall(section):
         width, height = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         x, y = float(x) / units, float(y) / units
-        yield master, db.DBox(x, y, x + width, y + height)
+        yield name, master, db.DBox(x, y, x + width, y + height)
 
 
-def flatten_layers(layout, boxes, routed, grid, markers):
+def flatten_layers(layout, boxes, routed, grid, markers, marked):
     """Draw cells, macros, wires, pins and markers on layers of the top cell."""
     top = layout.top_cell()
     target = {name: layout.layer(db.LayerInfo(name)) for name, *_ in STYLES}
 
-    for master, box in boxes:
+    for name, master, box in boxes:
         kind = "MACROS" if box.width() * box.height() > MACRO_AREA_UM2 else "CELLS"
         top.shapes(target[kind]).insert(box)
+        if marked and marked.match(name):
+            top.shapes(target["MARKED"]).insert(box.enlarged(MARK_MARGIN_UM, MARK_MARGIN_UM))
 
     for info in layout.layer_infos():
         index = layout.find_layer(info)
@@ -135,13 +141,15 @@ def main():
     parser.add_argument("--grid", action="store_true", help="draw the M8 and M9 straps")
     parser.add_argument("--markers", action="append", default=[], help="congestion or DRC report to overlay")
     parser.add_argument("--width", type=int, default=2000, help="picture width in pixels")
+    parser.add_argument("--mark", help="regular expression of cell names to draw in colour")
     args = parser.parse_args()
 
     if not os.path.exists(args.def_file):
         sys.exit(f"layout_picture: no {args.def_file}")
     layout = read_layout(args.def_file, args.lef)
     boxes = placed_boxes(args.def_file, master_sizes(args.lef))
-    flatten_layers(layout, boxes, args.routed, args.grid, args.markers)
+    marked = re.compile(args.mark) if args.mark else None
+    flatten_layers(layout, boxes, args.routed, args.grid, args.markers, marked)
     render(layout, args.png, args.width, os.path.basename(args.def_file))
 
 
