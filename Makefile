@@ -185,16 +185,19 @@ sim:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both grades are routed side by side first, because each ECO level starts
-# from its grade's routed block. Then every level is built and judged side by
-# side, each followed by the project's checks, and make's output is kept
-# together by level. SIGNOFF_FLAGS=--release judges the release bars as well.
+# from its grade's routed block. Then the levels are built and judged two at
+# a time, each followed by the project's checks, and make's output is kept
+# together by level. One sign-off run of this block takes about 11 GB, so
+# four at once would come near the machine's 47 GB. SIGNOFF_FLAGS=--release
+# judges the release bars as well.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_JOBS   ?= $(THREADS)
+SIGNOFF_LEVELS_AT_ONCE ?= 2
 
 .PHONY: signoff signoff-level $(addprefix signoff-,$(LEVELS)) $(addprefix route-,$(GRADE_LEVELS))
 signoff: require-signoff
 	$(MAKE) -j $(words $(GRADE_LEVELS)) --output-sync=recurse $(addprefix route-,$(GRADE_LEVELS))
-	$(MAKE) -j $(words $(LEVELS)) --output-sync=recurse $(addprefix signoff-,$(LEVELS)) ECO_BASE_BUILT=1
+	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) --output-sync=recurse $(addprefix signoff-,$(LEVELS)) ECO_BASE_BUILT=1
 
 $(addprefix route-,$(GRADE_LEVELS)):
 	$(MAKE) --no-print-directory layout-final LEVEL=$(patsubst route-%,%,$@)
@@ -204,7 +207,7 @@ $(addprefix signoff-,$(LEVELS)):
 
 signoff-level: require-signoff
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
-	$(MAKE) $(FINAL_GDS)
+	$(MAKE) $(FINAL_GDS) $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
