@@ -4,10 +4,18 @@
 # ============================================================================
 set -euo pipefail
 
-usage="usage: tools/equivalence.sh NETLIST STAGES_DIR WORK_DIR"
+usage="usage: tools/equivalence.sh NETLIST STAGES_DIR|- WORK_DIR"
 netlist=${1:?$usage}
 stages=${2:?$usage}
 work=${3:?$usage}
+
+# EQUIV_GOLDEN names a netlist to compare with in place of the RTL. A
+# functional ECO is proved in two steps, the patched RTL against its own
+# synthesis with that synthesis's hints, then that netlist against the ECO
+# netlist with none: the grade's netlist with the ECO cells matches neither
+# synthesis's hints, and with them the 850 MHz level found no relation in
+# 1800 s.
+golden=${EQUIV_GOLDEN:-}
 
 : "${DESIGN_NAME:?}" "${RTL_FILE_LIST:?}" "${TXN_ENTRIES:?}" "${CLOCK_PORT:?}"
 : "${SLOW_CELL_LIBS:?}" "${MACRO_LIBS:?}" "${THREADS:?}"
@@ -48,7 +56,8 @@ gatesyn ref --top "$DESIGN_NAME" "${libraries[@]}" -G "TXN_ENTRIES=$TXN_ENTRIES"
 # The scan output ports become internal wires, so the chain ends stay
 # connected but are no longer compared. Tap, fill and decap cells have no
 # function and no Liberty view.
-python3 - "$netlist" "$work/in/netlist.v" "$DESIGN_NAME" $scan_outputs <<'EOF'
+strip_netlist() {
+python3 - "$1" "$2" "$DESIGN_NAME" $scan_outputs <<'EOF'
 import re
 import sys
 
@@ -75,8 +84,17 @@ body = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*\n", "",
               body, flags=re.MULTILINE)
 open(target, "w").write(text[:start.end()] + header + body)
 EOF
+}
 
-cp -r "$stages" "$work/in/stages"
+strip_netlist "$netlist" "$work/in/netlist.v"
+golden_file=in/ref.v
+if [ -n "$golden" ]; then
+    strip_netlist "$golden" "$work/in/golden.v"
+    golden_file=in/golden.v
+fi
+if [ "$stages" != - ]; then
+    cp -r "$stages" "$work/in/stages"
+fi
 
 # Where the RTL leaves a value open (x, a read past an end, full_case), the
 # reference holds x there and synthesis chose a value, so such an x must let
@@ -93,7 +111,7 @@ fi
 # ----------------------------------------------------------------------------
 {
     echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['$golden_file', 'in/ref.v.boxes']"
     echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: '$DESIGN_NAME'"
     echo "verilog_design2_top: '$DESIGN_NAME'"
@@ -103,7 +121,9 @@ fi
     echo "coarse_cells: true"
     echo "clock: ['$CLOCK_PORT']"
     echo "constants: {$scan_enable: 0}"
-    echo "hints: ['in/stages']"
+    if [ "$stages" != - ]; then
+        echo "hints: ['in/stages']"
+    fi
     echo "threads: $THREADS"
     echo "budget_wall_s: $budget_s"
     echo "report_json: 'report.json'"
@@ -121,4 +141,4 @@ if [ "$status" -ne 0 ]; then
     echo "eqcheck: no proof of equivalence (exit $status), see $work/eqcheck.log" >&2
     exit 1
 fi
-echo "eqcheck: $netlist is equivalent to the RTL"
+echo "eqcheck: $netlist is equivalent to ${golden:-the RTL}"
