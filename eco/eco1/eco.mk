@@ -119,12 +119,30 @@ eco final: $(FINAL_GDS)
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
-# The ECO netlist against the patched RTL, with the patched synthesis as hints
+# The ECO netlist against the patched RTL in two steps: the patched RTL
+# against its synthesis, with that synthesis's hints, and the synthesis
+# against the ECO netlist, with none
 .PHONY: eco-equiv
+checks: eco-equiv
+
 eco-equiv: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	rm -f $(EQUIV_DIR)/passed
-	$(EQUIV_RUN) $(FINAL_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)
+	$(EQUIV_RUN) $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/synthesis
+	EQUIV_GOLDEN=$(SYNTH_NETLIST) $(EQUIV_RUN) $(FINAL_NETLIST) - $(EQUIV_DIR)/eco
 	touch $(EQUIV_DIR)/passed
+
+# The second step against the grade's own synthesis, which keeps the header
+# row, must find no proof
+.PHONY: eco-equiv-case
+checks: eco-equiv-case
+
+eco-equiv-case: $(FINAL_NETLIST)
+	@if EQUIV_GOLDEN=$(BASE_BUILD)/synth/$(DESIGN_NAME).v $(EQUIV_RUN) $(FINAL_NETLIST) - $(EQUIV_DIR)/case \
+	     > $(EQUIV_DIR)/case.log 2>&1; then \
+	  echo "eco-equiv-case: the ECO netlist passed against release 1.3's synthesis"; exit 1; \
+	fi
+	@grep -h -o 'Verdict: [A-Z_]* (exit [0-9])' $(EQUIV_DIR)/case/eqcheck.log || true
+	@echo "eco-equiv-case: the ECO netlist against release 1.3's synthesis failed as it must"
 
 # ------------------------------------------------------------------------------
 # Checks of the ECO netlist

@@ -9,8 +9,7 @@ free_valid[0] = link_fall && header_held is found by its function. Every
 combinational net is simulated on random register and port values, nets whose
 signature equals the term (or its complement) are kept, and each is then
 proved on every assignment of its support. The header_held and flit_valid
-terms, which the new release reads, are found by signature alone. The ECO
-netlist is proved equal to the patched RTL afterwards, which covers them.
+terms, which the new release reads, are found and proved the same way.
 """
 
 import argparse
@@ -276,35 +275,48 @@ def main():
     q_net = {wanted: registers[name].get("Q") or registers[name]["QN"] for wanted, name in names.items()}
     q_inverted = {wanted: "Q" not in registers[name] for wanted, name in names.items()}
 
-    proved = []
-    for net, true_polarity in matches:
+    # A net is proved to carry a term of the named registers when its cone
+    # reads only those registers and agrees with the term on every
+    # assignment of them
+    def prove(net, wanted, term):
         sources = support(net)
-        if sources is None or not sources <= set(q_net[w] for w in ("link_was_ok", "net_link_up", "peer_up",
-                                                                     "in_packet", "packet_drop")):
-            print("candidate %s: support %s is not the release registers" % (net, sorted(sources or [])))
-            continue
-        fail = False
+        if sources is None or sources != set(q_net[w] for w in wanted):
+            return False
         keys = sorted(sources)
         for code in range(1 << len(keys)):
             assignment = {key: (code >> index) & 1 for index, key in enumerate(keys)}
-            bit = {}
-            for wanted in ("link_was_ok", "net_link_up", "peer_up", "in_packet", "packet_drop"):
-                raw = assignment.get(q_net[wanted])
-                bit[wanted] = None if raw is None else (raw ^ 1 if q_inverted[wanted] else raw)
-            if any(b is None for b in bit.values()):
-                # the cone does not read every register of the term
-                fail = True
-                break
-            expected = (not (bit["net_link_up"] and bit["peer_up"])) and bit["link_was_ok"] \
-                and bit["in_packet"] and not bit["packet_drop"]
-            got = evaluate_cone(net, assignment)
-            if got != (int(expected) if true_polarity else 1 - int(expected)):
-                fail = True
-                break
-        if fail:
+            bit = {w: assignment[q_net[w]] ^ int(q_inverted[w]) for w in wanted}
+            if evaluate_cone(net, assignment) != int(bool(term(bit))):
+                return False
+        return True
+
+    release_registers = ("link_was_ok", "net_link_up", "peer_up", "in_packet", "packet_drop")
+
+    def release_term(bit):
+        return not (bit["net_link_up"] and bit["peer_up"]) and bit["link_was_ok"] \
+            and bit["in_packet"] and not bit["packet_drop"]
+
+    proved = []
+    for net, true_polarity in matches:
+        if true_polarity:
+            proof = prove(net, release_registers, release_term)
+        else:
+            proof = prove(net, release_registers, lambda bit: not release_term(bit))
+        if proof:
+            proved.append((net, true_polarity))
+        else:
             print("candidate %s: not proved" % net)
-            continue
-        proved.append((net, true_polarity))
+
+    # The terms that the new release reads, proved the same way
+    term_proofs = {
+        "header_held": (("in_packet", "packet_drop"), lambda bit: bit["in_packet"] and not bit["packet_drop"]),
+        "flit_valid": (("in_valid", "net_link_up", "peer_up", "in_cfg"),
+                       lambda bit: bit["in_valid"] and bit["net_link_up"] and bit["peer_up"] and not bit["in_cfg"]),
+    }
+    for term, (wanted, function) in term_proofs.items():
+        if not prove(found_terms[term], wanted, function):
+            sys.exit("%s on %s is not proved" % (term, found_terms[term]))
+        print("%s on %s proved on its %d registers" % (term, found_terms[term], len(wanted)))
 
     if not proved:
         sys.exit("no net carries the header release")
