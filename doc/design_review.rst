@@ -12,8 +12,9 @@ Cloudywing-CC Design Review
 The specification was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings R1 to R15 come
 from the first review, S1 to S6 from a second one, G1 to G5 from the
-review of the 1 GHz speed grade (section 1.3), and C1 to C5 from the review
-of the macro clock gates (section 1.4). Each row gives the failing
+review of the 1 GHz speed grade (section 1.3), C1 to C5 from the review
+of the macro clock gates (section 1.4), and E1 to E5 from the review of
+functional ECO 1 (section 1.5). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it.
 
@@ -155,4 +156,42 @@ C4  Minor     Sign-off adds the macro power for IR to every         The breakdow
 C5  Minor     The macro path report reads only the macro's own      Each gate's enable pin joins its macro's row, and     ``make macro-report`` and ``macro-report-case`` (a late
               pins, which are timed against the gated clock, and    the four-state check gets a probe in every gate       gate enable must fail alone), ``make xcheck-case`` (an
               the four-state check watches the ports only                                                                 unreset gate enable must fail on its probe)
+==  ========  ====================================================  ====================================================  ==========================================================
+
+1.5 Review of functional ECO 1
+------------------------------
+
+The header row return (``doc/spec.rst`` section 11) was reviewed as a plan
+for a functional ECO on the routed blocks of release 1.3, against the
+requirements and the released RTL. The fix itself held in every case traced:
+one credit per refusal, no second release on a link drop, no release for a
+refused header, and no change in reset, BIST or shift. The faults found were
+in its verification, sign-off and timing statement.
+
+==  ========  ====================================================  ====================================================  ==========================================================
+ID  Severity  Failing case                                          Fix                                                   Covered by
+==  ========  ====================================================  ====================================================  ==========================================================
+E1  Serious   A copied bench with one more run has 13 runs, which   The overrun case joins the ``events`` run of the      ``events`` of the ECO levels' bench (``eco/eco1/
+              sign-off refuses (at most 12), and an extra bench     patched bench, which keeps 12 runs, and each ECO      bench.patch``) on RTL and both ECO netlists in sign-off,
+              counts only for coverage and mutants. A mutant that   level's design names that bench                       and in CI. It fails on release 1.3 with 12 errors
+              holds the new release term at 0, which is release                                                           (``runs/eco1.rst`` section 2)
+              1.3, would pass sign-off
+E2  Serious   ``signoff/block.toml`` fixes the synthesis netlist,   Each ECO level has its own build folder with its      The ECO levels' full sign-off, whose ``faults`` check
+              DEF and GDS under the level's build folder, so one    synthesis and final database, and its design takes    plants the four fault patches in their files
+              shared patched copy is seen by neither level. A       only ``ni_rx.sv`` from the patched copy
+              design reading every RTL file from the copy never
+              sees the fault patches of ``pe_regs.sv`` and
+              ``txn_table.sv``, so ``faults`` fails
+E3  Minor     "Credits since link-up equal the rows released"       Credits equal the rows free at link-up, plus the      The credit lines of the ``events`` case, and the model's
+              fails on correct RTL: link-up returns 40 (32)         rows released, plus the configuration packets and     ``--receive-check`` run (``eco/eco1/model.patch``)
+              credits, and every configuration packet or ack        acks taken on that channel
+              returns one at once
+E4  Minor     The next header cannot follow the refusal in the      The case sends the next header in the cycle after     The ``events`` case (the first packet after each refusal
+              next cycle, because three data flits follow           the refused packet's last data flit, with the         takes the released row) and the unit testbench
+                                                                    released row the pool's only free row                 (``eco/eco1/ni_rx_refused_tb.sv``), cycle by cycle
+E5  Minor     ``packet_hrow`` is decoded into every bit of the      The plan names these ends, and the ECO script         ``eco/eco1/eco.tcl`` reports ``own_row``, ``own_ok``,
+              release mask, so the new path runs on through         reports their slack at SS before routing. The plan's  ``freed`` and ``free`` on global routes and routed. The
+              ``free_next[127:104]`` and the engine pool's row      three cells left ``own_row`` 78 ps short at 850 MHz   refusal is built again from the free bitmap (38 cells),
+              search to ``own_row`` and ``own_ok``, and into the    and 97 ps at 1 GHz                                    and the row search holds +168.2 and +53.9 ps routed
+              release counts, not only to the bitmap                                                                      (``runs/eco1.rst`` sections 4 and 5)
 ==  ========  ====================================================  ====================================================  ==========================================================

@@ -495,3 +495,62 @@ duty (section 7). Each pin that rises in every cycle adds 2.69 mW at 1 GHz.
 Skew, insertion delay and the port register window come from the project's
 clock report at SS (``runs/gating.rst`` section 5). The grid was chosen in
 grid runs A to C (``runs/grid_1ghz.rst``).
+
+11 Release 1.4
+==============
+
+11.1 What changes
+-----------------
+
+Release 1.4 returns the header row of a data packet that is refused its data
+row (``doc/interface.rst`` section 4.5, ``doc/spec.rst`` section 11). It is a
+functional ECO on the routed blocks of release 1.3, so its hand-off views
+are those of the ECO levels, made by::
+
+   make views LEVEL=ccpe_eco1
+   make views LEVEL=ccpe_1ghz_eco1
+
+into ``build/ccpe_eco1/views`` and ``build/ccpe_1ghz_eco1/views``, under the
+names of section 2. ``make views-check`` and ``views-check-case`` read them
+back as before.
+
+A router that keeps to its credits sees no change. A router that overruns
+them now gets one credit back for each data packet refused its data row, one
+cycle after the release, so that its count of this block's credits stays
+right. With releases 1.0 to 1.3 such a packet cost the channel a row and a
+credit until reset.
+
+11.2 What does not change
+-------------------------
+
+The ports, pins, pin order, outline, supply straps, clock tree, scan chains,
+latencies and throughput of release 1.3 stand, and every start cell keeps its
+place. Each ECO level's abstract is byte for byte its grade's, and
+``scripts/compare_lef.py`` found 575 pins, 69 supply shapes and no fault
+between each ECO abstract and the 850 MHz block's. The
+port budgets of section 6.2 and the IR shares of sections 7 and 10.3 stand.
+
+11.3 Measured figures
+---------------------
+
+The figures that a top reads from the ECO levels are listed below, from their
+recording sign-off runs (runs 35 and 36, ``runs/eco1.rst`` section 6) and
+their views.
+
+==============================  ==================  ==================  ==================  ==================
+Figure                          ``ccpe``, run 25    ``ccpe_eco1``       ``ccpe_1ghz``,      ``ccpe_1ghz_eco1``
+                                                    run 35              run 30              run 36
+==============================  ==================  ==================  ==================  ==================
+Setup at SS                     +144.2 ps           +144.2 ps           +85.3 ps            +62.7 ps
+Hold at FF                      +10.3 ps            +10.3 ps            +6.0 ps             +6.0 ps
+Least input hold, no driver     +13.3 ps            +13.3 ps            +6.8 ps             +6.2 ps
+                                (``scan_in[2]``)    (``scan_in[2]``)    (``scan_in[4]``)    (``scan_in[4]``)
+Power on the workload, TT       38.95 mW            38.95 mW            45.51 mW            45.51 mW
+IR drop, worse rail             0.68%               0.68%               0.46%               0.46%
+==============================  ==================  ==================  ==================  ==================
+
+The grade's setup fell because its worst path is now the ECO's release path
+into the engine pool's row search, inside the block. The 1 GHz ECO level's
+least input hold without a driver fell by 0.5 ps on the same pin, from the
+extraction of the rerouted nets beside it. Sections 6 to 10 give release
+1.3's figures, which stand for 1.4 where no row above differs.

@@ -782,3 +782,69 @@ Mean of 23 pins                                                0.066
 The early read enables of the packet buffer cost about 0.27 of one pin's
 duty in all, 0.6 mW at 850 MHz. The early enable of bank 0 costs two cycles
 of the workload.
+
+11 Functional ECO 1
+===================
+
+11.1 Header row return
+----------------------
+
+A data packet takes a receive row for its header and a second row at its
+first data flit. When that flit finds the pool of its channel empty, the
+packet is dropped whole and never announced. From release 1.4 the header row
+goes back to the pool in the same cycle, through the receive unit's header
+release (``free_valid[0]`` with ``packet_hrow``), exactly as a link drop
+releases it. The release condition is
+
+``header_held && (link_fall || (flit_valid && data_first && !row_ok))``
+
+The release is counted a cycle late in the pool's free count and in the
+credit return, as every release is, so one credit goes back for each
+refusal. No register, port, clock pin or scan cell is added, and no latency
+or throughput changes. The outcome at the ports is given in
+``doc/interface.rst`` section 4.5. Releases 1.0 to 1.3 keep the row until
+reset.
+
+11.2 Levels
+-----------
+
+Release 1.3 is frozen, so the change is made as a functional ECO on the
+routed block of each grade, and make still rebuilds runs 25 and 30 byte for
+byte. The ECO levels are listed below.
+
+==================  ==========  ===============  ===================================
+Level               Grade       Routed start     Build folder
+==================  ==========  ===============  ===================================
+``ccpe_eco1``       850 MHz     run 25           ``build/ccpe_eco1``
+``ccpe_1ghz_eco1``  1 GHz       run 30           ``build/ccpe_1ghz_eco1``
+==================  ==========  ===============  ===================================
+
+Each level's design takes ``ni_rx.sv`` and the patched bench from copies in
+its build folder and every other file from ``rtl/`` and ``tb/``. Its
+synthesized netlist is the patched RTL, used as the equivalence reference,
+and its final database is the grade's with the ECO cells added. Ports, pins,
+pin order, outline, clock tree and the place of every start cell are frozen
+against the grade's routed DEF.
+
+11.3 Netlist change
+-------------------
+
+The routed netlist keeps register names only, so the old release net is
+found by its function and proved on its five registers. The new term is ORed
+into that net's loads. Its refusal is not taken from the block's own
+``row_ok``, which is decoded after the receive channel select and arrives
+about 870 ps into the cycle. While a packet is held its pool is its channel
+(``packet_vc``), so the refusal is built again from the free bitmap, one AND
+tree per pool over the free registers' inverted outputs, selected by
+``packet_vc``. Channel 3 has no pool and is always refused. The change adds
+38 SLVT cells to each grade, placed on the fill beside the cells that they
+connect.
+
+11.4 Timing
+-----------
+
+``packet_hrow`` is decoded into every bit of the release mask, so the new
+term runs on through ``free_next[127:104]`` and the engine pool's row search
+to ``own_row`` and ``own_ok``, and to the release counts (``freed``). These
+are the far ends that the ECO reports. Each ECO level keeps its grade's
+targets of release 1.3, listed in the README.

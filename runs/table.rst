@@ -47,6 +47,12 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 28    Grade: scan order after tree repair on GR    final          +84.3      0         +10.1      not kept        -      not kept
 29    Grade: delay stages 12 ps early, reordered   final          +83.2      0         +10.0      51 edges        0      23,326
 30    Grade: chains stitched on legal positions    final          +84.4      0         +10.2      93 edges        0      23,374
+31    ECO 1 on run 25, plan's three cells          final          -78.1      -315.9    +10.3      not run         0      not kept
+32    ECO 1 on run 30, plan's three cells          final          -97.3      -249.9    +10.2      not run         0      not kept
+33    ECO 1 on run 25, refusal from the bitmap     final          +123.0     0         +10.3      not run         0      not kept
+34    ECO 1 on run 30, refusal from the bitmap     final          +15.4      0         +10.2      not run         0      not kept
+35    ECO 1 on run 25, SLVT cells (release 1.4)    final          +123.0     0         +10.3      not run         0      23,251
+36    ECO 1 on run 30, SLVT cells (release 1.4)    final          +53.9      0         +10.2      not run         0      23,381
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
 
 The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
@@ -54,8 +60,8 @@ The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
 ``detail_route_pin_edges.rst`` (runs 3 to 8), ``neck_density.rst`` (runs 8
 to 13), ``signoff_timing_layout.rst`` (runs 4, 8 and 13),
 ``signoff_repairs.rst`` (run 14), ``route_closure.rst`` (runs 15 and
-16) ``hold_pads.rst`` (runs 16 to 21), ``grade_1ghz.rst`` (runs 22 to 24) and
-``gating.rst`` (runs 25 to 30).
+16) ``hold_pads.rst`` (runs 16 to 21), ``grade_1ghz.rst`` (runs 22 to 24),
+``gating.rst`` (runs 25 to 30) and ``eco1.rst`` (runs 31 to 36).
 Runs 22 to 24 are the 1 GHz grade, timed at 1,000 ps on its own synthesized
 netlist, and runs 23 and 24 carry its power grid (``grid_1ghz.rst``). Run 6 is
 given at the global route stage, because its final stage was later rebuilt on
@@ -66,7 +72,11 @@ runs 11 to 21 the one with 16, which has 770 fewer clock sinks. Runs 12 to
 21 have the outline frozen at 458.68 x 91.80 um. Run 12 gives the slack of
 its global route, because it was stopped in detailed routing.
 Runs 25 to 30 carry the macro clock gates of release 1.3
-(``gating.rst``). Run 27 rebuilt run 25 after a flow change that left the
-850 MHz block byte for byte the same, and is not listed. The overflow, DRC
+(``gating.rst``). Runs 31 to 36 are functional ECO 1 on the routed blocks of
+runs 25 and 30 (``eco1.rst``). Their slacks are the ECO stage's on
+extracted wires, the new nets were routed incrementally with no global route
+of the whole block, and the DRC count is the router's on the changed nets.
+Run 27 rebuilt run 25 after a flow change that left the 850 MHz block byte
+for byte the same, and is not listed. The overflow, DRC
 count and area of runs 26 and 28 were not kept, because later runs rebuilt
 their folders first.
