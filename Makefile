@@ -12,6 +12,13 @@ THREADS        ?= 8
 include flow/config.mk
 include tools/tools.mk
 
+# An ECO level reads its grade's layout stages, whose content stamps hold the
+# thread count, so it runs at the count that built the grade whatever make
+# is given. Another count would have make lay out the grade again.
+ifneq ($(ECO_BASE),)
+override THREADS := 8
+endif
+
 BUILD_DIR      ?= build/$(LEVEL)
 SYNTH_DIR      := $(BUILD_DIR)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -360,6 +367,11 @@ UNIT_DIR ?= build/unit
 unit-test:
 	UNIT_DIR=$(UNIT_DIR) THREADS=2 bash scripts/unit_test.sh
 
+# Refused data rows of ECO 1, on release 1.3's ni_rx.sv and the patched copy
+.PHONY: eco-unit-test
+eco-unit-test:
+	ECO_UNIT_DIR=build/eco1_unit THREADS=2 bash eco/eco1/unit_test.sh
+
 # ----------------------------------------------------------------------------
 # Test results of a routed block
 # ----------------------------------------------------------------------------
@@ -370,6 +382,7 @@ unit-test:
 TEST_RUN_ccpe      ?= run 25
 TEST_RUN_ccpe_1ghz ?= run 30
 TEST_BLOCK     ?= $(BUILD_DIR)
+TEST_LAYOUT    ?= $(TEST_BLOCK)/layout
 TEST_RUN       ?= $(TEST_RUN_$(LEVEL))
 TEST_DIR       ?= build/t-$(LEVEL)
 TEST_THREADS   ?= 3
@@ -388,13 +401,13 @@ test-bist:
 test-macro-paths:
 	@mkdir -p $(TEST_DIR)/macro
 	$(MAKE) --no-print-directory -o $(TEST_FINAL)/ccpe.gds macro-report THREADS=$(TEST_THREADS) \
-	  FINAL_DIR=$(TEST_FINAL) LAYOUT_DIR=$(TEST_BLOCK)/layout LAYOUT_REPORTS=$(TEST_DIR)/macro \
+	  FINAL_DIR=$(TEST_FINAL) LAYOUT_DIR=$(TEST_LAYOUT) LAYOUT_REPORTS=$(TEST_DIR)/macro \
 	  > $(TEST_DIR)/macro/macro_paths.log 2>&1 || { tail -n 20 $(TEST_DIR)/macro/macro_paths.log; exit 1; }
 	@grep -E '^(macro|gate|u_)' $(TEST_DIR)/macro/macro_paths.log
 
 test-scan:
 	@mkdir -p $(TEST_DIR)/scan
-	THREADS=$(TEST_THREADS) python3 scripts/scan_shift.py $(TEST_FINAL)/ccpe.v $(TEST_BLOCK)/layout/scan_chains.txt \
+	THREADS=$(TEST_THREADS) python3 scripts/scan_shift.py $(TEST_FINAL)/ccpe.v $(TEST_LAYOUT)/scan_chains.txt \
 	  --out $(TEST_DIR)/scan | tee $(TEST_DIR)/scan/shift.txt
 
 test-tables:
@@ -402,7 +415,7 @@ test-tables:
 	  --rtl-name RTL --netlist-name "Netlist, $(TEST_RUN)" --out $(TEST_DIR)/doc/bist.rst
 	python3 scripts/macro_table.py $(TEST_DIR)/macro/macro_paths.log --name "$(TEST_NAME)" \
 	  --out $(TEST_DIR)/doc/macro_paths.rst
-	python3 scripts/scan_report.py --chains $(TEST_BLOCK)/layout/scan_chains.txt --def $(TEST_FINAL)/ccpe.def \
+	python3 scripts/scan_report.py --chains $(TEST_LAYOUT)/scan_chains.txt --def $(TEST_FINAL)/ccpe.def \
 	  --shift $(TEST_DIR)/scan/shift.txt --name "$(TEST_NAME)" --out $(TEST_DIR)/doc/scan.rst \
 	  $(if $(SIGNOFF_REPORT),--signoff-report $(SIGNOFF_REPORT))
 
@@ -416,13 +429,16 @@ test-grade:
 # Both grades, then the document. The grade's block and run follow
 # TEST_BLOCK_1GHZ and TEST_RUN_ccpe_1ghz.
 TEST_BLOCK_1GHZ ?= build/ccpe_1ghz
+TEST_LAYOUT_1GHZ ?= $(TEST_BLOCK_1GHZ)/layout
 TEST_DIR_1GHZ   ?= build/t-ccpe_1ghz
 
 test-doc:
 	$(MAKE) --no-print-directory test-grade LEVEL=ccpe
-	$(MAKE) --no-print-directory test-grade LEVEL=ccpe_1ghz TEST_BLOCK=$(TEST_BLOCK_1GHZ) TEST_DIR=$(TEST_DIR_1GHZ) \
+	$(MAKE) --no-print-directory test-grade LEVEL=ccpe_1ghz TEST_BLOCK=$(TEST_BLOCK_1GHZ) TEST_LAYOUT=$(TEST_LAYOUT_1GHZ) \
+	  TEST_DIR=$(TEST_DIR_1GHZ) \
 	  SIGNOFF_REPORT=
 	python3 scripts/test_doc.py doc/test.rst.in doc/test.rst --set RUN="$(TEST_RUN_ccpe)" --set BLOCK=$(TEST_BLOCK) \
+	  --set LAYOUT=$(TEST_LAYOUT) --set GRADE_LAYOUT=$(TEST_LAYOUT_1GHZ) \
 	  --set RTL_COMMIT=$(TEST_COMMIT) --part BIST=$(TEST_DIR)/doc/bist.rst \
 	  --part MACRO_PATHS=$(TEST_DIR)/doc/macro_paths.rst --part SCAN=$(TEST_DIR)/doc/scan.rst \
 	  --set GRADE_RUN="$(TEST_RUN_ccpe_1ghz)" --set GRADE_BLOCK=$(TEST_BLOCK_1GHZ) \
@@ -443,7 +459,7 @@ test-report-case:
 	  echo "test-report-case: two cleared flags passed"; exit 1; fi
 	if python3 scripts/macro_table.py $(TEST_DIR)/case/macro_paths.log --name case --out $(TEST_DIR)/case/macro.rst; then \
 	  echo "test-report-case: a negative hold slack passed"; exit 1; fi
-	if python3 scripts/scan_report.py --chains $(TEST_BLOCK)/layout/scan_chains.txt --def $(TEST_FINAL)/ccpe.def \
+	if python3 scripts/scan_report.py --chains $(TEST_LAYOUT)/scan_chains.txt --def $(TEST_FINAL)/ccpe.def \
 	     --shift $(TEST_DIR)/case/shift.txt --name case --out $(TEST_DIR)/case/scan.rst; then \
 	  echo "test-report-case: a wrong chain length passed"; exit 1; fi
 	@echo "test-report-case: every bad case failed as it must"

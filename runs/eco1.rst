@@ -318,4 +318,6 @@ Run 25's own netlist against its RTL, with its synthesis's hints, was proved
 in under three minutes as a control, so the ECO cells, not the grade's netlist,
 left the direct proof undecided. ``make eco-equiv-case`` compares an ECO
 netlist with release 1.3's synthesis, which keeps the header row, and must
-fail. It ended ``NOT-EQUIVALENT (exit 1)`` on the 1 GHz level.
+fail. It ended ``NOT-EQUIVALENT (exit 1)`` on the 1 GHz level and
+``INCONCLUSIVE (exit 2)`` on the 850 MHz level, which the case also counts
+as a failure, since only exit 0 is a proof.

@@ -41,14 +41,12 @@ $(SYNTH_DIR)/inputs.sha: | $(ECO_STAMPS)/copies.sha
 # ------------------------------------------------------------------------------
 # make builds the grade first, unless the caller has just built it
 # (ECO_BASE_BUILT=1), so that two makes never hash the same stages at once.
-# The grade is always built at its own thread count: the layout stages hash
-# it, and any other count would route a different block.
+# The Makefile holds an ECO level at the grade's thread count.
 BASE_FILES     := $(BASE_FINAL)/ccpe.odb $(BASE_FINAL)/ccpe.def $(BASE_FINAL)/ccpe.v $(BASE_FINAL)/ccpe.gds
-BASE_THREADS   := 8
 
 $(ECO_STAMPS)/base.sha: FORCE
 ifneq ($(ECO_BASE_BUILT),1)
-	$(MAKE) --no-print-directory LEVEL=$(ECO_BASE) THREADS=$(BASE_THREADS) $(BASE_FINAL)/ccpe.gds
+	$(MAKE) --no-print-directory LEVEL=$(ECO_BASE) THREADS=$(THREADS) $(BASE_FINAL)/ccpe.gds
 endif
 	@for file in $(BASE_FILES); do test -f $$file || { echo "$$file is missing" >&2; exit 1; }; done
 	$(call content_stamp,$(BASE_FILES),)
@@ -74,10 +72,6 @@ ECO_INPUTS     := $(ECO_SCRIPTS)/eco.tcl $(ECO_NETS) $(BASE_FILES) $(CORNER_COMM
 ECO_ENV         = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(BASE_FINAL) REPORTS_DIR=$(LAYOUT_REPORTS) \
                   SDC_FILE=$(LAYOUT_SDC) SCAN_CONTROLS_FREE=1 NUM_CORES=$(LAYOUT_CORES) \
                   ECO_NETS=$(ECO_NETS) ECO_FINAL_DIR=$(FINAL_DIR)
-
-# The ECO stage runs at the grade's thread count, whatever make was given
-$(ECO_STAMPS)/eco.sha $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): override THREADS := $(BASE_THREADS)
-$(ECO_STAMPS)/eco.sha $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST): LAYOUT_CORES := $(BASE_THREADS)
 
 $(ECO_STAMPS)/eco.sha: FORCE | $(ECO_NETS) $(ECO_STAMPS)/base.sha
 	$(call content_stamp,$(ECO_INPUTS),$(LAYOUT_SETTINGS))
