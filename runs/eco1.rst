@@ -97,18 +97,18 @@ and proved on their two and four registers.
 The script adds 38 cells in each grade and no other cell is changed. The
 table below gives them by kind.
 
-=======================================  =====  ====================================
-New cells                                Count  Kind
-=======================================  =====  ====================================
-``eco1_pool0_empty_*``                   11     AND5x2, AND4x1, AND2x2 over rows 0-39
-``eco1_pool1_empty_*``                   10     AND5x2, AND4x1, AND3x1, AND2x2 over rows 40-71
-``eco1_pool2_empty_*``                   10     AND5x2, AND4x1, AND3x1, AND2x2 over rows 72-103
-``eco1_vc_low_inv``, ``eco1_vc_high_inv``  2    INVx1 on ``packet_vc``
-``eco1_low_pools``, ``eco1_refused``     2      AO22x2 pool select
-``eco1_high_pools``                      1      OR2x2 (pool 2 or channel 3)
-``eco1_first_data``                      1      AND4x1 first data flit of a held packet
-``eco1_header_release``                  1      AO21x2 new release term
-=======================================  =====  ====================================
+==========================================  =====  ==============================================
+New cells                                   Count  Kind
+==========================================  =====  ==============================================
+``eco1_pool0_empty_*``                      11     AND5x2, AND4x1, AND2x2 over rows 0-39
+``eco1_pool1_empty_*``                      10     AND5x2, AND4x1, AND3x1, AND2x2 over rows 40-71
+``eco1_pool2_empty_*``                      10     AND5x2, AND4x1, AND3x1, AND2x2 over rows 72-103
+``eco1_vc_low_inv``, ``eco1_vc_high_inv``   2      INVx1 on ``packet_vc``
+``eco1_low_pools``, ``eco1_refused``        2      AO22x2 pool select
+``eco1_high_pools``                         1      OR2x2 (pool 2 or channel 3)
+``eco1_first_data``                         1      AND4x1 first data flit of a held packet
+``eco1_header_release``                     1      AO21x2 new release term
+==========================================  =====  ==============================================
 
 Every new cell is SLVT. The places of all 38 cells are in the ECO log
 (``build/LEVEL/logs/eco.log``, lines ``placed``). On run 25 they lie between
@@ -145,27 +145,27 @@ The tables below give the worst setup slack at SS of the far ends, from the
 ECO log of each level, before the change (extracted), on global routes after
 placement, and on extracted wires after routing.
 
-==============================  =====================  ===========  ==========
-Run 25 (850 MHz), setup at SS   Start, extracted       Global route Routed
-==============================  =====================  ===========  ==========
-``own_row`` (7 registers)       +215.0 ps              +159.4 ps    +168.2 ps
-``own_ok``                      +235.7 ps              +170.1 ps    +178.5 ps
-``freed`` (9 registers)         +152.4 ps              +145.5 ps    +151.1 ps
-``free`` (128 registers)        +211.0 ps              +203.1 ps    +200.9 ps
-Block, setup                    +123.0 ps              +123.6 ps    +123.0 ps
-Block, hold at FF               +10.3 ps               +11.8 ps     +10.3 ps
-==============================  =====================  ===========  ==========
+==============================  =====================  ============  ==========
+Run 25 (850 MHz), setup at SS   Start, extracted       Global route  Routed
+==============================  =====================  ============  ==========
+``own_row`` (7 registers)       +215.0 ps              +159.4 ps     +168.2 ps
+``own_ok``                      +235.7 ps              +170.1 ps     +178.5 ps
+``freed`` (9 registers)         +152.4 ps              +145.5 ps     +151.1 ps
+``free`` (128 registers)        +211.0 ps              +203.1 ps     +200.9 ps
+Block, setup                    +123.0 ps              +123.6 ps     +123.0 ps
+Block, hold at FF               +10.3 ps               +11.8 ps      +10.3 ps
+==============================  =====================  ============  ==========
 
-==============================  =====================  ===========  ==========
-Run 30 (1 GHz), setup at SS     Start, extracted       Global route Routed
-==============================  =====================  ===========  ==========
-``own_row`` (7 registers)       +120.8 ps              +42.8 ps     +54.5 ps
-``own_ok``                      +148.2 ps              +29.5 ps     +53.9 ps
-``freed`` (9 registers)         +138.3 ps              +136.1 ps    +137.0 ps
-``free`` (128 registers)        +149.8 ps              +135.3 ps    +137.4 ps
-Block, setup                    +84.4 ps               +29.5 ps     +53.9 ps
-Block, hold at FF               +10.2 ps               +6.6 ps      +10.2 ps
-==============================  =====================  ===========  ==========
+==============================  =====================  ============  ==========
+Run 30 (1 GHz), setup at SS     Start, extracted       Global route  Routed
+==============================  =====================  ============  ==========
+``own_row`` (7 registers)       +120.8 ps              +42.8 ps      +54.5 ps
+``own_ok``                      +148.2 ps              +29.5 ps      +53.9 ps
+``freed`` (9 registers)         +138.3 ps              +136.1 ps     +137.0 ps
+``free`` (128 registers)        +149.8 ps              +135.3 ps     +137.4 ps
+Block, setup                    +84.4 ps               +29.5 ps      +53.9 ps
+Block, hold at FF               +10.2 ps               +6.6 ps       +10.2 ps
+==============================  =====================  ============  ==========
 
 The new paths start at the free registers and end at the engine pool's row
 search (``own_row``, ``own_ok``), which runs on through the release decode
@@ -321,3 +321,55 @@ netlist with release 1.3's synthesis, which keeps the header row, and must
 fail. It ended ``NOT-EQUIVALENT (exit 1)`` on the 1 GHz level and
 ``INCONCLUSIVE (exit 2)`` on the 850 MHz level, which the case also counts
 as a failure, since only exit 0 is a proof.
+
+8 Project Checks and Views
+==========================
+
+``make checks`` passed on both ECO levels. The table below gives its
+figures beside the grades' release 1.3 figures.
+
+=========================================  ============  ============  ============  ============
+Check                                      Run 25        Run 35        Run 30        Run 36
+=========================================  ============  ============  ============  ============
+Scan shift, 16 chains of 683 to 684        passed        passed        passed        passed
+Four-state reset, 23 gate probes a mode    passed        passed        passed        passed
+SLVT share                                 5.85%         5.92%         18.15%        18.21%
+Skew at SS                                 34.3 ps       34.3 ps       33.9 ps       33.9 ps
+Insertion at SS                            341.7 ps      341.7 ps      399.6 ps      399.6 ps
+Port registers around the mean, SS         12.4 ps       12.4 ps       11.7 ps       11.7 ps
+Macro paths, func and bist                 met           met           met           met
+Hold pads (on scan inputs alone)           1,661 (482)   1,661 (482)   2,293 (106)   2,293 (106)
+BIST sweep on the netlist, 16 runs         passed        passed        passed        passed
+Equivalence with the RTL, passed           direct        two steps     direct        two steps
+=========================================  ============  ============  ============  ============
+
+Each bad case of the checks failed as it must. The views of both ECO levels
+were built and read back (``make views views-check views-check-case``). Each
+ECO abstract is byte for byte its grade's. The least input hold at FF
+without a driver is +13.3 ps at ``scan_in[2]`` on run 35, as on run 25, and
++6.2 ps at ``scan_in[4]`` on run 36, against +6.8 ps on run 30. Of the
+1,090 port checks at each corner, no model was more than 0.22 ps optimistic
+against the flat netlist, and two or three were pessimistic by more than
+5 ps, as in release 1.3.
+
+The views' bad case that timed the SS constraints at FF passed on run 35,
+because the SS reference register there stands 0.25 ps from the FF mean, so
+that input was not bad. The case now moves the FF reference to the clock pin
+of ``u_imem``'s gate, which the tree takes early by the gate's lead, and it
+failed at 25.9 ps from the mean as it must.
+
+9 Not Checked
+=============
+
+* A second release of the header row at a link drop cannot be seen at the
+  ports, because the pool ignores a release of a row that is free. A release
+  on every refused data flit, tried in a scratch copy of the RTL, passed the
+  bench. The unit testbench catches both, and it runs on the RTL only.
+* The ECO's cells were placed on fill, and 49 and 47 fill cells, mostly
+  DECAP cells, were removed. The loss of decap was not measured beyond the
+  static IR drop, which did not change.
+* The grades' layout stages were not run again with the ECO, so figures of
+  the flow before routing (CI's placement, overflow) are those of runs 25
+  and 30.
+* The direct proof of the 850 MHz ECO netlist against the patched RTL found
+  no answer (section 7). The two-step proof stands in for it.
