@@ -373,3 +373,29 @@ failed at 25.9 ps from the mean as it must.
   and 30.
 * The direct proof of the 850 MHz ECO netlist against the patched RTL found
   no answer (section 7). The two-step proof stands in for it.
+
+10 Release Run
+==============
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran from a clean clone of
+commit ``891652c``, with ``build`` linked to an empty folder. It routed both
+grades side by side, then signed off the four levels two at a time, each
+followed by ``make checks``, in 1 h 54 min. The four final DEFs and the ECO
+netlists came out byte for byte those of runs 25, 30, 35 and 36. The
+sign-off lines were as below, and the record check passed 21 of 21 figures
+on each level.
+
+.. code-block:: text
+
+   SIGNOFF PASS ccpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_1ghz_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The project's checks passed on every level, with their bad cases: scan
+shift, the four-state reset check, the SLVT share, the clock report, the
+macro path report and the hold pad count, and on the ECO levels the BIST
+sweep of the netlist and both equivalence steps with ``eco-equiv-case``.
+CI (``.ci/run``) passed from a clean clone of ``7dd93ee`` with only the
+system ``PATH`` and an empty ``HOME`` in 11.9 min, with the release run
+beside it.

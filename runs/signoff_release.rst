@@ -213,3 +213,10 @@ the tables of ``doc/test.rst`` and the layout picture were made from blocks
 equal to the release runs' (``views.rst`` section 10, ``make test-doc``).
 The DRC judged 92 of the 460 windows of 10 um, in the draw of the default
 seed, and no other seed was drawn.
+
+7 Release 1.4
+=============
+
+Release 1.4 adds the two levels of functional ECO 1. Its recording runs and
+its release run, which signed off all four levels from a clean clone of
+``891652c``, are recorded in ``eco1.rst`` sections 6 and 10.
