@@ -229,6 +229,13 @@ at commit ``850d4c0``, in a checkout of its own, on runs 35 and 36.
    SIGNOFF PASS ccpe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
    SIGNOFF PASS ccpe_1ghz_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+The ECO levels' bench (the patched copy) passed on the patched RTL and, in
+sign-off's gate simulation, on the synthesized and final netlists of each
+level from four start states. The locked bench, unpatched, was run the same
+way on both levels (``signoff run --only bench,gatesim`` with a scratch
+design file naming ``tb/`` and the patched ``ni_rx.sv``), and passed 15 of 15
+bench items and 24 of 24 gate simulation items on each.
+
 The frozen check compared each final layout with its grade's routed DEF.
 
 .. code-block:: text
@@ -398,4 +405,5 @@ macro path report and the hold pad count, and on the ECO levels the BIST
 sweep of the netlist and both equivalence steps with ``eco-equiv-case``.
 CI (``.ci/run``) passed from a clean clone of ``7dd93ee`` with only the
 system ``PATH`` and an empty ``HOME`` in 11.9 min, with the release run
-beside it.
+beside it, and from a clean clone of ``4b5a319``, which declares the
+release, in 9.9 min.
