@@ -77,6 +77,11 @@ ifneq ($(ECO_BASE),)
 include eco/eco1/eco.mk
 endif
 
+# A derivative builds from patched copies of the RTL
+ifneq ($(filter $(LEVEL),$(DERIVATIVE_LEVELS)),)
+include derivative/$(patsubst ccpe_%,%,$(LEVEL))/derivative.mk
+endif
+
 # Last netlist of the CI flow, placed and scan-stitched, written beside the
 # database by the detailed placement stage
 CI_NETLIST     ?= $(LAYOUT_DIR)/6_detail_place.v
