@@ -1,0 +1,21 @@
+# ==============================================================================
+# ccpe_txn32.tcl : layout settings of the 32-transaction derivative
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The block's settings derive the outline from their own cell area before
+# this file is read, so the rows, sites and the south pin stretch are derived
+# again here from the derivative's area. Run 37 measured 7,671.3 um2 of cells
+# and taps after the scan swap (7,598.0 and 73.3), on an outline sized from
+# the estimate of 7,630 um2.
+set cell_area_um2    7671.3
+
+set core_area_um2    [expr {($cell_area_um2 + $macro_area_um2) / $utilization}]
+set core_rows        [expr {int(ceil(sqrt($core_area_um2 / $aspect) / $row_height_um))}]
+set core_height_um   [expr {$core_rows * $row_height_um}]
+set core_sites       [expr {int(ceil($core_area_um2 / $core_height_um / $site_width_um))}]
+set core_width_um    [expr {$core_sites * $site_width_um}]
+
+dict set pin_stretch_um south [list 352.0 $core_width_um]
