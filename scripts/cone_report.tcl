@@ -74,6 +74,35 @@ foreach inst [lsort $macros] {
 }
 
 # ------------------------------------------------------------------------------
+# Transaction table and receive unit
+# ------------------------------------------------------------------------------
+# The cones that grow with the transaction count (allocation search, key
+# matches, ack and close decode) and the receive unit's release of a refused
+# header row into the row pool
+proc flop_pins {pattern kind} {
+    set cells [get_cells -quiet -filter "ref_name =~ SDFH*" $pattern]
+    if {$kind eq "clock"} {
+        return [get_pins -quiet -of_objects $cells -filter "lib_pin_name == CLK"]
+    }
+    return [get_pins -quiet -of_objects $cells -filter "lib_pin_name == D"]
+}
+
+foreach {label direction pattern kind} {
+        "txn allocation bitmap"      from u_txn.used*          clock
+        "txn keys"                   from u_txn.g_entry*.key*  clock
+        "txn opened and used"        to   u_txn.opened*        data
+        "txn used"                   to   u_txn.used*          data
+        "txn ack counts"             to   u_txn.count*         data
+        "txn armed"                  to   u_txn.armed*         data
+        "txn done queue"             to   u_txn.done_slots*    data
+        "engine match result"        to   u_regs.match_*       data
+        "row pool free bitmap"       to   u_regs.u_pool.free*  data
+        "row pool from bitmap"       from u_regs.u_pool.free*  clock
+        "receive unit registers"     to   u_ni_rx.*            data} {
+    row $label $direction [flop_pins $pattern $kind]
+}
+
+# ------------------------------------------------------------------------------
 # Interface groups
 # ------------------------------------------------------------------------------
 # The time inside the block is the period less the outside delay and the setup
