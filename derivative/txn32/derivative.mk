@@ -26,3 +26,17 @@ $(DERIVATIVE_STAMPS)/copies.sha: FORCE
 	$(call content_stamp,$(DERIVATIVE_PATCHES) $(DERIVATIVE_COPIES) $(RTL_FILE_LIST) $(DERIVATIVE_DESIGN),)
 
 $(SYNTH_DIR)/inputs.sha: | $(DERIVATIVE_STAMPS)/copies.sha
+
+# ------------------------------------------------------------------------------
+# Outline case
+# ------------------------------------------------------------------------------
+# Settings that set the derivative's cell area without deriving the outline
+# again keep the 16-entry outline, which must fail the floorplan check.
+.PHONY: outline-case
+outline-case: $(LAYOUT_DIR)/6_detail_place.odb
+	@if GRADE_SETTINGS=tests/cases/txn32_cell_area_only.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(FLOORPLAN_CHECK) \
+		> $(LAYOUT_LOGS)/outline_case.log 2>&1; then \
+		cat $(LAYOUT_LOGS)/outline_case.log; echo "outline-case: the block's outline passed"; exit 1; \
+	else \
+		grep FAIL $(LAYOUT_LOGS)/outline_case.log; echo "outline-case: the block's outline failed as it must"; \
+	fi
