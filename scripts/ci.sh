@@ -37,17 +37,30 @@ function_job=$!
 } >"$logs/eco_bench.log" 2>&1 &
 eco_bench_job=$!
 
+# Bench of the 32-transaction derivative on its patched copies. The copies
+# are made before the derivative's flow starts, which makes them again.
+txn32_bench_job=
+if make derivative-copies LEVEL=ccpe_txn32 >"$logs/txn32_bench.log" 2>&1; then
+    signoff run signoff/ccpe_txn32.toml --only lock,design,bench -j 4 --out build/signoff/ci-txn32 \
+        >>"$logs/txn32_bench.log" 2>&1 &
+    txn32_bench_job=$!
+fi
+
 # Unit tests of the receive unit, RTL and bad cases, in seconds
 THREADS=2 bash scripts/unit_test.sh >"$logs/unit_test.log" 2>&1
 record "unit test" $? "$logs/unit_test.log"
 THREADS=2 bash eco/eco1/unit_test.sh >"$logs/eco_unit_test.log" 2>&1
 record "ECO unit test" $? "$logs/eco_unit_test.log"
 
-# Each grade's flow through placement, floorplan check and equivalence, and
-# the constraints and taps on its placed layout
+# Each level's flow through placement, floorplan check and equivalence, and
+# the constraints and taps on its placed layout. The derivative also runs
+# its outline case.
 level_flow() {
     local level="$1" level_threads="$2"
     make ci-flow LEVEL="$level" THREADS="$level_threads" >"$logs/flow_$level.log" 2>&1 || return 1
+    if [ "$level" = ccpe_txn32 ]; then
+        make outline-case LEVEL="$level" THREADS="$level_threads" >>"$logs/flow_$level.log" 2>&1 || return 1
+    fi
     local placed="build/$level/layout/6_detail_place.def"
     if [ ! -f "$placed" ]; then
         echo "missing $placed" >"$logs/early_$level.log"
@@ -57,14 +70,17 @@ level_flow() {
         --out "build/signoff/ci-early-$level" >"$logs/early_$level.log" 2>&1 || return 3
 }
 
+# The derivative runs at the thread count of its recorded placement
 level_flow ccpe_1ghz "$grade_threads" &
 grade_job=$!
-for level in ccpe ccpe_1ghz; do
-    if [ "$level" = ccpe ]; then
-        level_flow ccpe "$threads"
-    else
-        wait "$grade_job"
-    fi
+level_flow ccpe_txn32 "$threads" &
+txn32_job=$!
+for level in ccpe ccpe_1ghz ccpe_txn32; do
+    case $level in
+        ccpe)      level_flow ccpe "$threads" ;;
+        ccpe_1ghz) wait "$grade_job" ;;
+        *)         wait "$txn32_job" ;;
+    esac
     status=$?
     case $status in
         0) record "flow and early check of $level" 0 "$logs/flow_$level.log" ;;
@@ -77,8 +93,14 @@ wait "$function_job"
 record function $? "$logs/function.log"
 wait "$eco_bench_job"
 record "ECO bench" $? "$logs/eco_bench.log"
+if [ -n "$txn32_bench_job" ]; then
+    wait "$txn32_bench_job"
+    record "derivative bench" $? "$logs/txn32_bench.log"
+else
+    record "derivative copies" 1 "$logs/txn32_bench.log"
+fi
 
-grep -h -E "^SIGNOFF " "$logs/function.log" "$logs/eco_bench.log" "$logs"/early_*.log 2>/dev/null
+grep -h -E "^SIGNOFF " "$logs/function.log" "$logs/eco_bench.log" "$logs/txn32_bench.log" "$logs"/early_*.log 2>/dev/null
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
