@@ -12,10 +12,14 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--order", required=True)
 parser.add_argument("--doc", required=True)
 parser.add_argument("--run", required=True)
+parser.add_argument("--level", help="level whose own tables these are, for a document with several")
 args = parser.parse_args()
 
 BEGIN = ".. pin tables from scripts/views_pins.py"
 END = ".. end of pin tables"
+if args.level:
+    BEGIN = f".. pin tables of {args.level} from scripts/views_pins.py"
+    END = f".. end of pin tables of {args.level}"
 
 # ----------------------------------------------------------------------------
 # Placed pins

@@ -40,3 +40,15 @@ outline-case: $(LAYOUT_DIR)/6_detail_place.odb
 	else \
 		grep FAIL $(LAYOUT_LOGS)/outline_case.log; echo "outline-case: the block's outline failed as it must"; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Pin tables
+# ------------------------------------------------------------------------------
+# The pins stand from the floorplan on, so the tables of the integration
+# notes are taken from the placed DEF of the run in PIN_RUN.
+PIN_RUN        ?= run 38
+
+.PHONY: pins-doc
+pins-doc: $(LAYOUT_DIR)/6_detail_place.odb
+	$(VIEW_PYTHON) scripts/views_pins.py --def $(LAYOUT_DIR)/6_detail_place.def --run "$(PIN_RUN)" \
+	  --order flow/pin_order.cfg --doc doc/integration.rst --level $(LEVEL)
