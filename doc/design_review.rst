@@ -13,8 +13,9 @@ The specification was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings R1 to R15 come
 from the first review, S1 to S6 from a second one, G1 to G5 from the
 review of the 1 GHz speed grade (section 1.3), C1 to C5 from the review
-of the macro clock gates (section 1.4), and E1 to E5 from the review of
-functional ECO 1 (section 1.5). Each row gives the failing
+of the macro clock gates (section 1.4), E1 to E5 from the review of
+functional ECO 1 (section 1.5), and D1 to D5 from the review of the
+32-transaction derivative (section 1.6). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it.
 
@@ -194,4 +195,40 @@ E5  Minor     ``packet_hrow`` is decoded into every bit of the      The plan nam
               ``free_next[127:104]`` and the engine pool's row      three cells left ``own_row`` 78 ps short at 850 MHz   refusal is built again from the free bitmap (38 cells),
               search to ``own_row`` and ``own_ok``, and into the    and 97 ps at 1 GHz                                    and the row search holds +168.2 and +53.9 ps routed
               release counts, not only to the bitmap                                                                      (``runs/eco1.rst`` sections 4 and 5)
+==  ========  ====================================================  ====================================================  ==========================================================
+
+1.6 Review of the 32-transaction derivative
+-------------------------------------------
+
+The derivative ``ccpe_txn32`` (``doc/spec.rst`` section 12) was reviewed as
+a plan against the requirements and the released RTL, bench, firmware,
+layout settings and run records. The RTL, the firmware and the bench were
+found to work at 32 entries. The faults found were in how the derivative is
+built, proved and placed.
+
+==  ========  ====================================================  ====================================================  ==========================================================
+ID  Severity  Failing case                                          Fix                                                   Covered by
+==  ========  ====================================================  ====================================================  ==========================================================
+D1  Medium    Timing fixes in ``rtl/txn_table.sv``, or new ports    Derivative patches stay off the faulted files where   No patch of ``derivative/txn32`` touches either file, and
+              of ``rtl/pe_regs.sv`` for the refusal, would sit in   they can. Where one must change, each such fault      none was needed. ``signoff run --only faults`` on the
+              build-folder copies made before the fault patches     gets a build step that writes the copies again from   derivative (``runs/txn32.rst`` section 7)
+              ``ack_epoch_ignored`` and ``close_before_write``      the faulted project
+              change those files, so ``multicast`` and
+              ``directory`` would still pass and ``faults`` fail
+D2  Medium    ``flow/settings.tcl`` derives the outline before a    The derivative's settings set the measured cell area  ``layout-check`` on run 38 (345 rows of 8,586 sites, 53.0%),
+              level's file is read, so a file that only sets the    and derive the rows, sites, width, height and south   and ``outline-case``, which must fail on the area-only
+              cell area keeps 340 rows of 8,494 sites and reads     pin stretch again                                     settings (54.4%), in CI
+              54.3% utilization against 53%
+D3  Medium    The plan's "frozen RTL of 7b18bfc" leaves out the     The function is release 1.4's: the RTL on main with   The derivative's design takes ``rtl/`` of main with ECO
+              macro clock gates of release 1.3 and builds the       ECO 1's patch                                         1's patch (262 clock gates at synthesis). The power goal of
+              ungated block at about 88 mW against 61.9 mW                                                                ``signoff/ccpe_txn32.toml`` and the four-state gate probe
+                                                                                                                          run at the derivative's sign-off, not yet run
+D4  Low       A bitmap form of the refusal proved against ECO 1's   The bitmap form is proved against the derivative's    Not needed: the derivative keeps the RTL's ``row_ok`` form,
+              patched RTL at 16 entries differs at the 17th         own RTL with the ``row_ok`` form, both at 32          whose free bitmap keeps +157.1 ps placed (run 38,
+              ``TXN_ALLOC``, and a proof of the receive unit        entries                                               ``runs/txn32.rst`` section 5)
+              alone fails on the new ports
+D5  Low       The plan put the transaction table in the middle      The added registers are expected at the east end,     Density of run 37's global placement against run 25's:
+              stretch, but its key flops stand at the east end      and the density of the first placement decides        746 of 786 added table cells and 407 of 629 um2 east of
+              (x = 405 to 432 um), where the chains are already     where the added length goes                           x = 360 and 400 um (``runs/txn32.rst`` section 6, with the
+              9 to 14 um wide                                                                                             density map and the layout picture)
 ==  ========  ====================================================  ====================================================  ==========================================================

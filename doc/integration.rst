@@ -554,3 +554,102 @@ into the engine pool's row search, inside the block. The 1 GHz ECO level's
 least input hold without a driver fell by 0.5 ps on the same pin, from the
 extraction of the rerouted nets beside it. Sections 6 to 10 give release
 1.3's figures, which stand for 1.4 where no row above differs.
+
+12 Derivative with 32 Transactions
+==================================
+
+12.1 What a top sees
+--------------------
+
+The level ``ccpe_txn32`` is the 850 MHz block of release 1.4 with 32
+transaction entries (``doc/spec.rst`` section 12). It is work in progress:
+its RTL and outline are frozen and it is placed, but it is not routed or
+signed off, and it has no views yet. A top that takes it sees the
+differences below, and everything else of sections 1 to 11 for the 850 MHz
+block of release 1.4.
+
+==============================  ================================  ================================
+Item                            ``ccpe_eco1``                     ``ccpe_txn32``
+==============================  ================================  ================================
+Transaction entries             16                                32
+Concurrent multicast            16 invalidations                  32 invalidations
+Outline                         458.676 x 91.800 um               463.644 x 93.150 um
+North pins                      x = 190 to 290 um, y = 91.800     same x, y = 93.150
+South pins                      x = 352 to 458.508 um             x = 352 to 463.452 um
+West pins                       around ``clk`` at y = 45.904      around ``clk`` at y = 46.544
+M9 supply straps                23 a net, 91.800 um long          same x, 93.150 um long
+M8 supply straps                at y = 1.3 to 89.3 um             same y, 463.644 um long
+Ports, order, layers, budgets   section 4 and 6                   unchanged
+==============================  ================================  ================================
+
+The engine's ``TXN_ALLOC`` returns entries 0 to 31, and ``TXN_OPEN``,
+``TXN_COUNT`` and the ``tag`` of ``INV`` and ``ACK`` packets reach entry 31
+(``doc/interface.rst`` section 7). The handler firmware is the same. Power,
+IR drop, clock latency and the timing models are not yet measured for the
+derivative.
+
+12.2 Pins
+---------
+
+The tables below were written by ``scripts/views_pins.py`` from the placed
+DEF of run 38 (``make pins-doc LEVEL=ccpe_txn32``), and give each port's place
+in the order along its edge, its pin count and layer, and the centres of its
+first and last pin. The pins stand at the floorplan, so the routed block
+will keep them.
+
+.. pin tables of ccpe_txn32 from scripts/views_pins.py
+
+The 272 north pins of run 38 are listed below in placed order from west to
+east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
+
+=====  ======================  ====  =====  ==================
+Order  Port                    Pins  Layer  Centre (um)
+=====  ======================  ====  =====  ==================
+1      ``net_rx_credit[0:2]``  3     M5     190.860 to 191.484
+2      ``net_rx_ready``        1     M5     191.772
+3      ``net_rx_valid``        1     M5     192.108
+4      ``net_rx_vc[0:1]``      2     M5     192.396 to 192.732
+5      ``net_rx_flit[0:127]``  128   M5     193.020 to 239.868
+6      ``net_link_up``         1     M5     240.204
+7      ``net_peer_up``         1     M5     240.492
+8      ``net_tx_flit[0:127]``  128   M5     240.828 to 286.860
+9      ``net_tx_vc[0:1]``      2     M5     287.964 to 288.300
+10     ``net_tx_valid``        1     M5     288.588
+11     ``net_tx_ready``        1     M5     288.924
+12     ``net_tx_credit[0:2]``  3     M5     289.212 to 289.836
+=====  ======================  ====  =====  ==================
+
+The 262 south pins of run 38 are listed below in placed order from west to
+east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
+
+=====  =======================  ====  =====  ==================
+Order  Port                     Pins  Layer  Centre (um)
+=====  =======================  ====  =====  ==================
+1      ``mem_req_valid``        1     M5     352.860
+2      ``mem_req_ready``        1     M5     353.244
+3      ``mem_req_data[0:127]``  128   M5     353.580 to 407.628
+4      ``mem_rsp_valid``        1     M5     407.964
+5      ``mem_rsp_ready``        1     M5     408.348
+6      ``mem_rsp_data[0:127]``  128   M5     408.684 to 462.732
+7      ``mem_link_up``          1     M5     463.068
+8      ``mem_peer_up``          1     M5     463.452
+=====  =======================  ====  =====  ==================
+
+The 39 west pins of run 38 are listed below in placed order from south to
+north, with the y of each pin centre. Every pin shape is 0.070 x 0.032 um.
+
+=====  ==================  ====  =====  ================
+Order  Port                Pins  Layer  Centre (um)
+=====  ==================  ====  =====  ================
+1      ``scan_out[0:15]``  16    M6     26.576 to 41.552
+2      ``bist_fail``       1     M6     42.576
+3      ``bist_done``       1     M6     43.600
+4      ``bist_mode``       1     M6     44.560
+5      ``rst_n``           1     M6     45.584
+6      ``clk``             1     M6     46.544
+7      ``test_mode``       1     M6     47.568
+8      ``scan_en``         1     M6     48.592
+9      ``scan_in[0:15]``   16    M6     49.552 to 64.592
+=====  ==================  ====  =====  ================
+
+.. end of pin tables of ccpe_txn32

@@ -388,7 +388,8 @@ into free write cycles. Loads see every store that came before them.
 7 Transaction Table and Ack Collector
 =====================================
 
-The table holds ``TXN_ENTRIES`` entries (16 in this build). The engine
+The table holds ``TXN_ENTRIES`` entries, 16 in the released levels and 32
+in the derivative ``ccpe_txn32`` (``doc/spec.rst`` section 12). The engine
 allocates an entry, opens it with a line address, and closes it. An open
 entry makes its line busy: the fast path defers queries on it, and
 ``TXN_MATCH`` finds it.

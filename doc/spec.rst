@@ -57,6 +57,7 @@ Common             ``sram_``, ``secded_``  Macro wrappers with collars, SEC-DED 
 of concurrent multicast invalidations. It may be set from 16 to 48 and moves
 the cell count more than any other parameter. It is 16 in this build, the
 value whose placed cell count comes nearest the estimate of section 7.3.
+The derivative ``ccpe_txn32`` of section 12 sets it to 32.
 
 2.1 Engine pipeline
 -------------------
@@ -848,3 +849,130 @@ term runs on through ``free_next[127:104]`` and the engine pool's row search
 to ``own_row`` and ``own_ok``, and to the release counts (``freed``). These
 are the far ends that the ECO reports. Each ECO level keeps its grade's
 targets of release 1.3, listed in the README.
+
+12 Derivative with 32 Transactions
+==================================
+
+12.1 Derivative
+---------------
+
+The level ``ccpe_txn32`` is the block of release 1.4 with ``TXN_ENTRIES`` at
+32, the count that section 2 plans, for a top whose sockets keep more
+invalidations in flight than 16 entries allow. It has release 1.4's
+function, the RTL of ``rtl/`` with ECO 1's patch of ``ni_rx.sv``, and is a
+new implementation from RTL at 850 MHz in its own outline, not an ECO. Its
+ports, pin order, pin edges and layers, cycle latencies and throughput are
+those of the 850 MHz block, and so are its clock, modes, corners, OCV and
+port budgets (section 4 and ``signoff/ccpe_txn32.limits.toml``). Only the
+number of concurrent multicast invalidations changes at the ports, and the
+registers that section 7 of ``doc/interface.rst`` lists for entries 16 to 31
+now hold entries.
+
+The four released levels build from ``rtl/`` and ``tb/``, so the derivative's
+differences are patches in ``derivative/txn32``, which make applies to
+copies in ``build/ccpe_txn32``. They are listed below.
+
+==================  ============================================  ===================================
+Patch               Change                                        Files
+==================  ============================================  ===================================
+``entries.patch``   ``TXN_ENTRIES`` of 32 in the top and bench    ``rtl/ccpe.sv``, ``tb/ccpe_tb.sv``
+``ni_rx.patch``     ECO 1's header row return (section 11.1)      ``rtl/ni_rx.sv``
+``bench.patch``     ECO 1's overrun case in the ``events`` run    ``tb/ccpe_tb.sv``, ``tb/router_model.sv``
+``model.patch``     ECO 1's receive pools in the reference model  ``model/ccpe_ref.py``
+==================  ============================================  ===================================
+
+The last three are links to ECO 1's own patches. The bench reads its count
+from its own constant, since the sign-off bench cannot override a parameter,
+and synthesis takes 32 from the level's settings. No patch touches
+``rtl/txn_table.sv`` or ``rtl/pe_regs.sv``, so the fault patches of sign-off
+still reach the files they change. No timing fix was needed in RTL
+(section 12.5).
+
+12.2 Size
+---------
+
+The cell counts of the derivative are listed below against the 16-entry
+design of release 1.4 (``runs/txn32.rst`` sections 3 and 8).
+
+====================================  ==========  ==========  =========
+Stage                                 16 entries  32 entries  Per entry
+====================================  ==========  ==========  =========
+First synthesis, standard cells       39,145      43,300      260
+Flops                                 10,935      11,705      48
+Detailed placement, cells and taps    47,874      53,207      333
+====================================  ==========  ==========  =========
+
+The plan estimated about 52,000 cells at detailed placement, from the 250
+placed cells an entry of section 7.3. The derivative holds 53,207, 2.3% more,
+because each entry now costs 333 placed cells. The estimate for the
+derivative is corrected to 53,200 cells at detailed placement.
+
+12.3 Outline
+------------
+
+The outline is fixed at the derivative's RTL freeze from its cell and tap
+area after the scan swap, measured in layout run 37, as listed below.
+
+=====================================  ===================================
+Figure                                 Value
+=====================================  ===================================
+Cells and taps after the scan swap     7,671.3 um2 (7,598.0 and 73.3)
+Macros (15, by their abstracts)        15,217 um2
+Core at 53% utilization and 5:1        43,185.5 um2
+Rows                                   345 rows of 8,586 sites
+Die                                    463.644 x 93.150 um (no ring)
+=====================================  ===================================
+
+The core area is (7,671.3 + 15,217) / 0.53 = 43,185.5 um2, 4.96 um longer
+and 1.35 um taller than the 16-entry block. The block's settings derive the
+outline from their own cell area before a level's file is read, so
+``flow/ccpe_txn32.tcl`` sets the measured area and derives the rows, sites,
+width, height and the south pin stretch again.
+
+12.4 Floorplan and Pins
+-----------------------
+
+The added registers are the keys and counts of the transaction table, which
+stand at the east end beside the memory interface, and its completion queue
+at x = 80 to 120 um. The global placement of run 37 put 746 of the 786 added
+table cells east of x = 360 um and 407 of the 629 um2 of added cells east of
+x = 400 um (``runs/txn32.rst`` section 6), so the added length is taken at
+the east end. Every macro keeps its x position and orientation of section
+5.2. The south macros stay on the south edge, and the north macros move up
+with the core top by 1.35 um. The neck reserve, the channel rule, the turned
+macros' orientations and the clock plan carry over unchanged.
+
+The pins keep their edges, order and layers. The north pins keep their x
+positions between 190 and 290 um. The south pins spread from x = 352 um to the
+new east end at 463.644 um, and the west pins stand 1 um apart around
+``clk`` at the new middle of the edge. The M8 and M9 supply straps keep their
+pitch and offsets, so the M9 straps stand at the same x and run over the new
+height. The pin positions are listed for the top in ``doc/integration.rst``
+section 12.
+
+12.5 Timing
+-----------
+
+The added entries widen the allocation search, the two 32-bit key matches of
+every entry with their reduction to a hit and an entry number, and the ack
+and close decode. In the detailed placement of run 38 at SS with scan flops,
+clock gates, 5% OCV and the uncertainties, the key matches keep +264.5 ps,
+the allocation search +260.7 ps, the ack counts +201.8 ps and the engine's
+match result +148.4 ps. The query fast path keeps its 7-cycle decision and
+the directory its lookup every 2 cycles in the bench.
+
+ECO 1's refusal term is taken from the receive unit's ``row_ok``, as in the
+RTL. The routed netlist of release 1.3 could not take it in time (section
+11.3), but a synthesis of the whole cone can: the free bitmap it ends in
+keeps +157.1 ps. The bitmap form of the refusal and new ports of
+``pe_regs`` are therefore not used. The worst setup slack of run 38 is
++78.9 ps in func and +79.8 ps in bist, on the data-memory load into the EX
+operand.
+
+12.6 RTL Freeze
+---------------
+
+The derivative's RTL was frozen at commit ``d4cf330``, which holds its
+patches on the RTL of release 1.4, and its outline at commit ``43c3e0b``.
+The die area of section 12.3 then joins the derivative's limits. Clock tree,
+routing and sign-off follow in the derivative's release.
