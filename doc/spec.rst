@@ -921,6 +921,7 @@ Macros (15, by their abstracts)        15,217 um2
 Core at 53% utilization and 5:1        43,185.5 um2
 Rows                                   345 rows of 8,586 sites
 Die                                    463.644 x 93.150 um (no ring)
+Die area                               43,188.4 um2
 =====================================  ===================================
 
 The core area is (7,671.3 + 15,217) / 0.53 = 43,185.5 um2, 4.96 um longer
