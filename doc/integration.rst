@@ -584,7 +584,7 @@ Ports, order, layers, budgets   section 4 and 6                   unchanged
 
 The engine's ``TXN_ALLOC`` returns entries 0 to 31, and ``TXN_OPEN``,
 ``TXN_COUNT`` and the ``tag`` of ``INV`` and ``ACK`` packets reach entry 31
-(``doc/interface.rst`` section 7). The handler firmware is the same. Power,
+(``doc/interface.rst`` sections 7 and 9). The handler firmware is the same. Power,
 IR drop, clock latency and the timing models are not yet measured for the
 derivative.
 

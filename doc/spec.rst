@@ -865,8 +865,8 @@ ports, pin order, pin edges and layers, cycle latencies and throughput are
 those of the 850 MHz block, and so are its clock, modes, corners, OCV and
 port budgets (section 4 and ``signoff/ccpe_txn32.limits.toml``). Only the
 number of concurrent multicast invalidations changes at the ports, and the
-registers that section 7 of ``doc/interface.rst`` lists for entries 16 to 31
-now hold entries.
+entry numbers of ``TXN_ALLOC``, ``TXN_OPEN`` and ``TXN_COUNT`` run to 31
+(``doc/interface.rst`` sections 7 and 9).
 
 The four released levels build from ``rtl/`` and ``tb/``, so the derivative's
 differences are patches in ``derivative/txn32``, which make applies to
@@ -924,8 +924,9 @@ Die                                    463.644 x 93.150 um (no ring)
 Die area                               43,188.4 um2
 =====================================  ===================================
 
-The core area is (7,671.3 + 15,217) / 0.53 = 43,185.5 um2, 4.96 um longer
-and 1.35 um taller than the 16-entry block. The block's settings derive the
+The core area is (7,671.3 + 15,217) / 0.53 = 43,185.5 um2, and the die,
+rounded up to whole rows and sites, is 4.968 um longer and 1.350 um taller
+than the 16-entry block's. The block's settings derive the
 outline from their own cell area before a level's file is read, so
 ``flow/ccpe_txn32.tcl`` sets the measured area and derives the rows, sites,
 width, height and the south pin stretch again.
