@@ -22,7 +22,12 @@ record, ``make`` on ``ccpe`` and ``ccpe_1ghz`` (to ``final/ccpe.gds``) and
 ``make final`` on ``ccpe_eco1`` and ``ccpe_1ghz_eco1`` found every content
 stamp unchanged and ran no stage, and the four final DEFs kept the SHA-256
 sums of the release run of commit ``891652c``, which are those of runs 25,
-30, 35 and 36.
+30, 35 and 36. From a clean clone of commit ``6743477`` with an empty build
+folder, ``make route-ccpe route-ccpe_1ghz`` and ``make final`` on both ECO
+levels rebuilt all four in 10.5 minutes at 8 threads, and their final DEFs
+and netlists came out byte for byte those of the release run. Their GDS
+files differ from it only in the dates of the library and structure
+headers.
 
 2 Sources and Bench
 ===================
