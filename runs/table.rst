@@ -55,6 +55,7 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 36    ECO 1 on run 30, SLVT cells (release 1.4)    final          +53.9      0         +10.2      not run         0      23,381
 37    Derivative, 32 entries, estimated outline    detail place   +94.7      0         not run    461 edges       -      23,381
 38    Derivative in its measured outline           detail place   +78.9      0         not run    466 edges       -      23,414
+39    Derivative, trial of the outline to GDS      final          +121.3     0         +12.2      34 edges        0      23,955
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
 
 The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
@@ -64,7 +65,7 @@ to 13), ``signoff_timing_layout.rst`` (runs 4, 8 and 13),
 ``signoff_repairs.rst`` (run 14), ``route_closure.rst`` (runs 15 and
 16) ``hold_pads.rst`` (runs 16 to 21), ``grade_1ghz.rst`` (runs 22 to 24),
 ``gating.rst`` (runs 25 to 30), ``eco1.rst`` (runs 31 to 36) and
-``txn32.rst`` (runs 37 and 38).
+``txn32.rst`` (runs 37 to 39).
 Runs 22 to 24 are the 1 GHz grade, timed at 1,000 ps on its own synthesized
 netlist, and runs 23 and 24 carry its power grid (``grid_1ghz.rst``). Run 6 is
 given at the global route stage, because its final stage was later rebuilt on
@@ -83,7 +84,8 @@ Runs 37 and 38 are the derivative ``ccpe_txn32`` with 32 transaction
 entries (``txn32.rst``), taken to detailed placement. Their slack is the
 placement stage's at SS with ideal clocks, their overflow that of the trial
 global route of that stage, and their area the cell area with macros at
-detailed placement.
+detailed placement. Run 39 is a trial of run 38's outline to GDS, not yet
+the derivative's release.
 Run 27 rebuilt run 25 after a flow change that left the 850 MHz block byte
 for byte the same, and is not listed. The overflow, DRC
 count and area of runs 26 and 28 were not kept, because later runs rebuilt

@@ -271,10 +271,54 @@ cost more since then because the macro clock gates and ECO 1 changed the
 logic around them, and placement repairs more of a larger table. The
 estimate in ``doc/spec.rst`` section 12.2 is corrected to the measured count.
 
-9 Not Run
-=========
+9 Trial of the Frozen Outline (Run 39)
+======================================
 
-Clock tree, routing, fill, GDS, the full sign-off and the project's checks
-on a routed block are not run for the derivative yet. Power, IR drop, hold,
-clock skew and the port register window are therefore not measured. The
-derivative's die area is not yet among its locked limits.
+Before the die area joins the derivative's limits, run 39 took run 38 on
+through the clock tree, routing, fill and GDS with the block's flow
+unchanged (``make layout-final LEVEL=ccpe_txn32``, 3.6 minutes), to see that
+the frozen outline routes and closes. The whole sign-off run (``signoff run
+signoff/ccpe_txn32.toml``, 36 minutes at 8 jobs) and ``make checks`` then
+ran on it. This is a trial, not the derivative's sign-off: the run was not
+recorded, and its figures are listed only as a check of the outline. The
+sign-off run ended as below.
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ccpe_txn32: run once with --record, and commit it
+   SIGNOFF FAIL ccpe_txn32 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed. The record check fails because the level has no
+recorded row, which its release adds once the die area is locked. The
+figures of run 39 are listed below against the targets of the 850 MHz block.
+
+==============================  =======================  =================================
+Figure                          Target                   Run 39
+==============================  =======================  =================================
+Setup at SS, sign-off           at least +60 ps          +136.8 ps (flow +121.3 ps)
+Hold at FF, sign-off            at least 0               +11.5 ps (flow +12.2 ps)
+Power on the workload, TT       at most 61.9 mW          39.54 mW, 30.05 mW in the macros
+Static IR drop, worse rail      at most 3%               0.70%
+SLVT share                      at most 25%              4.35%
+Clock skew at SS, clock report  at most 40 ps            38.9 ps (sign-off's check 29.0 ps)
+Clock insertion at SS           at most 450 ps           377.5 ps
+Port registers around the mean  within 58.8 ps           9.4 ps
+Hold pads                       at most 3,878 (1,461)    2,414 (710 on scan inputs alone)
+Scan chains                     16, within 5%            16 of 731 to 732, shifted through
+Global route overflow           none short of tracks     34 edges over the reserve, none short
+Router and DRC markers          none                     0 and 0
+Routed cells                    none given               56,829 with taps, 23,955 um2
+==============================  =======================  =================================
+
+The skew of 38.9 ps on extracted wires is 1.1 ps inside its limit, against
+34.3 ps on the 16-entry block, and is the figure to watch when the derivative
+is routed for its release. Its earliest sink is the clock pin of ``u_dir0``,
+18.2 ps before the mean, and its latest a gated flit entry of ``u_ni_tx``.
+Nothing else came near its limit.
+
+10 Not Run
+==========
+
+The derivative's recorded sign-off, its views and the release bars are not
+run. Its die area is not yet among its locked limits.
