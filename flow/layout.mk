@@ -57,7 +57,7 @@ endef
 .PHONY: layout-floorplan layout-grid layout-scan-swap layout-global-place \
         layout-scan-stitch layout-place layout-check layout-check-case \
         layout-clock-tree layout-global-route layout-detail-route layout-route-repair layout-final \
-        layout-clock-report layout-clock-report-case layout-picture layout-clean
+        layout-clock-report layout-clock-report-case layout-clock-trace layout-picture layout-clean
 
 layout-floorplan:    $(LAYOUT_DIR)/1_floorplan.odb
 layout-grid:         $(LAYOUT_DIR)/2_power_grid.odb
@@ -172,6 +172,21 @@ layout-clock-report: $(FINAL_DB)
 	$(CLOCK_REPORT) > $(LAYOUT_LOGS)/clock_report.log 2>&1 || \
 		{ grep -E '^(corner|  |PASS|FAIL|INFO|clock report|Error)' $(LAYOUT_LOGS)/clock_report.log; exit 1; }
 	@grep -E '^(corner|  |PASS|FAIL|INFO|clock report)' $(LAYOUT_LOGS)/clock_report.log
+
+# Clock path of every sink, stage by stage, on the routed block and on the
+# clock tree stage's placement estimates, for the run records
+# (scripts/clock_trace.py compares runs from these tables).
+CLOCK_TRACE     = PLATFORM_DIR=$(PLATFORM_DIR) REPORTS_DIR=$(LAYOUT_REPORTS) SDC_FILE=$(LAYOUT_SDC) \
+                  NUM_CORES=$(LAYOUT_CORES) $(PNR) scripts/clock_trace.tcl
+
+.PHONY: layout-clock-trace
+layout-clock-trace: $(FINAL_DB)
+	RESULTS_DIR=$(FINAL_DIR) CLOCK_STAGE=ccpe CLOCK_PARASITICS=extracted TRACE_OUTPUT=$(LAYOUT_REPORTS)/clock_trace.tsv \
+	  $(CLOCK_TRACE) > $(LAYOUT_LOGS)/clock_trace.log 2>&1 || { tail -n 5 $(LAYOUT_LOGS)/clock_trace.log; exit 1; }
+	RESULTS_DIR=$(LAYOUT_DIR) CLOCK_STAGE=7_clock_tree CLOCK_PARASITICS=placement \
+	  TRACE_OUTPUT=$(LAYOUT_REPORTS)/clock_trace_estimate.tsv \
+	  $(CLOCK_TRACE) > $(LAYOUT_LOGS)/clock_trace_estimate.log 2>&1 || { tail -n 5 $(LAYOUT_LOGS)/clock_trace_estimate.log; exit 1; }
+	@grep -h '^clock trace:' $(LAYOUT_LOGS)/clock_trace.log $(LAYOUT_LOGS)/clock_trace_estimate.log
 
 # One port register clocked about 100 ps late must fail the report.
 layout-clock-report-case: $(FINAL_DB)
