@@ -199,22 +199,25 @@ sim:
 # Both grades are routed side by side first, because each ECO level starts
 # from its grade's routed block. Then the levels are built and judged two at
 # a time, each followed by the project's checks, and make's output is kept
-# together by level. One sign-off run of this block takes about 11 GB, so
-# four at once would come near the machine's 47 GB. SIGNOFF_FLAGS=--release
-# judges the release bars as well.
+# together by level. The derivative comes first, because it is the only
+# level whose synthesis and layout are still to run at that point. One
+# sign-off run of this block takes about 11 GB, so four at once would come
+# near the machine's 47 GB. SIGNOFF_FLAGS=--release judges the release bars
+# as well.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_JOBS   ?= $(THREADS)
 SIGNOFF_LEVELS_AT_ONCE ?= 2
+SIGNOFF_LEVELS := $(DERIVATIVE_LEVELS) $(LEVELS)
 
-.PHONY: signoff signoff-level $(addprefix signoff-,$(LEVELS)) $(addprefix route-,$(GRADE_LEVELS))
+.PHONY: signoff signoff-level $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix route-,$(GRADE_LEVELS))
 signoff: require-signoff
 	$(MAKE) -j $(words $(GRADE_LEVELS)) --output-sync=recurse $(addprefix route-,$(GRADE_LEVELS))
-	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) --output-sync=recurse $(addprefix signoff-,$(LEVELS)) ECO_BASE_BUILT=1
+	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) --output-sync=recurse $(addprefix signoff-,$(SIGNOFF_LEVELS)) ECO_BASE_BUILT=1
 
 $(addprefix route-,$(GRADE_LEVELS)):
 	$(MAKE) --no-print-directory layout-final LEVEL=$(patsubst route-%,%,$@)
 
-$(addprefix signoff-,$(LEVELS)):
+$(addprefix signoff-,$(SIGNOFF_LEVELS)):
 	$(MAKE) --no-print-directory signoff-level LEVEL=$(patsubst signoff-%,%,$@)
 
 signoff-level: require-signoff
@@ -398,10 +401,14 @@ TEST_FINAL      = $(TEST_BLOCK)/final
 TEST_NAME       = $(TEST_RUN) ($(TEST_FINAL))
 
 .PHONY: test-bist test-macro-paths test-scan test-tables test-grade test-doc test-report-case
-test-bist:
-	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(TEST_THREADS) scripts/bist_sweep.sh $(TEST_DIR)/bist/rtl
-	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(TEST_THREADS) scripts/bist_sweep.sh $(TEST_DIR)/bist/netlist \
-	  $(TEST_FINAL)/ccpe.v $(TEST_FAULTS)
+# A derivative's sweeps take its patched RTL and bench copies.
+TEST_DERIVATIVE = $(filter $(LEVEL),$(DERIVATIVE_LEVELS))
+TEST_BIST_ENV   = PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(TEST_THREADS) \
+                  $(if $(TEST_DERIVATIVE),BIST_FILE_LIST=$(RTL_FILE_LIST) BIST_BENCH_COPIES=$(BUILD_DIR)/tb)
+
+test-bist: $(if $(TEST_DERIVATIVE),$(DERIVATIVE_STAMPS)/copies.sha)
+	$(TEST_BIST_ENV) scripts/bist_sweep.sh $(TEST_DIR)/bist/rtl
+	$(TEST_BIST_ENV) scripts/bist_sweep.sh $(TEST_DIR)/bist/netlist $(TEST_FINAL)/ccpe.v $(TEST_FAULTS)
 
 test-macro-paths:
 	@mkdir -p $(TEST_DIR)/macro
@@ -431,24 +438,40 @@ test-grade:
 	$(MAKE) --no-print-directory test-scan
 	$(MAKE) --no-print-directory test-tables
 
-# Both grades, then the document. The grade's block and run follow
-# TEST_BLOCK_1GHZ and TEST_RUN_ccpe_1ghz.
+# Both grades and the derivative, then the document. The grade's block and
+# run follow TEST_BLOCK_1GHZ and TEST_RUN_ccpe_1ghz, the derivative's
+# TEST_BLOCK_TXN32 and TEST_RUN_ccpe_txn32.
 TEST_BLOCK_1GHZ ?= build/ccpe_1ghz
 TEST_LAYOUT_1GHZ ?= $(TEST_BLOCK_1GHZ)/layout
 TEST_DIR_1GHZ   ?= build/t-ccpe_1ghz
+TEST_RUN_ccpe_txn32 ?= run 40
+TEST_BLOCK_TXN32 ?= build/ccpe_txn32
+TEST_LAYOUT_TXN32 ?= $(TEST_BLOCK_TXN32)/layout
+TEST_DIR_TXN32  ?= build/t-ccpe_txn32
 
+.PHONY: test-doc-fill
 test-doc:
 	$(MAKE) --no-print-directory test-grade LEVEL=ccpe
 	$(MAKE) --no-print-directory test-grade LEVEL=ccpe_1ghz TEST_BLOCK=$(TEST_BLOCK_1GHZ) TEST_LAYOUT=$(TEST_LAYOUT_1GHZ) \
 	  TEST_DIR=$(TEST_DIR_1GHZ) \
 	  SIGNOFF_REPORT=
+	$(MAKE) --no-print-directory test-grade LEVEL=ccpe_txn32 TEST_BLOCK=$(TEST_BLOCK_TXN32) TEST_LAYOUT=$(TEST_LAYOUT_TXN32) \
+	  TEST_DIR=$(TEST_DIR_TXN32) TEST_RUN="$(TEST_RUN_ccpe_txn32)" \
+	  SIGNOFF_REPORT=
+	$(MAKE) --no-print-directory test-doc-fill
+
+# The document from the tables that test-grade left in the three TEST_DIRs
+test-doc-fill:
 	python3 scripts/test_doc.py doc/test.rst.in doc/test.rst --set RUN="$(TEST_RUN_ccpe)" --set BLOCK=$(TEST_BLOCK) \
 	  --set LAYOUT=$(TEST_LAYOUT) --set GRADE_LAYOUT=$(TEST_LAYOUT_1GHZ) \
 	  --set RTL_COMMIT=$(TEST_COMMIT) --part BIST=$(TEST_DIR)/doc/bist.rst \
 	  --part MACRO_PATHS=$(TEST_DIR)/doc/macro_paths.rst --part SCAN=$(TEST_DIR)/doc/scan.rst \
 	  --set GRADE_RUN="$(TEST_RUN_ccpe_1ghz)" --set GRADE_BLOCK=$(TEST_BLOCK_1GHZ) \
 	  --part GRADE_BIST=$(TEST_DIR_1GHZ)/doc/bist.rst --part GRADE_MACRO_PATHS=$(TEST_DIR_1GHZ)/doc/macro_paths.rst \
-	  --part GRADE_SCAN=$(TEST_DIR_1GHZ)/doc/scan.rst
+	  --part GRADE_SCAN=$(TEST_DIR_1GHZ)/doc/scan.rst \
+	  --set TXN32_RUN="$(TEST_RUN_ccpe_txn32)" --set TXN32_BLOCK=$(TEST_BLOCK_TXN32) --set TXN32_LAYOUT=$(TEST_LAYOUT_TXN32) \
+	  --part TXN32_BIST=$(TEST_DIR_TXN32)/doc/bist.rst --part TXN32_MACRO_PATHS=$(TEST_DIR_TXN32)/doc/macro_paths.rst \
+	  --part TXN32_SCAN=$(TEST_DIR_TXN32)/doc/scan.rst
 
 # Each table script on the block's own outputs with one fault written in by
 # a case of tests/cases, which must fail.

@@ -60,8 +60,8 @@ DONT_USE_CELLS    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # from CLOCK_PERIOD_PS, and a grade's own layout settings from GRADE_SETTINGS.
 # A functional ECO level takes its grade's settings and routed block
 # (ECO_BASE) and has a build folder of its own. A derivative is built from
-# patched copies of the RTL in its own outline, and make signoff leaves it
-# out until its layout is routed.
+# patched copies of the RTL in its own outline, and make signoff judges it
+# with the other levels.
 LEVEL             ?= ccpe
 GRADE_LEVELS      := ccpe ccpe_1ghz
 ECO_LEVELS        := ccpe_eco1 ccpe_1ghz_eco1
