@@ -43,20 +43,36 @@ for macro in "${macros[@]}"; do
     fi
 done
 
-# File list
+# File list. A derivative names its patched RTL list in BIST_FILE_LIST and
+# the folder of its patched bench files in BIST_BENCH_COPIES.
 mkdir -p "$outdir"
 python3 tests/gen_cases.py > /dev/null
 files="$outdir/files.f"
+rtl_list="${BIST_FILE_LIST:-rtl/files.f}"
+bench_copies="${BIST_BENCH_COPIES:-}"
+if [ ! -f "$rtl_list" ] || { [ -n "$bench_copies" ] && [ ! -d "$bench_copies" ]; }; then
+    echo "bist_sweep: no $rtl_list or no folder ${bench_copies:-}" >&2
+    exit 1
+fi
+bench_file() {
+    if [ -n "$bench_copies" ] && [ -f "$bench_copies/$(basename "$1")" ]; then
+        echo "$bench_copies/$(basename "$1")"
+    else
+        echo "$1"
+    fi
+}
 if [ -z "$netlist" ]; then
-    grep -v '^//' rtl/files.f > "$files"
+    grep -v '^//' "$rtl_list" > "$files"
     printf "%s\n" tb/models/ICGx1_ASAP7_75t_R.sv macros/cells/ICGx8DC_ASAP7_75t_R.sv >> "$files"
 else
     python3 scripts/cell_models.py "$netlist" "$outdir" > /dev/null || exit 1
     { echo "$netlist"; cat "$outdir/cell_models.f"; } > "$files"
 fi
 ls macros/*.sv >> "$files"
-printf '%s\n' tb/ccpe_tb_pkg.sv tb/router_model.sv tb/memory_model.sv tb/port_checker.sv tb/ccpe_tb.sv \
-    tb/bist_readback.sv tb/bist_macro_activity.sv tb/bist_binds.sv >> "$files"
+for file in tb/ccpe_tb_pkg.sv tb/router_model.sv tb/memory_model.sv tb/port_checker.sv tb/ccpe_tb.sv \
+    tb/bist_readback.sv tb/bist_macro_activity.sv tb/bist_binds.sv; do
+    bench_file "$file"
+done >> "$files"
 
 # Runs
 runs=("none")
