@@ -44,11 +44,11 @@ outline-case: $(LAYOUT_DIR)/6_detail_place.odb
 # ------------------------------------------------------------------------------
 # Pin tables
 # ------------------------------------------------------------------------------
-# The pins stand from the floorplan on, so the tables of the integration
-# notes are taken from the placed DEF of the run in PIN_RUN.
-PIN_RUN        ?= run 38
+# The tables of the integration notes are taken from the routed DEF of the
+# run in PIN_RUN.
+PIN_RUN        ?= run 40
 
 .PHONY: pins-doc
-pins-doc: $(LAYOUT_DIR)/6_detail_place.odb
-	$(VIEW_PYTHON) scripts/views_pins.py --def $(LAYOUT_DIR)/6_detail_place.def --run "$(PIN_RUN)" \
+pins-doc: $(FINAL_GDS)
+	$(VIEW_PYTHON) scripts/views_pins.py --def $(FINAL_DEF) --run "$(PIN_RUN)" \
 	  --order flow/pin_order.cfg --doc doc/integration.rst --level $(LEVEL)
