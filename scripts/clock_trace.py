@@ -15,6 +15,8 @@ import statistics
 import sys
 from pathlib import Path
 
+from rst_table import table
+
 
 class TraceError(Exception):
     pass
@@ -82,16 +84,6 @@ class Run:
             parent = children[parent][0]
             chain.append(self.stages[parent])
         return chain, [self.stages[cell] for cell in sorted(children.get(parent, []))]
-
-
-def table(header, rows):
-    widths = [max(len(str(item)) for item in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(item).ljust(width) for item, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(str(item).ljust(width) for item, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def summary(runs):
