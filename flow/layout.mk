@@ -57,7 +57,7 @@ endef
 .PHONY: layout-floorplan layout-grid layout-scan-swap layout-global-place \
         layout-scan-stitch layout-place layout-check layout-check-case \
         layout-clock-tree layout-global-route layout-detail-route layout-route-repair layout-final \
-        layout-clock-report layout-clock-report-case layout-clock-trace layout-picture layout-clean
+        layout-clock-report layout-clock-report-case layout-clock-trace layout-picture layout-picture-final layout-clean
 
 layout-floorplan:    $(LAYOUT_DIR)/1_floorplan.odb
 layout-grid:         $(LAYOUT_DIR)/2_power_grid.odb
@@ -223,6 +223,16 @@ layout-check-case: $(LAYOUT_DIR)/6_detail_place.odb
 layout-picture: $(LAYOUT_DIR)/6_detail_place.odb
 	$(PYTHON) scripts/layout_picture.py $(LAYOUT_DIR)/6_detail_place.def $(LAYOUT_DIR)/placement.png \
 		$(addprefix --lef ,$(LAYOUT_LEFS)) --markers $(LAYOUT_REPORTS)/detail_place_congestion.rpt
+
+# Picture of the routed block with its signal wires, the cells whose names
+# match PICTURE_MARK drawn in colour, for the run records
+FINAL_PICTURE  ?= $(FINAL_DIR)/layout.png
+PICTURE_MARK   ?=
+
+.PHONY: layout-picture-final
+layout-picture-final: $(FINAL_DB)
+	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) $(FINAL_PICTURE) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+		--routed $(if $(PICTURE_MARK),--mark '$(PICTURE_MARK)')
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
