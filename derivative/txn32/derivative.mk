@@ -42,6 +42,19 @@ outline-case: $(LAYOUT_DIR)/6_detail_place.odb
 	fi
 
 # ------------------------------------------------------------------------------
+# Checks of the routed derivative
+# ------------------------------------------------------------------------------
+# Besides the block's checks: the floorplan and scan check with its bad
+# settings and the outline case, and the full BIST run with a stuck bit in
+# each macro on the final netlist, with the patched RTL list and bench.
+.PHONY: derivative-bist
+checks: layout-check layout-check-case outline-case derivative-bist
+
+derivative-bist: $(FINAL_GDS) $(DERIVATIVE_STAMPS)/copies.sha
+	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(THREADS) BIST_FILE_LIST=$(RTL_FILE_LIST) \
+	  BIST_BENCH_COPIES=$(BUILD_DIR)/tb scripts/bist_sweep.sh $(BUILD_DIR)/bist $(FINAL_NETLIST)
+
+# ------------------------------------------------------------------------------
 # Pin tables
 # ------------------------------------------------------------------------------
 # The tables of the integration notes are taken from the routed DEF of the
