@@ -37,25 +37,6 @@ ccpe_1ghz,setup_slack_ns,0.085251
 ccpe_1ghz,synth_cells,39642
 ccpe_1ghz,timed_endpoints,71693
 ccpe_1ghz,wire_length_um,667987
-ccpe_eco1,bench_bist_cycles,20489
-ccpe_eco1,bench_cycles,13041
-ccpe_eco1,bench_dir_cycles_per_lookup,2
-ccpe_eco1,bench_dir_decision_cycles,7
-ccpe_eco1,bench_load_use_distance,2
-ccpe_eco1,bench_rx_cycles_per_flit,1
-ccpe_eco1,bench_tx_cycles_per_flit,1
-ccpe_eco1,cell_area_um2,7961.76
-ccpe_eco1,core_area_um2,42106.5
-ccpe_eco1,die_area_um2,42106.5
-ccpe_eco1,excepted_endpoints,32
-ccpe_eco1,exceptions,11
-ccpe_eco1,hold_slack_ns,0.01031
-ccpe_eco1,period_ns,1.176
-ccpe_eco1,power_mw,38.9458
-ccpe_eco1,setup_slack_ns,0.144168
-ccpe_eco1,synth_cells,39145
-ccpe_eco1,timed_endpoints,71693
-ccpe_eco1,wire_length_um,666901
 ccpe_1ghz_eco1,bench_bist_cycles,20489
 ccpe_1ghz_eco1,bench_cycles,13041
 ccpe_1ghz_eco1,bench_dir_cycles_per_lookup,2
@@ -75,3 +56,41 @@ ccpe_1ghz_eco1,setup_slack_ns,0.06269
 ccpe_1ghz_eco1,synth_cells,39716
 ccpe_1ghz_eco1,timed_endpoints,71693
 ccpe_1ghz_eco1,wire_length_um,668379
+ccpe_eco1,bench_bist_cycles,20489
+ccpe_eco1,bench_cycles,13041
+ccpe_eco1,bench_dir_cycles_per_lookup,2
+ccpe_eco1,bench_dir_decision_cycles,7
+ccpe_eco1,bench_load_use_distance,2
+ccpe_eco1,bench_rx_cycles_per_flit,1
+ccpe_eco1,bench_tx_cycles_per_flit,1
+ccpe_eco1,cell_area_um2,7961.76
+ccpe_eco1,core_area_um2,42106.5
+ccpe_eco1,die_area_um2,42106.5
+ccpe_eco1,excepted_endpoints,32
+ccpe_eco1,exceptions,11
+ccpe_eco1,hold_slack_ns,0.01031
+ccpe_eco1,period_ns,1.176
+ccpe_eco1,power_mw,38.9458
+ccpe_eco1,setup_slack_ns,0.144168
+ccpe_eco1,synth_cells,39145
+ccpe_eco1,timed_endpoints,71693
+ccpe_eco1,wire_length_um,666901
+ccpe_txn32,bench_bist_cycles,20489
+ccpe_txn32,bench_cycles,13041
+ccpe_txn32,bench_dir_cycles_per_lookup,2
+ccpe_txn32,bench_dir_decision_cycles,7
+ccpe_txn32,bench_load_use_distance,2
+ccpe_txn32,bench_rx_cycles_per_flit,1
+ccpe_txn32,bench_tx_cycles_per_flit,1
+ccpe_txn32,cell_area_um2,8621.43
+ccpe_txn32,core_area_um2,43188.4
+ccpe_txn32,die_area_um2,43188.4
+ccpe_txn32,excepted_endpoints,32
+ccpe_txn32,exceptions,11
+ccpe_txn32,hold_slack_ns,0.008611
+ccpe_txn32,period_ns,1.176
+ccpe_txn32,power_mw,39.5422
+ccpe_txn32,setup_slack_ns,0.125517
+ccpe_txn32,synth_cells,43300
+ccpe_txn32,timed_endpoints,76361
+ccpe_txn32,wire_length_um,697529
