@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-FIELD = re.compile(r"@([A-Z_]+)@")
+FIELD = re.compile(r"@([A-Z][A-Z0-9_]*)@")
 
 
 def pairs(items):
