@@ -176,7 +176,7 @@ def centroid(points):
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-def check_outline(report, tcl, design, masters):
+def check_outline(report, tcl, design, masters, fill_prefixes=()):
     width = float(tcl.eval("set core_width_um"))
     height = float(tcl.eval("set core_height_um"))
     target = float(tcl.eval("set utilization"))
@@ -188,12 +188,19 @@ def check_outline(report, tcl, design, masters):
     report.check("outline utilization", derived <= target + 0.005,
                  f"{100 * derived:.1f}% of the outline from the settings' cell and macro area, target {100 * target:.0f}%")
 
+    # On a routed DEF the fill and decap cells that the routing stages add
+    # are left out, so that the figure is that of the placed cells.
+    fill = [c for c in design["components"].values() if c["master"].startswith(tuple(fill_prefixes))] \
+        if fill_prefixes else []
     area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
-               for c in design["components"].values() if c["master"] in masters)
+               for c in design["components"].values()
+               if c["master"] in masters and not (fill_prefixes and c["master"].startswith(tuple(fill_prefixes))))
     placed = area / (width * height)
     ceiling = float(tcl.eval("set place_utilization"))
     report.check("placed utilization", placed <= ceiling,
-                 f"{100 * placed:.1f}% (cells, taps and macros over the core), ceiling {100 * ceiling:.0f}%")
+                 f"{100 * placed:.1f}% (cells, taps and macros over the core"
+                 + (f", {len(fill)} fill and decap cells left out" if fill_prefixes else "")
+                 + f"), ceiling {100 * ceiling:.0f}%")
 
 
 def check_macros(report, tcl, design, masters):
@@ -450,6 +457,8 @@ def main():
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--chains", required=True, help="scan chain order")
     parser.add_argument("--limits", required=True, help="the specification's limits")
+    parser.add_argument("--fill-prefix", action="append", default=[],
+                        help="master name prefix of fill and decap cells that a routed DEF adds, left out of placed utilization")
     args = parser.parse_args()
 
     for path in [args.def_file, args.pin_order, args.chains, args.limits] + args.lef + args.settings:
@@ -468,7 +477,7 @@ def main():
         sys.exit(f"FAIL inputs: no LEF for {', '.join(missing[:5])}")
 
     report = Report()
-    check_outline(report, tcl, design, masters)
+    check_outline(report, tcl, design, masters, args.fill_prefix)
     check_macros(report, tcl, design, masters)
     check_keepouts(report, tcl, design, masters)
     check_pins(report, tcl, design, read_pin_order(args.pin_order), int(top.group(1)))
