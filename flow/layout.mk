@@ -200,8 +200,10 @@ layout-clock-report-case: $(FINAL_DB)
 # ------------------------------------------------------------------------------
 # Checks and picture
 # ------------------------------------------------------------------------------
-FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py \
-                  --def $(LAYOUT_DIR)/6_detail_place.def \
+FLOORPLAN_DEF     ?= $(LAYOUT_DIR)/6_detail_place.def
+FLOORPLAN_OPTIONS ?=
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_OPTIONS) \
+                  --def $(FLOORPLAN_DEF) \
                   --chains $(LAYOUT_DIR)/scan_chains.txt \
                   --settings flow/settings.tcl \
                   --pin-order flow/pin_order.cfg \

@@ -46,9 +46,16 @@ outline-case: $(LAYOUT_DIR)/6_detail_place.odb
 # ------------------------------------------------------------------------------
 # Besides the block's checks: the floorplan and scan check with its bad
 # settings and the outline case, and the full BIST run with a stuck bit in
-# each macro on the final netlist, with the patched RTL list and bench.
-.PHONY: derivative-bist
-checks: layout-check layout-check-case outline-case derivative-bist
+# each macro on the final netlist, with the patched RTL list and bench. The
+# floorplan check reads the routed DEF, because the routing stages put the
+# chains in clock order again and the chain file follows them, and leaves
+# out the fill and decap cells that those stages add.
+.PHONY: derivative-floorplan derivative-bist
+checks: derivative-floorplan derivative-bist
+
+derivative-floorplan: $(FINAL_GDS)
+	$(MAKE) --no-print-directory layout-check layout-check-case outline-case \
+	  FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_OPTIONS="--fill-prefix FILLER --fill-prefix DECAP"
 
 derivative-bist: $(FINAL_GDS) $(DERIVATIVE_STAMPS)/copies.sha
 	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(THREADS) BIST_FILE_LIST=$(RTL_FILE_LIST) \
