@@ -56,6 +56,7 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 37    Derivative, 32 entries, estimated outline    detail place   +94.7      0         not run    461 edges       -      23,381
 38    Derivative in its measured outline           detail place   +78.9      0         not run    466 edges       -      23,414
 39    Derivative, trial of the outline to GDS      final          +121.3     0         +12.2      34 edges        0      23,955
+40    Derivative, delay stages on early leaves     final          +111.6     0         +10.0      34 edges        0      23,912
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
 
 The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
@@ -85,7 +86,9 @@ entries (``txn32.rst``), taken to detailed placement. Their slack is the
 placement stage's at SS with ideal clocks, their overflow that of the trial
 global route of that stage, and their area the cell area with macros at
 detailed placement. Run 39 is a trial of run 38's outline to GDS, not yet
-the derivative's release.
+the derivative's release. Run 40 is the derivative's release run: run 39
+with a delay stage on each clock leaf more than 12 ps early on the routed
+block, which took the skew from 38.9 to 32.4 ps (``txn32.rst`` section 10).
 Run 27 rebuilt run 25 after a flow change that left the 850 MHz block byte
 for byte the same, and is not listed. The overflow, DRC
 count and area of runs 26 and 28 were not kept, because later runs rebuilt
