@@ -221,8 +221,9 @@ D2  Medium    ``flow/settings.tcl`` derives the outline before a    The derivati
               54.3% utilization against 53%
 D3  Medium    The plan's "frozen RTL of 7b18bfc" leaves out the     The function is release 1.4's: the RTL on main with   The derivative's design takes ``rtl/`` of main with ECO
               macro clock gates of release 1.3 and builds the       ECO 1's patch                                         1's patch (262 clock gates at synthesis). The power goal of
-              ungated block at about 88 mW against 61.9 mW                                                                ``signoff/ccpe_txn32.toml`` and the four-state gate probe
-                                                                                                                          run at the derivative's sign-off, not yet run
+              ungated block at about 88 mW against 61.9 mW                                                                ``signoff/ccpe_txn32.toml`` passed at 39.54 mW in run 40's
+                                                                                                                          recorded sign-off, and the four-state gate probe passed 23
+                                                                                                                          of 23 gates in func and bist (``runs/txn32.rst`` 12, 13)
 D4  Low       A bitmap form of the refusal proved against ECO 1's   The bitmap form is proved against the derivative's    Not needed: the derivative keeps the RTL's ``row_ok`` form,
               patched RTL at 16 entries differs at the 17th         own RTL with the ``row_ok`` form, both at 32          whose free bitmap keeps +157.1 ps placed (run 38,
               ``TXN_ALLOC``, and a proof of the receive unit        entries                                               ``runs/txn32.rst`` section 5)

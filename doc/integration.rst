@@ -562,9 +562,10 @@ extraction of the rerouted nets beside it. Sections 6 to 10 give release
 --------------------
 
 The level ``ccpe_txn32`` is the 850 MHz block of release 1.4 with 32
-transaction entries (``doc/spec.rst`` section 12). It is work in progress:
-its RTL and outline are frozen and it is placed, but it is not routed or
-signed off, and it has no views yet. A top that takes it sees the
+transaction entries (``doc/spec.rst`` section 12), routed as run 40 and
+signed off (``runs/txn32.rst``). Its views are built by ``make views
+LEVEL=ccpe_txn32`` in ``build/ccpe_txn32/views`` with the names of section
+2, and read back by ``make views-check``. A top that takes it sees the
 differences below, and everything else of sections 1 to 11 for the 850 MHz
 block of release 1.4.
 
@@ -584,22 +585,21 @@ Ports, order, layers, budgets   section 4 and 6                   unchanged
 
 The engine's ``TXN_ALLOC`` returns entries 0 to 31, and ``TXN_OPEN``,
 ``TXN_COUNT`` and the ``tag`` of ``INV`` and ``ACK`` packets reach entry 31
-(``doc/interface.rst`` sections 7 and 9). The handler firmware is the same. Power,
-IR drop, clock latency and the timing models are not yet measured for the
-derivative.
+(``doc/interface.rst`` sections 7 and 9). The handler firmware is the same.
+Its clock, timing and power for a top are given in section 12.3.
 
 12.2 Pins
 ---------
 
-The tables below were written by ``scripts/views_pins.py`` from the placed
-DEF of run 38 (``make pins-doc LEVEL=ccpe_txn32``), and give each port's place
+The tables below were written by ``scripts/views_pins.py`` from the routed
+DEF of run 40 (``make pins-doc LEVEL=ccpe_txn32``), and give each port's place
 in the order along its edge, its pin count and layer, and the centres of its
-first and last pin. The pins stand at the floorplan, so the routed block
-will keep them.
+first and last pin. They are those of the placed run 38, since the pins
+stand from the floorplan on.
 
 .. pin tables of ccpe_txn32 from scripts/views_pins.py
 
-The 272 north pins of run 38 are listed below in placed order from west to
+The 272 north pins of run 40 are listed below in placed order from west to
 east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
 
 =====  ======================  ====  =====  ==================
@@ -619,7 +619,7 @@ Order  Port                    Pins  Layer  Centre (um)
 12     ``net_tx_credit[0:2]``  3     M5     289.212 to 289.836
 =====  ======================  ====  =====  ==================
 
-The 262 south pins of run 38 are listed below in placed order from west to
+The 262 south pins of run 40 are listed below in placed order from west to
 east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
 
 =====  =======================  ====  =====  ==================
@@ -635,7 +635,7 @@ Order  Port                     Pins  Layer  Centre (um)
 8      ``mem_peer_up``          1     M5     463.452
 =====  =======================  ====  =====  ==================
 
-The 39 west pins of run 38 are listed below in placed order from south to
+The 39 west pins of run 40 are listed below in placed order from south to
 north, with the y of each pin centre. Every pin shape is 0.070 x 0.032 um.
 
 =====  ==================  ====  =====  ================
@@ -653,3 +653,44 @@ Order  Port                Pins  Layer  Centre (um)
 =====  ==================  ====  =====  ================
 
 .. end of pin tables of ccpe_txn32
+
+12.3 Clock, timing and power
+----------------------------
+
+The timing models of run 40 give the insertion delay from ``clk`` as below,
+for an edge of zero transition, and the SDC files of each corner name the
+register nearest the tree's mean arrival, from which the port budgets of
+section 6.2 count.
+
+======  ==========  =========  ===============================================  =================
+Corner  Early (ps)  Late (ps)  Reference register of the SDC                    Offset from mean
+======  ==========  =========  ===============================================  =================
+SS      326.0       377.3      ``u_regs.dir_address[6]``                        +0.06 ps
+TT      253.5       290.8      ``u_dir.command_payload[14]``                    +0.07 ps
+FF      210.0       243.0      ``u_regs.u_class0.g_entry[1].value[4]``          -0.01 ps
+======  ==========  =========  ===============================================  =================
+
+The clock arrives about 36 ps later at SS than on the 16-entry block
+(section 6.1), because the tree's trunk is longer and its paths have one
+buffer stage more, so a top that balances its own flops against the block
+takes the derivative's models, not the block's. The figures of run 40 are
+listed below.
+
+==============================  ===============  ==================  ================
+Figure                          Sign-off         Project or views    Specification
+==============================  ===============  ==================  ================
+Clock skew at SS                28.9 ps          32.4 ps             at most 40 ps
+Port registers around the mean  9.2 ps           9.3 ps              within 58.8 ps
+Setup at SS                     +125.5 ps        +113.2 ps (views)   at least +60 ps
+Hold at FF                      +8.6 ps          +10.0 ps (views)    at least 0
+Least input hold, no driver     -                +7.7 ps             at least 0
+                                                 (``scan_in[5]``)
+Power on the workload, TT       39.54 mW         -                   at most 61.9 mW
+IR drop, worse rail             0.70%            -                   at most 3%
+==============================  ===============  ==================  ================
+
+The least input hold on the router link without a driver is +21.0 ps at
+``net_rx_flit[117]``. As for the 16-entry block, a top should drive the scan
+inputs through a buffer. The power on the workload is 0.59 mW above the
+16-entry block's, and the macros draw the same 30.05 mW, so the duty notes of
+section 7 hold. The supply straps are those of section 12.1.

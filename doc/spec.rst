@@ -976,5 +976,37 @@ operand.
 
 The derivative's RTL was frozen at commit ``d4cf330``, which holds its
 patches on the RTL of release 1.4, and its outline at commit ``43c3e0b``.
-The die area of section 12.3 then joins the derivative's limits. Clock tree,
-routing and sign-off follow in the derivative's release.
+The die area of section 12.3 then joined the derivative's limits as a goal
+of at most 43,189 um2, and the cell ceiling follows the corrected estimate
+of 53,200 (106,400 cells).
+
+12.7 Routed Block
+-----------------
+
+The derivative takes the 850 MHz block's stages from the clock tree on:
+scan chains put in clock order, the tree from the clock port, hold repair on
+global routes and on the routed block, fill and GDS. One setting differs.
+The directory's macro clock pins came out 16 to 18 ps before the mean on
+routed wires in the trial run 39, 13 ps earlier than the tree builder
+estimated, so the derivative gives every leaf more than 12 ps early a delay
+stage on the routed block, as the 1 GHz grade does (``flow/ccpe_txn32.tcl``,
+``runs/txn32.rst`` section 10). The figures of the routed run 40 and its
+sign-off are listed below.
+
+==============================  =========================  ================================
+Figure                          Target                     Run 40
+==============================  =========================  ================================
+Setup at SS, sign-off           at least +60 ps            +125.5 ps (func and bist)
+Hold at FF, sign-off and flow   positive, at least +10 ps  +8.6 ps and +10.0 ps
+Power on the workload, TT       at most 61.9 mW            39.54 mW (30.05 mW in the macros)
+IR drop                         at most 3% per rail        0.69% VDD, 0.70% VSS
+Clock skew and insertion, SS    at most 40 and 450 ps      32.4 and 377.5 ps
+Port registers around the mean  within 58.8 ps             9.3 ps
+Routed cells                    none given                 53,777 and 2,523 taps
+Die area                        at most 43,189 um2         43,188.4 um2
+==============================  =========================  ================================
+
+The insertion delay is 35.8 ps above the 16-entry block's, because the
+builder's trunk runs 34 um further east before it branches and every path
+has one buffer stage more. The derivative's throughput and latencies are
+those of section 4, as its bench measures them in sign-off.
