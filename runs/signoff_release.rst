@@ -1,15 +1,16 @@
 ..
    ============================================================================
-   signoff_release.rst : sign-off of releases 1.1 and 1.2
+   signoff_release.rst : sign-off of releases 1.1 to 1.5
    ============================================================================
 
-=====================================
-Sign-off of Releases 1.1 and 1.2
-=====================================
+=================================
+Sign-off of Releases 1.1 to 1.5
+=================================
 
 Release 1.2 adds the 1 GHz grade ``ccpe_1ghz`` beside the 850 MHz block and
 is recorded in section 5. Sections 1 to 4 record release 1.1, whose block is
-the 850 MHz block of release 1.2 byte for byte.
+the 850 MHz block of release 1.2 byte for byte. Sections 6 to 8 record
+releases 1.3 to 1.5, or point to the records that hold them.
 
 1 Runs
 ======
@@ -220,3 +221,10 @@ seed, and no other seed was drawn.
 Release 1.4 adds the two levels of functional ECO 1. Its recording runs and
 its release run, which signed off all four levels from a clean clone of
 ``891652c``, are recorded in ``eco1.rst`` sections 6 and 10.
+
+8 Release 1.5
+=============
+
+Release 1.5 adds the derivative ``ccpe_txn32``. Its recording run and the
+release run, which signed off all five levels from a clean clone of
+``80d15d2`` in 2 h 11 min, are recorded in ``txn32.rst`` sections 12 and 16.

@@ -685,6 +685,35 @@ Its setup margin is 18.7 ps less, on an engine path that the table does not
 touch, and its insertion delay 35.8 ps more, from the longer trunk and the
 added stage of section 10.
 
+16 Release Run
+==============
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran from a clean clone of
+commit ``80d15d2``, with ``build`` linked to an empty folder, from 22:33 to
+00:45 UTC, 2 h 11 min. It routed both grades side by side, then built and
+signed off the derivative and the four released levels two at a time, each
+followed by ``make checks``. The five final DEFs came out byte for byte
+those of runs 25, 30, 35, 36 and 40, and so did the ECO netlists and the
+derivative's final netlist. The sign-off lines were as below, and the record
+check passed 21 of 21 figures on each level.
+
+.. code-block:: text
+
+   SIGNOFF PASS ccpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_txn32: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_1ghz_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make checks`` passed on every level with every bad case: scan shift, the
+four-state reset check, the SLVT share, the clock report, the macro path
+report and the hold pad count on all five, the BIST sweep of the netlist and
+both equivalence steps on the ECO levels, and on the derivative the
+floorplan and scan check on the routed DEF with its two bad cases and the
+BIST sweep of the final netlist. CI (``.ci/run``) passed from a clean clone
+of ``7ad55d4`` with only the system ``PATH`` and an empty ``HOME`` in 10.1
+min, with the release run beside it.
+
 17 Weaknesses and What Was Not Done
 ===================================
 
