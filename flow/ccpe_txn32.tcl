@@ -30,3 +30,28 @@ dict set pin_stretch_um south [list 352.0 $core_width_um]
 # Leaves whose earliest sink arrives more than 12 ps before the mean get a
 # delay stage on the routed block, as on the 1 GHz grade.
 set clock_balance_early_ps 12.0
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# One cluster for each box of the grid over the free area, and more where a
+# point is left beyond the reach, for changes made in metal alone. Run 41
+# planned on the placed cells, and 51 port and clock buffers added later
+# came out 25 to 47 um from a cluster.
+set spare_cluster_cells {
+    NAND2x1_ASAP7_75t_R  2
+    NOR2x1_ASAP7_75t_R   2
+    INVx2_ASAP7_75t_R    2
+    BUFx4_ASAP7_75t_R    1
+    AOI22x1_ASAP7_75t_R  1
+    OAI22x1_ASAP7_75t_R  1
+    AO22x1_ASAP7_75t_R   1
+    SDFHx1_ASAP7_75t_R   1
+}
+set spare_tie_high        TIEHIx1_ASAP7_75t_R
+set spare_tie_low         TIELOx1_ASAP7_75t_R
+set spare_pitch_um        {31.0 31.0}
+set spare_reach_um        25.0
+set spare_reach_margin_um 3.0
+set spare_sample_um       2.7
+set spare_box_points      30

@@ -67,6 +67,10 @@ foreach neck $necks {
     odb::dbBlockage_destroy $neck
 }
 
+if {[info exists spare_cluster_cells]} {
+    source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # ------------------------------------------------------------------------------
 # Reports and results
 # ------------------------------------------------------------------------------

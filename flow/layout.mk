@@ -110,7 +110,7 @@ $(eval $(call layout_stamp,3_scan_swap,flow/scan_swap.tcl $(LAYOUT_DIR)/2_power_
 $(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_STAMPS)/3_scan_swap.sha
 	$(call layout_stage,flow/scan_swap.tcl,3_scan_swap)
 
-$(eval $(call layout_stamp,4_global_place,flow/global_place.tcl $(LAYOUT_DIR)/3_scan_swap.odb $(STAGE_COMMON)))
+$(eval $(call layout_stamp,4_global_place,flow/global_place.tcl flow/spare_cells.tcl $(LAYOUT_DIR)/3_scan_swap.odb $(STAGE_COMMON)))
 $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_STAMPS)/4_global_place.sha
 	$(call layout_stage,flow/global_place.tcl,4_global_place)
 

@@ -215,7 +215,8 @@ foreach flops $chains {
 # links, and the tree that timing-driven placement built on scan_en before
 # the stitch gave it a tree of its own (429 cells drove nothing in run 16). They are removed only now, because
 # removing them before detailed placement moved the cells that the clock tree
-# is built on, and trees 22 and 43 ps deeper came out in two trials.
+# is built on, and trees 22 and 43 ps deeper came out in two trials. Spare
+# cells are dont_touch and stay.
 foreach order $ordered {
     foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
         set net [[$launch findITerm QN] getNet]
@@ -237,7 +238,7 @@ set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(CK)?(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(CK)?(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
         odb::dbInst_destroy $inst

@@ -9,7 +9,8 @@
 # from rtl/ and tb/, so that the fault patches of sign-off still reach the
 # files that they change.
 DERIVATIVE_SCRIPTS := derivative/txn32
-DERIVATIVE_PATCHES := $(sort $(wildcard $(DERIVATIVE_SCRIPTS)/*.patch))
+DERIVATIVE_PATCH_DIRS ?= $(DERIVATIVE_SCRIPTS)
+DERIVATIVE_PATCHES := $(foreach dir,$(DERIVATIVE_PATCH_DIRS),$(sort $(wildcard $(dir)/*.patch)))
 DERIVATIVE_PATCHED := $(shell sed -n 's@^+++ b/\([^ \t]*\).*@\1@p' $(DERIVATIVE_PATCHES) | sort -u)
 DERIVATIVE_COPIES  := $(addprefix $(BUILD_DIR)/,$(DERIVATIVE_PATCHED))
 DERIVATIVE_DESIGN  := $(BUILD_DIR)/design.json
@@ -22,7 +23,7 @@ derivative-copies: $(DERIVATIVE_STAMPS)/copies.sha
 
 $(DERIVATIVE_STAMPS)/copies.sha: FORCE
 	@mkdir -p $(BUILD_DIR)
-	python3 eco/eco1/copies.py --out $(BUILD_DIR) --patches $(DERIVATIVE_SCRIPTS)
+	python3 eco/eco1/copies.py --out $(BUILD_DIR) $(addprefix --patches ,$(DERIVATIVE_PATCH_DIRS))
 	$(call content_stamp,$(DERIVATIVE_PATCHES) $(DERIVATIVE_COPIES) $(RTL_FILE_LIST) $(DERIVATIVE_DESIGN),)
 
 $(SYNTH_DIR)/inputs.sha: | $(DERIVATIVE_STAMPS)/copies.sha
@@ -60,6 +61,35 @@ derivative-floorplan: $(FINAL_GDS)
 derivative-bist: $(FINAL_GDS) $(DERIVATIVE_STAMPS)/copies.sha
 	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(THREADS) BIST_FILE_LIST=$(RTL_FILE_LIST) \
 	  BIST_BENCH_COPIES=$(BUILD_DIR)/tb scripts/bist_sweep.sh $(BUILD_DIR)/bist $(FINAL_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The routed block's spares by kind against the cluster mix, their reach over
+# the logic cells, and their ties. SPARE_USED names the spares that an ECO
+# connects; without it none may be. A DEF without one spare gate must fail.
+SPARE_DEF      ?= $(FINAL_DEF)
+SPARE_USED     ?=
+SPARE_CHECK     = $(PYTHON) scripts/spare_report.py --def $(1) $(addprefix --lef ,$(LAYOUT_LEFS)) \
+                  --settings flow/settings.tcl --settings $(GRADE_SETTINGS) \
+                  --fill-prefix FILLER --fill-prefix DECAP $(if $(SPARE_USED),--used $(SPARE_USED))
+
+.PHONY: spare-check spare-check-case
+checks: spare-check spare-check-case
+
+spare-check: $(FINAL_GDS)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(call SPARE_CHECK,$(SPARE_DEF))
+
+spare-check-case: $(FINAL_GDS)
+	@mkdir -p $(LAYOUT_LOGS)
+	sed -f tests/cases/spare_missing.sed $(SPARE_DEF) > $(BUILD_DIR)/spare_missing.def
+	@if PLATFORM_DIR=$(PLATFORM_DIR) $(call SPARE_CHECK,$(BUILD_DIR)/spare_missing.def) \
+		> $(LAYOUT_LOGS)/spare_case.log 2>&1; then \
+		cat $(LAYOUT_LOGS)/spare_case.log; echo "spare-check-case: a block without a spare passed"; exit 1; \
+	else \
+		grep FAIL $(LAYOUT_LOGS)/spare_case.log; echo "spare-check-case: a block without a spare failed as it must"; \
+	fi
+	rm -f $(BUILD_DIR)/spare_missing.def
 
 # ------------------------------------------------------------------------------
 # Pin tables

@@ -4,8 +4,9 @@
 # ============================================================================
 """Apply the ECO's patches to copies of the files that they change.
 
-Every file named by a patch of eco/eco1 is copied under OUT, the patches are
-applied there in name order, and a copy is rewritten only when its content
+Every file named by a patch of eco/eco1 (or of the folders given by
+--patches, in the order given) is copied under OUT, the patches of each folder
+are applied there in name order, and a copy is rewritten only when its content
 changes, so that make's content stamps see no change on a rerun. The RTL file
 list and the design file of the level are written beside the copies, naming
 each patched copy in place of its original and every other file as it is.
@@ -38,12 +39,15 @@ def write_if_changed(path, text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="build folder of the ECO level")
-    parser.add_argument("--patches", default="eco/eco1")
+    parser.add_argument("--patches", action="append", help="folder of patches, repeated in order of application")
     args = parser.parse_args()
 
-    patches = sorted(glob.glob(os.path.join(args.patches, "*.patch")))
-    if not patches:
-        sys.exit("copies: no patch in %s" % args.patches)
+    patches = []
+    for folder in args.patches or ["eco/eco1"]:
+        found = sorted(glob.glob(os.path.join(folder, "*.patch")))
+        if not found:
+            sys.exit("copies: no patch in %s" % folder)
+        patches += found
     changed = []
     for patch in patches:
         with open(patch) as handle:
