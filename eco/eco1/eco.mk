@@ -135,7 +135,7 @@ eco-equiv-case: $(FINAL_NETLIST)
 	     > $(EQUIV_DIR)/case.log 2>&1; then \
 	  echo "eco-equiv-case: the ECO netlist passed against release 1.3's synthesis"; exit 1; \
 	fi
-	@grep -h -o 'Verdict: [A-Z_]* (exit [0-9])' $(EQUIV_DIR)/case/eqcheck.log || true
+	@grep -h -o 'Verdict: [A-Z_]* (exit [0-9])' $(EQUIV_DIR)/case/*.log || true
 	@echo "eco-equiv-case: the ECO netlist against release 1.3's synthesis failed as it must"
 
 # ------------------------------------------------------------------------------
