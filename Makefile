@@ -15,7 +15,7 @@ include tools/tools.mk
 # An ECO level reads its grade's layout stages, whose content stamps hold the
 # thread count, so it runs at the count that built the grade whatever make
 # is given. Another count would have make lay out the grade again.
-ifneq ($(ECO_BASE),)
+ifneq ($(or $(ECO_BASE),$(ECO2_BASE)),)
 override THREADS := 8
 endif
 
@@ -65,9 +65,9 @@ LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_DIR     := $(BUILD_DIR)/layout
 LAYOUT_SDC     := $(SDC_FUNC)
 LAYOUT_CORES   := $(THREADS)
-ifneq ($(ECO_BASE),)
-LAYOUT_NETLIST := build/$(ECO_BASE)/synth/$(DESIGN_NAME).v
-LAYOUT_DIR     := build/$(ECO_BASE)/layout
+ifneq ($(or $(ECO_BASE),$(ECO2_BASE)),)
+LAYOUT_NETLIST := build/$(or $(ECO_BASE),$(ECO2_BASE))/synth/$(DESIGN_NAME).v
+LAYOUT_DIR     := build/$(or $(ECO_BASE),$(ECO2_BASE))/layout
 endif
 include flow/layout.mk
 LAYOUT_ENV     += SCAN_CONTROLS_FREE=1
@@ -77,9 +77,15 @@ ifneq ($(ECO_BASE),)
 include eco/eco1/eco.mk
 endif
 
+# A metal-only ECO level rewires the spare cells of its derivative's routed
+# block, from copies patched by the derivative's patches and its own
+ifneq ($(ECO2_BASE),)
+include eco/eco2/eco.mk
+endif
+
 # A derivative builds from patched copies of the RTL
-ifneq ($(filter $(LEVEL),$(DERIVATIVE_LEVELS)),)
-include derivative/$(patsubst ccpe_%,%,$(LEVEL))/derivative.mk
+ifneq ($(filter $(LEVEL),$(DERIVATIVE_LEVELS) $(ECO2_LEVELS)),)
+include derivative/$(patsubst ccpe_%,%,$(or $(ECO2_BASE),$(LEVEL)))/derivative.mk
 endif
 
 # Last netlist of the CI flow, placed and scan-stitched, written beside the
@@ -200,14 +206,15 @@ sim:
 # from its grade's routed block. Then the levels are built and judged two at
 # a time, each followed by the project's checks, and make's output is kept
 # together by level. The derivative comes first, because it is the only
-# level whose synthesis and layout are still to run at that point. One
+# level whose synthesis and layout are still to run at that point, and its
+# metal-only ECO level waits for it, since it starts from its routed block. One
 # sign-off run of this block takes about 11 GB, so four at once would come
 # near the machine's 47 GB. SIGNOFF_FLAGS=--release judges the release bars
 # as well.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_JOBS   ?= $(THREADS)
 SIGNOFF_LEVELS_AT_ONCE ?= 2
-SIGNOFF_LEVELS := $(DERIVATIVE_LEVELS) $(LEVELS)
+SIGNOFF_LEVELS := $(DERIVATIVE_LEVELS) $(ECO2_LEVELS) $(LEVELS)
 
 .PHONY: signoff signoff-level $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix route-,$(GRADE_LEVELS))
 signoff: require-signoff
@@ -219,6 +226,8 @@ $(addprefix route-,$(GRADE_LEVELS)):
 
 $(addprefix signoff-,$(SIGNOFF_LEVELS)):
 	$(MAKE) --no-print-directory signoff-level LEVEL=$(patsubst signoff-%,%,$@)
+
+$(foreach level,$(ECO2_LEVELS),$(eval signoff-$(level): signoff-$(patsubst %_eco2,%,$(level))))
 
 signoff-level: require-signoff
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }

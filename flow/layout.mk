@@ -227,14 +227,16 @@ layout-picture: $(LAYOUT_DIR)/6_detail_place.odb
 		$(addprefix --lef ,$(LAYOUT_LEFS)) --markers $(LAYOUT_REPORTS)/detail_place_congestion.rpt
 
 # Picture of the routed block with its signal wires, the cells whose names
-# match PICTURE_MARK drawn in colour, for the run records
+# match PICTURE_MARK drawn in colour and those of PICTURE_ACCENT in a second
+# colour, for the run records
 FINAL_PICTURE  ?= $(FINAL_DIR)/layout.png
 PICTURE_MARK   ?=
+PICTURE_ACCENT ?=
 
 .PHONY: layout-picture-final
 layout-picture-final: $(FINAL_DB)
 	$(PYTHON) scripts/layout_picture.py $(FINAL_DEF) $(FINAL_PICTURE) $(addprefix --lef ,$(LAYOUT_LEFS)) \
-		--routed $(if $(PICTURE_MARK),--mark '$(PICTURE_MARK)')
+		--routed $(if $(PICTURE_MARK),--mark '$(PICTURE_MARK)') $(if $(PICTURE_ACCENT),--accent '$(PICTURE_ACCENT)')
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)

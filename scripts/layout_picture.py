@@ -32,6 +32,7 @@ STYLES = [
     ("PINS",       0xff2020, 0xff2020, 0),
     ("CONGESTION", 0xff0000, 0xff0000, 0),
     ("MARKED",     0xffd000, 0xe07000, 0),
+    ("ACCENT",     0xe00000, 0x800000, 0),
 ]
 
 # A marked cell is a few sites wide, so it is drawn with this margin
@@ -72,7 +73,7 @@ def placed_boxes(def_path, sizes):
         yield name, master, db.DBox(x, y, x + width, y + height)
 
 
-def flatten_layers(layout, boxes, routed, grid, markers, marked):
+def flatten_layers(layout, boxes, routed, grid, markers, marked, accent=None):
     """Draw cells, macros, wires, pins and markers on layers of the top cell."""
     top = layout.top_cell()
     target = {name: layout.layer(db.LayerInfo(name)) for name, *_ in STYLES}
@@ -80,7 +81,9 @@ def flatten_layers(layout, boxes, routed, grid, markers, marked):
     for name, master, box in boxes:
         kind = "MACROS" if box.width() * box.height() > MACRO_AREA_UM2 else "CELLS"
         top.shapes(target[kind]).insert(box)
-        if marked and marked.match(name):
+        if accent and accent.match(name):
+            top.shapes(target["ACCENT"]).insert(box.enlarged(MARK_MARGIN_UM, MARK_MARGIN_UM))
+        elif marked and marked.match(name):
             top.shapes(target["MARKED"]).insert(box.enlarged(MARK_MARGIN_UM, MARK_MARGIN_UM))
 
     for info in layout.layer_infos():
@@ -142,6 +145,7 @@ def main():
     parser.add_argument("--markers", action="append", default=[], help="congestion or DRC report to overlay")
     parser.add_argument("--width", type=int, default=2000, help="picture width in pixels")
     parser.add_argument("--mark", help="regular expression of cell names to draw in colour")
+    parser.add_argument("--accent", help="regular expression of cell names to draw in a second colour")
     args = parser.parse_args()
 
     if not os.path.exists(args.def_file):
@@ -149,7 +153,8 @@ def main():
     layout = read_layout(args.def_file, args.lef)
     boxes = placed_boxes(args.def_file, master_sizes(args.lef))
     marked = re.compile(args.mark) if args.mark else None
-    flatten_layers(layout, boxes, args.routed, args.grid, args.markers, marked)
+    accent = re.compile(args.accent) if args.accent else None
+    flatten_layers(layout, boxes, args.routed, args.grid, args.markers, marked, accent)
     render(layout, args.png, args.width, os.path.basename(args.def_file))
 
 
