@@ -385,9 +385,14 @@ unit-test:
 	UNIT_DIR=$(UNIT_DIR) THREADS=2 bash scripts/unit_test.sh
 
 # Refused data rows of ECO 1, on release 1.3's ni_rx.sv and the patched copy
-.PHONY: eco-unit-test
+.PHONY: eco-unit-test eco2-unit-test
 eco-unit-test:
 	ECO_UNIT_DIR=build/eco1_unit THREADS=2 bash eco/eco1/unit_test.sh
+
+# Engine start and stop and the drop counters of ECO 2, cycle by cycle, on
+# release 1.5's files, the patched copies and mutants of the new logic
+eco2-unit-test:
+	ECO2_UNIT_DIR=build/eco2_unit THREADS=2 bash eco/eco2/unit_test.sh
 
 # ----------------------------------------------------------------------------
 # Test results of a routed block

@@ -46,11 +46,21 @@ if make derivative-copies LEVEL=ccpe_txn32 >"$logs/txn32_bench.log" 2>&1; then
     txn32_bench_job=$!
 fi
 
+# Bench of metal-only ECO 2 on the derivative's copies patched further
+eco2_bench_job=
+if make derivative-copies LEVEL=ccpe_txn32_eco2 >"$logs/eco2_bench.log" 2>&1; then
+    signoff run signoff/ccpe_txn32_eco2.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco2 \
+        >>"$logs/eco2_bench.log" 2>&1 &
+    eco2_bench_job=$!
+fi
+
 # Unit tests of the receive unit, RTL and bad cases, in seconds
 THREADS=2 bash scripts/unit_test.sh >"$logs/unit_test.log" 2>&1
 record "unit test" $? "$logs/unit_test.log"
 THREADS=2 bash eco/eco1/unit_test.sh >"$logs/eco_unit_test.log" 2>&1
 record "ECO unit test" $? "$logs/eco_unit_test.log"
+THREADS=2 bash eco/eco2/unit_test.sh >"$logs/eco2_unit_test.log" 2>&1
+record "ECO 2 unit test" $? "$logs/eco2_unit_test.log"
 
 # Each level's flow through placement, floorplan check and equivalence, and
 # the constraints and taps on its placed layout. The derivative also runs
@@ -100,7 +110,15 @@ else
     record "derivative copies" 1 "$logs/txn32_bench.log"
 fi
 
-grep -h -E "^SIGNOFF " "$logs/function.log" "$logs/eco_bench.log" "$logs/txn32_bench.log" "$logs"/early_*.log 2>/dev/null
+if [ -n "$eco2_bench_job" ]; then
+    wait "$eco2_bench_job"
+    record "ECO 2 bench" $? "$logs/eco2_bench.log"
+else
+    record "ECO 2 copies" 1 "$logs/eco2_bench.log"
+fi
+
+grep -h -E "^SIGNOFF " "$logs/function.log" "$logs/eco_bench.log" "$logs/txn32_bench.log" "$logs/eco2_bench.log" \
+    "$logs"/early_*.log 2>/dev/null
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -101,6 +101,16 @@ eco final: $(FINAL_GDS)
 SPARE_USED     := $(ECO_WORK)/spares_used.txt
 
 # ------------------------------------------------------------------------------
+# Unit test and model
+# ------------------------------------------------------------------------------
+# The reference model's own check of the start, stop and drop rules
+.PHONY: eco2-model-check
+checks: eco2-unit-test eco2-model-check
+
+eco2-model-check: $(DERIVATIVE_STAMPS)/copies.sha
+	python3 $(BUILD_DIR)/model/ccpe_ref.py --control-check
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 # The ECO netlist against the patched RTL in two steps: the patched RTL
