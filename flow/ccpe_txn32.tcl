@@ -55,3 +55,4 @@ set spare_reach_um        25.0
 set spare_reach_margin_um 3.0
 set spare_sample_um       2.7
 set spare_box_points      30
+set spare_cluster_span_um 8.0

@@ -19,7 +19,20 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Spare cells stay in their clusters. Wire length pulls a spare flop toward
+# its chain neighbours, 27 um away in run 43.
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend spares $inst
+    }
+}
 improve_placement
+foreach inst $spares {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 

@@ -17,18 +17,27 @@ set core  [$block getCoreArea]
 # ------------------------------------------------------------------------------
 # Free area
 # ------------------------------------------------------------------------------
-# Points of the core outside the macros and their halos stand for any cell
-# that later stages may place, port and clock buffers included, which global
-# placement has not placed yet.
+# Points of the core outside the macros, their halos and the closed channels
+# stand for any cell that later stages may place, port and clock buffers
+# included, which global placement has not placed yet.
 set halo   [expr {int($macro_halo_um * $dbu)}]
 set step   [expr {int($spare_sample_um * $dbu)}]
-set macros {}
+set closed {}
 set cells  0
+
+# Channels closed to cells are hard placement blockages. Run 42 put two
+# anchors in them, and the legalizer split those clusters up to 20 um apart
+# and out of their scan stretches.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set box [$inst getBBox]
-        lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        lappend closed [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     } elseif {[$master getName] ne $tap_master} {
         incr cells
@@ -39,7 +48,7 @@ set points {}
 for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
     for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
         set free 1
-        foreach box $macros {
+        foreach box $closed {
             lassign $box x1 y1 x2 y2
             if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
                 set free 0

@@ -98,9 +98,16 @@ def main():
         return component["x"] + width / 2, component["y"] + height / 2
 
     anchors = []
-    for names in clusters.values():
+    widest = (0.0, None)
+    for index, names in sorted(clusters.items()):
         points = [centre(name) for name in names]
-        anchors.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+        anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        anchors.append(anchor)
+        for name, (x, y) in zip(names, points):
+            widest = max(widest, (math.hypot(x - anchor[0], y - anchor[1]), name))
+    span = float(tcl.eval("set spare_cluster_span_um"))
+    report.check("span", widest[0] <= span,
+                 f"farthest spare {widest[0]:.1f} um from its cluster's centre ({widest[1]}), limit {span:.1f} um")
     logic = [name for name, component in components.items()
              if not SPARE.match(name) and component["master"] != tap
              and not masters[component["master"]]["block"]

@@ -112,12 +112,51 @@ set reads_d1   [pin_net {u_cfg.reads_dropped\[1\]$_DFFE_PP_} D]
 # ------------------------------------------------------------------------------
 # Spare clusters
 # ------------------------------------------------------------------------------
-# The nearest clusters to the registers that each fix reads: spare_16 lies 8
-# to 9 um from the start, stop and fetching registers, spare_30 11 um from
-# the acks counter and spare_29 3 um from the read counter's low bits.
-set pend_cluster  spare_16
-set acks_cluster  spare_30
-set reads_cluster spare_29
+# Each fix takes the cluster nearest to the registers that it reads and
+# writes, and no two fixes share one.
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_} [$inst getName] -> cluster]} {
+        lassign [$inst getLocation] x y
+        dict lappend clusters $cluster [list $x $y]
+    }
+}
+set taken {}
+
+proc nearest_cluster {registers} {
+    global clusters taken
+    set x 0
+    set y 0
+    foreach name $registers {
+        lassign [[inst_of $name] getLocation] register_x register_y
+        incr x $register_x
+        incr y $register_y
+    }
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
+    set best ""
+    dict for {cluster points} $clusters {
+        if {$cluster in $taken} continue
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+            incr sum_x [lindex $point 0]
+            incr sum_y [lindex $point 1]
+        }
+        set distance [expr {hypot($sum_x / [llength $points] - $x, $sum_y / [llength $points] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $cluster $distance]
+        }
+    }
+    lappend taken [lindex $best 0]
+    puts [format "cluster %s, %.1f um from %s" [lindex $best 0] [expr {[lindex $best 1] / 1000.0}] [join $registers {, }]]
+    return [lindex $best 0]
+}
+
+set pend_cluster  [nearest_cluster [list {u_cfg.start$_SDFF_PP0_} {u_cfg.stop$_SDFF_PP0_} \
+                                         {u_pe.u_core.fetching$_DFFE_PP_} _50396_]]
+set acks_cluster  [nearest_cluster [list {u_cfg.acks_dropped\[0\]$_DFFE_PP_} {u_txn.ack_dropped$_SDFF_PP0_}]]
+set reads_cluster [nearest_cluster [list {u_cfg.reads_dropped\[0\]$_DFFE_PP_} {u_cfg.reads_dropped\[1\]$_DFFE_PP_}]]
 set pend_flop     ${pend_cluster}_flop
 
 # Reset of the engine, true, from the copy of the engine's reset register
