@@ -82,15 +82,34 @@ ccpe_txn32,bench_dir_decision_cycles,7
 ccpe_txn32,bench_load_use_distance,2
 ccpe_txn32,bench_rx_cycles_per_flit,1
 ccpe_txn32,bench_tx_cycles_per_flit,1
-ccpe_txn32,cell_area_um2,8621.43
+ccpe_txn32,cell_area_um2,8661.57
 ccpe_txn32,core_area_um2,43188.4
 ccpe_txn32,die_area_um2,43188.4
 ccpe_txn32,excepted_endpoints,32
 ccpe_txn32,exceptions,11
-ccpe_txn32,hold_slack_ns,0.008611
+ccpe_txn32,hold_slack_ns,0.007399
 ccpe_txn32,period_ns,1.176
-ccpe_txn32,power_mw,39.5422
-ccpe_txn32,setup_slack_ns,0.125517
+ccpe_txn32,power_mw,39.8442
+ccpe_txn32,setup_slack_ns,0.112566
 ccpe_txn32,synth_cells,43300
-ccpe_txn32,timed_endpoints,76361
-ccpe_txn32,wire_length_um,697529
+ccpe_txn32,timed_endpoints,76478
+ccpe_txn32,wire_length_um,700684
+ccpe_txn32_eco2,bench_bist_cycles,20489
+ccpe_txn32_eco2,bench_cycles,13041
+ccpe_txn32_eco2,bench_dir_cycles_per_lookup,2
+ccpe_txn32_eco2,bench_dir_decision_cycles,7
+ccpe_txn32_eco2,bench_load_use_distance,2
+ccpe_txn32_eco2,bench_rx_cycles_per_flit,1
+ccpe_txn32_eco2,bench_tx_cycles_per_flit,1
+ccpe_txn32_eco2,cell_area_um2,8661.57
+ccpe_txn32_eco2,core_area_um2,43188.4
+ccpe_txn32_eco2,die_area_um2,43188.4
+ccpe_txn32_eco2,excepted_endpoints,32
+ccpe_txn32_eco2,exceptions,11
+ccpe_txn32_eco2,hold_slack_ns,0.007388
+ccpe_txn32_eco2,period_ns,1.176
+ccpe_txn32_eco2,power_mw,39.8446
+ccpe_txn32_eco2,setup_slack_ns,0.112449
+ccpe_txn32_eco2,synth_cells,43550
+ccpe_txn32_eco2,timed_endpoints,76481
+ccpe_txn32_eco2,wire_length_um,700887
