@@ -599,7 +599,7 @@ stand from the floorplan on.
 
 .. pin tables of ccpe_txn32 from scripts/views_pins.py
 
-The 272 north pins of run 40 are listed below in placed order from west to
+The 272 north pins of run 44 are listed below in placed order from west to
 east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
 
 =====  ======================  ====  =====  ==================
@@ -619,7 +619,7 @@ Order  Port                    Pins  Layer  Centre (um)
 12     ``net_tx_credit[0:2]``  3     M5     289.212 to 289.836
 =====  ======================  ====  =====  ==================
 
-The 262 south pins of run 40 are listed below in placed order from west to
+The 262 south pins of run 44 are listed below in placed order from west to
 east, with the x of each pin centre. Every pin shape is 0.024 x 0.084 um.
 
 =====  =======================  ====  =====  ==================
@@ -635,7 +635,7 @@ Order  Port                     Pins  Layer  Centre (um)
 8      ``mem_peer_up``          1     M5     463.452
 =====  =======================  ====  =====  ==================
 
-The 39 west pins of run 40 are listed below in placed order from south to
+The 39 west pins of run 44 are listed below in placed order from south to
 north, with the y of each pin centre. Every pin shape is 0.070 x 0.032 um.
 
 =====  ==================  ====  =====  ================

@@ -96,7 +96,7 @@ spare-check-case: $(FINAL_GDS)
 # ------------------------------------------------------------------------------
 # The tables of the integration notes are taken from the routed DEF of the
 # run in PIN_RUN.
-PIN_RUN        ?= run 40
+PIN_RUN        ?= run 44
 
 .PHONY: pins-doc
 pins-doc: $(FINAL_GDS)
