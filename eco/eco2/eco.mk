@@ -83,7 +83,7 @@ SPARE_USED     := $(ECO_WORK)/spares_used.txt
 .PHONY: eco2-model-check
 checks: eco2-unit-test eco2-model-check
 
-eco2-model-check: $(DERIVATIVE_STAMPS)/copies.sha
+eco2-model-check: $(ECO_STAMPS)/copies.sha
 	python3 $(BUILD_DIR)/model/ccpe_ref.py --control-check
 
 # ------------------------------------------------------------------------------
