@@ -23,6 +23,10 @@ scan_outputs=${SCAN_OUTPUTS:-scan_out}
 scan_enable=${SCAN_ENABLE:-scan_en}
 budget_s=${EQUIV_BUDGET_S:-1800}
 
+# EQUIV_RESET names the reset for the relation search ('rst_n: 0'), held for
+# EQUIV_RESET_CYCLES ticks, as the reset tree needs several to reach every
+# unit.
+
 # ----------------------------------------------------------------------------
 # Working folder
 # ----------------------------------------------------------------------------
@@ -121,6 +125,10 @@ fi
     echo "coarse_cells: true"
     echo "clock: ['$CLOCK_PORT']"
     echo "constants: {$scan_enable: 0}"
+    if [ -n "${EQUIV_RESET:-}" ]; then
+        echo "reset: {$EQUIV_RESET}"
+        echo "reset_cycles: ${EQUIV_RESET_CYCLES:-8}"
+    fi
     if [ "$stages" != - ]; then
         echo "hints: ['in/stages']"
     fi
