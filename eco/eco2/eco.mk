@@ -91,20 +91,27 @@ eco2-model-check: $(ECO_STAMPS)/copies.sha
 # ------------------------------------------------------------------------------
 # The ECO netlist against the patched RTL in two steps: the patched RTL
 # against its synthesis, with that synthesis's hints, and the synthesis
-# against the ECO netlist, with none
+# against the ECO netlist, with none and from a reset. Without the reset the
+# second step found no relation: the 38 unused spare flops and the spare
+# that holds the pending start have no partner in the synthesis, and the
+# search may start them in any state. The reset tree takes four cycles to
+# reach every unit, so the reset is held for eight.
+ECO_EQUIV_RESET = EQUIV_RESET='rst_n: 0' EQUIV_RESET_CYCLES=8
+
 .PHONY: eco-equiv eco-equiv-case
 checks: eco-equiv eco-equiv-case
 
 eco-equiv: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	rm -f $(EQUIV_DIR)/passed
 	$(EQUIV_RUN) $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/synthesis
-	EQUIV_GOLDEN=$(SYNTH_NETLIST) $(EQUIV_RUN) $(FINAL_NETLIST) - $(EQUIV_DIR)/eco
+	$(ECO_EQUIV_RESET) EQUIV_GOLDEN=$(SYNTH_NETLIST) $(EQUIV_RUN) $(FINAL_NETLIST) - $(EQUIV_DIR)/eco
 	touch $(EQUIV_DIR)/passed
 
 # The second step against the derivative's own synthesis, which keeps both
-# defects, must find no proof
+# defects, must find no proof. It is given ten minutes, seven times what the
+# proof against the ECO's own synthesis takes.
 eco-equiv-case: $(FINAL_NETLIST)
-	@if EQUIV_GOLDEN=$(BASE_BUILD)/synth/$(DESIGN_NAME).v $(EQUIV_RUN) $(FINAL_NETLIST) - $(EQUIV_DIR)/case \
+	@if $(ECO_EQUIV_RESET) EQUIV_BUDGET_S=600 EQUIV_GOLDEN=$(BASE_BUILD)/synth/$(DESIGN_NAME).v $(EQUIV_RUN) $(FINAL_NETLIST) - $(EQUIV_DIR)/case \
 	     > $(EQUIV_DIR)/case.log 2>&1; then \
 	  echo "eco-equiv-case: the ECO netlist passed against the derivative's synthesis"; exit 1; \
 	fi
