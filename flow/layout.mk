@@ -202,12 +202,13 @@ layout-clock-report-case: $(FINAL_DB)
 # ------------------------------------------------------------------------------
 FLOORPLAN_DEF     ?= $(LAYOUT_DIR)/6_detail_place.def
 FLOORPLAN_OPTIONS ?=
+FLOORPLAN_LIMITS  ?= signoff/$(LEVEL).limits.toml
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_OPTIONS) \
                   --def $(FLOORPLAN_DEF) \
                   --chains $(LAYOUT_DIR)/scan_chains.txt \
                   --settings flow/settings.tcl \
                   --pin-order flow/pin_order.cfg \
-                  --limits signoff/$(LEVEL).limits.toml \
+                  --limits $(FLOORPLAN_LIMITS) \
                   $(addprefix --lef ,$(LAYOUT_LEFS))
 
 layout-check: $(LAYOUT_DIR)/6_detail_place.odb

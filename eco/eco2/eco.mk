@@ -16,6 +16,9 @@ ECO_WORK       := $(BUILD_DIR)/eco
 # The copies take the derivative's patches and then ECO 2's (derivative.mk)
 DERIVATIVE_PATCH_DIRS := derivative/txn32 $(ECO2_SCRIPTS)
 
+# The floorplan check of derivative.mk reads the derivative's limits
+FLOORPLAN_LIMITS := signoff/$(ECO2_BASE).limits.toml
+
 # ------------------------------------------------------------------------------
 # Derivative's routed block
 # ------------------------------------------------------------------------------
