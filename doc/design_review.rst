@@ -14,8 +14,10 @@ requirements and working concrete cases through it. Findings R1 to R15 come
 from the first review, S1 to S6 from a second one, G1 to G5 from the
 review of the 1 GHz speed grade (section 1.3), C1 to C5 from the review
 of the macro clock gates (section 1.4), E1 to E5 from the review of
-functional ECO 1 (section 1.5), and D1 to D5 from the review of the
-32-transaction derivative (section 1.6). Each row gives the failing
+functional ECO 1 (section 1.5), D1 to D5 from the review of the
+32-transaction derivative (section 1.6), and F1 to F4 and M1 to M4 from a
+reading of the RTL against the interface document and the review of the
+spare cells and ECO 2 (section 1.7). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it.
 
@@ -232,4 +234,52 @@ D5  Low       The plan put the transaction table in the middle      The added re
               stretch, but its key flops stand at the east end      and the density of the first placement decides        746 of 786 added table cells and 407 of 629 um2 east of
               (x = 405 to 432 um), where the chains are already     where the added length goes                           x = 360 and 400 um (``runs/txn32.rst`` section 6, with the
               9 to 14 um wide                                                                                             density map and the layout picture)
+==  ========  ====================================================  ====================================================  ==========================================================
+
+1.7 Reading of the configuration unit, spare cells and ECO 2
+-------------------------------------------------------------
+
+A reading of release 1.4's RTL against ``doc/interface.rst`` found the
+configuration defects F1 to F4, present on every level of release 1.5. F1
+and F2 are fixed by the metal-only ECO 2 on the level ``ccpe_txn32_eco2``
+(``doc/spec.rst`` section 13), and F3 and F4 are written into the interface
+document for every level. The plan of the spare cells and ECO 2 was then
+reviewed, which gave M1 to M4. The bench runs named below are those of the
+ECO level's bench copy (``eco/eco2/bench.patch``), and ``make
+eco2-unit-test`` is the cycle-exact testbench ``eco/eco2/engine_control_tb.sv``
+on RTL.
+
+==  ========  ====================================================  ====================================================  ==========================================================
+ID  Severity  Failing case                                          Fix                                                   Covered by
+==  ========  ====================================================  ====================================================  ==========================================================
+F1  Serious   After ``CONTROL`` = 0, ``running`` stays 1 while ID,  ECO 2 keeps a start taken while the engine stops and  ``hazards`` (reload inside a MEM hold, a start pending
+              EX and MEM empty, and ``start_accept = start &&       takes it when ``running`` falls. Every other level    across a 300-cycle hold, reload inside a handler) and
+              !running`` drops the one-cycle start, so the reload   keeps the defect, and the interface document tells    ``make eco2-unit-test``, both failing on release 1.5's
+              sequence 0, ``START_PC``, 1 leaves the engine         the host to read ``STATUS`` until ``running`` is 0    derivative RTL and passing on the ECO RTL. The bench also
+              stopped                                               before it writes ``CONTROL`` = 1                      runs on the ECO level's netlists in sign-off's gatesim
+F2  Medium    A ``DROPPED`` write forces both counters to zero,     On ECO 2 the clear loads each counter with the drops  ``multicast`` (an ack drop and a read-data drop met by the
+              and an ack, read data or reply dropped in that cycle  of its own cycle. The interface document gives the    write) and ``make eco2-unit-test`` (all three, and read
+              is lost                                               outcome on each level                                 data with a reply, giving 2)
+F3  Medium    Memory accesses in the drain after a stop are         Not changed in RTL on any level, because waiting      Interface document section 8.2
+              refused without a sign                                would hold the receive link on the engine's drain,
+                                                                    which can wait on the router. The host reads
+                                                                    ``STATUS`` until ``running`` is 0
+F4  Low       A configuration packet waiting in the receive port    Written into interface sections 3.2 and 9 for every   Interface document; no RTL change
+              register at a link drop is discarded, and after a     level
+              memory link drop ``EVENT_ADDR`` of a deferred
+              ``QUERY`` can show a newer query's address
+M1  Serious   A pending start set on ``start && running`` also      The start is kept only while the engine stops         ``hazards``: ``CONTROL`` = 1 to a running engine, then
+              holds while the engine runs normally, and the         (``start && running && !fetching``), and the          ``HALT``, the data fatal stop and the fetch fatal stop,
+              handler's ``HALT`` or a fatal stop then restarts it   accepted start clears it                              the engine staying stopped. The mutant fails ``hazards``
+                                                                                                                          and the unit test
+M2  Serious   ``(start || start_pending) && !running`` ignores a    The start is accepted on ``(start || (start_pending   The ``hazards`` sweep of the last write around the fall,
+              stop in the cycle in which ``running`` falls, so 0,   && !stop)) && !running``                              with the stop of 0, 1, 0 in that cycle. The mutant fails
+              1, 0 starts the engine                                                                                      ``hazards`` and the unit test
+M3  Serious   The scan reorder removes every buffer and inverter    The removal skips dont_touch cells, and ``make        ``make spare-check`` on the routed base (39 clusters of
+              without a load: on a dont_touch spare it stops, and   spare-check`` counts the spares by kind after         13, 507 cells), and its case with one spare removed, which
+              without dont_touch every spare is removed             routing                                               fails. The 16-entry levels rebuilt byte for byte at
+                                                                                                                          release
+M4  Serious   Incremental routing on the routed database moves      The changed nets are routed on M2 to M4 in a scratch  Sign-off's frozen check of ``ccpe_txn32_eco2``: base
+              neighbours and the clock trunk and cannot be held to  session with every other net held as special wiring,  layers and V4 to V8 and M5 to M9 unchanged, 0 cells added,
+              M4, so the frozen layers would change                 and spliced into the patched DEF                      removed, moved or resized
 ==  ========  ====================================================  ====================================================  ==========================================================

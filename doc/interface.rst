@@ -130,6 +130,27 @@ space as credits (Section 4.4), one credit per channel per cycle. The router
 returns its own credits through ``net_tx_credit``. Receive rows already holding
 packets are kept across a link drop that is not a reset.
 
+A configuration packet waits in the receive port register while the
+configuration unit is busy with an earlier one. If the north link drops
+while a packet waits there, that packet is discarded: it is not carried out,
+a ``CFG_RD`` gets no ``CFG_RSP``, and its credit is not returned. A packet
+that the configuration unit has already taken is carried out. A host that
+must know whether a configuration write sent just before a drop took effect
+reads the register back after the link comes up.
+
+A deferred query lost with the south link keeps its ``QUERY`` event in the
+engine's event queue until the engine pops it. ``EVENT_ADDR`` is loaded from
+the qid's address register when the event is popped (Section 9), so when the
+memory controller has given the qid to a new query after the link came up
+again, the older event shows the newer query's address. The event keeps the
+older query's local-write bit and ``tag``, and the engine's reply to it is
+judged by the tag rule of Section 9. It is dropped and counted when the qid
+has no query outstanding or has been given out an odd number of times since.
+The tag is one bit, so when the qid has been given out an even number of
+times since and its newest query is outstanding, the reply is taken as the
+answer to that query, which the handler judged by the older query's
+local-write bit. Both outcomes of this section hold on every level.
+
 3.3 Modes
 ---------
 
@@ -411,12 +432,12 @@ stopped. Addresses are byte addresses of 32-bit registers or memory words.
 =========================  ======  ===================================================================================
 Address                    Access  Content
 =========================  ======  ===================================================================================
-0x0000_0000 ``CONTROL``    RW      Bit 0 run. Writing 1 starts the engine at ``START_PC``, 0 stops it
+0x0000_0000 ``CONTROL``    RW      Bit 0 run: 1 starts the engine, 0 stops it (Section 8.1); reads ``STATUS.running``
 0x0000_0004 ``NODE``       RW      Bits 5:0 this node's number (reset 0)
 0x0000_0008 ``EPOCH``      RW      Bits 3:0 current epoch (reset 0)
 0x0000_000C ``START_PC``   RW      Start address in the instruction memory (reset 0)
 0x0000_0010 ``STATUS``     R       See below
-0x0000_0014 ``DROPPED``    RW      Bits 15:0 dropped acks, 31:16 dropped read data and query replies; any write clears
+0x0000_0014 ``DROPPED``    RW      Bits 15:0 dropped acks, 31:16 dropped read data and query replies (Section 8.3)
 0x0000_0018 ``BIST_PASS``  R       Bits 14:0 pass flags, bit 15 a run has ended
 0x0001_0000 + 4i           RW      Instruction word i (0 to 2047), 32 bits, encoded on write
 0x0002_0000 + 4i           RW      Instruction codeword i, raw 39 bits
@@ -434,22 +455,103 @@ the first run.
 
 ``STATUS`` bits:
 
-===  ==============  ===========================================
+===  ==============  ==============================================================
 Bit  Name            Meaning
-===  ==============  ===========================================
-0    ``running``     Engine is running
+===  ==============  ==============================================================
+0    ``running``     The engine fetches, or an instruction is in ID, EX or MEM
 1    ``imem_fatal``  Uncorrectable fetch; the engine stopped
 2    ``dmem_fatal``  Uncorrectable data load; the engine stopped
 3    ``dir_fatal``   Uncorrectable directory set seen
 4    ``dir_ready``   Directory clear has ended
 5    ``halted``      The engine stopped itself through ``HALT``
-===  ==============  ===========================================
+===  ==============  ==============================================================
 
-Data-memory and instruction-memory accesses by configuration are carried out
-only while the engine is stopped, except instruction writes, which are also
-carried out while it runs (Section 10). Accesses that are refused leave memory
-unchanged and return zero. Directory accesses are taken at any time, as one
+8.1 Start and stop
+------------------
+
+A ``CONTROL`` write acts in the cycle after the configuration unit takes
+it. A ``CONTROL`` = 1 that acts while ``running`` is 0 starts the engine at
+``START_PC`` and clears ``STATUS.halted``. The fatal bits stay set until
+reset. A stop, by ``CONTROL`` = 0, ``HALT`` or a fatal error, ends fetch,
+and ``running`` stays 1 until ID, EX and MEM are empty. After ``CONTROL`` =
+0 the last fetch is made in the cycle in which the write acts, and the
+instructions fetched until then are carried out. When none of them stalls,
+``running`` falls at most five cycles after the write is taken. It stays 1
+for as long as MEM holds a register write (Section 9), which can wait on the
+router. A ``CONTROL`` = 0 to a stopped engine has no effect.
+
+A ``CONTROL`` = 1 that acts while the engine fetches is ignored on every
+level, so a ``HALT`` or fatal stop that follows it is never undone. A
+``CONTROL`` = 1 that acts while the engine stops (fetch ended, ``running``
+still 1) is treated as follows.
+
+* On ``ccpe_txn32_eco2`` the start is kept and taken in the first cycle in
+  which ``running`` is 0, at the ``START_PC`` of that cycle, so
+  ``STATUS.running`` reads 0 in that cycle alone. A ``CONTROL`` = 0 that
+  acts before then, or in that cycle, cancels the kept start, and one that
+  acts later stops the engine again, so the last ``CONTROL`` write decides.
+  The functional reset (Section 3.1) clears a kept start.
+* On every other level the start is ignored, and ``STATUS.running`` reads 0
+  once the pipeline is empty. After ``CONTROL`` = 0 a host must read
+  ``STATUS`` until ``running`` is 0 before it writes ``CONTROL`` = 1, so the
+  reload sequence ``CONTROL`` = 0, ``START_PC``, ``CONTROL`` = 1 cannot be
+  sent back to back.
+
+8.2 Engine memory access
+------------------------
+
+Data-memory reads and writes and instruction-memory reads by configuration
+are carried out only while ``running`` is 0, judged in the cycle after the
+configuration unit takes the packet. While ``running`` is 1, the drain after
+a stop included, they are refused. A refused read returns zero, and a
+refused write leaves memory unchanged and gives no sign, since a ``CFG_WR``
+has no response. Instruction writes are carried out at any time and take the
+fetch port (Section 10). Directory accesses are taken at any time, as one
 directory operation each.
+
+After ``CONTROL`` = 0 a host must therefore read ``STATUS`` until ``running``
+is 0 before it reads or writes engine memory. This holds on every level. On
+``ccpe_txn32_eco2`` a ``CONTROL`` = 1 taken during the drain starts the
+engine again as ``running`` falls, so the memory accesses must come before
+that write. A refused access is not held until the engine has stopped,
+because a waiting configuration packet holds the receive port register and
+with it every channel of the router link, while the drain can wait on a
+transmit queue and so on the router. The wait would close a cycle through
+the network.
+
+8.3 Drop counters
+-----------------
+
+``DROPPED`` holds two counters, which stop at 0xFFFF. Bits 15:0 count the
+acks dropped by the ack collector (Section 7). Bits 31:16 count dropped read
+data (Section 5.2) and dropped engine replies (Section 9), which can be
+dropped in the same cycle and then add 2. A write
+to ``DROPPED``, with any data, clears both counters. A drop in the cycle in
+which the configuration unit takes the write is treated as follows.
+
+* On ``ccpe_txn32_eco2`` each counter is loaded with the drops of that cycle
+  instead of zero: 1 for a dropped ack, and 1 or 2 for dropped read data and
+  a dropped reply.
+* On every other level the drop is lost, and both counters read zero after
+  the write.
+
+8.4 Levels
+----------
+
+The outcomes of Sections 8.1 and 8.3 differ between the levels of the block
+as listed below. Section 8.2 and the link drop outcomes of Section 3.2 hold
+on every level.
+
+======================  ========================================  ==========================================
+Level                   ``CONTROL`` = 1 while the engine stops    Drop in the cycle of a ``DROPPED`` write
+======================  ========================================  ==========================================
+``ccpe``                Ignored                                   Lost
+``ccpe_1ghz``           Ignored                                   Lost
+``ccpe_eco1``           Ignored                                   Lost
+``ccpe_1ghz_eco1``      Ignored                                   Lost
+``ccpe_txn32``          Ignored                                   Lost
+``ccpe_txn32_eco2``     Kept, taken as ``running`` falls          Counted
+======================  ========================================  ==========================================
 
 9 Engine Registers
 ==================
@@ -462,7 +564,7 @@ A read marked "pops" removes the item it returns. A register write marked
 Offset  Name             Access  Content
 ======  ===============  ======  =======================================================
 0x000   ``EVENT``        R pops  Next event (below), or 0 when none is offered
-0x004   ``EVENT_ADDR``   R       Address bits 39:8 of the last ``QUERY`` event popped
+0x004   ``EVENT_ADDR``   R       Address bits 39:8 of the last ``QUERY`` popped, from its qid's register (Section 3.2)
 0x008   ``NODE``         R       Bits 5:0 node, bits 11:8 epoch
 0x00C   ``CYCLE``        R       Free-running cycle count
 0x010   ``TX_CMD``       W held  Send a packet to the router (below)
@@ -545,7 +647,8 @@ and ``QUERY_REPLY`` must repeat it. A reply is dropped, and counted in
 ``DROPPED`` bits 31:16, when its qid has no query outstanding or its tag
 differs from the tag of the outstanding query. Such a reply answers a query
 that was lost with the link, and the memory controller may have given its qid
-to a new query since.
+to a new query since. The tag is one bit, so it tells apart only an odd
+number of new queries on the qid (Section 3.2).
 
 ``DIR_WRITE`` fields: bits 1:0 way, 4:2 state, 10:5 owner, 31:16 sharers. The
 tag is taken from ``DIR_ADDR``. ``DIR_RESULT``: bit 31 done, 30 hit, 29:28 hit
@@ -559,7 +662,7 @@ modified by a remote owner. Other codes are reserved.
 ======================
 
 The outcome is given below wherever two requests can meet on one address or
-resource.
+resource. Where it differs between levels, Section 8.4 lists the levels.
 
 =======================================================  =====================================================================
 Case                                                     Outcome
@@ -571,10 +674,17 @@ Transmit, memory send or row free with stores pending    Held in MEM until no st
 Two lookups on one set                                   The second waits until the first's write slot has passed
 Query against an open transaction on its line            Deferred to the engine
 ``TXN_CLOSE`` against a directory write not yet done     The close is held until the write reaches the macro
-Engine reply against a qid reused after a link drop      Dropped and counted, because its tag differs
+Engine reply against a qid reused after a link drop      Dropped and counted when its tag differs (Section 3.2)
 Ack against reuse of its entry                           Counted only when armed with the same epoch; else dropped
 Query and read data on ``mem_rsp``                       Taken in arrival order; they share the port
 Configuration write to instruction memory against fetch  The write takes the port; fetch is held one cycle
+``CONTROL`` = 1 against a running engine                 Ignored on every level; a later stop stands
+``CONTROL`` = 1 against a stop that is draining          Ignored, or kept on ``ccpe_txn32_eco2`` (Section 8.1)
+``CONTROL`` = 0 against a kept start                     The start is cancelled; the last ``CONTROL`` write decides
+Configuration memory access against a draining stop      Refused; a read returns zero, a write is lost (Section 8.2)
+``DROPPED`` write against a drop in the same cycle       Lost, or counted on ``ccpe_txn32_eco2`` (Section 8.3)
+Waiting configuration packet against a link drop         Discarded without a response (Section 3.2)
+Deferred ``QUERY`` against its qid reused after a drop   ``EVENT_ADDR`` shows the newest query's address (Section 3.2)
 Engine store and network receive on the same row         Order free; software never writes a receive row in flight
 A reset of this block alone                              Both links go down as in Section 3.2; tables are lost
 First access after reset                                 Accepted in the first cycle after ``*_link_up`` rises

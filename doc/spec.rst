@@ -1010,3 +1010,114 @@ The insertion delay is 35.8 ps above the 16-entry block's, because the
 builder's trunk runs 34 um further east before it branches and every path
 has one buffer stage more. The derivative's throughput and latencies are
 those of section 4, as its bench measures them in sign-off.
+
+13 Spare Cells and Metal-Only ECO 2
+===================================
+
+13.1 Spare cells
+----------------
+
+From release 1.6 the derivative ``ccpe_txn32`` carries spare cells, so that
+a defect found after the base layers are fixed can be mended in metal. The
+global placement stage adds them in clusters (``flow/spare_cells.tcl``,
+settings in ``flow/ccpe_txn32.tcl``). Each cluster holds the cells below,
+and one TIEHI and one TIELO that tie every spare input.
+
+===========================  =====  =========================================
+Cell                         Count  Use
+===========================  =====  =========================================
+``NAND2x1_ASAP7_75t_R``      2      AND and OR terms
+``NOR2x1_ASAP7_75t_R``       2      AND and OR terms
+``INVx2_ASAP7_75t_R``        2      polarity, small loads
+``BUFx4_ASAP7_75t_R``        1      hold delay, larger loads
+``AOI22x1_ASAP7_75t_R``      1      two-term sums, inverted
+``OAI22x1_ASAP7_75t_R``      1      two-term products, inverted
+``AO22x1_ASAP7_75t_R``       1      multiplexer, AND-OR
+``SDFHx1_ASAP7_75t_R``       1      register, on the scan chain
+===========================  =====  =========================================
+
+The clusters stand on a 31 um grid over the free area of the core (outside
+the macros and their halos), one at the centre of the free area of each box,
+and another wherever a point of the free area is still more than 22 um from
+a cluster. The plan keeps 3 um below the 25 um reach for legalization, and
+covers the free area rather than the placed cells, because the port and
+clock buffers come after global placement. Gates and ties are dont_touch,
+with their inputs tied (NOR2 and OAI22 to TIEHI, the others to TIELO) and
+their outputs open. The spare flop is left free, because a dont_touch flop
+stops the tree builder. It hangs on the ungated clock with D tied low, so
+the tree balances it and the scan stitch puts it on the chain of its
+stretch, and a used spare flop is clocked and tested from the base.
+
+The routed base of release 1.6 (run 44, ``runs/eco2.rst``) carries 39
+clusters, 507 spare cells or 0.94% of the logic cells. The farthest logic
+cell lies 21.8 um from a cluster's centre, and the farthest spare 2.5 um.
+The 39 spare flops lengthen the chains from 731 and 732 to 734 flops each.
+
+The scan reorder of the clock tree and route repair stages removes buffers
+and inverters without a load, and skips dont_touch cells, so the spares
+survive routing. Detailed placement holds the spares in place through its
+wire length pass, which would pull a spare flop toward its chain neighbours. ``make spare-check`` counts the spares of the routed block
+by kind against the mix, measures the distance of every logic cell to the
+nearest cluster and checks the ties, and a block with one spare removed must
+fail it.
+
+13.2 ECO 2
+----------
+
+Two configuration defects of every earlier level are fixed on the level
+``ccpe_txn32_eco2`` (``doc/interface.rst`` section 8):
+
+* A start written while the engine stops is kept. A start taken with
+  ``running`` high and ``fetching`` low sets ``start_pending``, a stop or
+  the accepted start clears it, and reset clears it. The start is accepted
+  when ``(start || (start_pending && !stop)) && !running``, in the first
+  cycle with ``running`` low and at the ``START_PC`` of that cycle. A start
+  written to an engine that runs normally stays a no-op, so a later
+  ``HALT`` or fatal stop is never undone, and the last ``CONTROL`` write
+  decides.
+* A ``DROPPED`` write loads each counter with the drops of its own cycle (1
+  for an ack, and 1 or 2 for read data and a reply) instead of zero.
+
+The change is made from spare cells on the routed spare-cell base, without
+adding, removing, moving or resizing a cell (``eco/eco2/eco.tcl``). Sixteen
+spares of three clusters are wired by name. The pending start takes the
+flop and seven gates of the cluster next to the start, stop and fetch
+registers (``spare_16``), and the drop counters eight gates of the two
+clusters next to their low bits (``spare_29`` and ``spare_28``). The new
+logic feeds the start register's one functional load, the OR with
+``running`` that gives the accepted start inverted, and the D pins of the
+counters' low bits, so no existing gate changes.
+
+The changed nets are routed on M2 to M4, with vias V1 to V3, in a scratch
+session from the patched DEF in which every other net is held as special
+wiring (``eco/eco2/route_nets.tcl``). A net that loses a pin is routed again
+whole, and its old wiring must lie on M1 to M4. A net that only gains pins
+keeps its wiring and gets a branch from its nearest pin. The new wiring is
+spliced into the patched DEF (``eco/eco2/splice_def.py``), and the spliced
+block is read back and checked by the router's rules. Every wire, via and
+fill shape on V4 to V8 and M5 to M9 stays as it was, the M6 and M7 clock
+trunk included, which sign-off's frozen check confirms.
+
+13.3 Figures
+------------
+
+The figures of both new levels are listed below from their recorded
+sign-off runs (``runs/eco2.rst`` section 4) and the project's checks.
+
+==============================  =========================  =======================  =======================
+Figure                          Target                     Run 44, base             Run 45, ECO 2
+==============================  =========================  =======================  =======================
+Setup at SS, func and bist      at least +60 ps            +112.6 ps                +112.4 ps
+Hold at FF, sign-off and flow   positive, at least +10 ps  +7.4 ps and +10.2 ps     +7.4 ps and +10.2 ps
+Power on the workload, TT       at most 61.9 mW            39.84 mW                 39.85 mW
+IR drop                         at most 3% per rail        0.69% VDD, 0.70% VSS     0.69% VDD, 0.70% VSS
+Clock skew and insertion, SS    at most 40 and 450 ps      28.6 and 396.8 ps        see ``runs/eco2.rst``
+Port registers around the mean  within 58.8 ps             11.1 ps                  see ``runs/eco2.rst``
+Spare cells                     about 1% of the cells      507 (0.94%)              507, 16 of them used
+Die area                        at most 43,189 um2         43,188.4 um2             43,188.4 um2
+==============================  =========================  =======================  =======================
+
+The ECO's own figures are the slack of the paths through its cells, at
+least +210.8 ps of setup at SS and +25.3 ps of hold at FF on extracted
+wires, and sign-off's frozen check: no cell added, removed, moved or
+resized, and the base layers and V4 to V8 and M5 to M9 unchanged.

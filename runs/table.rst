@@ -57,6 +57,11 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 38    Derivative in its measured outline           detail place   +78.9      0         not run    466 edges       -      23,414
 39    Derivative, trial of the outline to GDS      final          +121.3     0         +12.2      34 edges        0      23,955
 40    Derivative, delay stages on early leaves     final          +111.6     0         +10.0      34 edges        0      23,912
+41    Derivative, spares planned on placed cells   final          +94.7      0         +10.1      44 edges        0      23,981
+42    Spares planned on the free area              final          +122.4     0         +10.1      49 edges        0      23,999
+43    Spares off the closed channels               final          +109.2     0         +10.1      38 edges        0      24,005
+44    Spares held through improve_placement        final          +97.9      0         +10.2      50 edges        0      23,952
+45    ECO 2 from 16 spares of run 44, metal only   final          +97.9      0         +10.2      not run         0      23,952
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
 
 The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
@@ -89,6 +94,12 @@ detailed placement. Run 39 is a trial of run 38's outline to GDS, not yet
 the derivative's release. Run 40 is the derivative's release run: run 39
 with a delay stage on each clock leaf more than 12 ps early on the routed
 block, which took the skew from 38.9 to 32.4 ps (``txn32.rst`` section 10).
+Runs 41 to 44 give the derivative spare cells (``eco2.rst``). Run 41 left
+51 port and clock buffers beyond the 25 um reach of a cluster, run 42 split
+two clusters in channels closed to cells, and run 43 let six spare flops
+drift from their clusters; run 44 is the spare-cell base of release 1.6. Run
+45 is ECO 2 on run 44, wired from its spares and routed on M2 to M4, so its
+figures are those of the ECO stage's read-back of the spliced block.
 Run 27 rebuilt run 25 after a flow change that left the 850 MHz block byte
 for byte the same, and is not listed. The overflow, DRC
 count and area of runs 26 and 28 were not kept, because later runs rebuilt

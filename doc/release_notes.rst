@@ -1,0 +1,356 @@
+.. ============================================================================
+.. release_notes.rst : releases and standing caveats of the ccpe block
+.. ============================================================================
+
+=======================================
+Cloudywing-CC Release Notes
+=======================================
+
+1 Releases
+==========
+
+The block ``ccpe`` is released as a set of levels that share one interface
+(``doc/interface.rst``). A release is signed off when ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8``, run from a clean checkout with
+``build`` linked to an empty folder, ends ``SIGNOFF PASS`` on every level and
+the project's checks that follow pass. The sign-off command refuses to write
+its record in a release run, so each routed block is first judged in a
+recording run of its own, which writes its figures to ``runs/signoff.csv``.
+The release is then declared in a later commit, which names the commit of
+its release run.
+
+The releases are listed below. A release is located by its commit alone,
+and the repository holds no tags. Each stays buildable from its commit, and
+the frozen levels ``ccpe`` and ``ccpe_1ghz`` still rebuild runs 25 and 30
+byte for byte.
+
+=======  ===========  ================  ======================  ================================================
+Release  Commit       Release run on    Figures from runs       Levels
+=======  ===========  ================  ======================  ================================================
+1.0      ``98c2fa8``  ``cf311cc``       16                      ``ccpe``
+1.1      ``88e7929``  ``3e8adb9``       21                      ``ccpe``
+1.2      ``230cea6``  ``861f987``       21, 24                  ``ccpe``, ``ccpe_1ghz``
+1.3      ``5c17c9c``  ``14dbfea``       25, 30                  ``ccpe``, ``ccpe_1ghz``
+1.4      ``3eddd74``  ``891652c``       25, 30, 35, 36          the above, ``ccpe_eco1``, ``ccpe_1ghz_eco1``
+1.5      ``1556b50``  ``80d15d2``       25, 30, 35, 36, 40      the above, ``ccpe_txn32``
+1.6      in work                        44, 45                  the above, ``ccpe_txn32_eco2``
+=======  ===========  ================  ======================  ================================================
+
+2 Release 1.6
+=============
+
+Release 1.6 revises the derivative ``ccpe_txn32`` with spare cells in its
+base and adds the level ``ccpe_txn32_eco2``, a metal-only ECO made from
+those spares (``doc/spec.rst`` section 13, ``runs/eco2.rst``). A reading of
+the RTL against the interface document found four defects in every level of
+release 1.5. The ECO level fixes the first two, and the other two are
+documented for every level:
+
+* a ``CONTROL`` = 1 written while the engine stops is ignored, so the reload
+  sequence ``CONTROL`` = 0, ``START_PC``, ``CONTROL`` = 1 sent back to back
+  leaves the engine stopped (``doc/interface.rst`` section 8.1);
+* a ``DROPPED`` write loses a drop of its own cycle (section 8.3);
+* data-memory accesses and instruction reads by configuration are refused
+  during the drain after a stop, and a refused write gives no sign
+  (section 8.2);
+* a configuration packet waiting in the receive port register at a link
+  drop is discarded, and after a memory link drop ``EVENT_ADDR`` of a
+  deferred ``QUERY`` can show a newer query's address on the same qid
+  (section 3.2).
+
+It adds the following:
+
+* The derivative's global placement adds 39 clusters of 13 spare cells
+  (2 NAND2, 2 NOR2, 2 INVx2, a BUFx4, an AOI22, an OAI22, an AO22, a scan
+  flop, a TIEHI and a TIELO), 507 cells or 0.94% of the logic cells, on a
+  31 um grid over the free area, every logic cell within 21.8 um of a
+  cluster. The gates are dont_touch, and the flops hang on the ungated clock
+  and the scan chains. The scan reorder keeps dont_touch cells, and ``make
+  spare-check`` counts the spares after routing (run 44).
+* ECO 2 wires 16 spares of three clusters on run 44's routed block (run 45).
+  Its 35 changed nets are routed on M2 to M4 in a scratch session in which
+  every other net is held, and spliced into the DEF. Sign-off's frozen check
+  finds no cell added, removed, moved or resized and the layers V4 to V8 and
+  M5 to M9 unchanged.
+* The ECO level has a bench copy with the defects' cases, a cycle-exact unit
+  testbench with four mutants (``make eco2-unit-test``), and a reference
+  model with a check of its own. CI runs both.
+
+The four 16-entry levels and release 1.5's run 40 stay buildable: the
+16-entry levels byte for byte from every commit since, and run 40 from
+``1556b50``.
+
+3 Release 1.5
+=============
+
+Release 1.5 adds the derivative ``ccpe_txn32``, the 850 MHz block of
+release 1.4 with 32 transaction entries, built from RTL in its own outline
+of 463.644 x 93.150 um (``doc/spec.rst`` section 12, ``runs/txn32.rst``).
+It keeps every released level byte for byte and adds the following:
+
+* ``derivative/txn32`` patches copies of the top and the bench to 32 entries
+  and takes ECO 1's receive unit, bench and model patches. No patch touches
+  the files that sign-off's fault patches change.
+* The outline comes from the cell area measured after the scan swap, 345
+  rows of 8,586 sites at 53%, and is the derivative's locked die area goal.
+* The clock tree was traced sink by sink against the 16-entry block's
+  (``make layout-clock-trace``). The routed skew of 38.9 ps came from the
+  directory's macro clock pins arriving 13 ps earlier than the tree
+  builder's estimate and from a gated flit entry spread over 199 um. A delay
+  stage on each leaf more than 12 ps early took it to 32.4 ps
+  (``runs/txn32.rst`` section 10).
+* The derivative joins ``make signoff``, ``make checks`` (with the floorplan
+  and scan check on the routed DEF and the BIST sweep), the views and the
+  test document.
+
+Run 40 was recorded at commit ``46e9049``. The release run from a clean
+checkout of ``80d15d2`` took 2 h 11 min and ended ``SIGNOFF PASS`` on all
+five levels, with the final DEFs of runs 25, 30, 35, 36 and 40 byte for byte
+and 21 of 21 record figures on each level (``runs/txn32.rst`` sections 12
+and 16).
+
+4 Release 1.4
+=============
+
+Release 1.4 returns the header row of a data packet that is given its header
+row and then refused its data row, which releases 1.0 to 1.3 kept until
+reset, so that a router overrunning its credits loses no row or credit
+(``doc/interface.rst`` section 4.5). Release 1.3 is frozen, so the change is
+a functional ECO on the routed block of each grade, as the levels
+``ccpe_eco1`` and ``ccpe_1ghz_eco1`` (``doc/spec.rst`` section 11,
+``runs/eco1.rst``). It keeps the ports, latencies, throughput, outline,
+pins, supply straps, clock tree, scan chains and the place of every cell of
+release 1.3, and adds the following:
+
+* ``eco/eco1/ni_rx.patch`` releases the header row in the cycle in which the
+  first data flit finds its pool empty, as a link drop does, and one credit
+  goes back a cycle later.
+* The overrun case joins the ``events`` run of a patched copy of the bench,
+  which keeps its 12 runs, and fails on release 1.3 with 12 errors. A unit
+  testbench of the receive unit checks the same cases cycle by cycle, and
+  the reference model has the receive pools and credits.
+* ``eco/eco1/eco.tcl`` adds 38 cells by name to each routed block, beside the
+  cells that they connect, routes the changed nets incrementally and fills
+  again. The refusal is built again from the free bitmap, because the
+  block's own ``row_ok`` arrives too late for the engine pool's row search
+  behind the release (``runs/eco1.rst`` section 5).
+* Each ECO netlist is proved equal to the patched RTL in two steps through
+  its synthesis (``make eco-equiv``), and sign-off proves it against that
+  synthesis.
+* The 4.2 ps between the grade's hold in sign-off and in the flow was traced
+  to the flow's extraction of the long clock wires
+  (``runs/hold_gap_1ghz.rst``).
+
+Runs 35 and 36 were recorded at commit ``ac764fc``. The release run from a
+clean checkout of ``891652c`` took 1 h 54 min and signed off all four levels
+(``runs/eco1.rst`` sections 6 and 10). The layout of ``ccpe_eco1`` with the
+ECO's cells marked is ``doc/images/ccpe_layout.png``.
+
+5 Release 1.3
+=============
+
+Release 1.3 gates the clock pin of each of the 15 macros' 23 ports in its
+wrapper, so that a macro draws clock power only in the cycles in which it is
+used. The workload's power fell from 88.4 to 38.9 mW at 850 MHz and from
+103.8 to 45.7 mW at 1 GHz (``doc/spec.rst`` section 10, ``runs/gating.rst``).
+It keeps the ports, latencies, outline, pins and supply straps of release
+1.2, and adds the following:
+
+* Each macro clock pin is driven by an ``ICGx8DC_ASAP7_75t_R`` in its
+  wrapper, opened by the port's enable or, in BIST, by the collar's
+  ownership flop. The data memory's bank 0 and the packet buffer's read
+  ports open on an earlier enable that needs no address add.
+* The macro models' stuck-bit hook counts the bench's periods, so the BIST
+  fault runs still catch their fault with the clocks gated.
+* The macro path report gives each gate's enable pin beside its macro, and
+  the four-state reset check probes every gate enable and macro clock pin.
+* The grade's scan chains are put in order after its last clock stage and
+  stitched on legalized positions, so that each stays in its stretch.
+* The hand-off SDC is written once for each corner, with the port budgets'
+  reference register resolved at that corner (``runs/views.rst`` section 9).
+* A unit testbench of the receive unit's packet events catches the control
+  mutant that the locked bench leaves alive (``make unit-test``).
+
+Runs 25 and 29 were recorded at ``fbedaf4``, and a release run from that
+commit passed. CI on the commit that declared the release then found two of
+the grade's chains 21.1 um into each other's stretch, so the grade was
+rebuilt as run 30 and recorded at ``14dbfea``. The release run from a clean
+checkout of ``14dbfea`` took 62 minutes and signed off both grades
+(``runs/signoff_release.rst`` section 6).
+
+6 Release 1.2
+=============
+
+Release 1.2 adds the 1 GHz grade ``ccpe_1ghz`` beside the 850 MHz block, from
+the same RTL (commit ``7b18bfc``) and testbench, in the same outline and with
+the same pins (``doc/spec.rst`` section 9, ``runs/grade_1ghz.rst``). It adds
+the following:
+
+* The functional and BIST constraints take the period of the level, and the
+  port budgets outside the block stay the same in ps.
+* The grade's packet-buffer register files get M5 straps of their own, which
+  take the drop from 3.16% to 1.83% at 1 GHz (``runs/grid_1ghz.rst``).
+* The grade's clock tree starts at BUFx6f and is repaired on global routes,
+  and the early leaves of the routed tree get a delay stage. Together these
+  take the skew from 51.9 to 34.8 ps.
+* The abstracts of the two grades are compared outside the outline (``make
+  lef-compare``).
+
+Run 24 was recorded at ``72442ea``. The release run from a clean checkout of
+``861f987`` took 56 minutes, built the 850 MHz block byte for byte as run 21
+and signed off both grades (``runs/signoff_release.rst`` section 5).
+
+7 Release 1.1
+=============
+
+Release 1.1 keeps the RTL of commit ``7b18bfc``, the outline, the locked
+limits and the 10 ps hold margin on extracted wires, and changes the layout
+flow alone (``runs/hold_pads.rst``):
+
+* after the clock tree, each scan chain is put in clock-tree order within
+  its stretch, so that few shift links run into a later-clocked leaf;
+* hold is repaired only once wires are routed, and the routed-block repair
+  pads only the ends that miss its margin;
+* setup repair aims 80 ps above closure;
+* the buffer tree that placement built on ``scan_en`` before the stitch, 694
+  cells that drove nothing, is removed.
+
+Hold pads fell from 7,757 to 2,085, and those that end on scan inputs alone
+from 5,844 to 555. Run 21 was recorded at ``3e8adb9``, and the release run
+from a clean checkout of that commit took 58 minutes
+(``runs/signoff_release.rst`` sections 1 to 3).
+
+8 Release 1.0
+=============
+
+Release 1.0 is the 850 MHz block ``ccpe`` with 16 transaction entries, its
+RTL frozen at commit ``7b18bfc`` and its outline fixed from the measured
+cell area at 458.68 x 91.80 um. Routed run 16 left no router marker, passed
+DRC in three draws of the deck's windows and LVS, and keeps 10 ps of hold
+margin on its extracted wires (``runs/route_closure.rst``). The closing run
+from a clean checkout of ``cf311cc`` took 54 minutes and rebuilt run 16 byte
+for byte (``runs/signoff_closing.rst``).
+
+9 Standing Caveats
+==================
+
+The caveats below stand for every level of release 1.6 unless a level is
+named.
+
+9.1 Estimates and coverage
+--------------------------
+
+* The macros have typical timing and power views only, so every path
+  through them, and the power and IR drop that they add, are estimates.
+* The power saving of macro clock gating holds for the bench's workload, in
+  which the mean macro clock duty is 0.066. A top's own traffic sets its
+  duty, and a macro pin that rises in every cycle adds 2.3 mW at 850 MHz
+  (``doc/integration.rst`` section 7).
+* Sign-off's DRC judges a share of the die in each run, 92 of 460 windows on
+  the 16-entry levels and 94 of 470 on the derivative, in the draw of the
+  default seed, and takes the macros as their LEF pins.
+* No tool on this machine generates scan patterns or measures fault
+  coverage, so the scan chains are shifted in simulation only
+  (``doc/test.rst``).
+* Protocol traces 3, 5, 8, 9 and 10 are covered only in part
+  (``doc/protocol.rst`` section 10).
+* Control mutant 97 (``ms_use`` of ``u_pbuf7``) survives and is proved
+  equivalent by sign-off. Mutant 104 of the receive unit's event term is
+  caught by the ECO levels' bench, and on the frozen levels only by ``make
+  unit-test``.
+* A second release of the header row at a link drop cannot be seen at the
+  ports, because the pool ignores a release of a free row, and a release on
+  every refused data flit passes the bench. Only the unit testbench
+  (``eco/eco1/unit_test.sh``) catches both, and it runs on the RTL only.
+* CI runs the derivative's bench but not its coverage and mutants, which run
+  in sign-off.
+* The hand-off timing models are written for func mode only, and their
+  power and capacitance data were not compared. The abstract was read back
+  in KLayout, not by a top's router. The views read the 850 MHz block's
+  setup at SS 14.1 ps below sign-off, which was not traced
+  (``runs/views.rst`` section 10).
+
+9.2 Interface
+-------------
+
+* On every level but ``ccpe_txn32_eco2`` a ``CONTROL`` = 1 written while the
+  engine stops is ignored, and a drop in the cycle of a ``DROPPED`` write is
+  lost (``doc/interface.rst`` sections 8.1 and 8.3).
+* On every level, data-memory accesses and instruction reads by
+  configuration are refused while ``running`` is 1, the drain after a stop
+  included (``doc/interface.rst`` section 8.2).
+* On every level, a configuration packet waiting at a north link drop is
+  discarded, and ``EVENT_ADDR`` of a deferred ``QUERY`` can show a newer
+  query's address after a memory link drop (``doc/interface.rst`` section
+  3.2).
+* The query tag is one bit, so a reply written for a query lost with the
+  memory link is taken when its qid has been given out an even number of
+  times since (``doc/interface.rst`` section 3.2).
+
+9.3 ECO 1
+---------
+
+* The ECO netlists are proved in two steps. The direct proof against the
+  patched RTL found no relation on the 850 MHz level within 1,800 s
+  (``runs/eco1.rst`` section 7).
+* The 1 GHz ECO level's setup at SS fell from +85.3 to +62.7 ps, because its
+  worst path is now the ECO's release path into the row search. Each ECO
+  cell is SLVT.
+* The ECO removed 49 and 47 fill cells, mostly decap, under its cells, and
+  filled the gaps with SLVT fill. The loss of decap was not measured beyond
+  the static IR drop.
+
+9.4 Layout
+----------
+
+* The clock gates of the register files and directory ways stand at the
+  mouths of the closed channels that hold their pins, 28 to 45 um away, each
+  with a tree buffer on the wire (``runs/gating.rst`` section 2.2).
+* Only the 1 GHz grade stitches its chains on legalized positions. The 850
+  MHz block keeps the stitch of run 25, in which 12 flops stand inside halos
+  and closed channels, none of them at a stretch boundary.
+* The 1 GHz grade's hold at FF is +6.0 ps in sign-off, on a shift link, and
+  its least input hold without a driver is +6.2 ps at ``scan_in[4]``. The
+  sign-off drives every input through a buffer, and a top should drive the
+  scan inputs through one too (``doc/integration.rst`` section 6.2).
+* The derivative's hold at FF is +7.4 ps in sign-off and +10.2 ps in the
+  flow (run 44), and its least input hold without a driver +5.5 ps at
+  ``scan_in[4]``. Its setup at SS is 31.6 ps below the 16-entry block's, on
+  an engine path.
+* On the derivative, the delay stage on each directory macro clock leaf
+  copies the leaf's driver and adds about 32 ps, a coarse correction that
+  moved those pins from 18.2 and 16.3 ps before the mean clock arrival to
+  13.7 and 9.9 ps after it. Its latest sink, a gated flit entry of
+  ``u_ni_tx`` spread over 199 um, stays 20.8 ps after the mean, and its
+  trunk branches 46 to 49 um east of the strip's centre (``runs/txn32.rst``
+  section 10).
+* The derivative's floorplan and scan check reads the routed DEF in ``make
+  checks``, because the routing stages put the chains in clock order again
+  and rewrite the chain file. CI runs it on the placed DEF before those
+  stages.
+* ``flow/ccpe_txn32.tcl`` repeats five derivation lines of
+  ``flow/settings.tcl``, and the derivative reuses ``eco/eco1/copies.py``, so
+  that the released levels' inputs stay byte for byte.
+
+9.5 Spare cells and ECO 2
+-------------------------
+
+* The spare mix is generic and small: a cluster holds one flop, and a fix
+  that needs more than its cluster's gates takes a second cluster, whose
+  wires run up to 25 um. Spare flops have no reset pin, so a used one takes
+  its reset through its D logic.
+* The scratch session routes a tapped net with only its anchor and new
+  pins, so its held wiring meets the pins that it left. Its violations
+  there, and those more than 0.1 um from any new wire, are counted apart
+  (83 in run 45), and the router's rule check of the spliced block, with
+  every net whole, decides (0 in run 45). A tap starts at the net's nearest
+  pin, not at a point of its wiring.
+* The project's equivalence proves the ECO netlist against the patched
+  synthesis only from a reset held eight cycles. Without it, no relation
+  was found, because the unused spare flops and the spare holding the
+  pending start have no partner.
+* The reply drop in the cycle of a ``DROPPED`` write and the cycle-exact
+  sweeps are checked only by the unit testbench, on the RTL. The bench's
+  ``DROPPED`` cases rest on two latencies measured on the RTL.
+* ``doc/test.rst`` gives the BIST, macro path and scan tables of run 40,
+  not of run 44, whose chains hold the 39 spare flops as well.
