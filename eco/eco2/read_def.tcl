@@ -4,6 +4,10 @@
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
+# The slow libraries set the units (ps, fF, kOhm) in which the layers'
+# resistance and capacitance are given below
+source [file join [file dirname [info script]] .. .. flow libraries.tcl]
+
 read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
 foreach flavour $vt_flavours {
     read_lef [file join $platform_dir lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
@@ -12,6 +16,14 @@ foreach path $::env(MACRO_LEFS) {
     read_lef $path
 }
 read_def [file join $::env(ECO_FINAL_DIR) ccpe.def]
+
+# The layers' resistance and capacitance go into the database as in every
+# stage of the flow. Without them the views' extraction guessed them from the
+# layer sizes, and the ECO level's clock read 9 ps later than the base's;
+# given before the libraries set the units, they read 13 ps earlier.
+source [file join $platform_dir setRC.tcl]
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
 write_db [file join $::env(ECO_FINAL_DIR) ccpe.odb]
 
 # ------------------------------------------------------------------------------
