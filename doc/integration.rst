@@ -592,10 +592,11 @@ Its clock, timing and power for a top are given in section 12.3.
 ---------
 
 The tables below were written by ``scripts/views_pins.py`` from the routed
-DEF of run 40 (``make pins-doc LEVEL=ccpe_txn32``), and give each port's place
-in the order along its edge, its pin count and layer, and the centres of its
-first and last pin. They are those of the placed run 38, since the pins
-stand from the floorplan on.
+DEF of run 44, the derivative with spare cells (``make pins-doc
+LEVEL=ccpe_txn32``), and give each port's place in the order along its
+edge, its pin count and layer, and the centres of its first and last pin.
+They are those of run 40 and of the placed run 38, since the pins stand from
+the floorplan on, and ``ccpe_txn32_eco2`` keeps them (section 13).
 
 .. pin tables of ccpe_txn32 from scripts/views_pins.py
 
@@ -694,3 +695,54 @@ The least input hold on the router link without a driver is +21.0 ps at
 inputs through a buffer. The power on the workload is 0.59 mW above the
 16-entry block's, and the macros draw the same 30.05 mW, so the duty notes of
 section 7 hold. The supply straps are those of section 12.1.
+
+13 Spare Cells and ECO 2
+========================
+
+From release 1.6, ``ccpe_txn32`` carries 507 spare cells in 39 clusters
+(``doc/spec.rst`` section 13), and the level ``ccpe_txn32_eco2`` is the
+same block changed in metal alone. Both keep the outline, pins, supply
+straps, layers and clock plan of section 12, and the pin tables of section
+12.2. Their views are built by ``make views`` with ``LEVEL=ccpe_txn32`` and
+``LEVEL=ccpe_txn32_eco2``. A top sees the two differences below.
+
+* The spare flops join the scan chains, 16 of 734 flops instead of 731 or
+  732, and are clocked from the ungated tree.
+* On ``ccpe_txn32_eco2`` a ``CONTROL`` = 1 written while the engine stops is
+  kept, and a drop in the cycle of a ``DROPPED`` write is counted
+  (``doc/interface.rst`` section 8). The ports and their timing are
+  otherwise those of the base.
+
+The timing models of run 44 give the insertion delay from ``clk`` below,
+for an edge of zero transition, and those of run 45 read the same within
+0.02 ps.
+
+======  ==========  =========  ================================================
+Corner  Early (ps)  Late (ps)  Reference register of the SDC, run 44
+======  ==========  =========  ================================================
+SS      341.7       386.3      ``u_regs.u_class0.g_entry[8].value[11]`` (-0.01)
+TT      262.6       298.4      ``u_regs.u_class2.g_entry[10].value[10]`` (+0.02)
+FF      214.6       249.3      ``u_txn.g_entry[23].key[15]`` (+0.01)
+======  ==========  =========  ================================================
+
+The clock arrives 9 to 16 ps later than on run 40 (section 12.3), so a top
+that balances its flops against the block takes the models of the level it
+uses. The figures of runs 44 and 45 are listed below.
+
+==============================  ===================  ===================  ================
+Figure                          Run 44               Run 45               Specification
+==============================  ===================  ===================  ================
+Setup at SS, sign-off           +112.6 ps            +112.4 ps            at least +60 ps
+Hold at FF, sign-off            +7.4 ps              +7.4 ps              at least 0
+Least input hold, no driver     +5.5 ps              +5.6 ps              at least 0
+                                (``scan_in[4]``)     (``scan_in[4]``)
+Clock skew at SS                28.6 ps              28.5 ps              at most 40 ps
+Port registers around the mean  11.1 ps              11.1 ps              within 58.8 ps
+Power on the workload, TT       39.84 mW             39.85 mW             at most 61.9 mW
+IR drop, worse rail             0.70%                0.70%                at most 3%
+==============================  ===================  ===================  ================
+
+The least input hold without a driver is 2.2 ps below run 40's, on
+``scan_in[4]``, so a top should drive the scan inputs through a buffer, as
+for every level.
+

@@ -1111,8 +1111,8 @@ Setup at SS, func and bist      at least +60 ps            +112.6 ps            
 Hold at FF, sign-off and flow   positive, at least +10 ps  +7.4 ps and +10.2 ps     +7.4 ps and +10.2 ps
 Power on the workload, TT       at most 61.9 mW            39.84 mW                 39.85 mW
 IR drop                         at most 3% per rail        0.69% VDD, 0.70% VSS     0.69% VDD, 0.70% VSS
-Clock skew and insertion, SS    at most 40 and 450 ps      28.6 and 396.8 ps        see ``runs/eco2.rst``
-Port registers around the mean  within 58.8 ps             11.1 ps                  see ``runs/eco2.rst``
+Clock skew and insertion, SS    at most 40 and 450 ps      28.6 and 396.8 ps        28.5 and 396.8 ps
+Port registers around the mean  within 58.8 ps             11.1 ps                  11.1 ps
 Spare cells                     about 1% of the cells      507 (0.94%)              507, 16 of them used
 Die area                        at most 43,189 um2         43,188.4 um2             43,188.4 um2
 ==============================  =========================  =======================  =======================

@@ -303,6 +303,42 @@ Every bad case failed as it must, among them a DEF without
 ``spare_05_nand2_1`` and the ECO netlist against the derivative's own
 synthesis (INCONCLUSIVE within its ten minutes).
 
+7 Hand-off Views
+================
+
+``make views`` and ``make views-check`` built and read back the views of
+both levels: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the
+SDC of func, shift and bist at each corner. The views' own timing, without
+port drivers:
+
+======  =============  =============  ============  ============  =========================  =========================
+Corner  Setup, run 44  Setup, run 45  Hold, run 44  Hold, run 45  Input hold, no driver, 44  Input hold, no driver, 45
+======  =============  =============  ============  ============  =========================  =========================
+SS      +104.1         +104.0         +27.3         +27.3         +25.3 (``scan_in[4]``)     +27.8 (``scan_in[4]``)
+TT      +282.4         +283.5         +16.2         +16.2         +13.0 (``scan_in[4]``)     +14.0 (``scan_in[4]``)
+FF      +345.0         +345.2         +10.2         +10.2         +5.5 (``scan_in[4]``)      +5.6 (``scan_in[4]``)
+======  =============  =============  ============  ============  =========================  =========================
+
+The ECO level's database is read back from its spliced DEF. Its first views
+were made before that database held the layers' resistance and capacitance:
+without them the extraction guessed resistances from the layer sizes and
+put the clock 9 ps later than run 44's, and with the values but no libraries
+read they took SI units and put it 13 ps earlier. The table gives the views
+of the database as ``eco/eco2/read_def.tcl`` now writes it, whose clock
+tree paths equal run 44's within 0.02 ps at every corner (SS 341.7 to
+386.3 ps). Every Liberty model read within 5 ps of the flat netlist on the
+optimistic side at each corner, the abstract matched the DEF and GDS, and
+the least input hold on the router link at FF is +19.5 ps on both levels. The ECO level's
+LEF holds the same 575 pins and 69 supply shapes as run 44's, with ``VDD``
+and ``VSS`` listed first, so ``make lef-compare`` faults on the order alone.
+The pin tables of ``doc/integration.rst`` section 12.2, written from run 44,
+are those of run 40.
+
+8 Release Run
+=============
+
+RELEASE_TEXT
+
 9 Weaknesses and What Was Not Done
 ==================================
 
