@@ -114,9 +114,15 @@ eco-equiv: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 # defects, must find no proof. It is given ten minutes, seven times what the
 # proof against the ECO's own synthesis takes.
 eco-equiv-case: $(FINAL_NETLIST)
+	@mkdir -p $(EQUIV_DIR)
+	@rm -rf $(EQUIV_DIR)/case $(EQUIV_DIR)/case.log
 	@if $(ECO_EQUIV_RESET) EQUIV_BUDGET_S=600 EQUIV_GOLDEN=$(BASE_BUILD)/synth/$(DESIGN_NAME).v $(EQUIV_RUN) $(FINAL_NETLIST) - $(EQUIV_DIR)/case \
 	     > $(EQUIV_DIR)/case.log 2>&1; then \
 	  echo "eco-equiv-case: the ECO netlist passed against the derivative's synthesis"; exit 1; \
 	fi
-	@grep -h -o 'Verdict: [A-Z_]* (exit [0-9])' $(EQUIV_DIR)/case/*.log || true
+	@verdict=$$(grep -h -o -E 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE) \(exit [0-9]\)' $(EQUIV_DIR)/case.log | head -n 1); \
+	if [ -z "$$verdict" ]; then \
+	  echo "eco-equiv-case: the case ended without a verdict, see $(EQUIV_DIR)/case.log"; exit 1; \
+	fi; \
+	echo "$$verdict"
 	@echo "eco-equiv-case: the ECO netlist against the derivative's synthesis failed as it must"
