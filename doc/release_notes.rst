@@ -33,7 +33,7 @@ Release  Commit       Release run on    Figures from runs       Levels
 1.3      ``5c17c9c``  ``14dbfea``       25, 30                  ``ccpe``, ``ccpe_1ghz``
 1.4      ``3eddd74``  ``891652c``       25, 30, 35, 36          the above, ``ccpe_eco1``, ``ccpe_1ghz_eco1``
 1.5      ``1556b50``  ``80d15d2``       25, 30, 35, 36, 40      the above, ``ccpe_txn32``
-1.6      in work                        44, 45                  the above, ``ccpe_txn32_eco2``
+1.6      see below    ``fe3b6a8``       25, 30, 35, 36, 44, 45  the above, ``ccpe_txn32_eco2``
 =======  ===========  ================  ======================  ================================================
 
 2 Release 1.6
@@ -75,6 +75,14 @@ It adds the following:
 * The ECO level has a bench copy with the defects' cases, a cycle-exact unit
   testbench with four mutants (``make eco2-unit-test``), and a reference
   model with a check of its own. CI runs both.
+
+Runs 44 and 45 were recorded at commit ``7a91149``. The release run from a
+clean checkout of ``fe3b6a8`` took 1 h 26 min and ended ``SIGNOFF PASS`` on
+all six levels, with 21 of 21 record figures on each and the final DEFs of
+runs 25, 30, 35, 36, 44 and 45 byte for byte (``runs/eco2.rst`` section 8).
+Release 1.6 is the commit that declares it in the README, the first after
+``23fd39a``. Its ECO 2 equivalence bad case did not run in that release run
+(``runs/eco2.rst`` section 8).
 
 The four 16-entry levels and release 1.5's run 40 stay buildable: the
 16-entry levels byte for byte from every commit since, and run 40 from

@@ -277,7 +277,7 @@ testbench runs on the RTL only.
 
 ``make checks`` passed on run 44 as part of its recorded sign-off
 (``make signoff-level``). On run 45 it was run twice before the release run,
-and its failures were mended before the release run reached the level: the
+and its failures were mended before the release run started: the
 model check named its stamp through a variable that was set after the rule
 was read, and the floorplan check looked for a limits file of the ECO
 level's own name. After those fixes every part passed on run 45:
@@ -337,7 +337,61 @@ are those of run 40.
 8 Release Run
 =============
 
-RELEASE_TEXT
+The release run was made from a clean clone of commit ``fe3b6a8`` with
+``build`` linked to an empty folder under ``/var/cache``::
+
+   make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+It ran on 2026-12-22 from 09:54:35 to 11:20:31 UTC, 1 h 26 min, and ended
+with exit status 0. It routed both grades, built the four ECO and derivative
+levels from them, and judged and checked the six levels two at a time, in this order of their verdicts::
+
+   SIGNOFF PASS ccpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_txn32: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_1ghz_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_txn32_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+The record check passed 21 of 21 figures on each level, so every figure of
+runs 25, 30, 35, 36, 44 and 45 in ``runs/signoff.csv`` was met again. The
+final DEFs were byte for byte those of the recorded runs (first 16 hex
+digits of their SHA-256):
+
+===================  ===  ====================
+Level                Run  ``final/ccpe.def``
+===================  ===  ====================
+``ccpe``             25   ``e8ad7b0179dc579a``
+``ccpe_1ghz``        30   ``4083322ff302cb50``
+``ccpe_eco1``        35   ``a2874cdbd5138c81``
+``ccpe_1ghz_eco1``   36   ``d59e925c8b3f4485``
+``ccpe_txn32``       44   ``34af3aa126d43f65``
+``ccpe_txn32_eco2``  45   ``c119e89df12b297f``
+===================  ===  ====================
+
+The project's checks that follow each level's sign-off passed on all six,
+and each bad case failed as it must. On ``ccpe_txn32_eco2`` these were the
+ECO 2 unit test with its four mutants, the floorplan and scan check of the
+routed DEF (0 failed, 16 chains of 734 flops), the spare check (507 spares,
+the 16 of section 3 used; the DEF without ``spare_05_nand2_1`` failed), the
+project's equivalence in two steps (both ``EQUIVALENT``), the BIST sweep,
+the clock report and the hold pads (1,399, 139 on scan inputs alone).
+Sign-off writes its own DEF of the ECO level from the database, which
+differs from the spliced DEF only by a trailing blank on 12 lines of wiring.
+
+One bad case proved nothing: the ECO 2 level's equivalence case, the ECO
+netlist against the derivative's own synthesis, ran before its folder
+existed, so its log could not be opened, and the rule counted that as the
+failure it must show. The rule was mended at ``23fd39a``: it makes its folder
+and passes only on a ``NOT-EQUIVALENT`` or ``INCONCLUSIVE`` verdict. Its
+run on the release build had not ended when this section was written, and
+stays open. The ECO 1 levels' cases gave ``INCONCLUSIVE`` (850 MHz) and
+``NOT-EQUIVALENT`` (1 GHz, whose verdict the old rule's pattern did not
+print).
+
+Since ``fe3b6a8`` only the ECO equivalence bad cases' rule, ``.ci/run`` (it
+installs the RISC-V binutils that the bench's firmware build needs) and the
+documents have changed, none of which a level's sign-off reads.
 
 9 Weaknesses and What Was Not Done
 ==================================
