@@ -81,7 +81,8 @@ clean checkout of ``fe3b6a8`` took 1 h 26 min and ended ``SIGNOFF PASS`` on
 all six levels, with 21 of 21 record figures on each and the final DEFs of
 runs 25, 30, 35, 36, 44 and 45 byte for byte (``runs/eco2.rst`` section 8).
 Release 1.6 is the commit that declares it in the README, the first after
-``23fd39a``. Its ECO 2 equivalence bad case did not run in that release run
+``23fd39a``. Its ECO 2 equivalence bad case did not run in that release run; run
+again at ``23fd39a`` on its build, it ended ``INCONCLUSIVE`` as it must
 (``runs/eco2.rst`` section 8).
 
 The four 16-entry levels and release 1.5's run 40 stay buildable: the

@@ -383,9 +383,11 @@ One bad case proved nothing: the ECO 2 level's equivalence case, the ECO
 netlist against the derivative's own synthesis, ran before its folder
 existed, so its log could not be opened, and the rule counted that as the
 failure it must show. The rule was mended at ``23fd39a``: it makes its folder
-and passes only on a ``NOT-EQUIVALENT`` or ``INCONCLUSIVE`` verdict. Its
-run on the release build had not ended when this section was written, and
-stays open. The ECO 1 levels' cases gave ``INCONCLUSIVE`` (850 MHz) and
+and passes only on a ``NOT-EQUIVALENT`` or ``INCONCLUSIVE`` verdict. Run at
+that commit on the release run's build (``make eco-equiv-case
+LEVEL=ccpe_txn32_eco2 THREADS=8``), it ended ``Verdict: INCONCLUSIVE (exit
+2)`` within its ten minutes and failed as it must. The rule's new branch for
+a run without a verdict has not been seen to fail on a bad input. The ECO 1 levels' cases gave ``INCONCLUSIVE`` (850 MHz) and
 ``NOT-EQUIVALENT`` (1 GHz, whose verdict the old rule's pattern did not
 print).
 
