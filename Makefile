@@ -12,13 +12,6 @@ THREADS        ?= 8
 include flow/config.mk
 include tools/tools.mk
 
-# An ECO level reads its grade's layout stages, whose content stamps hold the
-# thread count, so it runs at the count that built the grade whatever make
-# is given. Another count would have make lay out the grade again.
-ifneq ($(or $(ECO_BASE),$(ECO2_BASE)),)
-override THREADS := 8
-endif
-
 BUILD_DIR      ?= build/$(LEVEL)
 SYNTH_DIR      := $(BUILD_DIR)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -65,27 +58,37 @@ LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_DIR     := $(BUILD_DIR)/layout
 LAYOUT_SDC     := $(SDC_FUNC)
 LAYOUT_CORES   := $(THREADS)
-ifneq ($(or $(ECO_BASE),$(ECO2_BASE)),)
-LAYOUT_NETLIST := build/$(or $(ECO_BASE),$(ECO2_BASE))/synth/$(DESIGN_NAME).v
-LAYOUT_DIR     := build/$(or $(ECO_BASE),$(ECO2_BASE))/layout
-endif
 include flow/layout.mk
 LAYOUT_ENV     += SCAN_CONTROLS_FREE=1
 
-# A functional ECO level changes its grade's routed block by script
-ifneq ($(ECO_BASE),)
-include eco/eco1/eco.mk
-endif
+# ----------------------------------------------------------------------------
+# Patched copies
+# ----------------------------------------------------------------------------
+# Every level's bench and the derivative's RTL are copies patched by the
+# folders of LEVEL_PATCH_DIRS, in that order. The design and the file list
+# take the copies and every other file from rtl/ and tb/, so that the fault
+# patches of sign-off still reach the files that they change.
+LEVEL_PATCHES  := $(foreach dir,$(LEVEL_PATCH_DIRS),$(sort $(wildcard $(dir)/*.patch)))
+LEVEL_PATCHED  := $(shell sed -n 's@^+++ b/\([^ \t]*\).*@\1@p' $(LEVEL_PATCHES) | sort -u)
+LEVEL_COPIES   := $(addprefix $(BUILD_DIR)/,$(LEVEL_PATCHED))
+LEVEL_DESIGN   := $(BUILD_DIR)/design.json
+LEVEL_STAMPS   := $(BUILD_DIR)/stamps
+RTL_FILE_LIST  := $(BUILD_DIR)/rtl/files.f
+RTL_FILES      := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(LEVEL_PATCHED)),$(BUILD_DIR)/$(file),$(file)))
 
-# A metal-only ECO level rewires the spare cells of its derivative's routed
-# block, from copies patched by the derivative's patches and its own
-ifneq ($(ECO2_BASE),)
-include eco/eco2/eco.mk
-endif
+.PHONY: copies
+copies: $(LEVEL_STAMPS)/copies.sha
 
-# A derivative builds from patched copies of the RTL
-ifneq ($(filter $(LEVEL),$(DERIVATIVE_LEVELS) $(ECO2_LEVELS)),)
-include derivative/$(patsubst ccpe_%,%,$(or $(ECO2_BASE),$(LEVEL)))/derivative.mk
+$(LEVEL_STAMPS)/copies.sha: FORCE
+	@mkdir -p $(BUILD_DIR)
+	python3 scripts/copies.py --out $(BUILD_DIR) $(addprefix --patches ,$(LEVEL_PATCH_DIRS))
+	$(call content_stamp,$(LEVEL_PATCHES) $(LEVEL_COPIES) $(RTL_FILE_LIST) $(LEVEL_DESIGN),)
+
+$(SYNTH_DIR)/inputs.sha: | $(LEVEL_STAMPS)/copies.sha
+
+# The derivative's own checks
+ifneq ($(filter $(LEVEL),$(DERIVATIVE_LEVELS)),)
+include derivative/$(patsubst ccpe_%,%,$(LEVEL))/derivative.mk
 endif
 
 # Last netlist of the CI flow, placed and scan-stitched, written beside the
@@ -196,30 +199,28 @@ require-model:
 model: require-model
 	bash model/run_models.sh
 
-sim:
-	bash scripts/run_bench.sh
+sim: copies
+	DESIGN=$(LEVEL_DESIGN) bash scripts/run_bench.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both grades are routed side by side first, because each ECO level starts
-# from its grade's routed block. Then the levels are built and judged two at
-# a time, each followed by the project's checks, and make's output is kept
-# together by level. The derivative comes first, because it is the only
-# level whose synthesis and layout are still to run at that point, and its
-# metal-only ECO level waits for it, since it starts from its routed block. One
-# sign-off run of this block takes about 11 GB, so four at once would come
-# near the machine's 47 GB. SIGNOFF_FLAGS=--release judges the release bars
-# as well.
+# Both grades are routed side by side first. Then the levels are built and
+# judged two at a time, each followed by the project's checks, and make's
+# output is kept together by level. The derivative comes first, because it
+# is the only level whose synthesis and layout are still to run at that
+# point. One sign-off run of this block takes about 11 GB, so four at once
+# would come near the machine's 47 GB. SIGNOFF_FLAGS=--release judges the
+# release bars as well.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_JOBS   ?= $(THREADS)
 SIGNOFF_LEVELS_AT_ONCE ?= 2
-SIGNOFF_LEVELS := $(DERIVATIVE_LEVELS) $(ECO2_LEVELS) $(LEVELS)
+SIGNOFF_LEVELS := $(DERIVATIVE_LEVELS) $(LEVELS)
 
 .PHONY: signoff signoff-level $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix route-,$(GRADE_LEVELS))
 signoff: require-signoff
 	$(MAKE) -j $(words $(GRADE_LEVELS)) --output-sync=recurse $(addprefix route-,$(GRADE_LEVELS))
-	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) --output-sync=recurse $(addprefix signoff-,$(SIGNOFF_LEVELS)) ECO_BASE_BUILT=1
+	$(MAKE) -j $(SIGNOFF_LEVELS_AT_ONCE) --output-sync=recurse $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 $(addprefix route-,$(GRADE_LEVELS)):
 	$(MAKE) --no-print-directory layout-final LEVEL=$(patsubst route-%,%,$@)
@@ -227,11 +228,9 @@ $(addprefix route-,$(GRADE_LEVELS)):
 $(addprefix signoff-,$(SIGNOFF_LEVELS)):
 	$(MAKE) --no-print-directory signoff-level LEVEL=$(patsubst signoff-%,%,$@)
 
-$(foreach level,$(ECO2_LEVELS),$(eval signoff-$(level): signoff-$(patsubst %_eco2,%,$(level))))
-
 signoff-level: require-signoff
 	@test -n "$(FINAL_GDS)" || { echo "FINAL_GDS is not set by the routing stages" >&2; exit 1; }
-	$(MAKE) $(FINAL_GDS) $(SYNTH_NETLIST)
+	$(MAKE) $(FINAL_GDS) $(SYNTH_NETLIST) copies
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
@@ -384,13 +383,10 @@ UNIT_DIR ?= build/unit
 unit-test:
 	UNIT_DIR=$(UNIT_DIR) THREADS=2 bash scripts/unit_test.sh
 
-# Refused data rows of ECO 1, on release 1.3's ni_rx.sv and the patched copy
-.PHONY: eco-unit-test eco2-unit-test
-eco-unit-test:
-	ECO_UNIT_DIR=build/eco1_unit THREADS=2 bash eco/eco1/unit_test.sh
-
-# Engine start and stop and the drop counters of ECO 2, cycle by cycle, on
-# release 1.5's files, the patched copies and mutants of the new logic
+# Engine start and stop and the drop counters of the derivative, cycle by
+# cycle, on the files without its control patches (derivative/txn32), the
+# patched copies and mutants of the new logic
+.PHONY: eco2-unit-test
 eco2-unit-test:
 	ECO2_UNIT_DIR=build/eco2_unit THREADS=2 bash eco/eco2/unit_test.sh
 
@@ -415,12 +411,11 @@ TEST_FINAL      = $(TEST_BLOCK)/final
 TEST_NAME       = $(TEST_RUN) ($(TEST_FINAL))
 
 .PHONY: test-bist test-macro-paths test-scan test-tables test-grade test-doc test-report-case
-# A derivative's sweeps take its patched RTL and bench copies.
-TEST_DERIVATIVE = $(filter $(LEVEL),$(DERIVATIVE_LEVELS))
+# The sweeps take the level's patched RTL and bench copies.
 TEST_BIST_ENV   = PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(TEST_THREADS) \
-                  $(if $(TEST_DERIVATIVE),BIST_FILE_LIST=$(RTL_FILE_LIST) BIST_BENCH_COPIES=$(BUILD_DIR)/tb)
+                  BIST_FILE_LIST=$(RTL_FILE_LIST) BIST_BENCH_COPIES=$(BUILD_DIR)/tb
 
-test-bist: $(if $(TEST_DERIVATIVE),$(DERIVATIVE_STAMPS)/copies.sha)
+test-bist: $(LEVEL_STAMPS)/copies.sha
 	$(TEST_BIST_ENV) scripts/bist_sweep.sh $(TEST_DIR)/bist/rtl
 	$(TEST_BIST_ENV) scripts/bist_sweep.sh $(TEST_DIR)/bist/netlist $(TEST_FINAL)/ccpe.v $(TEST_FAULTS)
 

@@ -34,8 +34,9 @@ set_timing_derate -late  1.10 -cell_delay $typical_only_macros
 # ----------------------------------------------------------------------------
 # Mode pins
 # ----------------------------------------------------------------------------
-# The controllers own the macros and the functional logic is held in reset
-set_case_analysis 1 [get_ports bist_mode]
+# The controllers own the macros and the functional logic is held in reset.
+# bist_mode is high, but it reaches only its port register, so it is timed
+# as an input against the west-end budget.
 # Scan test is off, so the collars pass macro data
 set_case_analysis 0 [get_ports test_mode]
 # Flops take their functional data input and clock gates their enable

@@ -34,9 +34,8 @@ set_timing_derate -late  1.10 -cell_delay $typical_only_macros
 # ----------------------------------------------------------------------------
 # Mode pins
 # ----------------------------------------------------------------------------
-# The BIST mode pin is held low in functional operation. It is registered
-# before use, so the controllers' paths stay timed here too.
-set_case_analysis 0 [get_ports bist_mode]
+# The BIST mode pin is low in functional operation. It reaches only its port
+# register, so it is timed as an input against the west-end budget.
 
 # Layout reads this file with SCAN_CONTROLS_FREE=1 in its environment, which
 # leaves scan_en and test_mode free so that shift paths get hold repair.

@@ -32,10 +32,13 @@ set_timing_derate -late  1.10 -cell_delay $typical_only_macros
 # Scan test disables every macro, and each collar passes its registered write
 # data to its read data.
 set_case_analysis 1 [get_ports test_mode]
-# Every flop shifts from its scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
-# BIST is off while the chains shift
-set_case_analysis 0 [get_ports bist_mode]
+# scan_en is high while the chains shift, but it is left free here so that
+# its buffer tree to every scan flop and clock gate is timed against the
+# west-end budget. The functional inputs of the flops are then timed too,
+# which costs nothing at 10 ns.
+#
+# bist_mode is low while the chains shift. It reaches only its port register,
+# so it is timed as an input here as in the other modes.
 
 # ----------------------------------------------------------------------------
 # Ports by interface, drivers and loads

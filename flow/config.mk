@@ -53,40 +53,35 @@ DONT_USE_CELLS    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 
 
 # ----------------------------------------------------------------------------
-# Speed grades
+# Levels
 # ----------------------------------------------------------------------------
 # Each grade is a sign-off level of the same RTL, outline and pins, with its
 # own build folder. The constraints and the layout settings take the period
 # from CLOCK_PERIOD_PS, and a grade's own layout settings from GRADE_SETTINGS.
-# A functional ECO level takes its grade's settings and routed block
-# (ECO_BASE) and has a build folder of its own. A derivative is built from
-# patched copies of the RTL in its own outline, and make signoff judges it
-# with the other levels. A metal-only ECO level (ECO2_BASE) rewires the
-# spare cells of the derivative's routed block.
+# The derivative is built from patched copies of the RTL in its own outline.
+# Every level's bench is a patched copy of tb/ (tests/bench).
 LEVEL             ?= ccpe
 GRADE_LEVELS      := ccpe ccpe_1ghz
-ECO_LEVELS        := ccpe_eco1 ccpe_1ghz_eco1
-LEVELS            := $(GRADE_LEVELS) $(ECO_LEVELS)
+LEVELS            := $(GRADE_LEVELS)
 DERIVATIVE_LEVELS := ccpe_txn32
-ECO2_LEVELS       := ccpe_txn32_eco2
-ECO_BASE          := $(filter $(GRADE_LEVELS),$(patsubst %_eco1,%,$(filter $(ECO_LEVELS),$(LEVEL))))
-ECO2_BASE         := $(filter $(DERIVATIVE_LEVELS),$(patsubst %_eco2,%,$(filter $(ECO2_LEVELS),$(LEVEL))))
+LEVEL_PATCH_DIRS  := tests/bench
 
-ifeq ($(or $(ECO_BASE),$(LEVEL)),ccpe)
+ifeq ($(LEVEL),ccpe)
 CLOCK_PERIOD_PS   := 1176
 CLOCK_PERIOD_NS   := 1.176
 GRADE_SETTINGS    :=
-else ifeq ($(or $(ECO_BASE),$(LEVEL)),ccpe_1ghz)
+else ifeq ($(LEVEL),ccpe_1ghz)
 CLOCK_PERIOD_PS   := 1000
 CLOCK_PERIOD_NS   := 1.0
 GRADE_SETTINGS    := flow/ccpe_1ghz.tcl
-else ifeq ($(or $(ECO2_BASE),$(LEVEL)),ccpe_txn32)
+else ifeq ($(LEVEL),ccpe_txn32)
 CLOCK_PERIOD_PS   := 1176
 CLOCK_PERIOD_NS   := 1.176
 GRADE_SETTINGS    := flow/ccpe_txn32.tcl
 TXN_ENTRIES       := 32
+LEVEL_PATCH_DIRS  += derivative/txn32
 else
-$(error LEVEL must be one of $(LEVELS) $(DERIVATIVE_LEVELS) $(ECO2_LEVELS))
+$(error LEVEL must be one of $(LEVELS) $(DERIVATIVE_LEVELS))
 endif
 
 # ----------------------------------------------------------------------------

@@ -24,43 +24,30 @@ record() {
     fi
 }
 
-# The RTL and the testbench are the same for both grades, so the function
-# checks run once, on the 850 MHz block's configuration.
-signoff run signoff/ccpe.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out build/signoff/ci-function >"$logs/function.log" 2>&1 &
-function_job=$!
-
-# Bench of functional ECO 1 on its patched copies of ni_rx.sv and the bench
+# The RTL and the bench are the same for both grades, so the function checks
+# run once, on the 850 MHz block's configuration and its patched bench.
 {
-    make eco-copies LEVEL=ccpe_eco1 &&
-    signoff run signoff/ccpe_eco1.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco1
-} >"$logs/eco_bench.log" 2>&1 &
-eco_bench_job=$!
+    make copies LEVEL=ccpe &&
+    signoff run signoff/ccpe.toml --only lock,design,bench,coverage,mutants -j 4 \
+        --out build/signoff/ci-function
+} >"$logs/function.log" 2>&1 &
+function_job=$!
 
 # Bench of the 32-transaction derivative on its patched copies. The copies
 # are made before the derivative's flow starts, which makes them again.
 txn32_bench_job=
-if make derivative-copies LEVEL=ccpe_txn32 >"$logs/txn32_bench.log" 2>&1; then
+if make copies LEVEL=ccpe_txn32 >"$logs/txn32_bench.log" 2>&1; then
     signoff run signoff/ccpe_txn32.toml --only lock,design,bench -j 4 --out build/signoff/ci-txn32 \
         >>"$logs/txn32_bench.log" 2>&1 &
     txn32_bench_job=$!
 fi
 
-# Bench of metal-only ECO 2 on the derivative's copies patched further
-eco2_bench_job=
-if make derivative-copies LEVEL=ccpe_txn32_eco2 >"$logs/eco2_bench.log" 2>&1; then
-    signoff run signoff/ccpe_txn32_eco2.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco2 \
-        >>"$logs/eco2_bench.log" 2>&1 &
-    eco2_bench_job=$!
-fi
-
-# Unit tests of the receive unit, RTL and bad cases, in seconds
+# Unit tests of the receive unit and of the derivative's engine control,
+# RTL and bad cases, in seconds
 THREADS=2 bash scripts/unit_test.sh >"$logs/unit_test.log" 2>&1
 record "unit test" $? "$logs/unit_test.log"
-THREADS=2 bash eco/eco1/unit_test.sh >"$logs/eco_unit_test.log" 2>&1
-record "ECO unit test" $? "$logs/eco_unit_test.log"
-THREADS=2 bash eco/eco2/unit_test.sh >"$logs/eco2_unit_test.log" 2>&1
-record "ECO 2 unit test" $? "$logs/eco2_unit_test.log"
+THREADS=2 bash eco/eco2/unit_test.sh >"$logs/control_unit_test.log" 2>&1
+record "engine control unit test" $? "$logs/control_unit_test.log"
 
 # Each level's flow through placement, floorplan check and equivalence, and
 # the constraints and taps on its placed layout. The derivative also runs
@@ -101,8 +88,6 @@ done
 
 wait "$function_job"
 record function $? "$logs/function.log"
-wait "$eco_bench_job"
-record "ECO bench" $? "$logs/eco_bench.log"
 if [ -n "$txn32_bench_job" ]; then
     wait "$txn32_bench_job"
     record "derivative bench" $? "$logs/txn32_bench.log"
@@ -110,14 +95,7 @@ else
     record "derivative copies" 1 "$logs/txn32_bench.log"
 fi
 
-if [ -n "$eco2_bench_job" ]; then
-    wait "$eco2_bench_job"
-    record "ECO 2 bench" $? "$logs/eco2_bench.log"
-else
-    record "ECO 2 copies" 1 "$logs/eco2_bench.log"
-fi
-
-grep -h -E "^SIGNOFF " "$logs/function.log" "$logs/eco_bench.log" "$logs/txn32_bench.log" "$logs/eco2_bench.log" \
+grep -h -E "^SIGNOFF " "$logs/function.log" "$logs/txn32_bench.log" \
     "$logs"/early_*.log 2>/dev/null
 
 echo "$passed passed, $failed failed"

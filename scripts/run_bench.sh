@@ -6,17 +6,22 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# runs, one plusargs entry each, as design.json lists them for sign-off
-mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# The level's design file, which names its patched bench (make copies)
+DESIGN=${DESIGN:-build/ccpe/design.json}
+[ -f "$DESIGN" ] || { echo "run_bench: no $DESIGN; run make copies first" >&2; exit 1; }
+field() {
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(eval(sys.argv[2])))' "$DESIGN" "$1"
+}
+
+# runs, one plusargs entry each, as the design file lists them for sign-off
+mapfile -t RUNS < <(field 'd["bench"]["plusargs"]')
+mapfile -t BENCH < <(field 'd["bench"]["files"]')
 
 BENCH_FILES=(
-    tb/ccpe_tb_pkg.sv
+    "${BENCH[0]}"
     tb/models/ICGx1_ASAP7_75t_R.sv
     macros/cells/ICGx8DC_ASAP7_75t_R.sv
-    tb/router_model.sv
-    tb/memory_model.sv
-    tb/port_checker.sv
-    tb/ccpe_tb.sv
+    "${BENCH[@]:1}"
 )
 PERIOD_NS=1.176
 MODE=${1:-verilator}
@@ -26,7 +31,7 @@ if [ "$MODE" = four-state ]; then
 fi
 
 mkdir -p "$BUILD"
-grep -v '^//' rtl/files.f > "$BUILD/rtl.f"
+field 'd["files"]' > "$BUILD/rtl.f"
 {
     cat "$BUILD/rtl.f"
     ls macros/*.sv

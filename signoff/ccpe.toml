@@ -2,10 +2,12 @@
 # ccpe.toml : sign-off configuration of the 850 MHz block
 # ============================================================================
 include = ["signoff/ccpe.limits.toml", "signoff/block.toml"]
-design  = "design.json"
+design  = "$build/design.json"
 patience = 3
 
-# A copy of a finished run can be judged with -D build=FOLDER
+# The design file and the patched copy of the bench are written into the
+# build folder by make (tests/bench). A copy of a finished run can be judged
+# with -D build=FOLDER.
 [vars]
 build = "build/ccpe"
 

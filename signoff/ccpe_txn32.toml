@@ -5,8 +5,9 @@ include = ["signoff/ccpe_txn32.limits.toml", "signoff/block.toml"]
 design  = "$build/design.json"
 patience = 3
 
-# The design file and the patched copies of ccpe.sv, ni_rx.sv and the bench
-# are written into the build folder by make (derivative/txn32)
+# The design file and the patched copies of ccpe.sv, cfg_unit.sv, pe_core.sv
+# and the bench are written into the build folder by make (tests/bench and
+# derivative/txn32)
 [vars]
 build = "build/ccpe_txn32"
 

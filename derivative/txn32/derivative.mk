@@ -1,32 +1,6 @@
 # ==============================================================================
-# derivative.mk : patched copies of the 32-transaction derivative
+# derivative.mk : checks of the 32-transaction derivative
 # ==============================================================================
-
-# The patches are applied to copies in the build folder as ECO 1's are, by
-# the same script. ECO 1's RTL, bench and model patches are links to its own
-# files, and entries.patch sets the transaction count of the top and the
-# bench. The design and the file list take the copies and every other file
-# from rtl/ and tb/, so that the fault patches of sign-off still reach the
-# files that they change.
-DERIVATIVE_SCRIPTS := derivative/txn32
-DERIVATIVE_PATCH_DIRS ?= $(DERIVATIVE_SCRIPTS)
-DERIVATIVE_PATCHES := $(foreach dir,$(DERIVATIVE_PATCH_DIRS),$(sort $(wildcard $(dir)/*.patch)))
-DERIVATIVE_PATCHED := $(shell sed -n 's@^+++ b/\([^ \t]*\).*@\1@p' $(DERIVATIVE_PATCHES) | sort -u)
-DERIVATIVE_COPIES  := $(addprefix $(BUILD_DIR)/,$(DERIVATIVE_PATCHED))
-DERIVATIVE_DESIGN  := $(BUILD_DIR)/design.json
-DERIVATIVE_STAMPS  := $(BUILD_DIR)/stamps
-RTL_FILE_LIST      := $(BUILD_DIR)/rtl/files.f
-RTL_FILES          := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(DERIVATIVE_PATCHED)),$(BUILD_DIR)/$(file),$(file)))
-
-.PHONY: derivative-copies
-derivative-copies: $(DERIVATIVE_STAMPS)/copies.sha
-
-$(DERIVATIVE_STAMPS)/copies.sha: FORCE
-	@mkdir -p $(BUILD_DIR)
-	python3 eco/eco1/copies.py --out $(BUILD_DIR) $(addprefix --patches ,$(DERIVATIVE_PATCH_DIRS))
-	$(call content_stamp,$(DERIVATIVE_PATCHES) $(DERIVATIVE_COPIES) $(RTL_FILE_LIST) $(DERIVATIVE_DESIGN),)
-
-$(SYNTH_DIR)/inputs.sha: | $(DERIVATIVE_STAMPS)/copies.sha
 
 # ------------------------------------------------------------------------------
 # Outline case
@@ -58,7 +32,7 @@ derivative-floorplan: $(FINAL_GDS)
 	$(MAKE) --no-print-directory layout-check layout-check-case outline-case \
 	  FLOORPLAN_DEF=$(FINAL_DEF) FLOORPLAN_OPTIONS="--fill-prefix FILLER --fill-prefix DECAP"
 
-derivative-bist: $(FINAL_GDS) $(DERIVATIVE_STAMPS)/copies.sha
+derivative-bist: $(FINAL_GDS) $(LEVEL_STAMPS)/copies.sha
 	PERIOD_NS=$(CLOCK_PERIOD_NS) THREADS=$(THREADS) BIST_FILE_LIST=$(RTL_FILE_LIST) \
 	  BIST_BENCH_COPIES=$(BUILD_DIR)/tb scripts/bist_sweep.sh $(BUILD_DIR)/bist $(FINAL_NETLIST)
 

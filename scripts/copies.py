@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 # ============================================================================
-# copies.py : patched copies and design file of an ECO level
+# copies.py : patched copies and design file of a level
 # ============================================================================
-"""Apply the ECO's patches to copies of the files that they change.
+"""Apply a level's patches to copies of the files that they change.
 
-Every file named by a patch of eco/eco1 (or of the folders given by
---patches, in the order given) is copied under OUT, the patches of each folder
-are applied there in name order, and a copy is rewritten only when its content
-changes, so that make's content stamps see no change on a rerun. The RTL file
-list and the design file of the level are written beside the copies, naming
-each patched copy in place of its original and every other file as it is.
+Every file named by a patch of the folders given by --patches is copied under
+OUT, the patches of each folder are applied there in name order, folder after
+folder, and a copy is rewritten only when its content changes, so that make's
+content stamps see no change on a rerun. The RTL file list and the design
+file of the level are written beside the copies, naming each patched copy in
+place of its original and every other file as it is.
 """
 
 import argparse
@@ -38,12 +38,13 @@ def write_if_changed(path, text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True, help="build folder of the ECO level")
-    parser.add_argument("--patches", action="append", help="folder of patches, repeated in order of application")
+    parser.add_argument("--out", required=True, help="build folder of the level")
+    parser.add_argument("--patches", action="append", required=True,
+                        help="folder of patches, repeated in order of application")
     args = parser.parse_args()
 
     patches = []
-    for folder in args.patches or ["eco/eco1"]:
+    for folder in args.patches:
         found = sorted(glob.glob(os.path.join(folder, "*.patch")))
         if not found:
             sys.exit("copies: no patch in %s" % folder)
