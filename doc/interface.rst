@@ -117,6 +117,13 @@ Each interface has a link-up output from this block and a peer-up input from
 the neighbour. A link is up while both are high. Ready low only stalls a flit,
 and never drops anything.
 
+A neighbour must hold its peer-up input low for at least two cycles, drive its
+valid and ready low while peer-up is low, and ignore credit pulses while the
+link is down. This block sees peer-up through a port register, so a credit
+pulse can still appear in the first cycle after peer-up falls. After a
+one-cycle drop the router would end one credit over its pool, and the memory
+controller could take a reply to a query that it has counted lost.
+
 When a link goes down (either signal falls):
 
 * a partial packet in either direction is dropped on both sides;
@@ -129,6 +136,17 @@ When the north link comes up again, this block returns its full free receive
 space as credits (Section 4.4), one credit per channel per cycle. The router
 returns its own credits through ``net_tx_credit``. Receive rows already holding
 packets are kept across a link drop that is not a reset.
+
+When queries taken before ``mem_peer_up`` falls are still in the directory,
+``mem_link_up`` falls two cycles later and stays low until the directory has
+passed on every one of them. A fast-path answer is then dropped and a deferral
+queued as a ``QUERY`` event. A memory controller that has raised
+``mem_peer_up`` again meanwhile sees this as a drop by this block.
+``mem_link_up`` rises at most 61 cycles after ``mem_peer_up`` falls, directory
+commands on the same set included, as long as each deferral enters the
+engine's event queue as it is decided. A deferral waits in any cycle in which
+a channel-0 packet enters that queue, and while eight ``QUERY`` events
+wait there.
 
 A configuration packet waits in the receive port register while the
 configuration unit is busy with an earlier one. If the north link drops
@@ -266,10 +284,12 @@ Code  Name            Channel  Data  Use
 
 The block handles three types in hardware. ``CFG_WR`` and ``CFG_RD`` go to the
 configuration unit and never reach the packet buffer. A ``CFG_RD`` is answered
-with a ``CFG_RSP`` on channel 2 to ``src``, with ``tag`` and ``cfg_addr``
-echoed and the value in ``cfg_data``. An ``ACK`` goes to the ack collector
-(Section 7) and never reaches the packet buffer. Every other type is written
-to the packet buffer and queued as an event for the engine.
+with a ``CFG_RSP`` on channel 2 and the value in ``cfg_data``. The ``CFG_RSP``
+goes to the ``src`` of the ``CFG_RD``, with ``src`` this block's ``NODE`` and
+the ``requester``, ``tag`` and ``cfg_addr`` of the ``CFG_RD``. An ``ACK`` goes
+to the ack collector (Section 7) and never reaches the packet buffer. Every
+other type is written to the packet buffer and queued as an event for the
+engine.
 
 4.4 Credits
 -----------
@@ -277,7 +297,9 @@ to the packet buffer and queued as an event for the engine.
 A credit stands for one receive row. A header-only packet takes one credit of
 its channel and a data packet takes two. A sender may start a packet only while
 it holds enough credits of that channel. A credit is returned by a one-cycle
-pulse on the channel's bit of ``net_rx_credit`` or ``net_tx_credit``.
+pulse on the channel's bit of ``net_rx_credit`` or ``net_tx_credit``. The
+block counts the router's credits in eight bits per channel, so the router may
+have at most 255 credits of a channel given out to this block at a time.
 
 This block receives into three row pools, one per channel, and keeps a fourth
 for the engine's own packets and memory reads.
@@ -336,7 +358,9 @@ reset.
 -------------------
 
 ``mem_req_data`` carries three kinds of packet. Writes are a header followed
-by four data flits, back to back. Every other packet is one flit.
+by four data flits. No other packet comes between them, but gaps (valid low)
+may appear between the flits, as on the router link. Every other packet is one
+flit.
 
 =======  ===========  ===================================
 Bits     Field        Meaning
@@ -353,6 +377,8 @@ Bits     Field        Meaning
 
 A query reply grants the local access that the query asked for. Every query is
 answered exactly once, either at once by the fast path or later by the engine.
+A query reply carries ``kind`` 3, its ``qid`` in bits 7:5 and bits 39:8 of its
+query's address in bits 103:72, and zero in every other bit.
 
 5.2 Response channel
 --------------------
@@ -366,11 +392,12 @@ Kind  Name       Content
 4     query      One flit, ``qid`` in bits 7:5, bit 20 set for a local write, ``address``
 ====  =========  ========================================================================
 
-The memory controller may have at most eight queries unanswered. Read data is
-written to flits 0 to 3 of the named row and then queued as an event. Read data
-whose epoch differs from the current epoch is dropped and counted in
-``DROPPED``. ``mem_rsp_ready`` is held low for a cycle when the row's macro
-pair is taken by network receive and the skid register is full.
+The memory controller may have at most eight queries unanswered. Read data may
+have gaps (valid low) between its flits, and no other packet may come between
+them. Read data is written to flits 0 to 3 of the named row and then queued as
+an event. Read data whose epoch differs from the current epoch is dropped and
+counted in ``DROPPED``. ``mem_rsp_ready`` is held low for a cycle when the
+row's macro pair is taken by network receive and the skid register is full.
 
 5.3 Fast path
 -------------
@@ -435,7 +462,7 @@ Address                    Access  Content
 0x0000_0000 ``CONTROL``    RW      Bit 0 run: 1 starts the engine, 0 stops it (Section 8.1); reads ``STATUS.running``
 0x0000_0004 ``NODE``       RW      Bits 5:0 this node's number (reset 0)
 0x0000_0008 ``EPOCH``      RW      Bits 3:0 current epoch (reset 0)
-0x0000_000C ``START_PC``   RW      Start address in the instruction memory (reset 0)
+0x0000_000C ``START_PC``   RW      Bits 12:0, byte address of the first instruction with bits 1:0 ignored (reset 0)
 0x0000_0010 ``STATUS``     R       See below
 0x0000_0014 ``DROPPED``    RW      Bits 15:0 dropped acks, 31:16 dropped read data and query replies (Section 8.3)
 0x0000_0018 ``BIST_PASS``  R       Bits 14:0 pass flags, bit 15 a run has ended
@@ -447,11 +474,16 @@ Address                    Access  Content
 =========================  ======  ===================================================================================
 
 Reads of a memory word return the raw codeword in ``cfg_data`` bits 38:0 (63:0
-for the directory). ``BIST_PASS`` bit order is ``u_imem``, ``u_dmem0``,
-``u_dmem1``, ``u_dir0`` to ``u_dir3``, ``u_pbuf0`` to ``u_pbuf7``. The flags
-read zero from the start of a run until it ends. Bit 15 is set when a run
-ends. Like the flags it has no reset, so it is unknown from power-up until
-the first run.
+for the directory). A codeword holds its data in bits 31:0 (56:0 for the
+directory) and the seven check bits above them. A directory word holds the tag
+in bits 23:0, the state in 26:24, the owner in 32:27 and the sharers in 48:33,
+and bits 56:49 are zero.
+
+``BIST_PASS`` bit order is ``u_imem``, ``u_dmem0``, ``u_dmem1``, ``u_dir0`` to
+``u_dir3``, ``u_pbuf0`` to ``u_pbuf7``. The flags read zero from the start of a
+run until it ends. Bit 15 is cleared when a run starts and set when it ends,
+so a run stopped by ``bist_mode`` leaves ``BIST_PASS`` at zero. Like the flags
+it has no reset, so it is unknown from power-up until the first run.
 
 ``STATUS`` bits:
 
@@ -479,6 +511,12 @@ instructions fetched until then are carried out. When none of them stalls,
 ``running`` falls at most five cycles after the write is taken. It stays 1
 for as long as MEM holds a register write (Section 9), which can wait on the
 router. A ``CONTROL`` = 0 to a stopped engine has no effect.
+
+No instruction after ``HALT`` is carried out, nor the instruction that meets an
+uncorrectable error or any after it. The one exception is a word store to data
+memory right behind a data-memory access that meets an uncorrectable error. It
+has written its word by then, unless that access was a byte or halfword store
+to the same bank.
 
 A ``CONTROL`` = 1 that acts while the engine fetches is ignored on every
 level, so a ``HALT`` or fatal stop that follows it is never undone. A
@@ -616,9 +654,10 @@ Channel 1                              Channel-1 and channel-2 queues 2 free, me
 Channel 0, ``QUERY``                   Every transmit queue 2 free, memory queue 1 free
 =====================================  ==========================================================
 
-``TX_CMD`` fields: bits 6:0 header row, 13:7 data row, 14 data, 15 free both
-rows after sending, 16 arm the collector, 18:17 channel. ``MEM_CMD`` fields:
-bits 6:0 header row, 13:7 data row, 14 data (a write), 15 free the rows after
+``TX_CMD`` fields: bits 6:0 header row, 13:7 data row, 14 data, 15 free the
+packet's rows after sending (the data row only when bit 14 is set), 16 arm the
+collector, 18:17 channel. ``MEM_CMD`` fields: bits 6:0 header row, 13:7 data
+row, 14 data (a write), 15 free the packet's rows likewise after
 sending. Each transmit channel has a queue of four commands and the memory side
 one of four. A command is held while its queue is full or while a store-buffer
 entry holds either of its rows. ``QUERY_REPLY`` enters the memory queue behind

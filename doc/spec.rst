@@ -68,8 +68,9 @@ it. While it is stopped, configuration owns the instruction memory port.
 IF drives the next PC into the instruction memory. The 39-bit word arrives in
 ID, where its SEC-DED syndrome is computed. The check result is registered
 before it acts, so it never steers the next PC in the same cycle. A
-single-bit error replays the instruction one cycle later with the corrected
-word. A double-bit error stops the engine and sets ``STATUS.imem_fatal``.
+single-bit error costs two cycles, and the instruction is issued again with
+the corrected word. A double-bit error stops the engine and sets
+``STATUS.imem_fatal``.
 Branches resolve in EX and are predicted not taken, so a taken branch costs two
 cycles.
 
