@@ -256,28 +256,35 @@ whether an engine lookup or the query FIFO wins a free read slot. The model
 holds the directory macro (one line), the transaction table, the query FIFO,
 the read and write slots, the read, compare and decision stages, the reply FIFO
 behind the output register, the engine's memory queue and the ``mem_req``
-arbiter. Only the stalls of the specification are modelled: the same-set hold
-and the ``TXN_CLOSE`` hold of rule S3.
+arbiter. The arbiter sends a decided reply after every engine command that was
+queued before its decision and ahead of every later one. Only the stalls of
+the specification are modelled: the same-set hold and the ``TXN_CLOSE`` hold of
+rule S3.
 
 The engine runs the handler sequence of Section 5 with any gaps between
 commands: ``TXN_OPEN``, ``DIR_LOOKUP`` and the wait for its result, then for a
 remote ``GETS`` or ``GETM`` the invalidation (when shared), the memory read,
-the data answer, ``DIR_WRITE`` and ``TXN_CLOSE``, and for a recall of an owned
-line the owner's data, the memory write, ``DIR_WRITE`` and ``TXN_CLOSE``. The
-memory controller takes the local copy away when it serves an engine read and
-grants the local access when it serves a reply.
+the data answer, ``DIR_WRITE`` and ``TXN_CLOSE``. A ``GETS`` of an owned line
+and a recall of it (which stands for a ``PUTM`` as well) take the owner's data,
+queue its memory write, and end with ``DIR_WRITE`` of shared or invalid and
+``TXN_CLOSE``. A ``GETM`` of an owned line is forwarded and closed. The memory
+controller takes the local copy away when it serves an engine read and grants
+the local access when it serves a reply.
 
 The model checks that the local socket and the remote nodes never hold the
 line as two writers or as a writer beside a reader, that the directory agrees
-with the remote copies when the engine is idle, that reads use read slots
-only, and that an uncontended query is decided within 7 edges. From every
-state the pipeline can drain.
+with the remote copies when the engine is idle, that no local access is
+granted while a memory write of the owner's data is still queued, that reads
+use read slots only, and that an uncontended query is decided within 7 edges.
+From every state the pipeline can drain.
 
 It leaves out: SEC-DED correction and its write-back, uncorrectable sets,
 other lines and sets, the engine's answer to a deferred query (checked in the
-message model), and memory data values. The query and reply FIFOs have two
-entries, which is the number of queries the model lets the memory controller
-keep unanswered.
+message model), and memory data values. The memory sender's descriptor and
+flit FIFOs are merged into the memory queue, and every memory request is a
+single transfer. An engine command queued on the edge of a decision counts as
+queued after it. The query and reply FIFOs have two entries, which is the
+number of queries the model lets the memory controller keep unanswered.
 
 8.3 Results
 -----------
@@ -288,8 +295,8 @@ threads.
 =======  ==========  ===========  ========
 Model    States      Rules fired  Time (s)
 =======  ==========  ===========  ========
-msg      5,550,330   26,592,932   158
-pipe     100,698     547,964      3
+msg      5,550,330   26,592,932   118
+pipe     111,312     610,716      2
 =======  ==========  ===========  ========
 
 In the pipeline model an uncontended query is decided 3 edges after its port
@@ -331,6 +338,14 @@ model with the old rule.
    query that read the old entry compares after the close and is granted
    beside the new remote copy. The close may take effect from the edge that
    ends the write slot in which its last ``DIR_WRITE`` reached the macro.
+7. Fast-path reply ahead of the owner's data (pipeline model). When a decided
+   fast-path reply is sent ahead of every queued engine command, a recall of
+   an owned line queues the memory write of the owner's data and closes while
+   ``mem_req_ready`` is low, and a local read query of the now invalid line is
+   then granted before that write reaches the memory controller. A
+   ``GETS`` of an owned line followed by a local read of the now shared line
+   fails the same way. A decided fast-path reply is sent after every engine
+   command queued before its decision.
 
 Decisions the models forced:
 

@@ -42,6 +42,13 @@ type
     kind  : MemoryKind;
   end;
 
+  -- ahead counts the engine commands queued before the decision that have
+  -- not yet left, and the reply waits for them
+  Reply : record
+    kind  : QueryKind;
+    ahead : 0..MEMORY_QUEUE;
+  end;
+
   Request : enum { REQ_GETS, REQ_GETM, REQ_RECALL };
 
   Step : enum {
@@ -50,7 +57,7 @@ type
     E_LOOKUP,
     E_RESULT,
     E_INVALIDATE,
-    E_RECALL,
+    E_OWNER_DATA,
     E_READ,
     E_DATA,
     E_WRITE,
@@ -76,7 +83,7 @@ var
   rd          : Lookup;
   dec         : Lookup;
   writeBack   : boolean;
-  replies     : array [0..QUERIES-1] of QueryKind;
+  replies     : array [0..QUERIES-1] of Reply;
   replyCount  : 0..QUERIES;
 
   -- engine
@@ -134,6 +141,11 @@ begin
   endfor;
   undefine memoryQueue[MEMORY_QUEUE-1];
   memoryCount := memoryCount - 1;
+  for i : 0..QUERIES-1 do
+    if i < replyCount then
+      replies[i].ahead := replies[i].ahead - 1;
+    endif;
+  endfor;
 end;
 
 procedure PopReply();
@@ -141,7 +153,8 @@ begin
   for i : 0..QUERIES-2 do
     replies[i] := replies[i+1];
   endfor;
-  replies[QUERIES-1] := Q_NONE;
+  replies[QUERIES-1].kind := Q_NONE;
+  undefine replies[QUERIES-1].ahead;
   replyCount := replyCount - 1;
 end;
 
@@ -188,7 +201,8 @@ begin
     fifo[i].kind := Q_NONE;
     undefine fifo[i].age;
     undefine fifo[i].contended;
-    replies[i] := Q_NONE;
+    replies[i].kind := Q_NONE;
+    undefine replies[i].ahead;
   endfor;
   fifoCount := 0;
   replyCount := 0;
@@ -233,10 +247,10 @@ var
 begin
   nextOpen := open;
 
-  -- mem_req, fast-path replies ahead of the engine's memory queue
+  -- mem_req, a reply after the engine commands queued before its decision
   if ready then
-    if replyCount > 0 then
-      Serve(MR_REPLY, replies[0] = Q_WRITE);
+    if replyCount > 0 & replies[0].ahead = 0 then
+      Serve(MR_REPLY, replies[0].kind = Q_WRITE);
       PopReply();
     elsif memoryCount > 0 then
       Serve(memoryQueue[0].kind, false);
@@ -262,7 +276,8 @@ begin
           assert dec.age + 1 <= DECIDE_LIMIT "fast path later than 7 cycles";
         endif;
         assert replyCount < QUERIES "reply FIFO overflow";
-        replies[replyCount] := dec.kind;
+        replies[replyCount].kind := dec.kind;
+        replies[replyCount].ahead := memoryCount;
         replyCount := replyCount + 1;
       else
         -- deferred; the engine's answer is left to the message model
@@ -342,13 +357,13 @@ begin
         step := E_RESULT;
       case E_RESULT:
         if resultValid & !lookupCmd then
-          if request = REQ_RECALL then
-            if result = D_M then
-              step := E_RECALL;
-            else
+          if result = D_M then
+            if request = REQ_GETM then
               step := E_CLOSE;
+            else
+              step := E_OWNER_DATA;
             endif;
-          elsif result = D_M then
+          elsif request = REQ_RECALL then
             step := E_CLOSE;
           elsif result = D_S & request = REQ_GETM then
             step := E_INVALIDATE;
@@ -359,11 +374,16 @@ begin
       case E_INVALIDATE:
         remoteCopy := NO_COPY;
         step := E_READ;
-      case E_RECALL:
+      case E_OWNER_DATA:
         if memoryCount < MEMORY_QUEUE then
-          remoteCopy := NO_COPY;
           PushMemory(MR_WRITE);
-          writeState := D_I;
+          if request = REQ_GETS then
+            remoteCopy := SHARED;
+            writeState := D_S;
+          else
+            remoteCopy := NO_COPY;
+            writeState := D_I;
+          endif;
           step := E_WRITE;
         endif;
       case E_READ:
@@ -423,6 +443,12 @@ invariant "directory agrees with remote copies when idle"
     ((macro = D_I -> remoteCopy = NO_COPY) &
      (macro = D_S -> remoteCopy != OWNED) &
      (macro = D_M -> remoteCopy = OWNED));
+
+invariant "owner data reaches memory before a local grant"
+  localCopy != NO_COPY ->
+    forall i : 0..MEMORY_QUEUE-1 do
+      i < memoryCount -> memoryQueue[i].kind != MR_WRITE
+    endforall;
 
 invariant "reads in read slots only"
   rd.valid -> slot = WRITE_SLOT;
