@@ -391,7 +391,15 @@ request_gets:
         beq     t2, t0, 1f
         jal     ra, alloc_row
         bltz    a0, request_wait
-        mv      a1, a0
+        mv      s4, a0
+        lw      t0, C_DIR(s7)
+        bnez    t0, 3f
+        mv      a0, s5
+        jal     ra, sharer_bit
+        slli    a1, a0, 16
+        ori     a1, a1, 1 << 2
+        jal     ra, take_way
+3:      mv      a1, s4
         mv      a0, s6
         jal     ra, memory_read
         li      t0, F_DATA
@@ -432,7 +440,11 @@ request_getm:
         # invalid
         jal     ra, alloc_row
         bltz    a0, request_wait
-        mv      a1, a0
+        mv      s4, a0
+        slli    a1, s5, 5
+        ori     a1, a1, 2 << 2
+        jal     ra, take_way
+        mv      a1, s4
         mv      a0, s6
         jal     ra, memory_read
         li      t0, F_DATA
@@ -1094,6 +1106,16 @@ dir_write:
         sw      a0, DIR_ADDR(gp)
         sw      a1, DIR_WRITE(gp)
         ret
+
+# a1 way word without the way; s1 line, s7 context. A miss writes its final
+# entry into the free way before its handler returns, because a later lookup
+# in the set must find the way taken. Nothing acts on the entry early, as the
+# line is busy until the close.
+take_way:
+        lw      t0, C_WAY(s7)
+        or      a1, a1, t0
+        mv      a0, s1
+        j       dir_write
 
 # returns a free way of the last lookup's set, or -1
 find_way:
