@@ -148,6 +148,13 @@ qids after the link comes up. A reply that the engine writes for a lost query
 then carries the old tag, and the memory interface drops it instead of
 granting the new query.
 
+A ``GETS``, ``GETM`` or ``UPGRADE`` that misses takes a free way of the set and
+writes the line's entry into it, in the state that the transaction will end
+in, before its handler returns. A later lookup in the set then finds the way
+taken while the transaction is still open. Nothing acts on the early entry,
+because the line is busy until the close. A request whose victim is such an
+entry waits behind that transaction.
+
 Allocating a line into a full set first recalls a victim way. The home opens
 a transaction for the victim and one for the new line, multicasts ``INV`` for a
 shared victim or sends ``RECALL`` to its owner, writes back owner data, and
@@ -274,10 +281,10 @@ only, and that an uncontended query is decided within 7 edges. From every
 state the pipeline can drain.
 
 It leaves out: SEC-DED correction and its write-back, uncorrectable sets,
-other lines and sets, the engine's answer to a deferred query (checked in the
-message model), and memory data values. The query and reply FIFOs have two
-entries, which is the number of queries the model lets the memory controller
-keep unanswered.
+other lines and sets, the early write of a new line's entry (Section 4), the
+engine's answer to a deferred query (checked in the message model), and memory
+data values. The query and reply FIFOs have two entries, which is the number
+of queries the model lets the memory controller keep unanswered.
 
 8.3 Results
 -----------
