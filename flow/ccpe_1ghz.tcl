@@ -34,14 +34,3 @@ set clock_balance_early_ps 12.0
 # Three pairs at half the core pitch now cross each of them, centred on the
 # 8.36 um macro, which leaves (8.36 - 2 x 2.70 - 0.60) / 2 = 1.18 um at a side.
 set macro_straps_m5   {fakeregfile_128x64 {0.120 0.360 2.70 1.18}}
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-# With the macro clock gates, global placement left u_ni_tx.net_tx_valid in
-# the closed channel between u_dir2 and u_dir3, and legalization moved it
-# 24 um east, 21.1 um into the next chain's stretch. The grade stitches on
-# legalized positions. The 850 MHz block keeps the stitch of its release,
-# whose neighbours share at most 1.8 um.
-set scan_stitch_legalized 1
-

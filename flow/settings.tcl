@@ -142,9 +142,9 @@ set scan_chains         16
 set scan_length_spread  0.05
 set scan_overlap_um     10.0
 # Global placement leaves a few flops inside halos and closed channels,
-# which detailed placement then moves out, up to 24 um on the 1 GHz grade.
-# With this set, the chains are stitched on legalized positions.
-set scan_stitch_legalized 0
+# which detailed placement then moves out by up to 45 um, so the chains are
+# stitched on legalized positions.
+set scan_stitch_legalized 1
 set scan_flop_swap {
     DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
     DFFHQNx2_ASAP7_75t_R  SDFHx2_ASAP7_75t_R

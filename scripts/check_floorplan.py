@@ -10,7 +10,7 @@ import sys
 import tkinter
 
 TOLERANCE_UM = 0.05
-REPEATERS = re.compile(r"^(BUF|INV|HB)")
+REPEATERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 # DEF orientation: placed offset of a macro point (x, y) in a w by h macro
 ORIENT = {
