@@ -332,13 +332,12 @@ channel.
 
 The outcome depends on the flit that is refused.
 
-==========================================  ===========================  ===============================================
-Refused flit                                Header row                   Credit of the header row
-==========================================  ===========================  ===============================================
-Header of any packet                        none taken                   none owed
-First data flit of a data packet (1.4)      released in the same cycle   returned once, one cycle after the release
-First data flit of a data packet (1.0-1.3)  kept until reset             lost until reset
-==========================================  ===========================  ===============================================
+================================  ===========================  ===============================================
+Refused flit                      Header row                   Credit of the header row
+================================  ===========================  ===============================================
+Header of any packet              none taken                   none owed
+First data flit of a data packet  released in the same cycle   returned once, one cycle after the release
+================================  ===========================  ===============================================
 
 The release of a refused packet's header row is counted a cycle late in the
 pool's free count and in the credit return, as every release is. The row is
@@ -347,9 +346,7 @@ arrive at the earliest in the cycle after the refused packet's last data flit,
 can take it even when it is the pool's only free row. The three later data
 flits of the refused packet are dropped and take no row. A link drop in the
 cycle after a refusal releases nothing more, because the packet no longer
-holds a row. Releases 1.0 to 1.3 keep the header row, so 40 such packets on
-channel 0, or 32 on channel 1 or 2, leave that channel without rows until
-reset.
+holds a row. These outcomes hold on every level.
 
 5 Memory Link
 =============
@@ -436,8 +433,8 @@ into free write cycles. Loads see every store that came before them.
 7 Transaction Table and Ack Collector
 =====================================
 
-The table holds ``TXN_ENTRIES`` entries, 16 in the released levels and 32
-in the derivative ``ccpe_txn32`` (``doc/spec.rst`` section 12). The engine
+The table holds ``TXN_ENTRIES`` entries, 16 in ``ccpe`` and ``ccpe_1ghz``
+and 32 in the derivative ``ccpe_txn32`` (``doc/spec.rst`` section 12). The engine
 allocates an entry, opens it with a line address, and closes it. An open
 entry makes its line busy: the fast path defers queries on it, and
 ``TXN_MATCH`` finds it.
@@ -523,17 +520,17 @@ level, so a ``HALT`` or fatal stop that follows it is never undone. A
 ``CONTROL`` = 1 that acts while the engine stops (fetch ended, ``running``
 still 1) is treated as follows.
 
-* On ``ccpe_txn32_eco2`` the start is kept and taken in the first cycle in
+* On ``ccpe_txn32`` the start is kept and taken in the first cycle in
   which ``running`` is 0, at the ``START_PC`` of that cycle, so
   ``STATUS.running`` reads 0 in that cycle alone. A ``CONTROL`` = 0 that
   acts before then, or in that cycle, cancels the kept start, and one that
   acts later stops the engine again, so the last ``CONTROL`` write decides.
   The functional reset (Section 3.1) clears a kept start.
-* On every other level the start is ignored, and ``STATUS.running`` reads 0
-  once the pipeline is empty. After ``CONTROL`` = 0 a host must read
-  ``STATUS`` until ``running`` is 0 before it writes ``CONTROL`` = 1, so the
-  reload sequence ``CONTROL`` = 0, ``START_PC``, ``CONTROL`` = 1 cannot be
-  sent back to back.
+* On ``ccpe`` and ``ccpe_1ghz`` the start is ignored, and
+  ``STATUS.running`` reads 0 once the pipeline is empty. After ``CONTROL`` =
+  0 a host must read ``STATUS`` until ``running`` is 0 before it writes
+  ``CONTROL`` = 1, so the reload sequence ``CONTROL`` = 0, ``START_PC``,
+  ``CONTROL`` = 1 cannot be sent back to back.
 
 8.2 Engine memory access
 ------------------------
@@ -549,7 +546,7 @@ directory operation each.
 
 After ``CONTROL`` = 0 a host must therefore read ``STATUS`` until ``running``
 is 0 before it reads or writes engine memory. This holds on every level. On
-``ccpe_txn32_eco2`` a ``CONTROL`` = 1 taken during the drain starts the
+``ccpe_txn32`` a ``CONTROL`` = 1 taken during the drain starts the
 engine again as ``running`` falls, so the memory accesses must come before
 that write. A refused access is not held until the engine has stopped,
 because a waiting configuration packet holds the receive port register and
@@ -567,11 +564,11 @@ dropped in the same cycle and then add 2. A write
 to ``DROPPED``, with any data, clears both counters. A drop in the cycle in
 which the configuration unit takes the write is treated as follows.
 
-* On ``ccpe_txn32_eco2`` each counter is loaded with the drops of that cycle
+* On ``ccpe_txn32`` each counter is loaded with the drops of that cycle
   instead of zero: 1 for a dropped ack, and 1 or 2 for dropped read data and
   a dropped reply.
-* On every other level the drop is lost, and both counters read zero after
-  the write.
+* On ``ccpe`` and ``ccpe_1ghz`` the drop is lost, and both counters read
+  zero after the write.
 
 8.4 Levels
 ----------
@@ -585,10 +582,7 @@ Level                   ``CONTROL`` = 1 while the engine stops    Drop in the cy
 ======================  ========================================  ==========================================
 ``ccpe``                Ignored                                   Lost
 ``ccpe_1ghz``           Ignored                                   Lost
-``ccpe_eco1``           Ignored                                   Lost
-``ccpe_1ghz_eco1``      Ignored                                   Lost
-``ccpe_txn32``          Ignored                                   Lost
-``ccpe_txn32_eco2``     Kept, taken as ``running`` falls          Counted
+``ccpe_txn32``          Kept, taken as ``running`` falls          Counted
 ======================  ========================================  ==========================================
 
 9 Engine Registers
@@ -718,10 +712,10 @@ Ack against reuse of its entry                           Counted only when armed
 Query and read data on ``mem_rsp``                       Taken in arrival order; they share the port
 Configuration write to instruction memory against fetch  The write takes the port; fetch is held one cycle
 ``CONTROL`` = 1 against a running engine                 Ignored on every level; a later stop stands
-``CONTROL`` = 1 against a stop that is draining          Ignored, or kept on ``ccpe_txn32_eco2`` (Section 8.1)
+``CONTROL`` = 1 against a stop that is draining          Ignored, or kept on ``ccpe_txn32`` (Section 8.1)
 ``CONTROL`` = 0 against a kept start                     The start is cancelled; the last ``CONTROL`` write decides
 Configuration memory access against a draining stop      Refused; a read returns zero, a write is lost (Section 8.2)
-``DROPPED`` write against a drop in the same cycle       Lost, or counted on ``ccpe_txn32_eco2`` (Section 8.3)
+``DROPPED`` write against a drop in the same cycle       Lost, or counted on ``ccpe_txn32`` (Section 8.3)
 Waiting configuration packet against a link drop         Discarded without a response (Section 3.2)
 Deferred ``QUERY`` against its qid reused after a drop   ``EVENT_ADDR`` shows the newest query's address (Section 3.2)
 Engine store and network receive on the same row         Order free; software never writes a receive row in flight

@@ -29,7 +29,8 @@ section 4.2 and Table 2).
 
 The block is one flat level, taken from RTL to GDS in ASAP7 at 850 MHz. It
 holds about 48,000 standard cells and 15 SRAM macros. A speed grade of the
-same RTL at 1 GHz is specified in section 9. Ports, packets and registers are
+same RTL at 1 GHz is specified in section 9, and a derivative with 32
+transaction entries in sections 12 and 13. Ports, packets and registers are
 defined in ``doc/interface.rst``, and the coherence protocol in
 ``doc/protocol.rst``.
 
@@ -329,12 +330,14 @@ and 450 ps of insertion delay, and port registers must arrive within 58.8 ps
 
 Full scan uses 16 chains of equal length within 5%, each confined to one
 stretch of the strip. Stretch boundaries are chosen by flop count. Chains are
-stitched by location after a first global placement, and once the clock tree
-stands, the flops of each chain are put in clock-tree order, from late leaves
-to early ones, so that a shift link seldom captures on a later clock than it
-launches on. Setup repair and
-legalization then move flops by a few um, so neighbouring chains may share up
-to 10 um of the strip at a stretch boundary (a stretch is about 28.7 um). The
+stitched by location once the first global placement has been legalized,
+because global placement leaves a few flops in halos and closed channels,
+which legalization then moves by up to 45 um. Once the clock tree stands,
+the flops of each chain are put in clock-tree order, from late leaves to
+early ones, so that a shift link seldom captures on a later clock than it
+launches on. Setup repair and the final legalization then move flops by a
+few um, so neighbouring chains may share up to 10 um of the strip at a
+stretch boundary (a stretch is about 28.7 um). The
 frozen design has about 11,000 scan flops, so a chain holds about 690 flops
 and loads in 6.9 us at 100 MHz. In ``shift`` mode the macros are disabled,
 and each collar's bypass passes its write data to its read data.
@@ -468,10 +471,10 @@ core, because the power grid has no ring and the pins sit on the core edge.
 ---------
 
 The block is also built and signed off as a speed grade at 1 GHz, level
-``ccpe_1ghz``. The grade is the RTL frozen at commit ``7b18bfc``, synthesized
-and laid out for a clock of 1,000 ps in ``func`` and ``bist``, with ``shift``
-kept at 100 MHz. It is a drop-in for the 850 MHz block, which keeps signing
-off beside it. The top module ``ccpe``, the testbench and its figures, every
+``ccpe_1ghz``. The grade is the RTL of ``rtl/``, synthesized and laid out
+for a clock of 1,000 ps in ``func`` and ``bist``, with ``shift`` kept at
+100 MHz. It is a drop-in for the 850 MHz block, which keeps signing off
+beside it. The top module ``ccpe``, the testbench and its figures, every
 cycle latency of section 7.1, the outline of section 8, the pins by name,
 edge, order, layer and position, and the M9 supply straps are the same in both
 grades, so a top can take either one. Only the layout inside the outline
@@ -785,71 +788,61 @@ The early read enables of the packet buffer cost about 0.27 of one pin's
 duty in all, 0.6 mW at 850 MHz. The early enable of bank 0 costs two cycles
 of the workload.
 
-11 Functional ECO 1
-===================
+11 Header Row Return
+====================
 
-11.1 Header row return
-----------------------
+11.1 Rule
+---------
 
 A data packet takes a receive row for its header and a second row at its
 first data flit. When that flit finds the pool of its channel empty, the
-packet is dropped whole and never announced. From release 1.4 the header row
-goes back to the pool in the same cycle, through the receive unit's header
-release (``free_valid[0]`` with ``packet_hrow``), exactly as a link drop
-releases it. The release condition is
+packet is dropped whole and never announced, and its header row goes back
+to the pool in the same cycle. The receive unit returns it through its
+header release (``free_valid[0]`` with ``packet_hrow``), as a link drop
+does. The release condition is
 
 ``header_held && (link_fall || (flit_valid && data_first && !row_ok))``
 
 The release is counted a cycle late in the pool's free count and in the
 credit return, as every release is, so one credit goes back for each
-refusal. No register, port, clock pin or scan cell is added, and no latency
-or throughput changes. The outcome at the ports is given in
-``doc/interface.rst`` section 4.5. Releases 1.0 to 1.3 keep the row until
-reset.
+refusal. The rule holds on every level. It adds no register, port, clock pin
+or scan cell, and changes no latency or throughput. The outcome at the ports
+is given in ``doc/interface.rst`` section 4.5.
 
-11.2 Levels
+11.2 Checks
 -----------
 
-Release 1.3 is frozen, so the change is made as a functional ECO on the
-routed block of each grade, and make still rebuilds runs 25 and 30 byte for
-byte. The ECO levels are listed below.
+The rule is written in ``rtl/ni_rx.sv``, and the receive pools of the
+reference model (``model/ccpe_ref.py``) follow it. The checks that cover it
+are listed below.
 
-==================  ==========  ===============  ===================================
-Level               Grade       Routed start     Build folder
-==================  ==========  ===============  ===================================
-``ccpe_eco1``       850 MHz     run 25           ``build/ccpe_eco1``
-``ccpe_1ghz_eco1``  1 GHz       run 30           ``build/ccpe_1ghz_eco1``
-==================  ==========  ===============  ===================================
+=========================================  ============================================================================
+Check                                      Cases
+=========================================  ============================================================================
+``events`` run of every level's bench      Each receive pool overrun after being filled to one free row, the next
+(``tests/bench/1_receive_rows.patch``)     header taking the returned row, a refusal just before a link drop, and the
+                                           credits of each channel against the rows free at link up, the rows
+                                           released and the configuration and ``ACK`` packets taken
+``model/ccpe_ref.py --receive-check``      The same overruns on the model's pools, every row and credit returned
+``eco/eco1/ni_rx_refused_tb.sv``           The receive unit alone, cycle by cycle
+=========================================  ============================================================================
 
-Each level's design takes ``ni_rx.sv`` and the patched bench from copies in
-its build folder and every other file from ``rtl/`` and ``tb/``. Its
-synthesized netlist is the patched RTL, used as the equivalence reference,
-and its final database is the grade's with the ECO cells added. Ports, pins,
-pin order, outline, clock tree and the place of every start cell are frozen
-against the grade's routed DEF.
+The bench case runs in the bench check of sign-off and in CI. The model
+check and the unit testbench have no make target in this build, and both
+pass on its RTL and model when run alone. At commit ``7f45af0`` (release
+1.6), ``make eco-unit-test`` runs the unit testbench on the receive unit
+without the rule, which must fail it, and with it.
 
-11.3 Netlist change
--------------------
-
-The routed netlist keeps register names only, so the old release net is
-found by its function and proved on its five registers. The new term is ORed
-into that net's loads. Its refusal is not taken from the block's own
-``row_ok``, which is decoded after the receive channel select and arrives
-about 870 ps into the cycle. While a packet is held its pool is its channel
-(``packet_vc``), so the refusal is built again from the free bitmap, one AND
-tree per pool over the free registers' inverted outputs, selected by
-``packet_vc``. Channel 3 has no pool and is always refused. The change adds
-38 SLVT cells to each grade, placed on the fill beside the cells that they
-connect.
-
-11.4 Timing
+11.3 Timing
 -----------
 
-``packet_hrow`` is decoded into every bit of the release mask, so the new
-term runs on through ``free_next[127:104]`` and the engine pool's row search
-to ``own_row`` and ``own_ok``, and to the release counts (``freed``). These
-are the far ends that the ECO reports. Each ECO level keeps its grade's
-targets of release 1.3, listed in the README.
+The refusal is the receive unit's ``row_ok``, which is decoded after the
+receive channel select. ``packet_hrow`` is decoded into every bit of the
+release mask, so the term runs on through ``free_next[127:104]`` and the
+engine pool's row search to ``own_row`` and ``own_ok``, and to the release
+counts (``freed``). These are the far ends of the path. They are
+synthesized and placed with the rest of the block on every level, and
+sign-off times them with every other register path.
 
 12 Derivative with 32 Transactions
 ==================================
@@ -857,36 +850,42 @@ targets of release 1.3, listed in the README.
 12.1 Derivative
 ---------------
 
-The level ``ccpe_txn32`` is the block of release 1.4 with ``TXN_ENTRIES`` at
-32, the count that section 2 plans, for a top whose sockets keep more
-invalidations in flight than 16 entries allow. It has release 1.4's
-function, the RTL of ``rtl/`` with ECO 1's patch of ``ni_rx.sv``, and is a
-new implementation from RTL at 850 MHz in its own outline, not an ECO. Its
-ports, pin order, pin edges and layers, cycle latencies and throughput are
-those of the 850 MHz block, and so are its clock, modes, corners, OCV and
-port budgets (section 4 and ``signoff/ccpe_txn32.limits.toml``). Only the
-number of concurrent multicast invalidations changes at the ports, and the
-entry numbers of ``TXN_ALLOC``, ``TXN_OPEN`` and ``TXN_COUNT`` run to 31
-(``doc/interface.rst`` sections 7 and 9).
+The level ``ccpe_txn32`` is the block with ``TXN_ENTRIES`` at 32, the count
+that section 2 plans, for a top whose sockets keep more invalidations in
+flight than 16 entries allow. It is a new implementation from RTL at
+850 MHz in its own outline. Its ports, pin order, pin edges and layers,
+cycle latencies and throughput are those of the 850 MHz block, and so are
+its clock, modes, corners, OCV and port budgets (section 4 and
+``signoff/ccpe_txn32.limits.toml``). At the ports the number of concurrent
+multicast invalidations changes, and the entry numbers of ``TXN_ALLOC``,
+``TXN_OPEN`` and ``TXN_COUNT`` run to 31 (``doc/interface.rst`` sections 7
+and 9). The derivative also carries the engine control of section 13.2, so
+it keeps a ``CONTROL`` = 1 written while the engine stops and counts a drop
+in the cycle of a ``DROPPED`` write (``doc/interface.rst`` section 8.4).
 
-The four released levels build from ``rtl/`` and ``tb/``, so the derivative's
-differences are patches in ``derivative/txn32``, which make applies to
-copies in ``build/ccpe_txn32``. They are listed below.
+Every level builds from ``rtl/`` and from a copy of ``tb/`` patched by
+``tests/bench``. The derivative's differences are further patches in
+``derivative/txn32``, which ``make copies`` applies after those of
+``tests/bench``, in name order, to copies in ``build/ccpe_txn32``. They are
+listed below.
 
-==================  ============================================  ===================================
-Patch               Change                                        Files
-==================  ============================================  ===================================
-``entries.patch``   ``TXN_ENTRIES`` of 32 in the top and bench    ``rtl/ccpe.sv``, ``tb/ccpe_tb.sv``
-``ni_rx.patch``     ECO 1's header row return (section 11.1)      ``rtl/ni_rx.sv``
-``bench.patch``     ECO 1's overrun case in the ``events`` run    ``tb/ccpe_tb.sv``, ``tb/router_model.sv``
-``model.patch``     ECO 1's receive pools in the reference model  ``model/ccpe_ref.py``
-==================  ============================================  ===================================
+===========================  ===============================================  ===================================
+Patch                        Change                                           Files
+===========================  ===============================================  ===================================
+``1_entries.patch``          ``TXN_ENTRIES`` of 32 in the top and bench       ``rtl/ccpe.sv``, ``tb/ccpe_tb.sv``
+``2_cfg_unit.patch``         A ``DROPPED`` write keeps the drops of its own   ``rtl/cfg_unit.sv``
+                             cycle (section 13.2)
+``3_pe_core.patch``          A start written while the engine stops is        ``rtl/pe_core.sv``
+                             kept (section 13.2)
+``4_engine_control.patch``   Bench cases of the engine control                ``tb/ccpe_tb.sv``
+``5_model.patch``            Engine control rules in the reference model      ``model/ccpe_ref.py``
+===========================  ===============================================  ===================================
 
-The last three are links to ECO 1's own patches. The bench reads its count
-from its own constant, since the sign-off bench cannot override a parameter,
-and synthesis takes 32 from the level's settings. No patch touches
-``rtl/txn_table.sv`` or ``rtl/pe_regs.sv``, so the fault patches of sign-off
-still reach the files they change. No timing fix was needed in RTL
+The last four are links to the patches of ``eco/eco2``. The bench reads its
+count from its own constant, since the sign-off bench cannot override a
+parameter, and synthesis takes 32 from the level's settings. No patch
+touches ``rtl/txn_table.sv`` or ``rtl/pe_regs.sv``, so the fault patches of
+sign-off still reach the files they change. No timing fix was needed in RTL
 (section 12.5).
 
 12.2 Size
@@ -964,11 +963,9 @@ the allocation search +260.7 ps, the ack counts +201.8 ps and the engine's
 match result +148.4 ps. The query fast path keeps its 7-cycle decision and
 the directory its lookup every 2 cycles in the bench.
 
-ECO 1's refusal term is taken from the receive unit's ``row_ok``, as in the
-RTL. The routed netlist of release 1.3 could not take it in time (section
-11.3), but a synthesis of the whole cone can: the free bitmap it ends in
-keeps +157.1 ps. The bitmap form of the refusal and new ports of
-``pe_regs`` are therefore not used. The worst setup slack of run 38 is
+The refusal term of the header row return (section 11.3) is the receive
+unit's ``row_ok``, synthesized with its whole cone, and the free bitmap it
+ends in keeps +157.1 ps in run 38. The worst setup slack of run 38 is
 +78.9 ps in func and +79.8 ps in bist, on the data-memory load into the EX
 operand.
 
@@ -1012,14 +1009,14 @@ builder's trunk runs 34 um further east before it branches and every path
 has one buffer stage more. The derivative's throughput and latencies are
 those of section 4, as its bench measures them in sign-off.
 
-13 Spare Cells and Metal-Only ECO 2
-===================================
+13 Spare Cells and Engine Control
+=================================
 
 13.1 Spare cells
 ----------------
 
-From release 1.6 the derivative ``ccpe_txn32`` carries spare cells, so that
-a defect found after the base layers are fixed can be mended in metal. The
+The derivative ``ccpe_txn32`` carries spare cells, so that a defect found
+after the base layers are fixed can be mended in metal. The
 global placement stage adds them in clusters (``flow/spare_cells.tcl``,
 settings in ``flow/ccpe_txn32.tcl``). Each cluster holds the cells below,
 and one TIEHI and one TIELO that tie every spare input.
@@ -1049,47 +1046,62 @@ stops the tree builder. It hangs on the ungated clock with D tied low, so
 the tree balances it and the scan stitch puts it on the chain of its
 stretch, and a used spare flop is clocked and tested from the base.
 
-The routed base of release 1.6 (run 44, ``runs/eco2.rst``) carries 39
-clusters, 507 spare cells or 0.94% of the logic cells. The farthest logic
-cell lies 21.8 um from a cluster's centre, and the farthest spare 2.5 um.
-The 39 spare flops lengthen the chains from 731 and 732 to 734 flops each.
+The settings give 39 clusters, 507 spare cells. In the routed base of
+release 1.6 (run 44, ``runs/eco2.rst``) they were 0.94% of the logic cells,
+the farthest logic cell lay 21.8 um from a cluster's centre and the farthest
+spare 2.5 um from its own cluster's centre. The 39 spare flops join the
+chains of their stretches.
 
 The scan reorder of the clock tree and route repair stages removes buffers
 and inverters without a load, and skips dont_touch cells, so the spares
 survive routing. Detailed placement holds the spares in place through its
-wire length pass, which would pull a spare flop toward its chain neighbours. ``make spare-check`` counts the spares of the routed block
-by kind against the mix, measures the distance of every logic cell to the
-nearest cluster and checks the ties, and a block with one spare removed must
-fail it.
+wire length pass, which would pull a spare flop toward its chain
+neighbours. ``make spare-check`` counts the spares of the routed block by
+kind against the mix, measures the distance of every logic cell to the
+nearest cluster and checks the ties, and a block with one spare removed
+must fail it.
 
-13.2 ECO 2
-----------
+13.2 Engine control
+-------------------
 
-Two configuration defects of every earlier level are fixed on the level
-``ccpe_txn32_eco2`` (``doc/interface.rst`` section 8):
+The derivative's RTL copies carry two changes of the engine control, which
+``ccpe`` and ``ccpe_1ghz`` do not (``doc/interface.rst`` sections 8.1, 8.3
+and 8.4):
 
-* A start written while the engine stops is kept. A start taken with
-  ``running`` high and ``fetching`` low sets ``start_pending``, a stop or
-  the accepted start clears it, and reset clears it. The start is accepted
-  when ``(start || (start_pending && !stop)) && !running``, in the first
-  cycle with ``running`` low and at the ``START_PC`` of that cycle. A start
-  written to an engine that runs normally stays a no-op, so a later
-  ``HALT`` or fatal stop is never undone, and the last ``CONTROL`` write
-  decides.
+* A start written while the engine stops is kept (``3_pe_core.patch``). A
+  start taken with ``running`` high and ``fetching`` low sets
+  ``start_pending``, a stop or the accepted start clears it, and reset clears
+  it. The start is accepted when ``(start || (start_pending && !stop)) &&
+  !running``, in the first cycle with ``running`` low and at the
+  ``START_PC`` of that cycle. A start written to an engine that runs
+  normally stays a no-op, so a later ``HALT`` or fatal stop is never undone,
+  and the last ``CONTROL`` write decides.
 * A ``DROPPED`` write loads each counter with the drops of its own cycle (1
-  for an ack, and 1 or 2 for read data and a reply) instead of zero.
+  for an ack, and 1 or 2 for read data and a reply) instead of zero
+  (``2_cfg_unit.patch``).
 
-The change is made from spare cells on the routed spare-cell base, without
-adding, removing, moving or resizing a cell (``eco/eco2/eco.tcl``). Sixteen
-spares of three clusters are wired by name. The pending start takes the
-flop and seven gates of the cluster next to the start, stop and fetch
-registers (``spare_16``), and the drop counters eight gates of the two
-clusters next to their low bits (``spare_29`` and ``spare_28``). The new
-logic feeds the start register's one functional load, the OR with
-``running`` that gives the accepted start inverted, and the D pins of the
-counters' low bits, so no existing gate changes.
+``start_pending`` is one more scan flop, and no port or latency changes. The
+derivative's bench adds the cases of ``4_engine_control.patch`` to its
+``reset``, ``hazards`` and ``multicast`` runs, and its reference model takes
+the rules of ``5_model.patch``. ``make eco2-unit-test`` runs the cycle-exact
+testbench ``eco/eco2/engine_control_tb.sv`` on ``rtl/pe_core.sv`` and
+``rtl/cfg_unit.sv``, which must fail it, on the patched copies, which must
+pass, and on four mutants of the new logic, which must fail. It runs in CI.
 
-The changed nets are routed on M2 to M4, with vias V1 to V3, in a scratch
+13.3 Metal-only ECO
+-------------------
+
+The same two changes were first made as ECO 2 from the spares of the routed
+base of release 1.6, in metal alone. Its scripts stay in ``eco/eco2`` with
+their sign-off configuration ``eco/eco2/ccpe_txn32_eco2.toml``, outside the
+build and CI, and they build at commit ``7f45af0`` (release 1.6). They show
+how a later defect of the derivative is mended from its spares.
+
+The change is made without adding, removing, moving or resizing a cell
+(``eco/eco2/eco.tcl``). ECO 2 wired sixteen spares of three clusters by
+name, each chosen next to the registers that it serves, and fed the new
+logic into existing loads and D pins, so no existing gate changed. The
+changed nets are routed on M2 to M4, with vias V1 to V3, in a scratch
 session from the patched DEF in which every other net is held as special
 wiring (``eco/eco2/route_nets.tcl``). A net that loses a pin is routed again
 whole, and its old wiring must lie on M1 to M4. A net that only gains pins
@@ -1098,27 +1110,3 @@ spliced into the patched DEF (``eco/eco2/splice_def.py``), and the spliced
 block is read back and checked by the router's rules. Every wire, via and
 fill shape on V4 to V8 and M5 to M9 stays as it was, the M6 and M7 clock
 trunk included, which sign-off's frozen check confirms.
-
-13.3 Figures
-------------
-
-The figures of both new levels are listed below from their recorded
-sign-off runs (``runs/eco2.rst`` section 4) and the project's checks.
-
-==============================  =========================  =======================  =======================
-Figure                          Target                     Run 44, base             Run 45, ECO 2
-==============================  =========================  =======================  =======================
-Setup at SS, func and bist      at least +60 ps            +112.6 ps                +112.4 ps
-Hold at FF, sign-off and flow   positive, at least +10 ps  +7.4 ps and +10.2 ps     +7.4 ps and +10.2 ps
-Power on the workload, TT       at most 61.9 mW            39.84 mW                 39.85 mW
-IR drop                         at most 3% per rail        0.69% VDD, 0.70% VSS     0.69% VDD, 0.70% VSS
-Clock skew and insertion, SS    at most 40 and 450 ps      28.6 and 396.8 ps        28.5 and 396.8 ps
-Port registers around the mean  within 58.8 ps             11.1 ps                  11.1 ps
-Spare cells                     about 1% of the cells      507 (0.94%)              507, 16 of them used
-Die area                        at most 43,189 um2         43,188.4 um2             43,188.4 um2
-==============================  =========================  =======================  =======================
-
-The ECO's own figures are the slack of the paths through its cells, at
-least +210.8 ps of setup at SS and +25.3 ps of hold at FF on extracted
-wires, and sign-off's frozen check: no cell added, removed, moved or
-resized, and the base layers and V4 to V8 and M5 to M9 unchanged.
