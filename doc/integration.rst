@@ -15,10 +15,13 @@ clock, ``clk`` at 850 MHz, 15 SRAM macros inside, the router link on the
 north edge, the memory-controller link on the south edge, and clock, reset,
 scan and BIST pins on the west end. Signals are routed on M2 to M7 inside the
 block, and M8 and M9 carry its supply grid. The router draws no signal wire on
-M1 and reaches the cells' pins through V1. A speed grade at 1 GHz with the
-same outline and pins is described in section 10.
+M1 and reaches the cells' pins through V1. The block is handed off at three
+levels: ``ccpe`` at 850 MHz, the speed grade ``ccpe_1ghz`` at 1 GHz with the
+same outline and pins (section 10), and the derivative ``ccpe_txn32`` with
+32 transaction entries (sections 12 and 13). Section 11 lists them.
 
-Every figure below comes from routed layout run 25 of release 1.3
+Unless a section names another run, every figure below comes from routed
+layout run 25 of release 1.3
 (``runs/table.rst`` and ``runs/gating.rst``), the full sign-off run that
 recorded ``runs/signoff.csv`` on it, the project's checks and its hand-off
 views, which were read back as recorded in ``runs/views.rst`` section 10.
@@ -261,9 +264,12 @@ West end                West   600 / 0 ps            600 / 0 ps             10
 The least input and output delay is 0 ps in every mode, so hold at the
 ports is checked against a top path of no delay. The sign-off drives every
 input through a ``BUFx4_ASAP7_75t_R``, and the SDC files do the same. The
-pins under case analysis in each mode are those of ``doc/interface.rst``
-section 3.3. In ``func`` and ``bist`` the setup of the ``scan_in`` paths is
-not checked, because shift mode times them.
+SDC files hold ``test_mode`` and ``scan_en`` at 0 in ``func`` and ``bist``,
+and ``test_mode`` at 1 in ``shift``. ``scan_en`` in ``shift`` and
+``bist_mode`` in every mode are timed as west-end inputs, so the top must
+meet the west-end budget on them as on the other west pins. ``bist_mode``
+reaches only its port register. In ``func`` and ``bist`` the setup of the
+``scan_in`` paths is not checked, because shift mode times them.
 
 The registers that the SDC files of run 25 name at each corner (section 2)
 are listed below, with their clock arrival for an edge of zero transition
@@ -421,8 +427,8 @@ shift, and is specified in ``doc/spec.rst`` section 9. The top module is
 ``ccpe`` in both grades, so a top takes one grade or the other. The build,
 view and sign-off targets of the Makefile take ``LEVEL=ccpe_1ghz``, and the
 grade builds in ``build/ccpe_1ghz`` beside ``build/ccpe``. ``make signoff``
-builds both levels to GDS and signs off each against its own configuration in
-``signoff/``.
+builds every level to GDS and signs off each against its own configuration
+in ``signoff/``.
 
 The views are made from the routed grade block by::
 
@@ -496,64 +502,78 @@ Skew, insertion delay and the port register window come from the project's
 clock report at SS (``runs/gating.rst`` section 5). The grid was chosen in
 grid runs A to C (``runs/grid_1ghz.rst``).
 
-11 Release 1.4
-==============
+11 Levels
+=========
 
-11.1 What changes
------------------
+11.1 Levels and views
+---------------------
 
-Release 1.4 returns the header row of a data packet that is refused its data
-row (``doc/interface.rst`` section 4.5, ``doc/spec.rst`` section 11). It is a
-functional ECO on the routed blocks of release 1.3, so its hand-off views
-are those of the ECO levels, made by::
+The levels of the block are listed below. Each is synthesized and laid out
+from RTL in its own build folder, and signed off against its own
+configuration in ``signoff/``. The engine control column gives the outcome
+of a ``CONTROL`` = 1 written while the engine stops and of a drop in the
+cycle of a ``DROPPED`` write (``doc/interface.rst`` section 8.4).
 
-   make views LEVEL=ccpe_eco1
-   make views LEVEL=ccpe_1ghz_eco1
+==============  ========  ===================  ==========================  ================
+Level           Clock     Transaction entries  Engine control              Sections
+==============  ========  ===================  ==========================  ================
+``ccpe``        850 MHz   16                   Start ignored, drop lost    1 to 9
+``ccpe_1ghz``   1 GHz     16                   Start ignored, drop lost    10
+``ccpe_txn32``  850 MHz   32                   Start kept, drop counted    12 and 13
+==============  ========  ===================  ==========================  ================
 
-into ``build/ccpe_eco1/views`` and ``build/ccpe_1ghz_eco1/views``, under the
-names of section 2. ``make views-check`` and ``views-check-case`` read them
-back as before.
+The views of each level are made from its routed block by::
 
-A router that keeps to its credits sees no change. A router that overruns
-them now gets one credit back for each data packet refused its data row, one
-cycle after the release, so that its count of this block's credits stays
-right. With releases 1.0 to 1.3 such a packet cost the channel a row and a
-credit until reset.
+   make views LEVEL=ccpe
+   make views LEVEL=ccpe_1ghz
+   make views LEVEL=ccpe_txn32
 
-11.2 What does not change
--------------------------
+into ``build/LEVEL/views``, under the names of section 2. ``make
+views-check`` and ``views-check-case`` with the same ``LEVEL`` read them
+back.
 
-The ports, pins, pin order, outline, supply straps, clock tree, scan chains,
-latencies and throughput of release 1.3 stand, and every start cell keeps its
-place. Each ECO level's abstract is byte for byte its grade's, and
-``scripts/compare_lef.py`` found 575 pins, 69 supply shapes and no fault
-between each ECO abstract and the 850 MHz block's. The
-port budgets of section 6.2 and the IR shares of sections 7 and 10.3 stand.
+Every level returns the header row of a data packet that is refused its data
+row (``doc/interface.rst`` section 4.5, ``doc/spec.rst`` section 11). A
+router that keeps to its credits never sees a refusal. A router that
+overruns them gets one credit back for each data packet refused its data
+row, one cycle after the release, so that its count of this block's credits
+stays right.
+
+11.2 Layout of runs 46 to 48
+----------------------------
+
+Runs 46 (``ccpe``), 47 (``ccpe_1ghz``) and 48 (``ccpe_txn32``) lay each
+level out anew from the RTL of this build. The outline, pins, pin order,
+supply straps and layers of each level are set by its layout settings, as
+for the earlier runs, so the pin tables of sections 4 and 12.2 and the
+straps of sections 5 and 12.1 are expected to stand. ``make views-pins``
+(``make pins-doc`` for the derivative) writes the pin tables again from a
+run's routed DEF. The scan chains are stitched on legalized positions
+(``doc/spec.rst`` section 6), and the SDC files time ``scan_en`` in
+``shift`` and ``bist_mode`` in every mode (section 6.2). Placement, clock
+tree and chain order are new, so each level's timing models give its own
+clock insertion, and a top takes the models of the level that it uses.
 
 11.3 Measured figures
 ---------------------
 
-The figures that a top reads from the ECO levels are listed below, from their
-recording sign-off runs (runs 35 and 36, ``runs/eco1.rst`` section 6) and
-their views.
+The figures that a top reads from each level are listed below, from the
+recording sign-off runs of runs 46 to 48 and their views.
 
-==============================  ==================  ==================  ==================  ==================
-Figure                          ``ccpe``, run 25    ``ccpe_eco1``       ``ccpe_1ghz``,      ``ccpe_1ghz_eco1``
-                                                    run 35              run 30              run 36
-==============================  ==================  ==================  ==================  ==================
-Setup at SS                     +144.2 ps           +144.2 ps           +85.3 ps            +62.7 ps
-Hold at FF                      +10.3 ps            +10.3 ps            +6.0 ps             +6.0 ps
-Least input hold, no driver     +13.3 ps            +13.3 ps            +6.8 ps             +6.2 ps
-                                (``scan_in[2]``)    (``scan_in[2]``)    (``scan_in[4]``)    (``scan_in[4]``)
-Power on the workload, TT       38.95 mW            38.95 mW            45.51 mW            45.51 mW
-IR drop, worse rail             0.68%               0.68%               0.46%               0.46%
-==============================  ==================  ==================  ==================  ==================
+==============================  ====================  ====================  ====================
+Figure                          ``ccpe``, run 46      ``ccpe_1ghz``,        ``ccpe_txn32``,
+                                                      run 47                run 48
+==============================  ====================  ====================  ====================
+Setup at SS, sign-off           @RUN46:setup_ss@      @RUN47:setup_ss@      @RUN48:setup_ss@
+Hold at FF, sign-off            @RUN46:hold_ff@       @RUN47:hold_ff@       @RUN48:hold_ff@
+Least input hold, no driver     @RUN46:input_hold@    @RUN47:input_hold@    @RUN48:input_hold@
+Power on the workload, TT       @RUN46:power_tt@      @RUN47:power_tt@      @RUN48:power_tt@
+IR drop, worse rail             @RUN46:ir_drop@       @RUN47:ir_drop@       @RUN48:ir_drop@
+==============================  ====================  ====================  ====================
 
-The grade's setup fell because its worst path is now the ECO's release path
-into the engine pool's row search, inside the block. The 1 GHz ECO level's
-least input hold without a driver fell by 0.5 ps on the same pin, from the
-extraction of the rerouted nets beside it. Sections 6 to 10 give release
-1.3's figures, which stand for 1.4 where no row above differs.
+The clock, port and power figures of sections 6, 7, 10 and 12.3 come from
+the earlier runs that they name (25, 30 and 40), and the views of runs 46
+to 48 replace them.
 
 12 Derivative with 32 Transactions
 ==================================
@@ -561,16 +581,16 @@ extraction of the rerouted nets beside it. Sections 6 to 10 give release
 12.1 What a top sees
 --------------------
 
-The level ``ccpe_txn32`` is the 850 MHz block of release 1.4 with 32
-transaction entries (``doc/spec.rst`` section 12), routed as run 40 and
-signed off (``runs/txn32.rst``). Its views are built by ``make views
-LEVEL=ccpe_txn32`` in ``build/ccpe_txn32/views`` with the names of section
-2, and read back by ``make views-check``. A top that takes it sees the
-differences below, and everything else of sections 1 to 11 for the 850 MHz
-block of release 1.4.
+The level ``ccpe_txn32`` is the 850 MHz block with 32 transaction entries
+and the engine control of section 13 (``doc/spec.rst`` sections 12 and 13).
+It was first routed and signed off as run 40 (``runs/txn32.rst``). Its views
+are built by ``make views LEVEL=ccpe_txn32`` in ``build/ccpe_txn32/views``
+with the names of section 2, and read back by ``make views-check``. A top
+that takes it sees the differences below, and everything else of sections 1
+to 11 for the 850 MHz block.
 
 ==============================  ================================  ================================
-Item                            ``ccpe_eco1``                     ``ccpe_txn32``
+Item                            ``ccpe``                          ``ccpe_txn32``
 ==============================  ================================  ================================
 Transaction entries             16                                32
 Concurrent multicast            16 invalidations                  32 invalidations
@@ -580,6 +600,7 @@ South pins                      x = 352 to 458.508 um             x = 352 to 463
 West pins                       around ``clk`` at y = 45.904      around ``clk`` at y = 46.544
 M9 supply straps                23 a net, 91.800 um long          same x, 93.150 um long
 M8 supply straps                at y = 1.3 to 89.3 um             same y, 463.644 um long
+Engine control                  start ignored, drop lost          start kept, drop counted
 Ports, order, layers, budgets   section 4 and 6                   unchanged
 ==============================  ================================  ================================
 
@@ -595,8 +616,8 @@ The tables below were written by ``scripts/views_pins.py`` from the routed
 DEF of run 44, the derivative with spare cells (``make pins-doc
 LEVEL=ccpe_txn32``), and give each port's place in the order along its
 edge, its pin count and layer, and the centres of its first and last pin.
-They are those of run 40 and of the placed run 38, since the pins stand from
-the floorplan on, and ``ccpe_txn32_eco2`` keeps them (section 13).
+The pins stand from the floorplan on, so these are also the pins of run 40
+and of the placed run 38.
 
 .. pin tables of ccpe_txn32 from scripts/views_pins.py
 
@@ -696,53 +717,25 @@ inputs through a buffer. The power on the workload is 0.59 mW above the
 16-entry block's, and the macros draw the same 30.05 mW, so the duty notes of
 section 7 hold. The supply straps are those of section 12.1.
 
-13 Spare Cells and ECO 2
-========================
+13 Spare Cells and Engine Control
+=================================
 
-From release 1.6, ``ccpe_txn32`` carries 507 spare cells in 39 clusters
-(``doc/spec.rst`` section 13), and the level ``ccpe_txn32_eco2`` is the
-same block changed in metal alone. Both keep the outline, pins, supply
-straps, layers and clock plan of section 12, and the pin tables of section
-12.2. Their views are built by ``make views`` with ``LEVEL=ccpe_txn32`` and
-``LEVEL=ccpe_txn32_eco2``. A top sees the two differences below.
+``ccpe_txn32`` carries 507 spare cells in 39 clusters (``doc/spec.rst``
+section 13). They add no port and keep the outline, pins, supply straps,
+layers and clock plan of section 12. Against the 16-entry levels a top sees
+the two differences below.
 
-* The spare flops join the scan chains, 16 of 734 flops instead of 731 or
-  732, and are clocked from the ungated tree.
-* On ``ccpe_txn32_eco2`` a ``CONTROL`` = 1 written while the engine stops is
-  kept, and a drop in the cycle of a ``DROPPED`` write is counted
-  (``doc/interface.rst`` section 8). The ports and their timing are
-  otherwise those of the base.
+* The spare flops join the scan chains, which they lengthen, and are
+  clocked from the ungated tree (``doc/test.rst`` section 6.3).
+* A ``CONTROL`` = 1 written while the engine stops is kept, and a drop in
+  the cycle of a ``DROPPED`` write is counted (``doc/interface.rst``
+  section 8.4). On ``ccpe`` and ``ccpe_1ghz`` a host that reloads the engine
+  must read ``STATUS`` until ``running`` is 0 before it writes ``CONTROL`` =
+  1 again.
 
-The timing models of run 44 give the insertion delay from ``clk`` below,
-for an edge of zero transition, and those of run 45 read the same within
-0.02 ps.
-
-======  ==========  =========  ================================================
-Corner  Early (ps)  Late (ps)  Reference register of the SDC, run 44
-======  ==========  =========  ================================================
-SS      341.7       386.3      ``u_regs.u_class0.g_entry[8].value[11]`` (-0.01)
-TT      262.6       298.4      ``u_regs.u_class2.g_entry[10].value[10]`` (+0.02)
-FF      214.6       249.3      ``u_txn.g_entry[23].key[15]`` (+0.01)
-======  ==========  =========  ================================================
-
-The clock arrives 9 to 16 ps later than on run 40 (section 12.3), so a top
-that balances its flops against the block takes the models of the level it
-uses. The figures of runs 44 and 45 are listed below.
-
-==============================  ===================  ===================  ================
-Figure                          Run 44               Run 45               Specification
-==============================  ===================  ===================  ================
-Setup at SS, sign-off           +112.6 ps            +112.4 ps            at least +60 ps
-Hold at FF, sign-off            +7.4 ps              +7.4 ps              at least 0
-Least input hold, no driver     +5.5 ps              +5.6 ps              at least 0
-                                (``scan_in[4]``)     (``scan_in[4]``)
-Clock skew at SS                28.6 ps              28.5 ps              at most 40 ps
-Port registers around the mean  11.1 ps              11.1 ps              within 58.8 ps
-Power on the workload, TT       39.84 mW             39.85 mW             at most 61.9 mW
-IR drop, worse rail             0.70%                0.70%                at most 3%
-==============================  ===================  ===================  ================
-
-The least input hold without a driver is 2.2 ps below run 40's, on
-``scan_in[4]``, so a top should drive the scan inputs through a buffer, as
-for every level.
-
+A defect found after the derivative's base layers are fixed can be mended
+in metal from the spares. Such a change keeps every cell as placed and
+leaves V4 to V8 and M5 to M9 as they were, the clock trunk included, so its
+abstract, pins and supply straps are those of its base. The
+scripts of the metal-only ECO 2 of release 1.6 stay in ``eco/eco2`` and
+build at commit ``7f45af0`` (``doc/spec.rst`` section 13.3).
