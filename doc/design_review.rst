@@ -21,9 +21,10 @@ spare cells and ECO 2 (section 1.7). Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it.
 
-A name in backquotes is a run of the testbench (``+test=NAME`` in
-``tb/ccpe_tb.sv``, listed in ``design.json``), all of which run in the bench
-check of sign-off and in ``make sim``. The message and pipeline models
+A name in backquotes is a run of the testbench (``+test=NAME`` in each
+level's copy of ``tb/ccpe_tb.sv``, patched by ``tests/bench`` and, for the
+derivative, by ``derivative/txn32``, and listed in the level's design file),
+all of which run in the bench check of sign-off and in ``make sim``. The message and pipeline models
 (``model/msg.m`` and ``model/pipe.m``) run with ``make model`` and are named
 with the property that covers the row. Rows without a bench run say so, and
 name the flow check or run record that covers them instead.
@@ -174,29 +175,30 @@ in its verification, sign-off and timing statement.
 ==  ========  ====================================================  ====================================================  ==========================================================
 ID  Severity  Failing case                                          Fix                                                   Covered by
 ==  ========  ====================================================  ====================================================  ==========================================================
-E1  Serious   A copied bench with one more run has 13 runs, which   The overrun case joins the ``events`` run of the      ``events`` of the ECO levels' bench (``eco/eco1/
-              sign-off refuses (at most 12), and an extra bench     patched bench, which keeps 12 runs, and each ECO      bench.patch``) on RTL and both ECO netlists in sign-off,
-              counts only for coverage and mutants. A mutant that   level's design names that bench                       and in CI. It fails on release 1.3 with 12 errors
+E1  Serious   A copied bench with one more run has 13 runs, which   The overrun case joins the ``events`` run of the      ``events`` of every level's bench (``tests/bench/
+              sign-off refuses (at most 12), and an extra bench     patched bench, which keeps 12 runs, and each          1_receive_rows.patch``) on RTL and netlists in sign-off,
+              counts only for coverage and mutants. A mutant that   level's design names that bench                       and in CI. It failed on release 1.3 with 12 errors
               holds the new release term at 0, which is release                                                           (``runs/eco1.rst`` section 2)
               1.3, would pass sign-off
-E2  Serious   ``signoff/block.toml`` fixes the synthesis netlist,   Each ECO level has its own build folder with its      The ECO levels' full sign-off, whose ``faults`` check
-              DEF and GDS under the level's build folder, so one    synthesis and final database, and its design takes    plants the four fault patches in their files
-              shared patched copy is seen by neither level. A       only ``ni_rx.sv`` from the patched copy
+E2  Serious   ``signoff/block.toml`` fixes the synthesis netlist,   Each level has its own build folder with its          Every level's full sign-off, whose ``faults`` check
+              DEF and GDS under the level's build folder, so one    synthesis, final database and patched copies, and     plants the four fault patches in their files. No patch
+              shared patched copy is seen by neither level. A       its design takes only the patched files from them     of ``tests/bench`` or ``derivative/txn32`` touches them
               design reading every RTL file from the copy never
               sees the fault patches of ``pe_regs.sv`` and
               ``txn_table.sv``, so ``faults`` fails
 E3  Minor     "Credits since link-up equal the rows released"       Credits equal the rows free at link-up, plus the      The credit lines of the ``events`` case, and the model's
-              fails on correct RTL: link-up returns 40 (32)         rows released, plus the configuration packets and     ``--receive-check`` run (``eco/eco1/model.patch``)
-              credits, and every configuration packet or ack        acks taken on that channel
+              fails on correct RTL: link-up returns 40 (32)         rows released, plus the configuration packets and     ``--receive-check`` run (``model/ccpe_ref.py``), which
+              credits, and every configuration packet or ack        acks taken on that channel                            has no make target
               returns one at once
 E4  Minor     The next header cannot follow the refusal in the      The case sends the next header in the cycle after     The ``events`` case (the first packet after each refusal
-              next cycle, because three data flits follow           the refused packet's last data flit, with the         takes the released row) and the unit testbench
-                                                                    released row the pool's only free row                 (``eco/eco1/ni_rx_refused_tb.sv``), cycle by cycle
-E5  Minor     ``packet_hrow`` is decoded into every bit of the      The plan names these ends, and the ECO script         ``eco/eco1/eco.tcl`` reports ``own_row``, ``own_ok``,
-              release mask, so the new path runs on through         reports their slack at SS before routing. The plan's  ``freed`` and ``free`` on global routes and routed. The
-              ``free_next[127:104]`` and the engine pool's row      three cells left ``own_row`` 78 ps short at 850 MHz   refusal is built again from the free bitmap (38 cells),
-              search to ``own_row`` and ``own_ok``, and into the    and 97 ps at 1 GHz                                    and the row search holds +168.2 and +53.9 ps routed
-              release counts, not only to the bitmap                                                                      (``runs/eco1.rst`` sections 4 and 5)
+              next cycle, because three data flits follow           the refused packet's last data flit, with the         takes the released row), and the unit testbench
+                                                                    released row the pool's only free row                 ``eco/eco1/ni_rx_refused_tb.sv`` cycle by cycle, which
+                                                                                                                          ``make eco-unit-test`` runs at ``7f45af0``
+E5  Minor     ``packet_hrow`` is decoded into every bit of the      The plan names these ends, and the ECO script         The sign-off setup check of every level, which times
+              release mask, so the new path runs on through         reports their slack at SS before routing. The plan's  these ends now that the term is synthesized with its
+              ``free_next[127:104]`` and the engine pool's row      three cells left ``own_row`` 78 ps short at 850 MHz   cone. At ``7f45af0``, ``eco/eco1/eco.tcl`` reports them
+              search to ``own_row`` and ``own_ok``, and into the    and 97 ps at 1 GHz                                    on the ECO levels, whose row search held +168.2 and
+              release counts, not only to the bitmap                                                                      +53.9 ps routed (``runs/eco1.rst`` sections 4 and 5)
 ==  ========  ====================================================  ====================================================  ==========================================================
 
 1.6 Review of the 32-transaction derivative
@@ -221,8 +223,8 @@ D2  Medium    ``flow/settings.tcl`` derives the outline before a    The derivati
               level's file is read, so a file that only sets the    and derive the rows, sites, width, height and south   and ``outline-case``, which must fail on the area-only
               cell area keeps 340 rows of 8,494 sites and reads     pin stretch again                                     settings (54.4%), in CI
               54.3% utilization against 53%
-D3  Medium    The plan's "frozen RTL of 7b18bfc" leaves out the     The function is release 1.4's: the RTL on main with   The derivative's design takes ``rtl/`` of main with ECO
-              macro clock gates of release 1.3 and builds the       ECO 1's patch                                         1's patch (262 clock gates at synthesis). The power goal of
+D3  Medium    The plan's "frozen RTL of 7b18bfc" leaves out the     The derivative is built from the RTL of ``rtl/``,     The derivative's design takes ``rtl/`` with its own
+              macro clock gates of release 1.3 and builds the       gates included, with its own patches                  patches (262 clock gates at synthesis). The power goal of
               ungated block at about 88 mW against 61.9 mW                                                                ``signoff/ccpe_txn32.toml`` passed at 39.54 mW in run 40's
                                                                                                                           recorded sign-off, and the four-state gate probe passed 23
                                                                                                                           of 23 gates in func and bist (``runs/txn32.rst`` 12, 13)
@@ -241,25 +243,27 @@ D5  Low       The plan put the transaction table in the middle      The added re
 
 A reading of release 1.4's RTL against ``doc/interface.rst`` found the
 configuration defects F1 to F4, present on every level of release 1.5. F1
-and F2 are fixed by the metal-only ECO 2 on the level ``ccpe_txn32_eco2``
-(``doc/spec.rst`` section 13), and F3 and F4 are written into the interface
-document for every level. The plan of the spare cells and ECO 2 was then
-reviewed, which gave M1 to M4. The bench runs named below are those of the
-ECO level's bench copy (``eco/eco2/bench.patch``), and ``make
-eco2-unit-test`` is the cycle-exact testbench ``eco/eco2/engine_control_tb.sv``
-on RTL.
+and F2 were first fixed by the metal-only ECO 2 of release 1.6, and are now
+fixed in the RTL copies of the derivative ``ccpe_txn32`` (``doc/spec.rst``
+section 13.2). ``ccpe`` and ``ccpe_1ghz`` keep them, and F3 and F4 are
+written into the interface document for every level. The plan of the spare
+cells and ECO 2 was then reviewed, which gave M1 to M4. The bench runs named
+below are those of the derivative's bench copy
+(``derivative/txn32/4_engine_control.patch``), and ``make eco2-unit-test``
+is the cycle-exact testbench ``eco/eco2/engine_control_tb.sv`` on RTL, which
+CI runs.
 
 ==  ========  ====================================================  ====================================================  ==========================================================
 ID  Severity  Failing case                                          Fix                                                   Covered by
 ==  ========  ====================================================  ====================================================  ==========================================================
-F1  Serious   After ``CONTROL`` = 0, ``running`` stays 1 while ID,  ECO 2 keeps a start taken while the engine stops and  ``hazards`` (reload inside a MEM hold, a start pending
-              EX and MEM empty, and ``start_accept = start &&       takes it when ``running`` falls. Every other level    across a 300-cycle hold, reload inside a handler) and
-              !running`` drops the one-cycle start, so the reload   keeps the defect, and the interface document tells    ``make eco2-unit-test``, both failing on release 1.5's
-              sequence 0, ``START_PC``, 1 leaves the engine         the host to read ``STATUS`` until ``running`` is 0    derivative RTL and passing on the ECO RTL. The bench also
-              stopped                                               before it writes ``CONTROL`` = 1                      runs on the ECO level's netlists in sign-off's gatesim
-F2  Medium    A ``DROPPED`` write forces both counters to zero,     On ECO 2 the clear loads each counter with the drops  ``multicast`` (an ack drop and a read-data drop met by the
-              and an ack, read data or reply dropped in that cycle  of its own cycle. The interface document gives the    write) and ``make eco2-unit-test`` (all three, and read
-              is lost                                               outcome on each level                                 data with a reply, giving 2)
+F1  Serious   After ``CONTROL`` = 0, ``running`` stays 1 while ID,  The derivative keeps a start taken while the engine   ``hazards`` (reload inside a MEM hold, a start pending
+              EX and MEM empty, and ``start_accept = start &&       stops and takes it when ``running`` falls. ``ccpe``   across a 300-cycle hold, reload inside a handler) and
+              !running`` drops the one-cycle start, so the reload   and ``ccpe_1ghz`` keep the defect, and the interface  ``make eco2-unit-test``, both failing on the RTL without
+              sequence 0, ``START_PC``, 1 leaves the engine         document tells the host to read ``STATUS`` until      the control patches and passing with them. The bench
+              stopped                                               ``running`` is 0 before it writes ``CONTROL`` = 1     also runs on the derivative's netlists in sign-off
+F2  Medium    A ``DROPPED`` write forces both counters to zero,     On the derivative the clear loads each counter with   ``multicast`` (an ack drop and a read-data drop met by the
+              and an ack, read data or reply dropped in that cycle  the drops of its own cycle. The interface document    write) and ``make eco2-unit-test`` (all three, and read
+              is lost                                               gives the outcome on each level                       data with a reply, giving 2)
 F3  Medium    Memory accesses in the drain after a stop are         Not changed in RTL on any level, because waiting      Interface document section 8.2
               refused without a sign                                would hold the receive link on the engine's drain,
                                                                     which can wait on the router. The host reads
@@ -275,11 +279,12 @@ M1  Serious   A pending start set on ``start && running`` also      The start is
 M2  Serious   ``(start || start_pending) && !running`` ignores a    The start is accepted on ``(start || (start_pending   The ``hazards`` sweep of the last write around the fall,
               stop in the cycle in which ``running`` falls, so 0,   && !stop)) && !running``                              with the stop of 0, 1, 0 in that cycle. The mutant fails
               1, 0 starts the engine                                                                                      ``hazards`` and the unit test
-M3  Serious   The scan reorder removes every buffer and inverter    The removal skips dont_touch cells, and ``make        ``make spare-check`` on the routed base (39 clusters of
-              without a load: on a dont_touch spare it stops, and   spare-check`` counts the spares by kind after         13, 507 cells), and its case with one spare removed, which
-              without dont_touch every spare is removed             routing                                               fails. The 16-entry levels rebuilt byte for byte at
-                                                                                                                          release
-M4  Serious   Incremental routing on the routed database moves      The changed nets are routed on M2 to M4 in a scratch  Sign-off's frozen check of ``ccpe_txn32_eco2``: base
-              neighbours and the clock trunk and cannot be held to  session with every other net held as special wiring,  layers and V4 to V8 and M5 to M9 unchanged, 0 cells added,
-              M4, so the frozen layers would change                 and spliced into the patched DEF                      removed, moved or resized
+M3  Serious   The scan reorder removes every buffer and inverter    The removal skips dont_touch cells, and ``make        ``make spare-check`` on the derivative's routed block
+              without a load: on a dont_touch spare it stops, and   spare-check`` counts the spares by kind after         (39 clusters of 13, 507 cells), and its case with one
+              without dont_touch every spare is removed             routing                                               spare removed, which fails. The 16-entry levels rebuilt
+                                                                                                                          byte for byte at release 1.6
+M4  Serious   Incremental routing on the routed database moves      The changed nets are routed on M2 to M4 in a scratch  Sign-off's frozen check of ``ccpe_txn32_eco2``
+              neighbours and the clock trunk and cannot be held to  session with every other net held as special wiring,  (``eco/eco2/ccpe_txn32_eco2.toml``, at ``7f45af0``): base
+              M4, so the frozen layers would change                 and spliced into the patched DEF                      layers and V4 to V8 and M5 to M9 unchanged, 0 cells added,
+                                                                                                                          removed, moved or resized
 ==  ========  ====================================================  ====================================================  ==========================================================
