@@ -176,6 +176,7 @@ module ccpe #(
     logic         fp_ready;
     logic [2:0]   fp_id;
     logic [31:0]  fp_key;
+    logic [2:0]   fp_order;
     logic         df_valid;
     logic         df_ready;
     logic [2:0]   df_id;
@@ -267,14 +268,23 @@ module ccpe #(
     // Transmit queues
     logic [2:0]   txq_valid;
     logic [50:0]  txq_data;
-    logic [2:0]   txq_pop;
+    logic [2:0]   txq_take;
+    logic [2:0]   txq_done;
+    logic         txq_rewind;
+    logic [50:0]  txq_oldest;
     logic         tx_free_valid;
     logic [6:0]   tx_free_row;
 
     // Memory interface
     logic         memq_valid;
     logic [16:0]  memq_data;
-    logic         memq_pop;
+    logic         memq_take;
+    logic         memq_done;
+    logic         memq_rewind;
+    logic [16:0]  memq_oldest;
+    logic         memq_first;
+    logic [2:0]   memq_taken;
+    logic [2:0]   memq_written;
     logic         mem_free_valid;
     logic [6:0]   mem_free_row;
     logic         mem_event_valid;
@@ -364,10 +374,14 @@ module ccpe #(
         .net_tx_flit   (net_tx_flit),
         .net_tx_credit (net_tx_credit),
         .link_ok       (net_link_ok),
+        .peer_up       (net_peer_up),
         .node          (node),
         .cmd_valid     (txq_valid),
         .cmd_data      (txq_data),
-        .cmd_pop       (txq_pop),
+        .cmd_take      (txq_take),
+        .cmd_done      (txq_done),
+        .cmd_rewind    (txq_rewind),
+        .cmd_oldest    (txq_oldest),
         .rsp_valid     (cfg_rsp_valid),
         .rsp_flit      (cfg_rsp_flit),
         .rsp_ready     (cfg_rsp_ready),
@@ -430,14 +444,21 @@ module ccpe #(
         .mem_req_ready (mem_req_ready),
         .mem_req_data  (mem_req_data),
         .link_ok       (mem_link_ok),
+        .peer_up       (mem_peer_up),
         .epoch         (epoch),
         .cmd_valid     (memq_valid),
         .cmd_data      (memq_data),
-        .cmd_pop       (memq_pop),
+        .cmd_take      (memq_take),
+        .cmd_done      (memq_done),
+        .cmd_rewind    (memq_rewind),
+        .cmd_oldest    (memq_oldest),
+        .cmd_first     (memq_first),
+        .cmd_taken     (memq_taken),
         .fp_valid      (fp_valid),
         .fp_ready      (fp_ready),
         .fp_id         (fp_id),
         .fp_key        (fp_key),
+        .fp_order      (fp_order),
         .qid_live      (qid_live),
         .qid_tags      (qid_tags),
         .qid_keys      (qid_keys),
@@ -543,10 +564,19 @@ module ccpe #(
         .qid_keys          (qid_keys),
         .txq_valid         (txq_valid),
         .txq_data          (txq_data),
-        .txq_pop           (txq_pop),
+        .txq_take          (txq_take),
+        .txq_done          (txq_done),
+        .txq_rewind        (txq_rewind),
+        .txq_oldest        (txq_oldest),
         .memq_valid        (memq_valid),
         .memq_data         (memq_data),
-        .memq_pop          (memq_pop),
+        .memq_take         (memq_take),
+        .memq_done         (memq_done),
+        .memq_rewind       (memq_rewind),
+        .memq_oldest       (memq_oldest),
+        .memq_first        (memq_first),
+        .memq_taken        (memq_taken),
+        .memq_written      (memq_written),
         .rx_alloc_valid    (rx_alloc_valid),
         .rx_alloc_pool     (rx_alloc_pool),
         .rx_alloc_row      (rx_alloc_row),
@@ -699,6 +729,8 @@ module ccpe #(
         .fp_ready          (fp_ready),
         .fp_id             (fp_id),
         .fp_key            (fp_key),
+        .fp_order          (fp_order),
+        .memq_written      (memq_written),
         .df_valid          (df_valid),
         .df_ready          (df_ready),
         .df_id             (df_id),

@@ -23,6 +23,8 @@ module dir_top (
     input  logic         fp_ready,
     output logic [2:0]   fp_id,
     output logic [31:0]  fp_key,
+    output logic [2:0]   fp_order,
+    input  logic [2:0]   memq_written,
 
     output logic         df_valid,
     input  logic         df_ready,
@@ -486,20 +488,22 @@ module dir_top (
     // ------------------------------------------------------------------------
     // A decision goes straight out when its queue is empty and the receiver
     // is ready, otherwise it waits in the queue. Issue leaves room for every
-    // query in flight, so neither queue can overflow.
+    // query in flight, so neither queue can overflow. A fast reply keeps the
+    // memory queue's write count of its decision cycle, which orders it
+    // against the engine's memory commands.
     logic        fast_waiting;
-    logic [34:0] fast_head;
+    logic [37:0] fast_head;
     logic        defer_waiting;
     logic [35:0] defer_head;
 
     dir_queue #(
-        .WIDTH (35),
+        .WIDTH (38),
         .DEPTH (REPLY_DEPTH)
     ) u_fast_queue (
         .clk       (clk),
         .rst_n     (rst_n),
         .push      (answer_fast & (fast_waiting | ~fp_ready)),
-        .push_data ({decide_id, decide_key}),
+        .push_data ({memq_written, decide_id, decide_key}),
         .pop       (fp_ready),
         .head      (fast_head),
         .not_empty (fast_waiting),
@@ -509,6 +513,7 @@ module dir_top (
     assign fp_valid = fast_waiting | answer_fast;
     assign fp_id    = fast_waiting ? fast_head[34:32] : decide_id;
     assign fp_key   = fast_waiting ? fast_head[31:0] : decide_key;
+    assign fp_order = fast_waiting ? fast_head[37:35] : memq_written;
 
     dir_queue #(
         .WIDTH (36),

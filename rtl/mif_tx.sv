@@ -13,18 +13,25 @@ module mif_tx (
 
     // Link and epoch
     input  logic         link_ok,
+    input  logic         peer_up,
     input  logic [3:0]   epoch,
 
     // Memory queue, commands and engine replies
     input  logic         cmd_valid,
     input  logic [16:0]  cmd_data,
-    output logic         cmd_pop,
+    output logic         cmd_take,
+    output logic         cmd_done,
+    output logic         cmd_rewind,
+    input  logic [16:0]  cmd_oldest,
+    input  logic         cmd_first,
+    input  logic [2:0]   cmd_taken,
 
     // Fast-path replies
     input  logic         fp_valid,
     output logic         fp_ready,
     input  logic [2:0]   fp_id,
     input  logic [31:0]  fp_key,
+    input  logic [2:0]   fp_order,
 
     // Query table
     input  logic [7:0]   qid_live,
@@ -55,6 +62,8 @@ module mif_tx (
     // ========================================================================
     // Link drop
     // ========================================================================
+    // As on the router side, the flits chosen before a drop are discarded
+    // and the queue starts again from its oldest command not yet taken.
     logic link_was_ok;
     logic flushing;
     logic discard;
@@ -75,19 +84,19 @@ module mif_tx (
     // ========================================================================
     // Packet choice and flit descriptors
     // ========================================================================
-    // A descriptor names one flit: {reply, epoch, release, flit, row}. Only
-    // one reply is in flight at a time, held in the reply register.
+    // A descriptor names one flit: {reply, queued, epoch, header, last,
+    // flit, row}. Only one reply is in flight at a time, held in the reply
+    // register.
     logic        desc_push;
-    logic [11:0] desc_in;
+    logic [13:0] desc_in;
     logic        desc_pop;
     logic        desc_valid;
-    logic [11:0] desc_head;
+    logic [13:0] desc_head;
     logic [1:0]  desc_count;
     logic        desc_space;
 
     logic        gen_active;
     logic [6:0]  gen_drow;
-    logic        gen_free;
     logic [1:0]  gen_index;
 
     logic        reply_claimed;
@@ -99,6 +108,7 @@ module mif_tx (
     logic        engine_tag;
     logic        engine_stale;
     logic        fp_live;
+    logic        fp_due;
     logic        engine_live;
     logic        reply_fast;
     logic        flit_valid;
@@ -113,6 +123,11 @@ module mif_tx (
     assign fp_live      = qid_live[fp_id];
     assign engine_live  = qid_live[engine_id] && (qid_tags[engine_id] == engine_tag);
 
+    // A fast-path reply carries the memory queue's write count of its
+    // decision cycle. It is due once every command queued before that
+    // cycle has been taken, and from then on it goes ahead of the queue.
+    assign fp_due = (fp_order == cmd_taken);
+
     // A fast-path reply goes straight to the port register when nothing is
     // queued ahead of it, which keeps the query decision within its budget.
     logic port_free;
@@ -120,16 +135,21 @@ module mif_tx (
     logic bypass;
 
     assign port_free   = !mem_req_valid || mem_req_ready;
-    assign bypass_open = fp_valid && fp_live && choose && !reply_claimed
+    assign bypass_open = fp_valid && fp_live && fp_due && choose && !reply_claimed
                       && !desc_valid && !flit_valid && !read_back && !reply_back;
     assign bypass      = bypass_open && port_free;
 
     // Replies to queries lost with the link are dropped, and so are engine
     // replies whose qid has been reused since. Engine replies come through
-    // the memory queue, so none overtakes a write sent before it.
+    // the memory queue, so none overtakes a write sent before it. A dropped
+    // engine reply leaves the queue at once, so it waits until it is the
+    // oldest command there.
+    logic cmd_drop;
+
     always_comb begin
         fp_ready     = 1'b0;
-        cmd_pop      = 1'b0;
+        cmd_take     = 1'b0;
+        cmd_drop     = 1'b0;
         engine_stale = 1'b0;
         reply_valid  = 1'b0;
         reply_qid   = fp_id;
@@ -141,35 +161,39 @@ module mif_tx (
         end
         if (gen_active) begin
             desc_push = desc_space;
-            desc_in   = {1'b0, 1'b0, gen_free && (gen_index == 2'd3), gen_index, gen_drow};
+            desc_in   = {1'b0, 1'b1, 1'b0, 1'b0, gen_index == 2'd3, gen_index, gen_drow};
         end else if (!link_ok) begin
-            cmd_pop      = cmd_valid && engine_reply;
-            engine_stale = cmd_valid && engine_reply;
+            cmd_take     = cmd_valid && engine_reply && cmd_first;
+            cmd_drop     = cmd_valid && engine_reply && cmd_first;
+            engine_stale = cmd_valid && engine_reply && cmd_first;
         end else if (bypass) begin
             fp_ready    = 1'b1;
             reply_valid = 1'b1;
             reply_fast  = 1'b1;
-        end else if (choose && fp_valid) begin
-            fp_ready = fp_live ? !reply_claimed : 1'b1;
-            if (fp_live && !reply_claimed) begin
+        end else if (choose && fp_valid && !fp_live) begin
+            fp_ready = 1'b1;
+        end else if (choose && fp_valid && fp_due) begin
+            fp_ready = !reply_claimed;
+            if (!reply_claimed) begin
                 reply_valid = 1'b1;
                 reply_fast  = 1'b1;
                 desc_push   = 1'b1;
-                desc_in     = {1'b1, 1'b0, 1'b0, 2'd0, 7'd0};
+                desc_in     = {1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 2'd0, 7'd0};
             end
         end else if (choose && cmd_valid && engine_reply) begin
-            cmd_pop      = engine_live ? !reply_claimed : 1'b1;
-            engine_stale = !engine_live;
+            cmd_take     = engine_live ? !reply_claimed : cmd_first;
+            cmd_drop     = !engine_live && cmd_first;
+            engine_stale = !engine_live && cmd_first;
             reply_qid    = engine_id;
             if (engine_live && !reply_claimed) begin
                 reply_valid = 1'b1;
                 desc_push   = 1'b1;
-                desc_in     = {1'b1, 1'b0, 1'b0, 2'd0, 7'd0};
+                desc_in     = {1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 2'd0, 7'd0};
             end
         end else if (choose && cmd_valid) begin
-            cmd_pop   = 1'b1;
+            cmd_take  = 1'b1;
             desc_push = 1'b1;
-            desc_in   = {1'b0, !cmd_data[14], cmd_data[15], 2'd0, cmd_data[6:0]};
+            desc_in   = {1'b0, 1'b1, !cmd_data[14], 1'b1, !cmd_data[14], 2'd0, cmd_data[6:0]};
         end
     end
 
@@ -177,16 +201,15 @@ module mif_tx (
         if (!rst_n) begin
             gen_active <= 1'b0;
             gen_index  <= 2'd0;
-        end else if ((gen_active && desc_space) || cmd_pop) begin
+        end else if ((gen_active && desc_space) || cmd_take) begin
             gen_index  <= gen_active ? gen_index + 2'd1 : 2'd0;
             gen_active <= gen_active ? (gen_index != 2'd3) : cmd_data[14];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!gen_active && cmd_pop) begin
+        if (!gen_active && cmd_take) begin
             gen_drow <= cmd_data[13:7];
-            gen_free <= cmd_data[15];
         end
     end
 
@@ -206,7 +229,7 @@ module mif_tx (
     end
 
     ni_fifo #(
-        .WIDTH (12),
+        .WIDTH (14),
         .DEPTH (DESC_DEPTH)
     ) u_desc (
         .clk        (clk),
@@ -228,15 +251,16 @@ module mif_tx (
     // ========================================================================
     logic       head_reply;
     logic       head_epoch;
-    logic       head_free;
+    logic [2:0] head_side;
     logic       flit_space;
     logic [2:0] flit_count;
     logic       epoch_back;
+    logic [2:0] side_back;
     logic       granted;
 
-    assign head_reply = desc_head[11];
-    assign head_epoch = desc_head[10];
-    assign head_free  = desc_head[9];
+    assign head_reply = desc_head[13];
+    assign head_epoch = desc_head[11];
+    assign head_side  = {desc_head[12], desc_head[10:9]};
 
     assign flit_space = ({1'b0, flit_count} + {3'd0, read_back} + {3'd0, reply_back}) < 4'(FLIT_DEPTH);
 
@@ -247,19 +271,9 @@ module mif_tx (
     assign granted  = desc_valid && !discard && flit_space && (head_reply || rd_ready);
     assign desc_pop = granted || (desc_valid && discard);
 
-    // A row is released a cycle after its last read, which keeps the
-    // packet-buffer grant out of the row pool's timing.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            free_valid <= 1'b0;
-        end else begin
-            free_valid <= desc_pop && head_free;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (desc_pop) begin
-            free_row <= desc_head[6:0];
+        if (granted) begin
+            side_back <= head_side;
         end
     end
 
@@ -273,7 +287,7 @@ module mif_tx (
             read_back  <= granted && !head_reply;
             reply_back <= granted && head_reply;
             epoch_back <= granted && head_epoch;
-            if (desc_push && desc_in[11]) begin
+            if (desc_push && desc_in[13]) begin
                 reply_claimed <= 1'b1;
             end else if (reply_back || (desc_valid && discard && head_reply)) begin
                 reply_claimed <= 1'b0;
@@ -284,12 +298,60 @@ module mif_tx (
     assign idle = !gen_active && !desc_valid && !read_back && !reply_back;
 
     // ========================================================================
+    // Sent packets and row release
+    // ========================================================================
+    // A flit counts as sent when the controller takes it while its peer is
+    // up. The header of a queued packet takes its command out of the queue,
+    // and the rows are released once the packet has left or a drop has cut
+    // it.
+    logic        port_queued;
+    logic        port_first;
+    logic        port_last;
+    logic        taken;
+    logic        header_taken;
+    logic        partial;
+    logic        partial_free;
+    logic [6:0]  partial_row;
+
+    assign taken        = mem_req_valid && mem_req_ready && peer_up;
+    assign header_taken = taken && port_queued && port_first;
+    assign cmd_done     = header_taken || cmd_drop;
+    assign cmd_rewind   = discard;
+
+    // A row is released a cycle after the event that frees it, which keeps
+    // the port out of the row pool's timing.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            free_valid <= 1'b0;
+            partial    <= 1'b0;
+        end else if (header_taken) begin
+            free_valid <= cmd_oldest[15] && !cmd_oldest[16];
+            partial    <= cmd_oldest[14] && !cmd_oldest[16];
+        end else if (partial && ((taken && port_last) || discard)) begin
+            free_valid <= partial_free;
+            partial    <= 1'b0;
+        end else begin
+            free_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (header_taken) begin
+            free_row     <= cmd_oldest[6:0];
+            partial_row  <= cmd_oldest[13:7];
+            partial_free <= cmd_oldest[15];
+        end else if (partial && ((taken && port_last) || discard)) begin
+            free_row <= partial_row;
+        end
+    end
+
+    // ========================================================================
     // Flit FIFO and port register
     // ========================================================================
     logic [127:0] reply_flit;
     logic [127:0] read_flit;
     logic         flit_push;
-    logic [127:0] flit_head;
+    logic [130:0] flit_head;
     logic         load_port;
 
     assign reply_flit = {24'd0, reply_key, 8'd0, 56'd0, reply_id, 1'b0, KIND_REPLY};
@@ -314,7 +376,7 @@ module mif_tx (
     assign load_port   = flit_valid && start_ok && (!mem_req_valid || mem_req_ready) && !discard;
 
     ni_fifo #(
-        .WIDTH (128),
+        .WIDTH (131),
         .DEPTH (FLIT_DEPTH),
         .GATED (1'b1)
     ) u_flits (
@@ -323,7 +385,7 @@ module mif_tx (
         .scan_en    (scan_en),
         .flush      (discard),
         .push       (flit_push),
-        .push_data  (reply_back ? reply_flit : read_flit),
+        .push_data  ({side_back, reply_back ? reply_flit : read_flit}),
         .pop        (load_port),
         .valid      (flit_valid),
         .head       (flit_head),
@@ -332,8 +394,11 @@ module mif_tx (
         .head_next  ()
     );
 
+    // The port is emptied in the cycle after the peer falls, a cycle ahead
+    // of the drop, so no request is offered to a controller that has just
+    // seen the link go down and may already see it up again.
     always_ff @(posedge clk) begin
-        if (!rst_n || discard) begin
+        if (!rst_n || discard || !peer_up) begin
             mem_req_valid <= 1'b0;
         end else if (load_port || bypass) begin
             mem_req_valid <= 1'b1;
@@ -346,7 +411,10 @@ module mif_tx (
     // choice is made without it.
     always_ff @(posedge clk) begin
         if (load_port || bypass) begin
-            mem_req_data <= bypass_open ? {24'd0, fp_key, 8'd0, 56'd0, fp_id, 1'b0, KIND_REPLY} : flit_head;
+            port_queued  <= !bypass_open && flit_head[130];
+            port_first   <= bypass_open || flit_head[129];
+            port_last    <= bypass_open || flit_head[128];
+            mem_req_data <= bypass_open ? {24'd0, fp_key, 8'd0, 56'd0, fp_id, 1'b0, KIND_REPLY} : flit_head[127:0];
         end
     end
 

@@ -15,12 +15,16 @@ module ni_tx (
 
     // Link and node
     input  logic         link_ok,
+    input  logic         peer_up,
     input  logic [5:0]   node,
 
     // Transmit command queues, one per channel
     input  logic [2:0]   cmd_valid,
     input  logic [50:0]  cmd_data,
-    output logic [2:0]   cmd_pop,
+    output logic [2:0]   cmd_take,
+    output logic [2:0]   cmd_done,
+    output logic         cmd_rewind,
+    input  logic [50:0]  cmd_oldest,
 
     // Configuration responses
     input  logic         rsp_valid,
@@ -51,9 +55,10 @@ module ni_tx (
     // ========================================================================
     // Link drop
     // ========================================================================
-    // After a drop every flit already chosen is discarded, rows marked for
-    // release are still released, and no packet starts until the pipeline
-    // is empty, so no tail of an old packet follows the next link-up.
+    // After a drop every flit already chosen is discarded and no packet
+    // starts until the pipeline is empty, so no tail of an old packet
+    // follows the next link-up. The queues start again from the oldest
+    // command whose header was not taken.
     logic link_was_ok;
     logic flushing;
     logic discard;
@@ -100,21 +105,20 @@ module ni_tx (
     // ========================================================================
     // Packet choice and flit descriptors
     // ========================================================================
-    // A descriptor names one flit: {response, arm, release, vc, flit, row}.
-    // The header descriptor of a packet is made in the cycle it is chosen,
-    // and its data descriptors in the four cycles after.
+    // A descriptor names one flit: {response, arm, header, last, vc, flit,
+    // row}. The header descriptor of a packet is made in the cycle it is
+    // chosen, and its data descriptors in the four cycles after.
     logic        desc_push;
-    logic [13:0] desc_in;
+    logic [14:0] desc_in;
     logic        desc_pop;
     logic        desc_valid;
-    logic [13:0] desc_head;
+    logic [14:0] desc_head;
     logic [1:0]  desc_count;
     logic        desc_space;
 
     logic        gen_active;
     logic [1:0]  gen_vc;
     logic [6:0]  gen_drow;
-    logic        gen_free;
     logic [1:0]  gen_index;
     logic        rsp_claimed;
 
@@ -147,24 +151,24 @@ module ni_tx (
     end
 
     always_comb begin
-        cmd_pop   = 3'b000;
+        cmd_take  = 3'b000;
         debit     = 3'b000;
         debit_two = 1'b0;
         desc_push = 1'b0;
         desc_in   = '0;
         if (gen_active) begin
             desc_push = desc_space;
-            desc_in   = {1'b0, 1'b0, gen_free && (gen_index == 2'd3), gen_vc, gen_index, gen_drow};
+            desc_in   = {1'b0, 1'b0, 1'b0, gen_index == 2'd3, gen_vc, gen_index, gen_drow};
         end else if (choose && rsp_ok) begin
             debit[2]  = 1'b1;
             desc_push = 1'b1;
-            desc_in   = {1'b1, 1'b0, 1'b0, 2'd2, 2'd0, 7'd0};
+            desc_in   = {1'b1, 1'b0, 1'b1, 1'b1, 2'd2, 2'd0, 7'd0};
         end else if (choose && (cmd_ok != 3'b000)) begin
-            cmd_pop[pick] = 1'b1;
-            debit[pick]   = 1'b1;
-            debit_two     = pick_cmd[14];
-            desc_push     = 1'b1;
-            desc_in       = {1'b0, pick_cmd[16], pick_cmd[15], pick, 2'd0, pick_cmd[6:0]};
+            cmd_take[pick] = 1'b1;
+            debit[pick]    = 1'b1;
+            debit_two      = pick_cmd[14];
+            desc_push      = 1'b1;
+            desc_in        = {1'b0, pick_cmd[16], 1'b1, !pick_cmd[14], pick, 2'd0, pick_cmd[6:0]};
         end
     end
 
@@ -177,22 +181,21 @@ module ni_tx (
                 gen_index  <= gen_index + 2'd1;
                 gen_active <= (gen_index != 2'd3);
             end
-        end else if (cmd_pop != 3'b000) begin
+        end else if (cmd_take != 3'b000) begin
             gen_active <= pick_cmd[14];
             gen_index  <= 2'd0;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!gen_active && (cmd_pop != 3'b000)) begin
+        if (!gen_active && (cmd_take != 3'b000)) begin
             gen_vc   <= pick;
             gen_drow <= pick_cmd[13:7];
-            gen_free <= pick_cmd[15];
         end
     end
 
     ni_fifo #(
-        .WIDTH (14),
+        .WIDTH (15),
         .DEPTH (DESC_DEPTH)
     ) u_desc (
         .clk        (clk),
@@ -213,21 +216,16 @@ module ni_tx (
     // Packet-buffer reads
     // ========================================================================
     logic        head_rsp;
-    logic        head_arm;
-    logic        head_free;
-    logic [1:0]  head_vc;
+    logic [4:0]  head_side;
     logic        flit_space;
     logic [2:0]  flit_count;
     logic        read_back;
     logic        rsp_back;
-    logic        arm_back;
-    logic [1:0]  vc_back;
+    logic [4:0]  side_back;
     logic        granted;
 
-    assign head_rsp  = desc_head[13];
-    assign head_arm  = desc_head[12];
-    assign head_free = desc_head[11];
-    assign head_vc   = desc_head[10:9];
+    assign head_rsp  = desc_head[14];
+    assign head_side = {desc_head[13:11], desc_head[10:9]};
 
     assign flit_space = ({1'b0, flit_count} + {3'd0, read_back} + {3'd0, rsp_back}) < 4'(FLIT_DEPTH);
 
@@ -238,35 +236,17 @@ module ni_tx (
     assign granted  = desc_valid && !discard && flit_space && (head_rsp || rd_ready);
     assign desc_pop = granted || (desc_valid && discard);
 
-    // A row is released a cycle after its last read, which keeps the
-    // packet-buffer grant out of the row pool's timing.
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            free_valid <= 1'b0;
-        end else begin
-            free_valid <= desc_pop && head_free;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (desc_pop) begin
-            free_row <= desc_head[6:0];
-        end
-    end
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             read_back   <= 1'b0;
             rsp_back    <= 1'b0;
-            arm_back    <= 1'b0;
             rsp_claimed <= 1'b0;
         end else begin
             read_back <= granted && !head_rsp;
             rsp_back  <= granted && head_rsp;
-            arm_back  <= granted && !head_rsp && head_arm;
-            if (desc_push && desc_in[13]) begin
+            if (desc_push && desc_in[14]) begin
                 rsp_claimed <= 1'b1;
-            end else if (rsp_ready) begin
+            end else if (rsp_ready || discard) begin
                 rsp_claimed <= 1'b0;
             end
         end
@@ -274,20 +254,82 @@ module ni_tx (
 
     always_ff @(posedge clk) begin
         if (granted) begin
-            vc_back <= head_vc;
+            side_back <= head_side;
         end
     end
-
-    // A response dropped by the link is released all the same
-    assign rsp_ready = rsp_back || (desc_valid && discard && head_rsp);
 
     assign idle = !gen_active && !desc_valid && !read_back && !rsp_back;
 
     // ========================================================================
+    // Sent packets and row release
+    // ========================================================================
+    // A flit counts as sent when the router takes it while its peer is up.
+    // The header of a queued packet takes its command out of the queue, and
+    // the rows are released once the packet has left or a drop has cut it.
+    logic        port_rsp;
+    logic        port_arm;
+    logic        port_first;
+    logic        port_last;
+    logic        taken;
+    logic        header_taken;
+    logic        sent_rsp;
+    logic [16:0] sent_command;
+    logic        partial;
+    logic        partial_free;
+    logic [6:0]  partial_row;
+
+    assign taken        = net_tx_valid && net_tx_ready && peer_up;
+    assign header_taken = taken && port_first && !port_rsp;
+    assign sent_command = cmd_oldest[17*net_tx_vc +: 17];
+    assign cmd_rewind   = discard;
+
+    for (genvar c = 0; c < 3; c++) begin : g_done
+        assign cmd_done[c] = header_taken && (net_tx_vc == 2'(c));
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sent_rsp <= 1'b0;
+        end else begin
+            sent_rsp <= taken && port_rsp;
+        end
+    end
+
+    assign rsp_ready = sent_rsp;
+
+    // A row is released a cycle after the event that frees it, which keeps
+    // the port out of the row pool's timing.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            free_valid <= 1'b0;
+            partial    <= 1'b0;
+        end else if (header_taken) begin
+            free_valid <= sent_command[15];
+            partial    <= sent_command[14];
+        end else if (partial && ((taken && port_last) || discard)) begin
+            free_valid <= partial_free;
+            partial    <= 1'b0;
+        end else begin
+            free_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (header_taken) begin
+            free_row     <= sent_command[6:0];
+            partial_row  <= sent_command[13:7];
+            partial_free <= sent_command[15];
+        end else if (partial && ((taken && port_last) || discard)) begin
+            free_row <= partial_row;
+        end
+    end
+
+    // ========================================================================
     // Collector arming
     // ========================================================================
-    // The header is armed one edge after it enters the flit FIFO, which is
-    // no later than the edge that moves it to the port register.
+    // The entry is armed when the router takes the header, so a header sent
+    // again after a link drop arms it once only. The arm still reaches the
+    // collector edges ahead of any ack of that header.
     logic [7:0] arm_groups;
     logic [7:0] arm_members;
 
@@ -295,15 +337,15 @@ module ni_tx (
         if (!rst_n) begin
             arm_valid <= 1'b0;
         end else begin
-            arm_valid <= arm_back && rd_rvalid && !discard;
+            arm_valid <= taken && port_arm;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (arm_back) begin
-            arm_entry   <= rd_rdata[31:26];
-            arm_groups  <= rd_rdata[43:36];
-            arm_members <= rd_rdata[51:44];
+        if (taken && port_arm) begin
+            arm_entry   <= net_tx_flit[31:26];
+            arm_groups  <= net_tx_flit[43:36];
+            arm_members <= net_tx_flit[51:44];
         end
     end
 
@@ -318,13 +360,13 @@ module ni_tx (
     // Flit FIFO and port register
     // ========================================================================
     logic         flit_push;
-    logic [129:0] flit_in;
+    logic [133:0] flit_in;
     logic         flit_valid;
-    logic [129:0] flit_head;
+    logic [133:0] flit_head;
     logic         load_port;
 
     assign flit_push = !discard && ((read_back && rd_rvalid) || rsp_back);
-    assign flit_in   = rsp_back ? {2'd2, rsp_flit} : {vc_back, rd_rdata};
+    assign flit_in   = {rsp_back, side_back, rsp_back ? rsp_flit : rd_rdata};
 
     // A run of flits starts only with two in the FIFO, or with the last one
     // of what was chosen, so that a read lost to an engine load later in the
@@ -338,7 +380,7 @@ module ni_tx (
     assign load_port   = flit_valid && start_ok && (!net_tx_valid || net_tx_ready) && !discard;
 
     ni_fifo #(
-        .WIDTH (130),
+        .WIDTH (134),
         .DEPTH (FLIT_DEPTH),
         .GATED (1'b1)
     ) u_flits (
@@ -356,8 +398,11 @@ module ni_tx (
         .head_next  ()
     );
 
+    // The port is emptied in the cycle after the peer falls, a cycle ahead
+    // of the drop, so no flit is offered to a router that has just seen the
+    // link go down and may already see it up again.
     always_ff @(posedge clk) begin
-        if (!rst_n || discard) begin
+        if (!rst_n || discard || !peer_up) begin
             net_tx_valid <= 1'b0;
         end else if (load_port) begin
             net_tx_valid <= 1'b1;
@@ -368,6 +413,10 @@ module ni_tx (
 
     always_ff @(posedge clk) begin
         if (load_port) begin
+            port_rsp    <= flit_head[133];
+            port_arm    <= flit_head[132];
+            port_first  <= flit_head[131];
+            port_last   <= flit_head[130];
             net_tx_vc   <= flit_head[129:128];
             net_tx_flit <= flit_head[127:0];
         end

@@ -49,10 +49,19 @@ module pe_regs #(
     // Transmit and memory command queues
     output logic [2:0]   txq_valid,
     output logic [50:0]  txq_data,
-    input  logic [2:0]   txq_pop,
+    input  logic [2:0]   txq_take,
+    input  logic [2:0]   txq_done,
+    input  logic         txq_rewind,
+    output logic [50:0]  txq_oldest,
     output logic         memq_valid,
     output logic [16:0]  memq_data,
-    input  logic         memq_pop,
+    input  logic         memq_take,
+    input  logic         memq_done,
+    input  logic         memq_rewind,
+    output logic [16:0]  memq_oldest,
+    output logic         memq_first,
+    output logic [2:0]   memq_taken,
+    output logic [2:0]   memq_written,
 
     // Row pools
     input  logic         rx_alloc_valid,
@@ -208,12 +217,6 @@ module pe_regs #(
     logic [1:0]  tx_channel;
     logic        cmd_data_bit;
     logic        rows_busy;
-    logic [8:0]  txq_count;
-    logic [8:0]  txq_count_next;
-    logic [2:0]  memq_count;
-    logic [2:0]  memq_count_next;
-    logic [3:0]  txq_full;
-    logic        memq_full;
 
     assign sb_row_a     = reg_wdata[6:0];
     assign sb_row_b     = reg_wdata[13:7];
@@ -221,51 +224,103 @@ module pe_regs #(
     assign cmd_data_bit = reg_wdata[14];
     assign rows_busy    = sb_busy_a || (cmd_data_bit && sb_busy_b);
 
-    for (genvar c = 0; c < 3; c++) begin : g_txq
-        ni_fifo #(
-            .WIDTH (17),
-            .DEPTH (CMD_DEPTH)
-        ) u_queue (
-            .clk        (clk),
-            .rst_n      (rst_n),
-            .scan_en    (scan_en),
-            .flush      (1'b0),
-            .push       (write_tx && transfer && (tx_channel == 2'(c))),
-            .push_data  (reg_wdata[16:0]),
-            .pop        (txq_pop[c]),
-            .valid      (txq_valid[c]),
-            .head       (txq_data[17*c +: 17]),
-            .count      (txq_count[3*c +: 3]),
-            .count_next (txq_count_next[3*c +: 3]),
-            .head_next  ()
-        );
-
-        assign txq_full[c] = (txq_count[3*c +: 3] == 3'(CMD_DEPTH));
-    end
-
+    // Queues 0 to 2 are the transmit channels and queue 3 the memory side.
     // The memory queue also carries QUERY_REPLY, marked by its top bit, so a
     // reply never overtakes a write queued before it.
-    ni_fifo #(
-        .WIDTH (17),
-        .DEPTH (CMD_DEPTH)
-    ) u_memq (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .flush      (1'b0),
-        .push       ((write_mem || write_reply) && transfer),
-        .push_data  (write_reply ? {1'b1, 11'd0, reg_wdata[4], 1'b0, reg_wdata[2:0]} : {1'b0, reg_wdata[15:0]}),
-        .pop        (memq_pop),
-        .valid      (memq_valid),
-        .head       (memq_data),
-        .count      (memq_count),
-        .count_next (memq_count_next),
-        .head_next  ()
-    );
+    logic [3:0]  queue_push;
+    logic [16:0] queue_in [4];
+    logic [3:0]  queue_take;
+    logic [3:0]  queue_done;
+    logic [3:0]  queue_rewind;
+    logic [3:0]  queue_valid;
+    logic [16:0] queue_next [4];
+    logic [16:0] queue_oldest [4];
+    logic [2:0]  queue_count [4];
+    logic [2:0]  queue_count_next [4];
+    logic [2:0]  queue_taken [4];
+    logic [2:0]  queue_written [4];
+    logic [3:0]  queue_first;
+    logic [3:0]  queue_full;
+    logic [3:0]  txq_full;
+    logic        memq_full;
+    logic [8:0]  txq_count_next;
+    logic [2:0]  memq_count_next;
+
+    for (genvar c = 0; c < 3; c++) begin : g_tx_in
+        assign queue_push[c] = write_tx && transfer && (tx_channel == 2'(c));
+        assign queue_in[c]   = reg_wdata[16:0];
+    end
+
+    assign queue_push[3] = (write_mem || write_reply) && transfer;
+    assign queue_in[3]   = write_reply ? {1'b1, 11'd0, reg_wdata[4], 1'b0, reg_wdata[2:0]} : {1'b0, reg_wdata[15:0]};
+
+    assign queue_take   = {memq_take, txq_take};
+    assign queue_done   = {memq_done, txq_done};
+    assign queue_rewind = {memq_rewind, {3{txq_rewind}}};
+
+    // A command stays in its queue until the port takes its header flit. The
+    // sender reads ahead from the take pointer, and a link drop sets that
+    // pointer back to the oldest command, which is sent again. The pointers
+    // count to eight, twice the four entries, so a full queue and an empty
+    // one differ.
+    for (genvar q = 0; q < 4; q++) begin : g_queue
+        logic [16:0] entry [CMD_DEPTH];
+        logic [2:0]  write_ptr;
+        logic [2:0]  take_ptr;
+        logic [2:0]  done_ptr;
+        logic [2:0]  done_ptr_next;
+
+        always_ff @(posedge clk) begin
+            if (queue_push[q]) begin
+                entry[write_ptr[1:0]] <= queue_in[q];
+            end
+        end
+
+        assign done_ptr_next = done_ptr + 3'(queue_done[q]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                write_ptr <= 3'd0;
+                take_ptr  <= 3'd0;
+                done_ptr  <= 3'd0;
+            end else begin
+                write_ptr <= write_ptr + 3'(queue_push[q]);
+                done_ptr  <= done_ptr_next;
+                if (queue_rewind[q]) begin
+                    take_ptr <= done_ptr_next;
+                end else begin
+                    take_ptr <= take_ptr + 3'(queue_take[q]);
+                end
+            end
+        end
+
+        assign queue_valid[q]      = (take_ptr != write_ptr);
+        assign queue_next[q]       = entry[take_ptr[1:0]];
+        assign queue_oldest[q]     = entry[done_ptr[1:0]];
+        assign queue_count[q]      = write_ptr - done_ptr;
+        assign queue_count_next[q] = queue_count[q] + 3'(queue_push[q]) - 3'(queue_done[q]);
+        assign queue_taken[q]      = take_ptr;
+        assign queue_written[q]    = write_ptr;
+        assign queue_first[q]      = (take_ptr == done_ptr);
+        assign queue_full[q]       = (queue_count[q] == 3'(CMD_DEPTH));
+    end
+
+    assign txq_valid    = queue_valid[2:0];
+    assign txq_data     = {queue_next[2], queue_next[1], queue_next[0]};
+    assign txq_oldest   = {queue_oldest[2], queue_oldest[1], queue_oldest[0]};
+    assign memq_valid   = queue_valid[3];
+    assign memq_data    = queue_next[3];
+    assign memq_oldest  = queue_oldest[3];
+    assign memq_first   = queue_first[3];
+    assign memq_taken   = queue_taken[3];
+    assign memq_written = queue_written[3];
 
     // Channel 3 has no queue, and its commands are dropped
-    assign txq_full[3] = 1'b0;
-    assign memq_full   = (memq_count == 3'(CMD_DEPTH));
+    assign txq_full  = {1'b0, queue_full[2:0]};
+    assign memq_full = queue_full[3];
+
+    assign txq_count_next  = {queue_count_next[2], queue_count_next[1], queue_count_next[0]};
+    assign memq_count_next = queue_count_next[3];
 
     // Free entries, as the queues will hold them after this cycle
     logic [15:0] queue_room;
