@@ -416,7 +416,7 @@ entry makes its line busy: the fast path defers queries on it, and
 ``TXN_MATCH`` finds it.
 
 A transmit command with its ``arm`` bit set arms the entry named by the header's
-``tag`` before the header flit leaves. The expected count is
+``tag`` when the router takes the header flit. The expected count is
 popcount(``groups``) x popcount(``members``), less one when this block's node
 is in the product. An ``ACK`` whose ``tag`` names an armed entry and whose
 ``epoch`` equals the current epoch decrements the count. When the count reaches
@@ -623,11 +623,23 @@ sending. Each transmit channel has a queue of four commands and the memory side
 one of four. A command is held while its queue is full or while a store-buffer
 entry holds either of its rows. ``QUERY_REPLY`` enters the memory queue behind
 every earlier ``MEM_CMD``, so a reply never overtakes the write that it follows.
-A fast-path reply that has been decided goes out ahead of every engine
-packet that has not started, so an engine request made after the decision
-never overtakes the reply.
 
-``QUEUE_ROOM`` gives the free entries of each send queue, from 0 to 4. A read
+A command stays in its queue until the router or the memory controller takes
+its header flit. A command, or a ``CFG_RSP``, whose header has not been taken
+when the link drops is sent after the link comes up. Rows marked to be freed
+return to their pool once the flits read from them have been taken, or when a
+link drop cuts their packet (Section 3.2). An engine reply that is dropped
+(below) leaves the memory queue once every command ahead of it has left.
+
+A fast-path reply is ordered by the cycle in which the directory decides it.
+It leaves behind every ``MEM_CMD`` and ``QUERY_REPLY`` written before that
+cycle and ahead of every one written in it or later. A memory write of the
+owner's data therefore reaches the memory controller before a later grant of
+the line, and an engine request made after the decision never overtakes the
+reply.
+
+``QUEUE_ROOM`` gives the free entries of each send queue, from 0 to 4, that is
+four less the commands written to the queue that have not left it. A read
 sees every command written before it. The fields are listed below, and the
 other bits read as zero.
 
@@ -675,6 +687,7 @@ Two lookups on one set                                   The second waits until 
 Query against an open transaction on its line            Deferred to the engine
 ``TXN_CLOSE`` against a directory write not yet done     The close is held until the write reaches the macro
 Engine reply against a qid reused after a link drop      Dropped and counted when its tag differs (Section 3.2)
+Fast-path reply against queued memory commands           Behind those written before its decision, ahead of later ones
 Ack against reuse of its entry                           Counted only when armed with the same epoch; else dropped
 Query and read data on ``mem_rsp``                       Taken in arrival order; they share the port
 Configuration write to instruction memory against fetch  The write takes the port; fetch is held one cycle

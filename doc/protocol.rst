@@ -166,7 +166,7 @@ handlers use the table as follows:
 2. ``TXN_ALLOC`` and ``TXN_OPEN`` before the first directory lookup of a new
    transaction, so a query that reaches the match stage afterwards is deferred.
 3. ``TX_CMD`` with the arm bit for an invalidation, which arms the entry's
-   collector before the header leaves.
+   collector as the router takes the header.
 4. ``DIR_WRITE`` of the final state, then ``TXN_CLOSE``. The close is held
    until that write has reached the macro (rule S3).
 5. The software queue of the entry is then handled in order.
@@ -335,8 +335,11 @@ model with the old rule.
 Decisions the models forced:
 
 * A query reply enters the memory send queue behind every earlier
-  ``MEM_CMD``, so a memory write of the owner's data reaches the memory
-  controller before the reply that grants the local access.
+  ``MEM_CMD``, and a fast-path reply leaves behind every memory command
+  queued before its decision, so a memory write of the owner's data reaches
+  the memory controller before the reply that grants the local access. A
+  fast-path reply still leaves ahead of every command queued after its
+  decision (finding 4).
 * Class 2 sinks only with rows reserved at the request, and pool 2 holds 16
   data answers, so the handlers keep at most 16 forwards outstanding
   (Section 3).
