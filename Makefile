@@ -383,6 +383,14 @@ UNIT_DIR ?= build/unit
 unit-test:
 	UNIT_DIR=$(UNIT_DIR) THREADS=2 bash scripts/unit_test.sh
 
+# The reference model's own checks of the receive pools, and on the
+# derivative of the engine control rules, on the level's model copy
+.PHONY: model-check
+checks: model-check
+model-check: $(LEVEL_STAMPS)/copies.sha
+	python3 $(or $(filter $(BUILD_DIR)/model/ccpe_ref.py,$(LEVEL_COPIES)),model/ccpe_ref.py) --receive-check
+	$(if $(filter $(BUILD_DIR)/model/ccpe_ref.py,$(LEVEL_COPIES)),python3 $(BUILD_DIR)/model/ccpe_ref.py --control-check)
+
 # Engine start and stop and the drop counters of the derivative, cycle by
 # cycle, on the files without its control patches (derivative/txn32), the
 # patched copies and mutants of the new logic

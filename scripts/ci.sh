@@ -48,6 +48,8 @@ THREADS=2 bash scripts/unit_test.sh >"$logs/unit_test.log" 2>&1
 record "unit test" $? "$logs/unit_test.log"
 THREADS=2 bash eco/eco2/unit_test.sh >"$logs/control_unit_test.log" 2>&1
 record "engine control unit test" $? "$logs/control_unit_test.log"
+make model-check LEVEL=ccpe_txn32 >"$logs/model_check.log" 2>&1
+record "reference model checks" $? "$logs/model_check.log"
 
 # Each level's flow through placement, floorplan check and equivalence, and
 # the constraints and taps on its placed layout. The derivative also runs
