@@ -404,9 +404,9 @@ eco2-unit-test:
 # BIST, macro path and scan tables of the block in TEST_BLOCK (its final/ and
 # layout/ folders), for each grade, filled into doc/test.rst. The macro
 # report runs with the routed files marked old (-o), so that no layout stage
-# is remade. The defaults name the closing runs of the two grades.
-TEST_RUN_ccpe      ?= run 25
-TEST_RUN_ccpe_1ghz ?= run 30
+# is remade. The defaults name the runs of the release.
+TEST_RUN_ccpe      ?= run 46
+TEST_RUN_ccpe_1ghz ?= run 47
 TEST_BLOCK     ?= $(BUILD_DIR)
 TEST_LAYOUT    ?= $(TEST_BLOCK)/layout
 TEST_RUN       ?= $(TEST_RUN_$(LEVEL))
@@ -461,7 +461,7 @@ test-grade:
 TEST_BLOCK_1GHZ ?= build/ccpe_1ghz
 TEST_LAYOUT_1GHZ ?= $(TEST_BLOCK_1GHZ)/layout
 TEST_DIR_1GHZ   ?= build/t-ccpe_1ghz
-TEST_RUN_ccpe_txn32 ?= run 40
+TEST_RUN_ccpe_txn32 ?= run 48
 TEST_BLOCK_TXN32 ?= build/ccpe_txn32
 TEST_LAYOUT_TXN32 ?= $(TEST_BLOCK_TXN32)/layout
 TEST_DIR_TXN32  ?= build/t-ccpe_txn32
@@ -613,7 +613,7 @@ $(VIEW_CHECK)/liberty_%.log: $(VIEW_CHECK)/ports_%.tsv scripts/views_liberty.tcl
 
 # The pin tables of doc/integration.rst are written from the routed DEF, and
 # the script fails where the placed order departs from the pin order file.
-VIEW_RUN_NAME  ?= run 25
+VIEW_RUN_NAME  ?= run 46
 VIEW_PINS       = $(VIEW_PYTHON) scripts/views_pins.py --def $(FINAL_DEF) --run "$(VIEW_RUN_NAME)"
 
 .PHONY: views-pins

@@ -70,7 +70,7 @@ spare-check-case: $(FINAL_GDS)
 # ------------------------------------------------------------------------------
 # The tables of the integration notes are taken from the routed DEF of the
 # run in PIN_RUN.
-PIN_RUN        ?= run 44
+PIN_RUN        ?= run 48
 
 .PHONY: pins-doc
 pins-doc: $(FINAL_GDS)
