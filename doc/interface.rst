@@ -370,7 +370,8 @@ The memory controller may have at most eight queries unanswered. Read data is
 written to flits 0 to 3 of the named row and then queued as an event. Read data
 whose epoch differs from the current epoch is dropped and counted in
 ``DROPPED``. ``mem_rsp_ready`` is held low for a cycle when the row's macro
-pair is taken by network receive and the skid register is full.
+pair is taken by network receive and the skid register is full. It is also
+held low while read data waits for a place for its event (Section 9).
 
 5.3 Fast path
 -------------
@@ -615,6 +616,31 @@ Channel 2, ``MEM_DATA``, ``ACK_DONE``  Channel-2 queue 2 free, memory queue 1 fr
 Channel 1                              Channel-1 and channel-2 queues 2 free, memory queue 1 free
 Channel 0, ``QUERY``                   Every transmit queue 2 free, memory queue 1 free
 =====================================  ==========================================================
+
+Each class has an event queue with one place for every row of its pool and
+the places below for its other events. A source is let go only while a place
+of its kind is free, and its event is queued in the cycle in which it
+arrives: a receive event or ``MEM_DATA`` when the last flit of its packet or
+read data is written, an ``ACK_DONE`` when its entry completes, and a
+``QUERY`` when the directory defers the query. Events of one class that
+arrive in the same cycle are queued with ``ACK_DONE`` first, then
+``MEM_DATA``, then the receive event in class 2, and with the ``QUERY`` ahead
+of the receive event in class 0.
+
+============  ===============  ==========================================================
+Event         Places           Source while they are taken
+============  ===============  ==========================================================
+``MEM_DATA``  16               The last flit of the read data waits in the port (5.2)
+``ACK_DONE``  ``TXN_ENTRIES``  The completion waits in the ack collector
+``QUERY``     8                The deferral waits in the directory
+============  ===============  ==========================================================
+
+Waiting read data has not yet arrived, so it keeps its order. The places of
+``ACK_DONE`` and ``QUERY`` are taken only by an entry that is armed again
+before its ``ACK_DONE`` has been popped, or by ``QUERY`` events left behind by
+a link drop (Section 3.2). An event that waits at its source for that reason
+is still offered once, but after the events of its class that arrived while
+it waited.
 
 ``TX_CMD`` fields: bits 6:0 header row, 13:7 data row, 14 data, 15 free both
 rows after sending, 16 arm the collector, 18:17 channel. ``MEM_CMD`` fields:

@@ -234,9 +234,9 @@ module ccpe #(
     logic [5:0]   ack_entry;
     logic [3:0]   ack_epoch;
     logic         ack_dropped;
-    logic         done_valid;
-    logic         done_ready;
-    logic [5:0]   done_entry;
+    logic [1:0]   done_valid;
+    logic [1:0]   done_ready;
+    logic [11:0]  done_entry;
     logic [5:0]   stat_entry;
     logic         stat_armed;
     logic [6:0]   stat_count;

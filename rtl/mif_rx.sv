@@ -181,8 +181,8 @@ module mif_rx (
     assign is_query = head_valid && !in_read && (kind == KIND_QUERY) && link_ok;
     assign last     = (read_index == 2'd3);
 
-    // Writes of read data
-    assign wr_valid = head_valid && in_read && !read_drop && link_ok && (!last || !event_pending);
+    // Writes of read data. The last flit waits for room for its event.
+    assign wr_valid = head_valid && in_read && !read_drop && link_ok && (!last || event_ready);
     assign wr_row   = read_row;
     assign wr_flit  = read_index;
     assign wr_data  = head;
@@ -243,10 +243,8 @@ module mif_rx (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             event_pending <= 1'b0;
-        end else if (wr_valid && wr_ready && last) begin
-            event_pending <= 1'b1;
-        end else if (event_ready) begin
-            event_pending <= 1'b0;
+        end else begin
+            event_pending <= wr_valid && wr_ready && last;
         end
     end
 

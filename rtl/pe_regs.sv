@@ -36,9 +36,9 @@ module pe_regs #(
     input  logic         mem_event_valid,
     output logic         mem_event_ready,
     input  logic [6:0]   mem_event_row,
-    input  logic         done_valid,
-    output logic         done_ready,
-    input  logic [5:0]   done_entry,
+    input  logic [1:0]   done_valid,
+    output logic [1:0]   done_ready,
+    input  logic [11:0]  done_entry,
     input  logic         df_valid,
     output logic         df_ready,
     input  logic [2:0]   df_id,
@@ -145,13 +145,13 @@ module pe_regs #(
     localparam logic [1:0] KIND_QUERY    = 2'd3;
 
     // Queue sizes. Each event queue holds one receive event per row of its
-    // pool plus a reserve for the events that can be held back at source.
-    localparam int DEPTH0   = 48;
-    localparam int DEPTH1   = 32;
-    localparam int DEPTH2   = 48;
-    localparam int RESERVE0 = 8;
-    localparam int RESERVE2 = 16;
-    localparam int CMD_DEPTH = 4;
+    // pool and every event of the other kinds that its sources can queue.
+    localparam int QUERY_EVENTS = 8;
+    localparam int MEM_EVENTS   = 16;
+    localparam int DEPTH0       = 40 + QUERY_EVENTS;
+    localparam int DEPTH1       = 32;
+    localparam int DEPTH2       = 32 + MEM_EVENTS + TXN_ENTRIES;
+    localparam int CMD_DEPTH    = 4;
 
     // ========================================================================
     // Bus decode
@@ -311,75 +311,184 @@ module pe_regs #(
     // Entry: {kind, a, b, data}. Receive events hold the header row in a and
     // the data row in b. MEM_DATA holds the row in a, ACK_DONE the entry in
     // a, and QUERY the tag, local-write bit and qid in a.
-    logic [2:0]  event_push;
-    logic [50:0] event_in;
     logic [2:0]  event_pop;
     logic [50:0] event_head;
     logic [50:0] event_head_next;
-    logic [17:0] event_count_next;
     logic [2:0]  event_more;
     logic [16:0] rx_entry;
     logic        rx_to0;
     logic        rx_to1;
     logic        rx_to2;
-    logic [4:0]  held0;
-    logic [4:0]  held2;
+    logic [5:0]  class1_count_next;
 
     assign rx_entry = {KIND_RX, rx_event_hrow, rx_event_drow, rx_event_data};
     assign rx_to0   = rx_event_valid && (rx_event_class == 2'd0);
     assign rx_to1   = rx_event_valid && (rx_event_class == 2'd1);
     assign rx_to2   = rx_event_valid && (rx_event_class == 2'd2);
 
-    // Held-back sources wait for a free cycle and a free reserve slot
-    assign df_ready        = !rx_to0 && (held0 < 5'(RESERVE0));
-    assign mem_event_ready = !rx_to2 && (held2 < 5'(RESERVE2));
-    assign done_ready      = !rx_to2 && !mem_event_valid && (held2 < 5'(RESERVE2));
+    // Room at source
+    // Every source pushes in the cycle in which its event arrives, so the
+    // events of a class stay in arrival order. A source is let go only while
+    // the queue has a slot of its kind left: a QUERY waits in the directory,
+    // an ACK_DONE in the collector, and read data before its last flit.
+    localparam int QUERY_BITS = $clog2(QUERY_EVENTS + 1);
+    localparam int MEM_BITS   = $clog2(MEM_EVENTS + 1);
+    localparam int DONE_BITS  = $clog2(TXN_ENTRIES + 1);
 
-    always_comb begin
-        event_push = 3'b000;
-        event_in   = '0;
+    logic [QUERY_BITS-1:0] query_held;
+    logic [QUERY_BITS-1:0] query_held_next;
+    logic [MEM_BITS-1:0]   mem_held;
+    logic [MEM_BITS-1:0]   mem_held_next;
+    logic [DONE_BITS-1:0]  done_held;
+    logic [DONE_BITS-1:0]  done_held_next;
+    logic                  query_room;
+    logic                  mem_room;
+    logic [1:0]            done_room;
 
-        event_in[16:0] = rx_entry;
-        if (rx_to0) begin
-            event_push[0] = 1'b1;
-        end else if (df_valid && df_ready) begin
-            event_push[0]  = 1'b1;
-            event_in[16:0] = {KIND_QUERY, 2'd0, qid_tags[df_id], df_write, df_id, 7'd0, 1'b0};
-        end
+    assign df_ready        = query_room;
+    assign mem_event_ready = mem_room;
+    assign done_ready      = done_valid & done_room;
 
-        event_in[33:17] = rx_entry;
-        event_push[1]   = rx_to1;
+    assign query_held_next = query_held + QUERY_BITS'(df_valid && df_ready)
+                           - QUERY_BITS'(event_pop[0] && (event_head[16:15] == KIND_QUERY));
+    assign mem_held_next   = mem_held + MEM_BITS'(mem_event_valid)
+                           - MEM_BITS'(event_pop[2] && (event_head[50:49] == KIND_MEM_DATA));
+    assign done_held_next  = done_held + DONE_BITS'(done_ready[0]) + DONE_BITS'(done_ready[1])
+                           - DONE_BITS'(event_pop[2] && (event_head[50:49] == KIND_ACK_DONE));
 
-        event_in[50:34] = rx_entry;
-        if (rx_to2) begin
-            event_push[2] = 1'b1;
-        end else if (mem_event_valid) begin
-            event_push[2]   = mem_event_ready;
-            event_in[50:34] = {KIND_MEM_DATA, mem_event_row, 7'd0, 1'b0};
-        end else if (done_valid) begin
-            event_push[2]   = done_ready;
-            event_in[50:34] = {KIND_ACK_DONE, 1'b0, done_entry, 7'd0, 1'b0};
+    // Read data ends at most once in five cycles, so the flag computed a
+    // cycle ahead also covers the event of a last flit written this cycle.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            query_held <= '0;
+            mem_held   <= '0;
+            done_held  <= '0;
+            query_room <= 1'b1;
+            mem_room   <= 1'b1;
+            done_room  <= 2'b11;
+        end else begin
+            query_held <= query_held_next;
+            mem_held   <= mem_held_next;
+            done_held  <= done_held_next;
+            query_room <= (query_held_next < QUERY_BITS'(QUERY_EVENTS));
+            mem_room   <= (mem_held_next < MEM_BITS'(MEM_EVENTS));
+            done_room  <= {(done_held_next < DONE_BITS'(TXN_ENTRIES - 1)),
+                           (done_held_next < DONE_BITS'(TXN_ENTRIES))};
         end
     end
 
-    ni_fifo #(
-        .WIDTH (17),
-        .DEPTH (DEPTH0),
-        .GATED (1'b1)
-    ) u_class0 (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .flush      (1'b0),
-        .push       (event_push[0]),
-        .push_data  (event_in[16:0]),
-        .pop        (event_pop[0]),
-        .valid      (),
-        .head       (event_head[16:0]),
-        .count      (),
-        .count_next (event_count_next[5:0]),
-        .head_next  (event_head_next[16:0])
-    );
+    // Pushes of each cycle, oldest first. An ACK_DONE comes from an ack one
+    // flit ahead of a receive event pushed in the same cycle.
+    logic [1:0][3:0]       merge_push;
+    logic [1:0][3:0][16:0] merge_data;
+
+    assign merge_push[0] = {2'b00, rx_to0, df_valid && df_ready};
+    assign merge_data[0] = {34'd0, rx_entry, KIND_QUERY, 2'd0, qid_tags[df_id], df_write, df_id, 7'd0, 1'b0};
+    assign merge_push[1] = {rx_to2, mem_event_valid, done_ready[1], done_ready[0]};
+    assign merge_data[1] = {rx_entry,
+                            KIND_MEM_DATA, mem_event_row, 7'd0, 1'b0,
+                            KIND_ACK_DONE, 1'b0, done_entry[11:6], 7'd0, 1'b0,
+                            KIND_ACK_DONE, 1'b0, done_entry[5:0], 7'd0, 1'b0};
+
+    // Classes 0 and 2 take several events a cycle. Each is a queue of banks,
+    // in which event n of the class is kept in bank n mod BANKS, so every
+    // bank takes at most one event a cycle.
+    logic [1:0]       merge_pop;
+    logic [1:0][16:0] merge_head;
+    logic [1:0][16:0] merge_head_next;
+    logic [1:0]       merge_more;
+
+    assign merge_pop = {event_pop[2], event_pop[0]};
+
+    for (genvar q = 0; q < 2; q++) begin : g_merge
+        localparam int DEPTH = (q == 0) ? DEPTH0 : DEPTH2;
+        localparam int BANKS = (q == 0) ? 2 : 4;
+        localparam int BW    = $clog2(BANKS);
+        localparam int BANK  = (DEPTH + BANKS - 1) / BANKS;
+        localparam int CW    = $clog2(BANK + 1);
+
+        logic [BW-1:0]              read_bank;
+        logic [BW-1:0]              write_bank;
+        logic [BW-1:0]              next_bank;
+        logic [2:0]                 pushes;
+        logic [3:0][16:0]           slot;
+        logic [6:0]                 count;
+        logic [6:0]                 count_next;
+        logic [BANKS-1:0]           bank_push;
+        logic [BANKS-1:0][16:0]     bank_data;
+        logic [BANKS-1:0][16:0]     bank_head;
+        logic [BANKS-1:0][CW-1:0]   bank_count;
+        logic [BANKS-1:0][16:0]     bank_first;
+
+        // Pushes packed into slots, in order
+        always_comb begin
+            pushes = 3'd0;
+            slot   = '0;
+            for (int p = 0; p < 4; p++) begin
+                for (int k = 0; k < 4; k++) begin
+                    if (merge_push[q][p] && (pushes == 3'(k))) begin
+                        slot[k] = merge_data[q][p];
+                    end
+                end
+                pushes = pushes + 3'(merge_push[q][p]);
+            end
+        end
+
+        // Banks
+        for (genvar b = 0; b < BANKS; b++) begin : g_bank
+            logic [BW-1:0] place;
+
+            assign place        = BW'(b) - write_bank;
+            assign bank_push[b] = (3'(place) < pushes);
+            assign bank_data[b] = slot[place];
+
+            ni_fifo #(
+                .WIDTH (17),
+                .DEPTH (BANK),
+                .GATED (1'b1)
+            ) u_bank (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .scan_en    (scan_en),
+                .flush      (1'b0),
+                .push       (bank_push[b]),
+                .push_data  (bank_data[b]),
+                .pop        (merge_pop[q] && (read_bank == BW'(b))),
+                .valid      (),
+                .head       (bank_head[b]),
+                .count      (bank_count[b]),
+                .count_next (),
+                .head_next  ()
+            );
+
+            // head of an empty bank is the event pushed into it this cycle
+            assign bank_first[b] = (bank_count[b] == '0) ? bank_data[b] : bank_head[b];
+        end
+
+        // Pointers and count
+        assign next_bank  = read_bank + 1'b1;
+        assign count_next = count + 7'(pushes) - 7'(merge_pop[q]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                read_bank  <= '0;
+                write_bank <= '0;
+                count      <= 7'd0;
+            end else begin
+                if (merge_pop[q]) begin
+                    read_bank <= next_bank;
+                end
+                write_bank <= write_bank + BW'(pushes);
+                count      <= count_next;
+            end
+        end
+
+        // Head now and after this cycle. The pop selects last, because it
+        // comes late from the register bus.
+        assign merge_head[q]      = bank_head[read_bank];
+        assign merge_head_next[q] = merge_pop[q] ? bank_first[next_bank] : bank_first[read_bank];
+        assign merge_more[q]      = (count_next != 7'd0);
+    end
 
     ni_fifo #(
         .WIDTH (17),
@@ -390,49 +499,21 @@ module pe_regs #(
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .flush      (1'b0),
-        .push       (event_push[1]),
-        .push_data  (event_in[33:17]),
+        .push       (rx_to1),
+        .push_data  (rx_entry),
         .pop        (event_pop[1]),
         .valid      (),
         .head       (event_head[33:17]),
         .count      (),
-        .count_next (event_count_next[11:6]),
+        .count_next (class1_count_next),
         .head_next  (event_head_next[33:17])
     );
 
-    ni_fifo #(
-        .WIDTH (17),
-        .DEPTH (DEPTH2),
-        .GATED (1'b1)
-    ) u_class2 (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .flush      (1'b0),
-        .push       (event_push[2]),
-        .push_data  (event_in[50:34]),
-        .pop        (event_pop[2]),
-        .valid      (),
-        .head       (event_head[50:34]),
-        .count      (),
-        .count_next (event_count_next[17:12]),
-        .head_next  (event_head_next[50:34])
-    );
-
-    for (genvar c = 0; c < 3; c++) begin : g_more
-        assign event_more[c] = (event_count_next[6*c +: 6] != 6'd0);
-    end
-
-    // Reserve slots in use
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            held0 <= 5'd0;
-            held2 <= 5'd0;
-        end else begin
-            held0 <= held0 + 5'(event_push[0] && !rx_to0) - 5'(event_pop[0] && (event_head[16:15] != KIND_RX));
-            held2 <= held2 + 5'(event_push[2] && !rx_to2) - 5'(event_pop[2] && (event_head[50:49] != KIND_RX));
-        end
-    end
+    assign event_head[16:0]       = merge_head[0];
+    assign event_head[50:34]      = merge_head[1];
+    assign event_head_next[16:0]  = merge_head_next[0];
+    assign event_head_next[50:34] = merge_head_next[1];
+    assign event_more             = {merge_more[1], (class1_count_next != 6'd0), merge_more[0]};
 
     // ========================================================================
     // Event offer

@@ -35,9 +35,9 @@ module txn_table #(
     input  logic [3:0]  epoch,
     output logic        ack_dropped,
 
-    output logic        done_valid,
-    input  logic        done_ready,
-    output logic [5:0]  done_entry,
+    output logic [1:0]  done_valid,
+    input  logic [1:0]  done_ready,
+    output logic [11:0] done_entry,
 
     input  logic [5:0]  stat_entry,
     output logic        stat_armed,
@@ -181,16 +181,19 @@ module txn_table #(
     // ------------------------------------------------------------------------
     // Up to two entries complete in one cycle, one by its last ack and one by
     // an arm with a zero count. The queue holds every entry once, so it cannot
-    // overflow while software re-arms an entry only after its completion.
+    // overflow while software re-arms an entry only after its completion. The
+    // two oldest completions are offered together, so the engine registers
+    // can take them in the cycle after they were queued.
     localparam int POINTER = $clog2(ENTRIES);
 
     logic [5:0]         done_slots [ENTRIES];
     logic [POINTER-1:0] write_pointer;
     logic [POINTER-1:0] read_pointer;
+    logic [POINTER-1:0] read_second;
     logic [POINTER-1:0] write_next;
     logic [POINTER-1:0] write_after;
     logic [6:0]         done_count;
-    logic               done_pop;
+    logic [1:0]         pop_count;
     logic [1:0]         push_count;
 
     function automatic logic [POINTER-1:0] advance(input logic [POINTER-1:0] pointer);
@@ -202,9 +205,10 @@ module txn_table #(
 
     assign write_next  = advance(write_pointer);
     assign write_after = advance(write_next);
-    assign done_valid  = (done_count != 7'd0);
-    assign done_entry  = done_slots[read_pointer];
-    assign done_pop    = done_valid & done_ready;
+    assign read_second = advance(read_pointer);
+    assign done_valid  = {done_count > 7'd1, done_count != 7'd0};
+    assign done_entry  = {done_slots[read_second], done_slots[read_pointer]};
+    assign pop_count   = {1'b0, done_valid[0] & done_ready[0]} + {1'b0, done_valid[1] & done_ready[1]};
     assign push_count  = {1'b0, ack_last} + {1'b0, arm_empty};
 
     always_ff @(posedge clk) begin
@@ -216,10 +220,10 @@ module txn_table #(
             if (push_count != 2'd0) begin
                 write_pointer <= (push_count == 2'd2) ? write_after : write_next;
             end
-            if (done_pop) begin
-                read_pointer <= advance(read_pointer);
+            if (pop_count != 2'd0) begin
+                read_pointer <= (pop_count == 2'd2) ? advance(read_second) : read_second;
             end
-            done_count <= done_count + {5'd0, push_count} - {6'd0, done_pop};
+            done_count <= done_count + {5'd0, push_count} - {5'd0, pop_count};
         end
     end
 
