@@ -694,11 +694,14 @@ Wrapper             Gate                   Pin             Functional enable
 Each gate is an ``ICGx8DC_ASAP7_75t_R``, the strongest of the kit, because
 an ``ICGx1_ASAP7_75t_R`` drives the 25 fF pin in about 195 ps with 385 ps
 of slew at SS, and the ICGx8DC in about 50 ps with 53 ps. The gate's enable
-is the functional enable ORed with the collar's ownership register (``own``,
-``bist_mode`` delayed by one cycle), so the macro clocks run through a whole
-BIST run and one cycle after it, when the BIST monitors report. The test
-enable is ``scan_en``, as on the collars' own gates, so every gate is open
-in ``shift`` and no saving is claimed there. Each wrapper keeps its macro as
+is the functional enable ORed with the collar's ownership register
+(``own``). In ``sram_2048x39`` and ``sram_128x64`` it is ``bist_mode``
+delayed by one cycle, so the macro clocks run through a whole BIST run and
+one cycle after it, when the BIST monitors report. In ``sram_256x64`` it
+also falls at the edge at which ``bist_mode`` falls, because the functional
+reset ends there and the directory clear writes set 0 in the first cycle
+after it. The test enable is ``scan_en``, as on the collars' own gates, so
+every gate is open in ``shift`` and no saving is claimed there. Each wrapper keeps its macro as
 ``u_macro`` and keeps every port, with one input added for each gate's
 enable. An assertion in the wrapper flags any cycle in which a macro is
 enabled with its gate closed.

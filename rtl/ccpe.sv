@@ -55,16 +55,18 @@ module ccpe #(
     logic [7:0] unit_rst_n;
     logic       bist_rst_n;
     logic       bist_enable;
+    logic       bist_enable_next;
 
     ccpe_reset #(
         .UNITS (8)
     ) u_reset (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .bist_mode   (bist_mode),
-        .unit_rst_n  (unit_rst_n),
-        .bist_rst_n  (bist_rst_n),
-        .bist_enable (bist_enable)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .bist_mode        (bist_mode),
+        .unit_rst_n       (unit_rst_n),
+        .bist_rst_n       (bist_rst_n),
+        .bist_enable      (bist_enable),
+        .bist_enable_next (bist_enable_next)
     );
 
     // Scan chains are stitched in the layout flow
@@ -883,6 +885,7 @@ module ccpe #(
         .wdata        (dir_mac_wdata[63:0]),
         .rdata        (dir_mac_rdata[63:0]),
         .bist_mode    (bist_enable),
+        .bist_next    (bist_enable_next),
         .bist_clear   (ram256_clear),
         .bist_ce      (ram256_ce),
         .bist_we      (ram256_we),
@@ -904,6 +907,7 @@ module ccpe #(
         .wdata        (dir_mac_wdata[127:64]),
         .rdata        (dir_mac_rdata[127:64]),
         .bist_mode    (bist_enable),
+        .bist_next    (bist_enable_next),
         .bist_clear   (ram256_clear),
         .bist_ce      (ram256_ce),
         .bist_we      (ram256_we),
@@ -925,6 +929,7 @@ module ccpe #(
         .wdata        (dir_mac_wdata[191:128]),
         .rdata        (dir_mac_rdata[191:128]),
         .bist_mode    (bist_enable),
+        .bist_next    (bist_enable_next),
         .bist_clear   (ram256_clear),
         .bist_ce      (ram256_ce),
         .bist_we      (ram256_we),
@@ -946,6 +951,7 @@ module ccpe #(
         .wdata        (dir_mac_wdata[255:192]),
         .rdata        (dir_mac_rdata[255:192]),
         .bist_mode    (bist_enable),
+        .bist_next    (bist_enable_next),
         .bist_clear   (ram256_clear),
         .bist_ce      (ram256_ce),
         .bist_we      (ram256_we),

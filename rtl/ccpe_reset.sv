@@ -9,7 +9,8 @@ module ccpe_reset #(
     input  logic             bist_mode,
     output logic [UNITS-1:0] unit_rst_n,
     output logic             bist_rst_n,
-    output logic             bist_enable
+    output logic             bist_enable,
+    output logic             bist_enable_next
 );
 
     localparam int HALF = UNITS / 2;
@@ -55,5 +56,7 @@ module ccpe_reset #(
         bist_rst_n  <= bist_rst_branch;
         bist_enable <= bist_mode_branch;
     end
+
+    assign bist_enable_next = bist_mode_branch;
 
 endmodule

@@ -16,6 +16,7 @@ module sram_256x64 (
 
     // BIST collar
     input  logic        bist_mode,
+    input  logic        bist_next,
     input  logic        bist_clear,
     input  logic        bist_ce,
     input  logic        bist_we,
@@ -75,9 +76,15 @@ module sram_256x64 (
         assert (macro_ce !== 1'b1 || macro_gate_enable === 1'b1);
     end
 
+    // own is high while bist_mode is high and was high a cycle before, so it
+    // falls at the edge at which bist_mode falls. The functional reset ends
+    // at that edge, and the directory clear writes set 0 in the cycle after.
+    always_ff @(posedge clk) begin
+        own <= bist_mode & bist_next;
+    end
+
     // BIST operation, control bits
     always_ff @(posedge clk) begin
-        own           <= bist_mode;
         op_clear      <= bist_clear;
         op_ce         <= bist_ce;
         op_compare    <= bist_compare;
