@@ -355,9 +355,9 @@ holds a row. These outcomes hold on every level.
 -------------------
 
 ``mem_req_data`` carries three kinds of packet. Writes are a header followed
-by four data flits. No other packet comes between them, but gaps (valid low)
-may appear between the flits, as on the router link. Every other packet is one
-flit.
+by four data flits, back to back. Unlike the router link, a write has no gap
+(valid low) between its flits, because its header is offered only once all
+five flits are held for the port. Every other packet is one flit.
 
 =======  ===========  ===================================
 Bits     Field        Meaning

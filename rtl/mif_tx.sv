@@ -54,7 +54,7 @@ module mif_tx (
     output logic [6:0]   free_row
 );
 
-    localparam int FLIT_DEPTH = 4;
+    localparam int FLIT_DEPTH = 6;
     localparam int DESC_DEPTH = 2;
 
     localparam logic [3:0] KIND_REPLY = 4'd3;
@@ -364,14 +364,15 @@ module mif_tx (
         end
     end
 
-    // A run of flits starts only with two in the FIFO, or with the last one
-    // of what was chosen, so that a read lost to an engine load later in the
-    // run leaves no gap.
-    logic more_coming;
+    // A write goes to the port only once all five of its flits are in the
+    // FIFO. Engine loads can take the packet-buffer reads for any number of
+    // cycles, and this way they delay the header instead of leaving a gap
+    // inside the write.
+    logic head_write;
     logic start_ok;
 
-    assign more_coming = gen_active || desc_valid || read_back || reply_back;
-    assign start_ok    = mem_req_valid || (flit_count >= 3'd2) || !more_coming;
+    assign head_write = flit_head[129] && !flit_head[128];
+    assign start_ok   = !head_write || (flit_count >= 3'd5);
     assign flit_push   = !discard && ((read_back && rd_rvalid) || reply_back);
     assign load_port   = flit_valid && start_ok && (!mem_req_valid || mem_req_ready) && !discard;
 
