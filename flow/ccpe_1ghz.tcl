@@ -14,18 +14,6 @@
 set clock_buffers       {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_repair_skew_ps 25.0
 
-# Both the tree and its repair balance on estimates, whose arrivals differ
-# from the routed block's by 6 ps (standard deviation over the sinks), and
-# run 23 routed at 42.6 ps of skew. Its 24 leaves with a sink more than 17 ps
-# before the mean, the packet-buffer macro pins and gated flit entries of
-# u_mif_tx among them, each got a copy of their driver on the routed block,
-# which left them from 7.6 ps before to 7.5 ps after the mean and the skew at
-# 34.8 ps. With the macro clock gates, run 28 routed at 42.0 ps, its earliest
-# sink 15.6 ps before the mean and its latest, a gated store-buffer entry,
-# 26.4 ps after, so no leaf passed 17 ps. A delay stage cannot pull a late
-# leaf in, so the early side is held at 12 ps, which leaves 38.4 ps.
-set clock_balance_early_ps 12.0
-
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------

@@ -21,17 +21,6 @@ set core_width_um    [expr {$core_sites * $site_width_um}]
 dict set pin_stretch_um south [list 352.0 $core_width_um]
 
 # ------------------------------------------------------------------------------
-# Clock tree
-# ------------------------------------------------------------------------------
-# Run 39 routed the unchanged tree at 38.9 ps of skew at SS, 4.6 ps over the
-# 16-entry block's 34.3 ps. Its earliest sinks were the directory's macro
-# clock pins, u_dir0 18.2 ps and u_dir1 16.3 ps before the mean, and its
-# latest a gated flit entry of u_ni_tx 20.7 ps after it (runs/txn32.rst).
-# Leaves whose earliest sink arrives more than 12 ps before the mean get a
-# delay stage on the routed block, as on the 1 GHz grade.
-set clock_balance_early_ps 12.0
-
-# ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
 # One cluster for each box of the grid over the free area, and more where a

@@ -248,8 +248,10 @@ set route_repair_rounds   3
 
 # Leaves of the routed tree whose earliest sink arrives more than this many
 # ps before the mean get a delay stage ahead of the repair
-# (flow/clock_balance.tcl). 0 leaves the tree as routed.
-set clock_balance_early_ps 0.0
+# (flow/clock_balance.tcl). The early sinks are mostly macro clock pins, 15
+# to 18 ps before the mean, and a delay stage cannot pull a late leaf in, so
+# the early side is held at 12 ps to keep the skew under 40 ps.
+set clock_balance_early_ps 12.0
 
 # ------------------------------------------------------------------------------
 # Finish

@@ -1,42 +1,42 @@
 name,figure,value
 ccpe,bench_bist_cycles,20489
-ccpe,bench_cycles,13041
+ccpe,bench_cycles,13046
 ccpe,bench_dir_cycles_per_lookup,2
 ccpe,bench_dir_decision_cycles,7
 ccpe,bench_load_use_distance,2
 ccpe,bench_rx_cycles_per_flit,1
 ccpe,bench_tx_cycles_per_flit,1
-ccpe,cell_area_um2,7954.96
+ccpe,cell_area_um2,8530.07
 ccpe,core_area_um2,42106.5
 ccpe,die_area_um2,42106.5
 ccpe,excepted_endpoints,32
-ccpe,exceptions,11
-ccpe,hold_slack_ns,0.01031
+ccpe,exceptions,7
+ccpe,hold_slack_ns,0.012444
 ccpe,period_ns,1.176
-ccpe,power_mw,38.9453
-ccpe,setup_slack_ns,0.144168
-ccpe,synth_cells,39218
-ccpe,timed_endpoints,71693
-ccpe,wire_length_um,666499
+ccpe,power_mw,39.7015
+ccpe,setup_slack_ns,0.114522
+ccpe,synth_cells,41682
+ccpe,timed_endpoints,87800
+ccpe,wire_length_um,692630
 ccpe_1ghz,bench_bist_cycles,20489
-ccpe_1ghz,bench_cycles,13041
+ccpe_1ghz,bench_cycles,13046
 ccpe_1ghz,bench_dir_cycles_per_lookup,2
 ccpe_1ghz,bench_dir_decision_cycles,7
 ccpe_1ghz,bench_load_use_distance,2
 ccpe_1ghz,bench_rx_cycles_per_flit,1
 ccpe_1ghz,bench_tx_cycles_per_flit,1
-ccpe_1ghz,cell_area_um2,8085.12
+ccpe_1ghz,cell_area_um2,8520.39
 ccpe_1ghz,core_area_um2,42106.5
 ccpe_1ghz,die_area_um2,42106.5
 ccpe_1ghz,excepted_endpoints,32
-ccpe_1ghz,exceptions,11
-ccpe_1ghz,hold_slack_ns,0.005987
+ccpe_1ghz,exceptions,7
+ccpe_1ghz,hold_slack_ns,0.006342
 ccpe_1ghz,period_ns,1
-ccpe_1ghz,power_mw,45.5102
-ccpe_1ghz,setup_slack_ns,0.085251
-ccpe_1ghz,synth_cells,39642
-ccpe_1ghz,timed_endpoints,71693
-ccpe_1ghz,wire_length_um,667987
+ccpe_1ghz,power_mw,46.1516
+ccpe_1ghz,setup_slack_ns,0.075438
+ccpe_1ghz,synth_cells,42022
+ccpe_1ghz,timed_endpoints,87800
+ccpe_1ghz,wire_length_um,683422
 ccpe_1ghz_eco1,bench_bist_cycles,20489
 ccpe_1ghz_eco1,bench_cycles,13041
 ccpe_1ghz_eco1,bench_dir_cycles_per_lookup,2
@@ -76,24 +76,24 @@ ccpe_eco1,synth_cells,39145
 ccpe_eco1,timed_endpoints,71693
 ccpe_eco1,wire_length_um,666901
 ccpe_txn32,bench_bist_cycles,20489
-ccpe_txn32,bench_cycles,13041
+ccpe_txn32,bench_cycles,13046
 ccpe_txn32,bench_dir_cycles_per_lookup,2
 ccpe_txn32,bench_dir_decision_cycles,7
 ccpe_txn32,bench_load_use_distance,2
 ccpe_txn32,bench_rx_cycles_per_flit,1
 ccpe_txn32,bench_tx_cycles_per_flit,1
-ccpe_txn32,cell_area_um2,8661.57
+ccpe_txn32,cell_area_um2,9330.54
 ccpe_txn32,core_area_um2,43188.4
 ccpe_txn32,die_area_um2,43188.4
 ccpe_txn32,excepted_endpoints,32
-ccpe_txn32,exceptions,11
-ccpe_txn32,hold_slack_ns,0.007399
+ccpe_txn32,exceptions,7
+ccpe_txn32,hold_slack_ns,0.01113
 ccpe_txn32,period_ns,1.176
-ccpe_txn32,power_mw,39.8442
-ccpe_txn32,setup_slack_ns,0.112566
-ccpe_txn32,synth_cells,43300
-ccpe_txn32,timed_endpoints,76478
-ccpe_txn32,wire_length_um,700684
+ccpe_txn32,power_mw,39.853
+ccpe_txn32,setup_slack_ns,0.117472
+ccpe_txn32,synth_cells,46070
+ccpe_txn32,timed_endpoints,95448
+ccpe_txn32,wire_length_um,721644
 ccpe_txn32_eco2,bench_bist_cycles,20489
 ccpe_txn32_eco2,bench_cycles,13041
 ccpe_txn32_eco2,bench_dir_cycles_per_lookup,2

@@ -62,6 +62,9 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 43    Spares off the closed channels               final          +109.2     0         +10.1      38 edges        0      24,005
 44    Spares held through improve_placement        final          +97.9      0         +10.2      50 edges        0      23,952
 45    ECO 2 from 16 spares of run 44, metal only   final          +97.9      0         +10.2      not run         0      23,952
+46    850 MHz block, repaired RTL                  final          +101.0     0         +10.8      78 edges        0      23,819
+47    1 GHz grade, repaired RTL                    final          +70.5      0         +10.1      221 edges       0      23,809
+48    Derivative, repaired RTL                     final          +107.4     0         +11.6      189 edges       0      24,621
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
 
 The records behind the runs are ``r14_clock_tree.rst`` (runs 1, 4, 6, 8 and
@@ -100,6 +103,10 @@ two clusters in channels closed to cells, and run 43 let six spare flops
 drift from their clusters; run 44 is the spare-cell base of release 1.6. Run
 45 is ECO 2 on run 44, wired from its spares and routed on M2 to M4, so its
 figures are those of the ECO stage's read-back of the spliced block.
+Runs 46 to 48 lay out every level again from the repaired RTL of release
+1.7, which carries ECO 1's header row return in ``rtl/`` and ECO 2's engine
+control in the derivative's patches, with the chains stitched on legalized
+positions (``relayout.rst``).
 Run 27 rebuilt run 25 after a flow change that left the 850 MHz block byte
 for byte the same, and is not listed. The overflow, DRC
 count and area of runs 26 and 28 were not kept, because later runs rebuilt
