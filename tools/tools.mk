@@ -35,6 +35,9 @@ EQUIV_TOOL        := eqcheck
 EQUIV_RUN          = tools/equivalence.sh
 EQUIV_VERSION     := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
 EQUIV_INPUTS      := tools/equivalence.sh
+# A proof from a reset held eight cycles, which pairs registers that a proof
+# from any state leaves without a partner
+EQUIV_FROM_RESET  := EQUIV_RESET='rst_n: 0' EQUIV_RESET_CYCLES=8
 
 TOOL_VERSIONS     := $(SYNTH_VERSION) | $(LAYOUT_VERSION) | $(SIM_VERSION) | $(EQUIV_VERSION)
 
