@@ -135,9 +135,20 @@ $(EQUIV_DIR)/inputs.sha: FORCE | $(CI_NETLIST) $(SYNTH_NETLIST)
 	$(call content_stamp,$(CI_NETLIST) $(SYNTH_NETLIST) $(SYNTH_INPUTS) $(EQUIV_INPUTS),\
 	  $(TXN_ENTRIES) $(SLOW_CELL_LIBS) $(MACRO_LIBS) $(EQUIV_VERSION))
 
+# The derivative is proved in two steps, the RTL against its synthesis with
+# the synthesis hints and that netlist against the placed one from reset:
+# in one step against the RTL, the proof of run 48's placed netlist, with
+# its 39 spare flops, did not close.
+EQUIV_STEPS    ?= 1
+
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
 	rm -f $@
+ifeq ($(EQUIV_STEPS),2)
+	$(EQUIV_RUN) $(SYNTH_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)/synth
+	$(EQUIV_FROM_RESET) EQUIV_GOLDEN=$(SYNTH_NETLIST) $(EQUIV_RUN) $(CI_NETLIST) - $(EQUIV_DIR)/layout
+else
 	$(EQUIV_RUN) $(CI_NETLIST) $(SYNTH_STAGES) $(EQUIV_DIR)
+endif
 	touch $@
 
 # ----------------------------------------------------------------------------

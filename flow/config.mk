@@ -80,6 +80,7 @@ CLOCK_PERIOD_NS   := 1.176
 GRADE_SETTINGS    := flow/ccpe_txn32.tcl
 TXN_ENTRIES       := 32
 LEVEL_PATCH_DIRS  += derivative/txn32
+EQUIV_STEPS       := 2
 else
 $(error LEVEL must be one of $(LEVELS) $(DERIVATIVE_LEVELS))
 endif
