@@ -6,18 +6,18 @@ ccpe,bench_dir_decision_cycles,7
 ccpe,bench_load_use_distance,2
 ccpe,bench_rx_cycles_per_flit,1
 ccpe,bench_tx_cycles_per_flit,1
-ccpe,cell_area_um2,8530.07
+ccpe,cell_area_um2,8493.64
 ccpe,core_area_um2,42106.5
 ccpe,die_area_um2,42106.5
 ccpe,excepted_endpoints,32
 ccpe,exceptions,7
-ccpe,hold_slack_ns,0.012444
+ccpe,hold_slack_ns,0.007174
 ccpe,period_ns,1.176
-ccpe,power_mw,39.7015
-ccpe,setup_slack_ns,0.114522
+ccpe,power_mw,39.7394
+ccpe,setup_slack_ns,0.104249
 ccpe,synth_cells,41682
 ccpe,timed_endpoints,87800
-ccpe,wire_length_um,692630
+ccpe,wire_length_um,692929
 ccpe_1ghz,bench_bist_cycles,20489
 ccpe_1ghz,bench_cycles,13046
 ccpe_1ghz,bench_dir_cycles_per_lookup,2
