@@ -558,22 +558,21 @@ clock insertion, and a top takes the models of the level that it uses.
 ---------------------
 
 The figures that a top reads from each level are listed below, from the
-recording sign-off runs of runs 46 to 48 and their views.
+recording sign-off runs of runs 46 to 48. The views of these runs were not
+written, so their input hold without a driver is not known.
 
 ==============================  ====================  ====================  ====================
 Figure                          ``ccpe``, run 46      ``ccpe_1ghz``,        ``ccpe_txn32``,
                                                       run 47                run 48
 ==============================  ====================  ====================  ====================
-Setup at SS, sign-off           @RUN46:setup_ss@      @RUN47:setup_ss@      @RUN48:setup_ss@
-Hold at FF, sign-off            @RUN46:hold_ff@       @RUN47:hold_ff@       @RUN48:hold_ff@
-Least input hold, no driver     @RUN46:input_hold@    @RUN47:input_hold@    @RUN48:input_hold@
-Power on the workload, TT       @RUN46:power_tt@      @RUN47:power_tt@      @RUN48:power_tt@
-IR drop, worse rail             @RUN46:ir_drop@       @RUN47:ir_drop@       @RUN48:ir_drop@
+Setup at SS, sign-off           +104.2 ps             +75.4 ps              +117.5 ps
+Hold at FF, sign-off            +7.2 ps               +6.3 ps               +11.1 ps
+Power on the workload, TT       39.74 mW              46.15 mW              39.85 mW
+IR drop, worse rail             0.68%                 0.46%                 0.70%
 ==============================  ====================  ====================  ====================
 
 The clock, port and power figures of sections 6, 7, 10 and 12.3 come from
-the earlier runs that they name (25, 30 and 40), and the views of runs 46
-to 48 replace them.
+the earlier runs that they name (25, 30 and 40), not from runs 46 to 48.
 
 12 Derivative with 32 Transactions
 ==================================

@@ -20,9 +20,9 @@ The release is then declared in a later commit, which names the commit of
 its release run.
 
 The releases are listed below. A release is located by its commit alone,
-and the repository holds no tags. Each stays buildable from its commit, and
-the frozen levels ``ccpe`` and ``ccpe_1ghz`` still rebuild runs 25 and 30
-byte for byte.
+and the repository holds no tags. Each stays buildable from its commit:
+runs 25, 30, 35, 36, 44 and 45 of release 1.6 rebuild byte for byte from
+``7f45af0``, and later commits build only the levels of release 1.7.
 
 =======  ===========  ================  ======================  ================================================
 Release  Commit       Release run on    Figures from runs       Levels
@@ -33,10 +33,58 @@ Release  Commit       Release run on    Figures from runs       Levels
 1.3      ``5c17c9c``  ``14dbfea``       25, 30                  ``ccpe``, ``ccpe_1ghz``
 1.4      ``3eddd74``  ``891652c``       25, 30, 35, 36          the above, ``ccpe_eco1``, ``ccpe_1ghz_eco1``
 1.5      ``1556b50``  ``80d15d2``       25, 30, 35, 36, 40      the above, ``ccpe_txn32``
-1.6      see below    ``fe3b6a8``       25, 30, 35, 36, 44, 45  the above, ``ccpe_txn32_eco2``
+1.6      ``7f45af0``  ``fe3b6a8``       25, 30, 35, 36, 44, 45  the above, ``ccpe_txn32_eco2``
+1.7      not yet      not yet run       46, 47, 48              ``ccpe``, ``ccpe_1ghz``, ``ccpe_txn32``
 =======  ===========  ================  ======================  ================================================
 
-2 Release 1.6
+2 Release 1.7
+=============
+
+Release 1.7 mends four faults of the RTL and one of the constraints, found
+in every level of release 1.6, and lays out each level again from the
+mended RTL (runs 46 to 48, ``runs/relayout.rst``). It offers three levels,
+``ccpe``, ``ccpe_1ghz`` and ``ccpe_txn32``, with the same ports, pins,
+outlines and targets as before:
+
+* A link drop loses only a packet cut by it. The send queues keep a command
+  until the neighbour takes its header, and a ``CFG_RSP`` waits in the
+  transmit sender until its flit is taken. Before, every packet queued for
+  sending was lost with the link (``doc/interface.rst`` sections 3.2 and 9).
+* A fast-path reply waits for the memory commands queued before its
+  decision, so a write of the owner's data reaches the memory controller
+  ahead of the grant of a local read (``doc/protocol.rst`` section 9). Before,
+  the reply passed every queued command.
+* Class-2 and class-0 events keep their arrival order. Before, ``MEM_DATA``
+  and ``ACK_DONE`` waited for a cycle without a receive event and for fewer
+  than 16 of them queued, so packets that arrived later were offered first
+  (``doc/interface.rst`` section 9).
+* Directory set 0 is cleared after a functional reset by ``bist_mode`` and
+  after a stopped BIST run. Before, the collar still selected its BIST inputs
+  in the clear's first cycle (``doc/spec.rst`` section 10.1).
+* A memory write leaves with no gap between its flits, because its header
+  waits until all five flits are held. Two engine loads in a row could leave
+  a gap before.
+* ``scan_en`` is timed in shift mode and ``bist_mode`` in every mode against
+  the west-end budget. Before, both were constants in every signed-off mode.
+* The handler firmware writes a missing line's directory entry before its
+  handler returns, so two misses in one set take two ways
+  (``doc/protocol.rst`` section 4). The firmware is loaded by configuration
+  and is not part of the layout.
+
+``rtl/`` now carries ECO 1's header row return, and the derivative's patches
+carry ECO 2's engine control, so ``ccpe`` and ``ccpe_1ghz`` behave as
+``ccpe_eco1`` and ``ccpe_1ghz_eco1`` did, and ``ccpe_txn32`` as
+``ccpe_txn32_eco2`` did. The ECO levels are no longer built. Each level's
+bench is a patched copy of ``tb/`` with a case for each fault above, which
+fails on release 1.6 and passes on this release. Every level now stitches its
+scan chains on legalized positions.
+
+Runs 46 to 48 were judged in recording sign-off runs, each ``SIGNOFF PASS``
+with the project's checks passing, and recorded at ``d7e5344``. The release
+run from a clean checkout has not been made, so release 1.7 is not declared
+and the table above gives no commit for it.
+
+3 Release 1.6
 =============
 
 Release 1.6 revises the derivative ``ccpe_txn32`` with spare cells in its
@@ -89,7 +137,7 @@ The four 16-entry levels and release 1.5's run 40 stay buildable: the
 16-entry levels byte for byte from every commit since, and run 40 from
 ``1556b50``.
 
-3 Release 1.5
+4 Release 1.5
 =============
 
 Release 1.5 adds the derivative ``ccpe_txn32``, the 850 MHz block of
@@ -118,7 +166,7 @@ five levels, with the final DEFs of runs 25, 30, 35, 36 and 40 byte for byte
 and 21 of 21 record figures on each level (``runs/txn32.rst`` sections 12
 and 16).
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 returns the header row of a data packet that is given its header
@@ -155,7 +203,7 @@ clean checkout of ``891652c`` took 1 h 54 min and signed off all four levels
 (``runs/eco1.rst`` sections 6 and 10). The layout of ``ccpe_eco1`` with the
 ECO's cells marked is ``doc/images/ccpe_layout.png``.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 gates the clock pin of each of the 15 macros' 23 ports in its
@@ -187,7 +235,7 @@ rebuilt as run 30 and recorded at ``14dbfea``. The release run from a clean
 checkout of ``14dbfea`` took 62 minutes and signed off both grades
 (``runs/signoff_release.rst`` section 6).
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 adds the 1 GHz grade ``ccpe_1ghz`` beside the 850 MHz block, from
@@ -209,7 +257,7 @@ Run 24 was recorded at ``72442ea``. The release run from a clean checkout of
 ``861f987`` took 56 minutes, built the 850 MHz block byte for byte as run 21
 and signed off both grades (``runs/signoff_release.rst`` section 5).
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 keeps the RTL of commit ``7b18bfc``, the outline, the locked
@@ -229,7 +277,7 @@ from 5,844 to 555. Run 21 was recorded at ``3e8adb9``, and the release run
 from a clean checkout of that commit took 58 minutes
 (``runs/signoff_release.rst`` sections 1 to 3).
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is the 850 MHz block ``ccpe`` with 16 transaction entries, its
@@ -240,14 +288,15 @@ margin on its extracted wires (``runs/route_closure.rst``). The closing run
 from a clean checkout of ``cf311cc`` took 54 minutes and rebuilt run 16 byte
 for byte (``runs/signoff_closing.rst``).
 
-9 Standing Caveats
-==================
+10 Standing Caveats
+===================
 
-The caveats below stand for every level of release 1.6 unless a level is
-named.
+The caveats below stand for every level of release 1.7 unless a level is
+named. Those of the ECO levels of release 1.6 are kept with their runs
+(``runs/eco1.rst``, ``runs/eco2.rst``).
 
-9.1 Estimates and coverage
---------------------------
+10.1 Estimates and coverage
+---------------------------
 
 * The macros have typical timing and power views only, so every path
   through them, and the power and IR drop that they add, are estimates.
@@ -262,29 +311,32 @@ named.
   coverage, so the scan chains are shifted in simulation only
   (``doc/test.rst``).
 * Protocol traces 3, 5, 8, 9 and 10 are covered only in part
-  (``doc/protocol.rst`` section 10).
+  (``doc/protocol.rst`` section 10). The pipeline model's counterexample to
+  the old fast-path order has no trace of its own, and the bench's
+  ``protocol`` run covers it.
 * Control mutant 97 (``ms_use`` of ``u_pbuf7``) survives and is proved
   equivalent by sign-off. Mutant 104 of the receive unit's event term is
-  caught by the ECO levels' bench, and on the frozen levels only by ``make
-  unit-test``.
+  caught by every level's bench (the overrun case of ``tests/bench``) and by
+  ``make unit-test``.
 * A second release of the header row at a link drop cannot be seen at the
-  ports, because the pool ignores a release of a free row, and a release on
-  every refused data flit passes the bench. Only the unit testbench
-  (``eco/eco1/unit_test.sh``) catches both, and it runs on the RTL only.
+  ports, because the pool ignores a release of a free row. The unit
+  testbench that catches it (``eco/eco1/unit_test.sh``) runs at ``7f45af0``
+  only.
 * CI runs the derivative's bench but not its coverage and mutants, which run
   in sign-off.
-* The hand-off timing models are written for func mode only, and their
-  power and capacitance data were not compared. The abstract was read back
-  in KLayout, not by a top's router. The views read the 850 MHz block's
-  setup at SS 14.1 ps below sign-off, which was not traced
-  (``runs/views.rst`` section 10).
+* The hand-off views of runs 46 to 48 were not written or read back
+  (``make views views-check``), so the input hold without a driver is not
+  known for them. Release 1.6's views read +5.5 to +13.3 ps.
+* ``doc/test.rst`` gives the BIST, macro path and scan tables of runs 35, 36
+  and 40, not of runs 46 to 48.
 
-9.2 Interface
--------------
+10.2 Interface
+--------------
 
-* On every level but ``ccpe_txn32_eco2`` a ``CONTROL`` = 1 written while the
-  engine stops is ignored, and a drop in the cycle of a ``DROPPED`` write is
-  lost (``doc/interface.rst`` sections 8.1 and 8.3).
+* On ``ccpe`` and ``ccpe_1ghz`` a ``CONTROL`` = 1 written while the engine
+  stops is ignored, and a drop in the cycle of a ``DROPPED`` write is lost
+  (``doc/interface.rst`` sections 8.1 and 8.3). ``ccpe_txn32`` keeps the
+  start and counts the drop.
 * On every level, data-memory accesses and instruction reads by
   configuration are refused while ``running`` is 1, the drain after a stop
   included (``doc/interface.rst`` section 8.2).
@@ -295,71 +347,48 @@ named.
 * The query tag is one bit, so a reply written for a query lost with the
   memory link is taken when its qid has been given out an even number of
   times since (``doc/interface.rst`` section 3.2).
+* A word store to data memory right behind a data-memory access that meets
+  an uncorrectable error still writes its word (``doc/interface.rst``
+  section 8.1).
+* An ``ACK_DONE`` or ``QUERY`` event can still wait at its source, and then
+  leave arrival order, when an entry is armed again before its ``ACK_DONE``
+  is popped or when ``QUERY`` events left by a link drop fill their places
+  (``doc/interface.rst`` section 9).
+* The send queues count a command out in the cycle in which its header is
+  taken, so ``net_tx_ready`` and ``mem_req_ready`` reach the queue counts
+  through logic. The bench's transmit rate of one flit a cycle held, but
+  with little margin against the engine's loads.
+* The handler firmware can recall a victim for a stale ``PUTM`` of a line
+  that is not in the directory, and sets no bound on how often a request
+  retried after a recall finds its set full again.
+* The bound of 61 cycles on ``mem_link_up`` after a memory link drop
+  (``doc/interface.rst`` section 3.2) was derived from the RTL before the
+  link-drop repair and not derived again.
 
-9.3 ECO 1
----------
-
-* The ECO netlists are proved in two steps. The direct proof against the
-  patched RTL found no relation on the 850 MHz level within 1,800 s
-  (``runs/eco1.rst`` section 7).
-* The 1 GHz ECO level's setup at SS fell from +85.3 to +62.7 ps, because its
-  worst path is now the ECO's release path into the row search. Each ECO
-  cell is SLVT.
-* The ECO removed 49 and 47 fill cells, mostly decap, under its cells, and
-  filled the gaps with SLVT fill. The loss of decap was not measured beyond
-  the static IR drop.
-
-9.4 Layout
-----------
+10.3 Layout
+-----------
 
 * The clock gates of the register files and directory ways stand at the
   mouths of the closed channels that hold their pins, 28 to 45 um away, each
   with a tree buffer on the wire (``runs/gating.rst`` section 2.2).
-* Only the 1 GHz grade stitches its chains on legalized positions. The 850
-  MHz block keeps the stitch of run 25, in which 12 flops stand inside halos
-  and closed channels, none of them at a stretch boundary.
-* The 1 GHz grade's hold at FF is +6.0 ps in sign-off, on a shift link, and
-  its least input hold without a driver is +6.2 ps at ``scan_in[4]``. The
-  sign-off drives every input through a buffer, and a top should drive the
-  scan inputs through one too (``doc/integration.rst`` section 6.2).
-* The derivative's hold at FF is +7.4 ps in sign-off and +10.2 ps in the
-  flow (run 44), and its least input hold without a driver +5.5 ps at
-  ``scan_in[4]``. Its setup at SS is 31.6 ps below the 16-entry block's, on
-  an engine path.
-* On the derivative, the delay stage on each directory macro clock leaf
-  copies the leaf's driver and adds about 32 ps, a coarse correction that
-  moved those pins from 18.2 and 16.3 ps before the mean clock arrival to
-  13.7 and 9.9 ps after it. Its latest sink, a gated flit entry of
-  ``u_ni_tx`` spread over 199 um, stays 20.8 ps after the mean, and its
-  trunk branches 46 to 49 um east of the strip's centre (``runs/txn32.rst``
-  section 10).
+* The derivative's clock insertion at SS is 448.9 ps against the limit of
+  450 ps, and its skew 38.9 ps against 40 ps (run 48).
+* The 1 GHz grade's hold at FF is +6.3 ps in sign-off and the 850 MHz
+  block's +7.2 ps (runs 47 and 46), below release 1.6's +10.3 ps on run 35,
+  which was not traced.
 * The derivative's floorplan and scan check reads the routed DEF in ``make
   checks``, because the routing stages put the chains in clock order again
   and rewrite the chain file. CI runs it on the placed DEF before those
   stages.
 * ``flow/ccpe_txn32.tcl`` repeats five derivation lines of
-  ``flow/settings.tcl``, and the derivative reuses ``eco/eco1/copies.py``, so
-  that the released levels' inputs stay byte for byte.
+  ``flow/settings.tcl``.
 
-9.5 Spare cells and ECO 2
--------------------------
+10.4 Spare cells
+----------------
 
 * The spare mix is generic and small: a cluster holds one flop, and a fix
   that needs more than its cluster's gates takes a second cluster, whose
   wires run up to 25 um. Spare flops have no reset pin, so a used one takes
   its reset through its D logic.
-* The scratch session routes a tapped net with only its anchor and new
-  pins, so its held wiring meets the pins that it left. Its violations
-  there, and those more than 0.1 um from any new wire, are counted apart
-  (83 in run 45), and the router's rule check of the spliced block, with
-  every net whole, decides (0 in run 45). A tap starts at the net's nearest
-  pin, not at a point of its wiring.
-* The project's equivalence proves the ECO netlist against the patched
-  synthesis only from a reset held eight cycles. Without it, no relation
-  was found, because the unused spare flops and the spare holding the
-  pending start have no partner.
-* The reply drop in the cycle of a ``DROPPED`` write and the cycle-exact
-  sweeps are checked only by the unit testbench, on the RTL. The bench's
-  ``DROPPED`` cases rest on two latencies measured on the RTL.
-* ``doc/test.rst`` gives the BIST, macro path and scan tables of run 40,
-  not of run 44, whose chains hold the 39 spare flops as well.
+* The metal-only ECO method of release 1.6 (``eco/eco2``) runs at
+  ``7f45af0`` only, on run 44.

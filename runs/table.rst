@@ -62,7 +62,7 @@ Run   Change                                       Stage reached  WNS (ps)   TNS
 43    Spares off the closed channels               final          +109.2     0         +10.1      38 edges        0      24,005
 44    Spares held through improve_placement        final          +97.9      0         +10.2      50 edges        0      23,952
 45    ECO 2 from 16 spares of run 44, metal only   final          +97.9      0         +10.2      not run         0      23,952
-46    850 MHz block, repaired RTL                  final          +101.0     0         +10.8      78 edges        0      23,819
+46    850 MHz block, repaired RTL                  final          +89.6      0         +10.2      78 edges        0      23,783
 47    1 GHz grade, repaired RTL                    final          +70.5      0         +10.1      221 edges       0      23,809
 48    Derivative, repaired RTL                     final          +107.4     0         +11.6      189 edges       0      24,621
 ====  ===========================================  =============  =========  ========  =========  ==============  =====  ==========
