@@ -34,7 +34,7 @@ Release  Commit       Release run on    Figures from runs       Levels
 1.4      ``3eddd74``  ``891652c``       25, 30, 35, 36          the above, ``ccpe_eco1``, ``ccpe_1ghz_eco1``
 1.5      ``1556b50``  ``80d15d2``       25, 30, 35, 36, 40      the above, ``ccpe_txn32``
 1.6      ``7f45af0``  ``fe3b6a8``       25, 30, 35, 36, 44, 45  the above, ``ccpe_txn32_eco2``
-1.7      not yet      not yet run       46, 47, 48              ``ccpe``, ``ccpe_1ghz``, ``ccpe_txn32``
+1.7      see below    ``fee6a5f``       46, 47, 48              ``ccpe``, ``ccpe_1ghz``, ``ccpe_txn32``
 =======  ===========  ================  ======================  ================================================
 
 2 Release 1.7
@@ -81,8 +81,11 @@ scan chains on legalized positions.
 
 Runs 46 to 48 were judged in recording sign-off runs, each ``SIGNOFF PASS``
 with the project's checks passing, and recorded at ``d7e5344``. The release
-run from a clean checkout has not been made, so release 1.7 is not declared
-and the table above gives no commit for it.
+run from a clean clone of ``fee6a5f``, 05:47:51 to 06:45:13 UTC (57 min),
+ended ``SIGNOFF PASS`` on all three levels with every project check passing
+and the final DEFs of runs 46 to 48 byte for byte. Lock was not applicable
+in that clone, which had no locked set beside it. Release 1.7 is the commit
+that declares it in the README, the first after ``fee6a5f``.
 
 3 Release 1.6
 =============

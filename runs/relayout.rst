@@ -129,10 +129,23 @@ level by ``scan_en`` to a directory clock gate or bypass register's SE pin,
 which no mode timed before. Every level kept its outline, and placed utilization rose to 55.2%
 and 55.8% at detailed placement against the ceiling of 60%.
 
-4 Not Done
+4 Release Run
+=============
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a clean clone of
+``fee6a5f`` ran from 05:47:51 to 06:45:13 UTC and ended::
+
+   SIGNOFF PASS ccpe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_txn32: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS ccpe_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The project's checks passed on each level, and the final DEFs were byte for
+byte those of runs 46 (sha256 ``3f668f61f109917d``), 47 (``5094cc258810003b``)
+and 48 (``02cfa247f449a544``), first 16 digits.
+
+5 Not Done
 ==========
 
-* The release run from a clean checkout was not made.
 * The hand-off views of runs 46 to 48 were not written or read back, so
   their input hold without a driver is not known.
 * The drop of the sign-off hold at FF on the 850 MHz block, from +10.3 to
