@@ -180,7 +180,7 @@ module ccpe #(
     logic [31:0]  fp_key;
     logic [2:0]   fp_order;
     logic         df_valid;
-    logic         df_ready;
+    logic [3:0]   query_places;
     logic [2:0]   df_id;
     logic         df_write;
     logic [31:0]  tm_key;
@@ -290,7 +290,8 @@ module ccpe #(
     logic         mem_free_valid;
     logic [6:0]   mem_free_row;
     logic         mem_event_valid;
-    logic         mem_event_ready;
+    logic         mem_event_room;
+    logic         mem_unwritten;
     logic [6:0]   mem_event_row;
     logic [7:0]   qid_live;
     logic [7:0]   qid_tags;
@@ -421,15 +422,16 @@ module ccpe #(
         .wr_data       (md_wr_data),
         .wr_ready      (md_wr_ready),
         .event_valid   (mem_event_valid),
-        .event_ready   (mem_event_ready),
+        .event_room    (mem_event_room),
         .event_row     (mem_event_row),
+        .unwritten     (mem_unwritten),
         .q_valid       (q_valid),
         .q_ready       (q_ready),
         .q_id          (q_id),
         .q_write       (q_write),
         .q_key         (q_key),
         .fp_taken      (fp_valid && fp_ready),
-        .df_taken      (df_valid && df_ready),
+        .df_taken      (df_valid),
         .reply_valid   (reply_valid),
         .reply_qid     (reply_qid),
         .qid_live      (qid_live),
@@ -553,13 +555,14 @@ module ccpe #(
         .rx_event_drow     (rx_event_drow),
         .rx_event_data     (rx_event_data),
         .mem_event_valid   (mem_event_valid),
-        .mem_event_ready   (mem_event_ready),
+        .mem_event_room    (mem_event_room),
+        .mem_unwritten     (mem_unwritten),
         .mem_event_row     (mem_event_row),
         .done_valid        (done_valid),
         .done_ready        (done_ready),
         .done_entry        (done_entry),
         .df_valid          (df_valid),
-        .df_ready          (df_ready),
+        .query_places      (query_places),
         .df_id             (df_id),
         .df_write          (df_write),
         .qid_tags          (qid_tags),
@@ -734,7 +737,7 @@ module ccpe #(
         .fp_order          (fp_order),
         .memq_written      (memq_written),
         .df_valid          (df_valid),
-        .df_ready          (df_ready),
+        .query_places      (query_places),
         .df_id             (df_id),
         .df_write          (df_write),
         .df_key            (),

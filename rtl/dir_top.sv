@@ -27,7 +27,7 @@ module dir_top (
     input  logic [2:0]   memq_written,
 
     output logic         df_valid,
-    input  logic         df_ready,
+    input  logic [3:0]   query_places,
     output logic [2:0]   df_id,
     output logic         df_write,
     output logic [31:0]  df_key,
@@ -202,8 +202,8 @@ module dir_top (
     logic        decide_query;
     logic [1:0]  queries_in_flight;
     logic [2:0]  fast_count;
-    logic [2:0]  defer_count;
     logic        reply_room;
+    logic        query_place;
     logic        query_eligible;
     logic        command_eligible;
     logic        prefer_command;
@@ -212,12 +212,16 @@ module dir_top (
 
     assign queries_in_flight = {1'b0, access_valid & access_query} + {1'b0, decide_valid & decide_query};
 
-    assign reply_room = ({1'b0, fast_count} + {2'b0, queries_in_flight} < 4'(REPLY_DEPTH))
-                      & ({1'b0, defer_count} + {2'b0, queries_in_flight} < 4'(REPLY_DEPTH));
+    assign reply_room = ({1'b0, fast_count} + {2'b0, queries_in_flight} < 4'(REPLY_DEPTH));
+
+    // A query is issued only with a QUERY event place left for it and for
+    // every query ahead of it, so a deferral enters the event queue in the
+    // cycle in which it is decided.
+    assign query_place = ({2'b0, queries_in_flight} < query_places);
 
     // Only the operation in the access stage can still write this set after
     // the next read slot, so it is the only one compared.
-    assign query_eligible = issue_window & query_valid & reply_room
+    assign query_eligible = issue_window & query_valid & reply_room & query_place
                           & ~(access_valid & (access_key[7:0] == query_key[7:0]));
 
     assign command_eligible = issue_window & command_full & ~command_issued
@@ -486,15 +490,13 @@ module dir_top (
     // ------------------------------------------------------------------------
     // Fast replies and deferrals
     // ------------------------------------------------------------------------
-    // A decision goes straight out when its queue is empty and the receiver
-    // is ready, otherwise it waits in the queue. Issue leaves room for every
-    // query in flight, so neither queue can overflow. A fast reply keeps the
-    // memory queue's write count of its decision cycle, which orders it
-    // against the engine's memory commands.
+    // A fast reply goes straight out when its queue is empty and the
+    // receiver is ready, otherwise it waits in the queue. Issue leaves room
+    // for every query in flight, so the queue cannot overflow. A fast reply
+    // keeps the memory queue's write count of its decision cycle, which
+    // orders it against the engine's memory commands.
     logic        fast_waiting;
     logic [37:0] fast_head;
-    logic        defer_waiting;
-    logic [35:0] defer_head;
 
     dir_queue #(
         .WIDTH (38),
@@ -515,23 +517,9 @@ module dir_top (
     assign fp_key   = fast_waiting ? fast_head[31:0] : decide_key;
     assign fp_order = fast_waiting ? fast_head[37:35] : memq_written;
 
-    dir_queue #(
-        .WIDTH (36),
-        .DEPTH (REPLY_DEPTH)
-    ) u_defer_queue (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (answer_defer & (defer_waiting | ~df_ready)),
-        .push_data ({decide_id, decide_write, decide_key}),
-        .pop       (df_ready),
-        .head      (defer_head),
-        .not_empty (defer_waiting),
-        .count     (defer_count)
-    );
-
-    assign df_valid = defer_waiting | answer_defer;
-    assign df_id    = defer_waiting ? defer_head[35:33] : decide_id;
-    assign df_write = defer_waiting ? defer_head[32] : decide_write;
-    assign df_key   = defer_waiting ? defer_head[31:0] : decide_key;
+    assign df_valid = answer_defer;
+    assign df_id    = decide_id;
+    assign df_write = decide_write;
+    assign df_key   = decide_key;
 
 endmodule

@@ -27,8 +27,9 @@ module mif_rx (
 
     // Read-data events
     output logic         event_valid,
-    input  logic         event_ready,
+    input  logic         event_room,
     output logic [6:0]   event_row,
+    output logic         unwritten,
 
     // Queries to the directory
     output logic         q_valid,
@@ -58,7 +59,8 @@ module mif_rx (
     // ========================================================================
     // After a drop the link stays down until the directory has passed on
     // every query taken before it, so no old query is answered once the
-    // controller may reuse its qid.
+    // controller may reuse its qid, and until read data whose last flit was
+    // taken before it is written, because its event is already queued.
     logic       peer_up;
     logic       link_was_ok;
     logic       link_fall;
@@ -67,6 +69,8 @@ module mif_rx (
     logic       settling;
     logic       settling_next;
     logic       query_taken;
+    logic       pending;
+    logic       pending_next;
 
     always_comb begin
         in_directory_next = in_directory;
@@ -83,7 +87,7 @@ module mif_rx (
 
     assign link_ok       = mem_link_up && peer_up;
     assign link_fall     = link_was_ok && !link_ok;
-    assign settling_next = (link_fall || settling) && (in_directory_next != 4'd0);
+    assign settling_next = (link_fall || settling) && ((in_directory_next != 4'd0) || pending_next);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -102,29 +106,88 @@ module mif_rx (
     end
 
     // ========================================================================
+    // Read data at the port
+    // ========================================================================
+    // Read data arrives when the port takes its last flit, and its event is
+    // queued two cycles later, as a receive event is. The last flit is taken
+    // only while a MEM_DATA place is free. Read data ends at most once in
+    // five cycles, so the event row is held until the event is queued.
+    logic       taken;
+    logic       take_read;
+    logic [1:0] take_index;
+    logic       take_drop;
+    logic [6:0] take_row;
+    logic       take_last;
+    logic       last_next;
+    logic       last_taken;
+
+    assign taken     = mem_rsp_valid && mem_rsp_ready && link_ok;
+    assign take_last = taken && take_read && (take_index == 2'd3) && !take_drop;
+    assign last_next = take_read && (taken ? (take_index == 2'd2) : (take_index == 2'd3));
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || !link_ok) begin
+            take_read  <= 1'b0;
+            take_index <= 2'd0;
+        end else if (taken) begin
+            if (!take_read) begin
+                take_read  <= (mem_rsp_data[3:0] == KIND_READ);
+                take_index <= 2'd0;
+            end else begin
+                take_read  <= (take_index != 2'd3);
+                take_index <= take_index + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (taken && !take_read && (mem_rsp_data[3:0] == KIND_READ)) begin
+            take_drop <= (mem_rsp_data[18:15] != epoch);
+            take_row  <= mem_rsp_data[14:8];
+        end
+        if (take_last) begin
+            event_row <= take_row;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            last_taken  <= 1'b0;
+            event_valid <= 1'b0;
+        end else begin
+            last_taken  <= take_last;
+            event_valid <= last_taken;
+        end
+    end
+
+    // ========================================================================
     // Port register and skid
     // ========================================================================
     // The response port register is the tail of a two-flit FIFO, the head
     // being written and one skid flit. While the FIFO is empty the port
     // register itself is the head, to keep queries fast. Ready is
     // registered, so it falls as soon as the skid is needed and one more
-    // flit can still arrive.
+    // flit can still arrive. Each flit carries the epoch check of the read
+    // header it may be, made when it is taken.
+    logic         flow_ok;
     logic         in_valid;
-    logic [127:0] in_data;
+    logic [128:0] in_data;
     logic         in_direct;
     logic         in_move;
     logic         in_valid_next;
     logic         queued;
-    logic [127:0] queued_head;
+    logic [128:0] queued_head;
     logic         head_valid;
-    logic [127:0] head;
+    logic [128:0] head;
     logic         head_pop;
     logic [1:0]   held;
     logic [1:0]   held_next;
 
+    // Read data kept across a drop still moves to the buffer
+    assign flow_ok       = link_ok || pending;
     assign in_direct     = in_valid && !queued;
-    assign in_move       = in_valid && (held != 2'd2) && !(in_direct && head_pop) && link_ok;
-    assign in_valid_next = link_ok && ((mem_rsp_valid && mem_rsp_ready) || (in_valid && !in_move && !(in_direct && head_pop)));
+    assign in_move       = in_valid && (held != 2'd2) && !(in_direct && head_pop) && flow_ok;
+    assign in_valid_next = taken || (flow_ok && in_valid && !in_move && !(in_direct && head_pop));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -133,25 +196,26 @@ module mif_rx (
         end else begin
             in_valid      <= in_valid_next;
             mem_rsp_ready <= dir_ready && mem_peer_up && !settling_next
-                             && (({1'b0, held_next} + {2'd0, in_valid_next}) <= 3'd2);
+                             && (({1'b0, held_next} + {2'd0, in_valid_next}) <= 3'd2)
+                             && (event_room || !last_next);
         end
     end
 
     always_ff @(posedge clk) begin
         if (mem_rsp_valid && mem_rsp_ready) begin
-            in_data <= mem_rsp_data;
+            in_data <= {(mem_rsp_data[18:15] != epoch), mem_rsp_data};
         end
     end
 
     ni_fifo #(
-        .WIDTH (128),
+        .WIDTH (129),
         .DEPTH (2),
         .GATED (1'b1)
     ) u_skid (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
-        .flush      (!link_ok),
+        .flush      (!flow_ok),
         .push       (in_move),
         .push_data  (in_data),
         .pop        (head_pop && queued),
@@ -172,7 +236,6 @@ module mif_rx (
     logic       read_drop;
     logic [1:0] read_index;
     logic [6:0] read_row;
-    logic       event_pending;
     logic [3:0] kind;
     logic       is_query;
     logic       last;
@@ -181,11 +244,11 @@ module mif_rx (
     assign is_query = head_valid && !in_read && (kind == KIND_QUERY) && link_ok;
     assign last     = (read_index == 2'd3);
 
-    // Writes of read data. The last flit waits for room for its event.
-    assign wr_valid = head_valid && in_read && !read_drop && link_ok && (!last || event_ready);
+    // Writes of read data
+    assign wr_valid = head_valid && in_read && !read_drop && flow_ok;
     assign wr_row   = read_row;
     assign wr_flit  = read_index;
-    assign wr_data  = head;
+    assign wr_data  = head[127:0];
 
     // Queries
     assign q_valid     = is_query;
@@ -196,7 +259,7 @@ module mif_rx (
 
     always_comb begin
         head_pop = 1'b0;
-        if (head_valid && link_ok) begin
+        if (head_valid && (link_ok || (pending && in_read))) begin
             if (!in_read) begin
                 head_pop = (kind != KIND_QUERY) || q_ready;
             end else if (read_drop) begin
@@ -208,7 +271,7 @@ module mif_rx (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || !link_ok) begin
+        if (!rst_n || !flow_ok) begin
             in_read    <= 1'b0;
             read_index <= 2'd0;
         end else if (head_pop) begin
@@ -225,7 +288,7 @@ module mif_rx (
     always_ff @(posedge clk) begin
         if (head_pop && !in_read && (kind == KIND_READ)) begin
             read_row  <= head[14:8];
-            read_drop <= (head[18:15] != epoch);
+            read_drop <= head[128];
         end
     end
 
@@ -233,28 +296,27 @@ module mif_rx (
         if (!rst_n) begin
             read_dropped <= 1'b0;
         end else begin
-            read_dropped <= head_pop && !in_read && (kind == KIND_READ) && (head[18:15] != epoch);
+            read_dropped <= head_pop && !in_read && (kind == KIND_READ) && head[128];
         end
     end
 
     // ========================================================================
-    // Read-data event
+    // Read data not yet written
     // ========================================================================
+    // At most one read data can be taken whole and not yet written, the
+    // newest. Its event is held back in the engine's queue until the write
+    // of its last flit.
+    assign pending_next = take_last || (pending && !(wr_valid && wr_ready && last));
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            event_pending <= 1'b0;
+            pending <= 1'b0;
         end else begin
-            event_pending <= wr_valid && wr_ready && last;
+            pending <= pending_next;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (wr_valid && wr_ready && last) begin
-            event_row <= read_row;
-        end
-    end
-
-    assign event_valid = event_pending;
+    assign unwritten = pending && !last_taken;
 
     // ========================================================================
     // Query table

@@ -34,13 +34,14 @@ module pe_regs #(
     input  logic [6:0]   rx_event_drow,
     input  logic         rx_event_data,
     input  logic         mem_event_valid,
-    output logic         mem_event_ready,
+    output logic         mem_event_room,
     input  logic [6:0]   mem_event_row,
+    input  logic         mem_unwritten,
     input  logic [1:0]   done_valid,
     output logic [1:0]   done_ready,
     input  logic [11:0]  done_entry,
     input  logic         df_valid,
-    output logic         df_ready,
+    output logic [3:0]   query_places,
     input  logic [2:0]   df_id,
     input  logic         df_write,
     input  logic [7:0]   qid_tags,
@@ -154,12 +155,14 @@ module pe_regs #(
     localparam logic [1:0] KIND_QUERY    = 2'd3;
 
     // Queue sizes. Each event queue holds one receive event per row of its
-    // pool and every event of the other kinds that its sources can queue.
+    // pool and the places of the other kinds: one MEM_DATA per row of pool
+    // 3, two ACK_DONE per entry, and one QUERY per qid.
     localparam int QUERY_EVENTS = 8;
-    localparam int MEM_EVENTS   = 16;
+    localparam int MEM_EVENTS   = 24;
+    localparam int DONE_EVENTS  = 2 * TXN_ENTRIES;
     localparam int DEPTH0       = 40 + QUERY_EVENTS;
     localparam int DEPTH1       = 32;
-    localparam int DEPTH2       = 32 + MEM_EVENTS + TXN_ENTRIES;
+    localparam int DEPTH2       = 32 + MEM_EVENTS + DONE_EVENTS;
     localparam int CMD_DEPTH    = 4;
 
     // ========================================================================
@@ -381,14 +384,16 @@ module pe_regs #(
     assign rx_to1   = rx_event_valid && (rx_event_class == 2'd1);
     assign rx_to2   = rx_event_valid && (rx_event_class == 2'd2);
 
-    // Room at source
+    // Places
     // Every source pushes in the cycle in which its event arrives, so the
-    // events of a class stay in arrival order. A source is let go only while
-    // the queue has a slot of its kind left: a QUERY waits in the directory,
-    // an ACK_DONE in the collector, and read data before its last flit.
+    // events of a class stay in arrival order. A source waits only before
+    // its event arrives: the directory decides a query only with a QUERY
+    // place reserved for it, and the memory port takes the last flit of read
+    // data only while a MEM_DATA place is free. The collector is let go
+    // while an ACK_DONE place is free, which a correct program never fills.
     localparam int QUERY_BITS = $clog2(QUERY_EVENTS + 1);
     localparam int MEM_BITS   = $clog2(MEM_EVENTS + 1);
-    localparam int DONE_BITS  = $clog2(TXN_ENTRIES + 1);
+    localparam int DONE_BITS  = $clog2(DONE_EVENTS + 1);
 
     logic [QUERY_BITS-1:0] query_held;
     logic [QUERY_BITS-1:0] query_held_next;
@@ -396,39 +401,38 @@ module pe_regs #(
     logic [MEM_BITS-1:0]   mem_held_next;
     logic [DONE_BITS-1:0]  done_held;
     logic [DONE_BITS-1:0]  done_held_next;
-    logic                  query_room;
     logic                  mem_room;
     logic [1:0]            done_room;
 
-    assign df_ready        = query_room;
-    assign mem_event_ready = mem_room;
-    assign done_ready      = done_valid & done_room;
+    assign mem_event_room = mem_room;
+    assign done_ready     = done_valid & done_room;
 
-    assign query_held_next = query_held + QUERY_BITS'(df_valid && df_ready)
+    assign query_held_next = query_held + QUERY_BITS'(df_valid)
                            - QUERY_BITS'(event_pop[0] && (event_head[16:15] == KIND_QUERY));
     assign mem_held_next   = mem_held + MEM_BITS'(mem_event_valid)
                            - MEM_BITS'(event_pop[2] && (event_head[50:49] == KIND_MEM_DATA));
     assign done_held_next  = done_held + DONE_BITS'(done_ready[0]) + DONE_BITS'(done_ready[1])
                            - DONE_BITS'(event_pop[2] && (event_head[50:49] == KIND_ACK_DONE));
 
-    // Read data ends at most once in five cycles, so the flag computed a
-    // cycle ahead also covers the event of a last flit written this cycle.
+    // Read data ends at most once in five cycles, so the port sees the
+    // event of the previous read data in the flag before it takes a last
+    // flit again.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            query_held <= '0;
-            mem_held   <= '0;
-            done_held  <= '0;
-            query_room <= 1'b1;
-            mem_room   <= 1'b1;
-            done_room  <= 2'b11;
+            query_held   <= '0;
+            mem_held     <= '0;
+            done_held    <= '0;
+            query_places <= 4'(QUERY_EVENTS);
+            mem_room     <= 1'b1;
+            done_room    <= 2'b11;
         end else begin
-            query_held <= query_held_next;
-            mem_held   <= mem_held_next;
-            done_held  <= done_held_next;
-            query_room <= (query_held_next < QUERY_BITS'(QUERY_EVENTS));
-            mem_room   <= (mem_held_next < MEM_BITS'(MEM_EVENTS));
-            done_room  <= {(done_held_next < DONE_BITS'(TXN_ENTRIES - 1)),
-                           (done_held_next < DONE_BITS'(TXN_ENTRIES))};
+            query_held   <= query_held_next;
+            mem_held     <= mem_held_next;
+            done_held    <= done_held_next;
+            query_places <= 4'(QUERY_EVENTS) - 4'(query_held_next);
+            mem_room     <= (mem_held_next < MEM_BITS'(MEM_EVENTS));
+            done_room    <= {(done_held_next < DONE_BITS'(DONE_EVENTS - 1)),
+                             (done_held_next < DONE_BITS'(DONE_EVENTS))};
         end
     end
 
@@ -437,7 +441,7 @@ module pe_regs #(
     logic [1:0][3:0]       merge_push;
     logic [1:0][3:0][16:0] merge_data;
 
-    assign merge_push[0] = {2'b00, rx_to0, df_valid && df_ready};
+    assign merge_push[0] = {2'b00, rx_to0, df_valid};
     assign merge_data[0] = {34'd0, rx_entry, KIND_QUERY, 2'd0, qid_tags[df_id], df_write, df_id, 7'd0, 1'b0};
     assign merge_push[1] = {rx_to2, mem_event_valid, done_ready[1], done_ready[0]};
     assign merge_data[1] = {rx_entry,
@@ -578,10 +582,13 @@ module pe_regs #(
     // handler can use will have room: its own transmit queue and those of
     // later classes two free entries each, and the memory queue one. These
     // sets nest, so a class without room never lets an earlier one pass.
+    // A MEM_DATA is queued when the port takes its last flit, so it is held
+    // back, with every later event, until its last flit is written.
     logic        offer_valid;
     logic [1:0]  offer_class;
     logic [16:0] offer_entry;
     logic [2:0]  room;
+    logic        data_wait;
     logic [31:0] event_word;
     logic [31:0] event_address;
 
@@ -589,12 +596,16 @@ module pe_regs #(
     assign room[1] = room[2] && (txq_count_next[5:3] <= 3'd2);
     assign room[0] = room[1] && (txq_count_next[2:0] <= 3'd2);
 
+    // only the newest MEM_DATA can be waiting for its data
+    assign data_wait = mem_unwritten && (mem_held_next == MEM_BITS'(1))
+                     && (event_head_next[50:49] == KIND_MEM_DATA);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             offer_valid <= 1'b0;
             offer_class <= 2'd0;
         end else if (event_more[2]) begin
-            offer_valid <= room[2];
+            offer_valid <= room[2] && !data_wait;
             offer_class <= 2'd2;
         end else if (event_more[1]) begin
             offer_valid <= room[1];

@@ -180,10 +180,10 @@ module txn_table #(
     // Completion queue
     // ------------------------------------------------------------------------
     // Up to two entries complete in one cycle, one by its last ack and one by
-    // an arm with a zero count. The queue holds every entry once, so it cannot
-    // overflow while software re-arms an entry only after its completion. The
-    // two oldest completions are offered together, so the engine registers
-    // can take them in the cycle after they were queued.
+    // an arm with a zero count. The two oldest completions are offered
+    // together, and the engine's event queue has two places for every entry,
+    // so completions leave in the cycle after they were queued while
+    // software keeps no more ACK_DONE unpopped than that.
     localparam int POINTER = $clog2(ENTRIES);
 
     logic [5:0]         done_slots [ENTRIES];
