@@ -397,6 +397,9 @@ module pe_regs #(
 
     logic [QUERY_BITS-1:0] query_held;
     logic [QUERY_BITS-1:0] query_held_next;
+    logic [1:0]            defer_valid;
+    logic [1:0][4:0]       defer_data;
+    logic [1:0]            defer_staged;
     logic [MEM_BITS-1:0]   mem_held;
     logic [MEM_BITS-1:0]   mem_held_next;
     logic [DONE_BITS-1:0]  done_held;
@@ -407,7 +410,24 @@ module pe_regs #(
     assign mem_event_room = mem_room;
     assign done_ready     = done_valid & done_room;
 
-    assign query_held_next = query_held + QUERY_BITS'(df_valid)
+    // A deferral is queued two cycles after its decision, as a receive event
+    // is two cycles after the port takes its last flit, so that class 0
+    // keeps arrival order. The tag is taken at the decision.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            defer_valid <= 2'b00;
+        end else begin
+            defer_valid <= {defer_valid[0], df_valid};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        defer_data[0] <= {qid_tags[df_id], df_write, df_id};
+        defer_data[1] <= defer_data[0];
+    end
+
+    assign defer_staged    = {1'b0, df_valid} + {1'b0, defer_valid[0]};
+    assign query_held_next = query_held + QUERY_BITS'(defer_valid[1])
                            - QUERY_BITS'(event_pop[0] && (event_head[16:15] == KIND_QUERY));
     assign mem_held_next   = mem_held + MEM_BITS'(mem_event_valid)
                            - MEM_BITS'(event_pop[2] && (event_head[50:49] == KIND_MEM_DATA));
@@ -429,7 +449,7 @@ module pe_regs #(
             query_held   <= query_held_next;
             mem_held     <= mem_held_next;
             done_held    <= done_held_next;
-            query_places <= 4'(QUERY_EVENTS) - 4'(query_held_next);
+            query_places <= 4'(QUERY_EVENTS) - 4'(query_held_next) - 4'(defer_staged);
             mem_room     <= (mem_held_next < MEM_BITS'(MEM_EVENTS));
             done_room    <= {(done_held_next < DONE_BITS'(DONE_EVENTS - 1)),
                              (done_held_next < DONE_BITS'(DONE_EVENTS))};
@@ -437,12 +457,13 @@ module pe_regs #(
     end
 
     // Pushes of each cycle, oldest first. An ACK_DONE comes from an ack one
-    // flit ahead of a receive event pushed in the same cycle.
+    // flit ahead of a receive event pushed in the same cycle, or from an arm
+    // taken in the cycle of its last flit, as read data and a deferral do.
     logic [1:0][3:0]       merge_push;
     logic [1:0][3:0][16:0] merge_data;
 
-    assign merge_push[0] = {2'b00, rx_to0, df_valid};
-    assign merge_data[0] = {34'd0, rx_entry, KIND_QUERY, 2'd0, qid_tags[df_id], df_write, df_id, 7'd0, 1'b0};
+    assign merge_push[0] = {2'b00, rx_to0, defer_valid[1]};
+    assign merge_data[0] = {34'd0, rx_entry, KIND_QUERY, 2'd0, defer_data[1], 7'd0, 1'b0};
     assign merge_push[1] = {rx_to2, mem_event_valid, done_ready[1], done_ready[0]};
     assign merge_data[1] = {rx_entry,
                             KIND_MEM_DATA, mem_event_row, 7'd0, 1'b0,
