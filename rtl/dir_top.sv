@@ -28,6 +28,7 @@ module dir_top (
 
     output logic         df_valid,
     input  logic [3:0]   query_places,
+    input  logic         link_ok,
     output logic [2:0]   df_id,
     output logic         df_write,
     output logic [31:0]  df_key,
@@ -216,8 +217,9 @@ module dir_top (
 
     // A query is issued only with a QUERY event place left for it and for
     // every query ahead of it, so a deferral enters the event queue in the
-    // cycle in which it is decided.
-    assign query_place = ({2'b0, queries_in_flight} < query_places);
+    // cycle in which it is decided. While the memory link is down every
+    // query is lost and its deferral dropped, so none waits for a place.
+    assign query_place = ({2'b0, queries_in_flight} < query_places) | ~link_ok;
 
     // Only the operation in the access stage can still write this set after
     // the next read slot, so it is the only one compared.

@@ -60,7 +60,9 @@ module mif_rx (
     // After a drop the link stays down until the directory has passed on
     // every query taken before it, so no old query is answered once the
     // controller may reuse its qid, and until read data whose last flit was
-    // taken before it is written, because its event is already queued.
+    // taken before it is written, because its event is already queued. The
+    // link stays down for a cycle after that write, so that the flits taken
+    // behind the read data are flushed.
     logic       peer_up;
     logic       link_was_ok;
     logic       link_fall;
@@ -87,7 +89,7 @@ module mif_rx (
 
     assign link_ok       = mem_link_up && peer_up;
     assign link_fall     = link_was_ok && !link_ok;
-    assign settling_next = (link_fall || settling) && ((in_directory_next != 4'd0) || pending_next);
+    assign settling_next = (link_fall || settling) && ((in_directory_next != 4'd0) || pending_next || pending);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
