@@ -249,9 +249,11 @@ set route_repair_rounds   3
 # Leaves of the routed tree whose earliest sink arrives more than this many
 # ps before the mean get a delay stage ahead of the repair
 # (flow/clock_balance.tcl). The early sinks are mostly macro clock pins, 15
-# to 18 ps before the mean, and a delay stage cannot pull a late leaf in, so
-# the early side is held at 12 ps to keep the skew under 40 ps.
-set clock_balance_early_ps 12.0
+# to 18 ps before the mean, and a delay stage cannot pull a late leaf in.
+# The latest leaves came 28.6 ps after the mean on the 1 GHz grade (run 51)
+# and 27.4 ps on the derivative (run 52), so the early side is held at 10 ps
+# to keep the skew under 40 ps.
+set clock_balance_early_ps 10.0
 
 # ------------------------------------------------------------------------------
 # Finish
