@@ -9,10 +9,17 @@
 # spread over 140 um, and the tree of run 22 came out at 51.9 ps of skew once
 # routed. Its BUFx4 leaves on those branches read 20 to 30 ps later there than
 # in the tree stage's estimate, so the tree starts at BUFx6f. Without them the
-# global route read 46.6 ps of skew and 43 ps less insertion delay. The repair
-# on global routes then took the skew to 35.4 ps.
+# global route read 46.6 ps of skew and 43 ps less insertion delay.
 set clock_buffers       {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_repair_skew_ps 25.0
+
+# The tree is not repaired on global routes. The repair judges a skew that
+# counts the clock gates, which run 57 read at 83.5 ps against its target of
+# 25 ps, and that run routed its gated flit entries of u_ni_tx 60 ps later
+# than the tree stage's estimate, to an insertion delay of 458.4 ps. Without
+# the repair the same netlist routed at 435.4 ps, with its latest leaves
+# 30.8 ps after the mean, so the early side is held at 8 ps here.
+set clock_repair_skew_ps   0.0
+set clock_balance_early_ps 8.0
 
 # ------------------------------------------------------------------------------
 # Power grid
