@@ -416,8 +416,8 @@ eco2-unit-test:
 # layout/ folders), for each grade, filled into doc/test.rst. The macro
 # report runs with the routed files marked old (-o), so that no layout stage
 # is remade. The defaults name the runs of the release.
-TEST_RUN_ccpe      ?= run 46
-TEST_RUN_ccpe_1ghz ?= run 47
+TEST_RUN_ccpe      ?= run 56
+TEST_RUN_ccpe_1ghz ?= run 59
 TEST_BLOCK     ?= $(BUILD_DIR)
 TEST_LAYOUT    ?= $(TEST_BLOCK)/layout
 TEST_RUN       ?= $(TEST_RUN_$(LEVEL))
@@ -472,7 +472,7 @@ test-grade:
 TEST_BLOCK_1GHZ ?= build/ccpe_1ghz
 TEST_LAYOUT_1GHZ ?= $(TEST_BLOCK_1GHZ)/layout
 TEST_DIR_1GHZ   ?= build/t-ccpe_1ghz
-TEST_RUN_ccpe_txn32 ?= run 48
+TEST_RUN_ccpe_txn32 ?= run 58
 TEST_BLOCK_TXN32 ?= build/ccpe_txn32
 TEST_LAYOUT_TXN32 ?= $(TEST_BLOCK_TXN32)/layout
 TEST_DIR_TXN32  ?= build/t-ccpe_txn32
@@ -624,7 +624,7 @@ $(VIEW_CHECK)/liberty_%.log: $(VIEW_CHECK)/ports_%.tsv scripts/views_liberty.tcl
 
 # The pin tables of doc/integration.rst are written from the routed DEF, and
 # the script fails where the placed order departs from the pin order file.
-VIEW_RUN_NAME  ?= run 46
+VIEW_RUN_NAME  ?= run 56
 VIEW_PINS       = $(VIEW_PYTHON) scripts/views_pins.py --def $(FINAL_DEF) --run "$(VIEW_RUN_NAME)"
 
 .PHONY: views-pins

@@ -130,7 +130,7 @@ When a link goes down (either signal falls):
 * on the north link, this block zeroes its transmit credit counts, and the
   router is expected to zero its count of this block's receive credits;
 * on the south link, queries received and not answered are dropped, and
-  responses in transfer are dropped.
+  so is read data whose last flit the port has not taken.
 
 When the north link comes up again, this block returns its full free receive
 space as credits (Section 4.4), one credit per channel per cycle. The router
@@ -138,15 +138,28 @@ returns its own credits through ``net_tx_credit``. Receive rows already holding
 packets are kept across a link drop that is not a reset.
 
 When queries taken before ``mem_peer_up`` falls are still in the directory,
-``mem_link_up`` falls two cycles later and stays low until the directory has
-passed on every one of them. A fast-path answer is then dropped and a deferral
-queued as a ``QUERY`` event. A memory controller that has raised
-``mem_peer_up`` again meanwhile sees this as a drop by this block.
-``mem_link_up`` rises at most 61 cycles after ``mem_peer_up`` falls, directory
-commands on the same set included, as long as each deferral enters the
-engine's event queue as it is decided. A deferral waits in any cycle in which
-a channel-0 packet enters that queue, and while eight ``QUERY`` events
-wait there.
+or read data whose last flit the port has taken is not yet written,
+``mem_link_up`` falls two cycles later. It stays low until the directory has
+passed on every one of those queries, and until a cycle after the read data
+is written. The directory issues them without taking ``QUERY`` places, and
+drops their fast-path answers and deferrals, because the memory controller
+counts them lost. The read data keeps its ``MEM_DATA`` event, which was
+queued when its last flit was taken (Section 9). A memory controller that
+has raised ``mem_peer_up`` again meanwhile sees this as a drop by this
+block.
+
+The queries hold ``mem_link_up`` low for at most 61 cycles after the edge
+at which this block samples ``mem_peer_up`` low, directory commands on the
+same set included. A query and a command on one set that alternate leave
+the directory one every 8 cycles. The newest of eight unanswered queries can
+be taken only after the reply to the query ahead of them, so the oldest of
+the eight is issued by the cycle after that edge, the eighth 56 cycles
+later, and its decision 4 cycles after that. Read data whose last flit was
+taken before the drop is written within 2 cycles of that edge, one cycle
+later for every cycle in which network receive writes the macro pair that
+its next flit needs, and holds the link down for one cycle more. A burst of
+received packets on those macros can therefore hold the link down beyond 61
+cycles.
 
 A configuration packet waits in the receive port register while the
 configuration unit is busy with an earlier one. If the north link drops
@@ -391,18 +404,21 @@ Kind  Name       Content
 
 The memory controller may have at most eight queries unanswered. Read data may
 have gaps (valid low) between its flits, and no other packet may come between
-them. Read data is written to flits 0 to 3 of the named row and then queued as
-an event. Read data whose epoch differs from the current epoch is dropped and
-counted in ``DROPPED``. ``mem_rsp_ready`` is held low for a cycle when the
-row's macro pair is taken by network receive and the skid register is full. It
-is also held low while read data waits for a place for its event (Section 9).
+them. Read data is written to flits 0 to 3 of the named row, and its
+``MEM_DATA`` event is queued when the port takes the last flit (Section 9).
+Read data whose epoch differs from the current epoch is dropped and counted
+in ``DROPPED``. ``mem_rsp_ready`` is held low for a cycle when the row's
+macro pair is taken by network receive and the skid register is full. It is
+also held low before the last flit of read data while every ``MEM_DATA``
+place is taken (Section 9).
 
 5.3 Fast path
 -------------
 
 A query is decided by the directory in at most 7 cycles, counted from the edge
 that takes it into the port register to the edge that loads the reply into the
-output register, when no other query or engine command is in the directory.
+output register, when no other query or engine command is in the directory and
+fewer than eight ``QUERY`` events wait in the engine's event queue (Section 9).
 The fast path answers:
 
 * a miss in all four ways, with no open transaction on the line;
@@ -649,30 +665,45 @@ Channel 1                              Channel-1 and channel-2 queues 2 free, me
 Channel 0, ``QUERY``                   Every transmit queue 2 free, memory queue 1 free
 =====================================  ==========================================================
 
+Each event is queued a fixed number of cycles after it arrives, as listed
+below for an event that arrives in cycle n, and never waits at its source
+once it has arrived. Events of a class are offered in the order in which
+they are queued. Events queued in the same cycle are ordered ``ACK_DONE``,
+``MEM_DATA``, receive event in class 2, and ``QUERY`` ahead of the receive
+event in class 0. An event that arrives in an earlier cycle than another of
+its class is therefore offered first.
+
+============  =====================================================================  ==============
+Event         Arrives in cycle n, when                                               Queued in
+============  =====================================================================  ==============
+Receive       The router port takes the last flit of the packet                      n + 2
+``MEM_DATA``  The memory port takes the last flit of the read data                   n + 2
+``ACK_DONE``  The router port takes the entry's last ``ACK``                         n + 3
+``ACK_DONE``  The router takes the header that arms the entry with a zero count      n + 2
+``QUERY``     The directory defers the query (Section 5.3)                           n + 2
+============  =====================================================================  ==============
+
+A ``MEM_DATA`` is offered only once the last flit of its read data has been
+written to the packet buffer, which can be a few cycles after it is queued
+when network receive takes the row's macro pair. Until then no event is
+offered.
+
 Each class has an event queue with one place for every row of its pool and
-the places below for its other events. A source is let go only while a place
-of its kind is free, and its event is queued in the cycle in which it
-arrives: a receive event or ``MEM_DATA`` when the last flit of its packet or
-read data is written, an ``ACK_DONE`` when its entry completes, and a
-``QUERY`` when the directory defers the query. Events of one class that
-arrive in the same cycle are queued with ``ACK_DONE`` first, then
-``MEM_DATA``, then the receive event in class 2, and with the ``QUERY`` ahead
-of the receive event in class 0.
+the places below for its other events. A source of ``MEM_DATA`` or ``QUERY``
+waits while its places are taken, but before its event arrives. A program
+must keep no more than 2 x ``TXN_ENTRIES`` ``ACK_DONE`` events completed and
+not popped, which it does when it arms an entry at most once more before it
+pops the entry's ``ACK_DONE``. Beyond that a completion waits in the ack
+collector, and its ``ACK_DONE`` is offered after the events that arrive while
+it waits.
 
-============  ===============  ==========================================================
-Event         Places           Source while they are taken
-============  ===============  ==========================================================
-``MEM_DATA``  16               The last flit of the read data waits in the port (5.2)
-``ACK_DONE``  ``TXN_ENTRIES``  The completion waits in the ack collector
-``QUERY``     8                The deferral waits in the directory
-============  ===============  ==========================================================
-
-Waiting read data has not yet arrived, so it keeps its order. The places of
-``ACK_DONE`` and ``QUERY`` are taken only by an entry that is armed again
-before its ``ACK_DONE`` has been popped, or by ``QUERY`` events left behind by
-a link drop (Section 3.2). An event that waits at its source for that reason
-is still offered once, but after the events of its class that arrived while
-it waited.
+============  ========================  ====================================================================
+Event         Places                    While every place is taken
+============  ========================  ====================================================================
+``MEM_DATA``  24, one per pool-3 row    The memory port does not take the last flit of read data (5.2)
+``ACK_DONE``  2 x ``TXN_ENTRIES``       A completion waits in the ack collector (not made by a correct program)
+``QUERY``     8, one per qid            The directory issues no query while the memory link is up (3.2, 5.3)
+============  ========================  ====================================================================
 
 ``TX_CMD`` fields: bits 6:0 header row, 13:7 data row, 14 data, 15 free the
 packet's rows after sending (the data row only when bit 14 is set), 16 arm the

@@ -34,10 +34,56 @@ Release  Commit       Release run on    Figures from runs       Levels
 1.4      ``3eddd74``  ``891652c``       25, 30, 35, 36          the above, ``ccpe_eco1``, ``ccpe_1ghz_eco1``
 1.5      ``1556b50``  ``80d15d2``       25, 30, 35, 36, 40      the above, ``ccpe_txn32``
 1.6      ``7f45af0``  ``fe3b6a8``       25, 30, 35, 36, 44, 45  the above, ``ccpe_txn32_eco2``
-1.7      see below    ``fee6a5f``       46, 47, 48              ``ccpe``, ``ccpe_1ghz``, ``ccpe_txn32``
+1.7      ``9e327a3``  ``fee6a5f``       46, 47, 48              ``ccpe``, ``ccpe_1ghz``, ``ccpe_txn32``
 =======  ===========  ================  ======================  ================================================
 
-2 Release 1.7
+2 After Release 1.7
+===================
+
+The RTL after release 1.7 mends the event order of classes 0 and 2 and
+the bound on ``mem_link_up`` after a memory link drop, and each level is
+laid out again from it: ``ccpe`` in run 56, ``ccpe_txn32`` in run 58 and
+``ccpe_1ghz`` in run 59 (``runs/event_order.rst``). Each ended ``SIGNOFF
+PASS`` in its recording sign-off run. No release run from a clean checkout
+was made for them, so no release is declared, and release 1.7 stays the
+last release. The changes are listed below.
+
+* Every event of classes 0 and 2 is queued a fixed number of cycles after it
+  arrives and never waits at its source once it has arrived
+  (``doc/interface.rst`` section 9). ``MEM_DATA`` arrives when the memory
+  port takes the last flit of the read data, and is offered once that flit
+  is written. A deferral is queued two cycles after its decision, as a
+  receive event is after its last flit. Before, read data waited in the
+  port while 16 ``MEM_DATA`` were queued, a completion in the ack collector
+  while ``TXN_ENTRIES`` ``ACK_DONE`` were, and a deferral in the directory
+  while eight ``QUERY`` events were, and packets that arrived later were
+  offered first.
+* ``MEM_DATA`` has 24 places, one per pool-3 row, and ``ACK_DONE`` two per
+  entry. The memory port takes the last flit of read data only while a
+  place is free, and the directory issues a query only while the ``QUERY``
+  places cover it. A program must keep no more than 2 x ``TXN_ENTRIES``
+  ``ACK_DONE`` unpopped.
+* While the memory link is down the directory issues its queries without
+  ``QUERY`` places and drops their deferrals, as it drops fast-path
+  answers. Before, eight ``QUERY`` events left by one drop and eight new
+  queries at a second drop kept ``mem_link_up`` low until the engine
+  popped, which it cannot do while the memory queue is full.
+* Read data whose last flit was taken before a memory link drop is still
+  written, and the link stays down for a cycle after it, so that the flits
+  taken behind it are flushed.
+* ``mem_link_up`` rises at most 61 cycles after the edge at which this
+  block samples ``mem_peer_up`` low, unless network receive holds the
+  writes of read data kept across the drop (``doc/interface.rst`` section
+  3.2). The bench measured 61 at worst.
+
+Each level's bench has a case for each input of the event-order fault and
+for the bound, which failed on release 1.7's RTL and pass now, and cases for
+five mutants that survived the bench. Clock leaves more than 10 ps early
+get a delay stage, was 12 ps, and the 1 GHz grade pads from 8 ps and is no
+longer repaired on global routes. The 1 GHz grade's clock skew at SS is
+43.4 ps in run 59, over the limit of 40 ps (section 11.3).
+
+3 Release 1.7
 =============
 
 Release 1.7 mends four faults of the RTL and one of the constraints, found
@@ -87,7 +133,7 @@ and the final DEFs of runs 46 to 48 byte for byte. Lock was not applicable
 in that clone, which had no locked set beside it. Release 1.7 is the commit
 that declares it in the README, the first after ``fee6a5f``.
 
-3 Release 1.6
+4 Release 1.6
 =============
 
 Release 1.6 revises the derivative ``ccpe_txn32`` with spare cells in its
@@ -140,7 +186,7 @@ The four 16-entry levels and release 1.5's run 40 stay buildable: the
 16-entry levels byte for byte from every commit since, and run 40 from
 ``1556b50``.
 
-4 Release 1.5
+5 Release 1.5
 =============
 
 Release 1.5 adds the derivative ``ccpe_txn32``, the 850 MHz block of
@@ -169,7 +215,7 @@ five levels, with the final DEFs of runs 25, 30, 35, 36 and 40 byte for byte
 and 21 of 21 record figures on each level (``runs/txn32.rst`` sections 12
 and 16).
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 returns the header row of a data packet that is given its header
@@ -206,7 +252,7 @@ clean checkout of ``891652c`` took 1 h 54 min and signed off all four levels
 (``runs/eco1.rst`` sections 6 and 10). The layout of ``ccpe_eco1`` with the
 ECO's cells marked is ``doc/images/ccpe_layout.png``.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 gates the clock pin of each of the 15 macros' 23 ports in its
@@ -238,7 +284,7 @@ rebuilt as run 30 and recorded at ``14dbfea``. The release run from a clean
 checkout of ``14dbfea`` took 62 minutes and signed off both grades
 (``runs/signoff_release.rst`` section 6).
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 adds the 1 GHz grade ``ccpe_1ghz`` beside the 850 MHz block, from
@@ -260,7 +306,7 @@ Run 24 was recorded at ``72442ea``. The release run from a clean checkout of
 ``861f987`` took 56 minutes, built the 850 MHz block byte for byte as run 21
 and signed off both grades (``runs/signoff_release.rst`` section 5).
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 keeps the RTL of commit ``7b18bfc``, the outline, the locked
@@ -280,8 +326,8 @@ from 5,844 to 555. Run 21 was recorded at ``3e8adb9``, and the release run
 from a clean checkout of that commit took 58 minutes
 (``runs/signoff_release.rst`` sections 1 to 3).
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is the 850 MHz block ``ccpe`` with 16 transaction entries, its
 RTL frozen at commit ``7b18bfc`` and its outline fixed from the measured
@@ -291,14 +337,14 @@ margin on its extracted wires (``runs/route_closure.rst``). The closing run
 from a clean checkout of ``cf311cc`` took 54 minutes and rebuilt run 16 byte
 for byte (``runs/signoff_closing.rst``).
 
-10 Standing Caveats
+11 Standing Caveats
 ===================
 
-The caveats below stand for every level of release 1.7 unless a level is
-named. Those of the ECO levels of release 1.6 are kept with their runs
+The caveats below stand for every level of runs 56, 58 and 59 unless a
+level is named. Those of the ECO levels of release 1.6 are kept with their runs
 (``runs/eco1.rst``, ``runs/eco2.rst``).
 
-10.1 Estimates and coverage
+11.1 Estimates and coverage
 ---------------------------
 
 * The macros have typical timing and power views only, so every path
@@ -317,8 +363,10 @@ named. Those of the ECO levels of release 1.6 are kept with their runs
   (``doc/protocol.rst`` section 10). The pipeline model's counterexample to
   the old fast-path order has no trace of its own, and the bench's
   ``protocol`` run covers it.
-* Control mutant 97 (``ms_use`` of ``u_pbuf7``) survives and is proved
-  equivalent by sign-off. Mutant 104 of the receive unit's event term is
+* Control mutant 96 (``ms_use`` of ``u_pbuf7``, an extra read at a row that
+  no requester takes) survives the bench and is not proved equivalent by
+  sign-off. It adds a read while the macro's read gate is open for another
+  reason, and no input was found that shows it. Mutant 104 of the receive unit's event term is
   caught by every level's bench (the overrun case of ``tests/bench``) and by
   ``make unit-test``.
 * A second release of the header row at a link drop cannot be seen at the
@@ -327,13 +375,13 @@ named. Those of the ECO levels of release 1.6 are kept with their runs
   only.
 * CI runs the derivative's bench but not its coverage and mutants, which run
   in sign-off.
-* The hand-off views of runs 46 to 48 were not written or read back
+* The hand-off views of runs 56, 58 and 59 were not written or read back
   (``make views views-check``), so the input hold without a driver is not
   known for them. Release 1.6's views read +5.5 to +13.3 ps.
 * ``doc/test.rst`` gives the BIST, macro path and scan tables of runs 35, 36
-  and 40, not of runs 46 to 48.
+  and 40, not of runs 56, 58 and 59.
 
-10.2 Interface
+11.2 Interface
 --------------
 
 * On ``ccpe`` and ``ccpe_1ghz`` a ``CONTROL`` = 1 written while the engine
@@ -353,10 +401,6 @@ named. Those of the ECO levels of release 1.6 are kept with their runs
 * A word store to data memory right behind a data-memory access that meets
   an uncorrectable error still writes its word (``doc/interface.rst``
   section 8.1).
-* An ``ACK_DONE`` or ``QUERY`` event can still wait at its source, and then
-  leave arrival order, when an entry is armed again before its ``ACK_DONE``
-  is popped or when ``QUERY`` events left by a link drop fill their places
-  (``doc/interface.rst`` section 9).
 * The send queues count a command out in the cycle in which its header is
   taken, so ``net_tx_ready`` and ``mem_req_ready`` reach the queue counts
   through logic. The bench's transmit rate of one flit a cycle held, but
@@ -364,11 +408,8 @@ named. Those of the ECO levels of release 1.6 are kept with their runs
 * The handler firmware can recall a victim for a stale ``PUTM`` of a line
   that is not in the directory, and sets no bound on how often a request
   retried after a recall finds its set full again.
-* The bound of 61 cycles on ``mem_link_up`` after a memory link drop
-  (``doc/interface.rst`` section 3.2) was derived from the RTL before the
-  link-drop repair and not derived again.
 
-10.3 Layout
+11.3 Layout
 -----------
 
 * The clock gates of the register files and directory ways stand at the
@@ -386,7 +427,7 @@ named. Those of the ECO levels of release 1.6 are kept with their runs
 * ``flow/ccpe_txn32.tcl`` repeats five derivation lines of
   ``flow/settings.tcl``.
 
-10.4 Spare cells
+11.4 Spare cells
 ----------------
 
 * The spare mix is generic and small: a cluster holds one flop, and a fix

@@ -11,7 +11,7 @@ Layout of the Repaired RTL (Runs 46 to 48)
 =========
 
 Release 1.7 repairs four faults of the RTL and one of the constraints, all
-present in every level of release 1.6 (``doc/release_notes.rst`` section 2).
+present in every level of release 1.6 (``doc/release_notes.rst`` section 3).
 The repairs touch the send queues, the memory sender, the event queues, the
 directory collar and the reset tree, so no ECO on the routed blocks could
 carry them, and each level is laid out again from RTL with the flow of

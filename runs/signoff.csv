@@ -6,18 +6,18 @@ ccpe,bench_dir_decision_cycles,7
 ccpe,bench_load_use_distance,2
 ccpe,bench_rx_cycles_per_flit,1
 ccpe,bench_tx_cycles_per_flit,1
-ccpe,cell_area_um2,8493.64
+ccpe,cell_area_um2,8669.6
 ccpe,core_area_um2,42106.5
 ccpe,die_area_um2,42106.5
 ccpe,excepted_endpoints,32
 ccpe,exceptions,7
-ccpe,hold_slack_ns,0.007174
+ccpe,hold_slack_ns,0.005873
 ccpe,period_ns,1.176
-ccpe,power_mw,39.7394
-ccpe,setup_slack_ns,0.104249
-ccpe,synth_cells,41682
-ccpe,timed_endpoints,87800
-ccpe,wire_length_um,692929
+ccpe,power_mw,39.4852
+ccpe,setup_slack_ns,0.116156
+ccpe,synth_cells,42198
+ccpe,timed_endpoints,90871
+ccpe,wire_length_um,746856
 ccpe_1ghz,bench_bist_cycles,20489
 ccpe_1ghz,bench_cycles,13046
 ccpe_1ghz,bench_dir_cycles_per_lookup,2
@@ -25,18 +25,18 @@ ccpe_1ghz,bench_dir_decision_cycles,7
 ccpe_1ghz,bench_load_use_distance,2
 ccpe_1ghz,bench_rx_cycles_per_flit,1
 ccpe_1ghz,bench_tx_cycles_per_flit,1
-ccpe_1ghz,cell_area_um2,8520.39
+ccpe_1ghz,cell_area_um2,8996.92
 ccpe_1ghz,core_area_um2,42106.5
 ccpe_1ghz,die_area_um2,42106.5
 ccpe_1ghz,excepted_endpoints,32
 ccpe_1ghz,exceptions,7
-ccpe_1ghz,hold_slack_ns,0.006342
+ccpe_1ghz,hold_slack_ns,0.008634
 ccpe_1ghz,period_ns,1
-ccpe_1ghz,power_mw,46.1516
-ccpe_1ghz,setup_slack_ns,0.075438
-ccpe_1ghz,synth_cells,42022
-ccpe_1ghz,timed_endpoints,87800
-ccpe_1ghz,wire_length_um,683422
+ccpe_1ghz,power_mw,46.7791
+ccpe_1ghz,setup_slack_ns,0.070374
+ccpe_1ghz,synth_cells,42537
+ccpe_1ghz,timed_endpoints,90871
+ccpe_1ghz,wire_length_um,712404
 ccpe_1ghz_eco1,bench_bist_cycles,20489
 ccpe_1ghz_eco1,bench_cycles,13041
 ccpe_1ghz_eco1,bench_dir_cycles_per_lookup,2
@@ -82,18 +82,18 @@ ccpe_txn32,bench_dir_decision_cycles,7
 ccpe_txn32,bench_load_use_distance,2
 ccpe_txn32,bench_rx_cycles_per_flit,1
 ccpe_txn32,bench_tx_cycles_per_flit,1
-ccpe_txn32,cell_area_um2,9330.54
+ccpe_txn32,cell_area_um2,9728.18
 ccpe_txn32,core_area_um2,43188.4
 ccpe_txn32,die_area_um2,43188.4
 ccpe_txn32,excepted_endpoints,32
 ccpe_txn32,exceptions,7
-ccpe_txn32,hold_slack_ns,0.01113
+ccpe_txn32,hold_slack_ns,0.00737
 ccpe_txn32,period_ns,1.176
-ccpe_txn32,power_mw,39.853
-ccpe_txn32,setup_slack_ns,0.117472
-ccpe_txn32,synth_cells,46070
-ccpe_txn32,timed_endpoints,95448
-ccpe_txn32,wire_length_um,721644
+ccpe_txn32,power_mw,40.071
+ccpe_txn32,setup_slack_ns,0.102147
+ccpe_txn32,synth_cells,47774
+ccpe_txn32,timed_endpoints,100431
+ccpe_txn32,wire_length_um,748667
 ccpe_txn32_eco2,bench_bist_cycles,20489
 ccpe_txn32_eco2,bench_cycles,13041
 ccpe_txn32_eco2,bench_dir_cycles_per_lookup,2
