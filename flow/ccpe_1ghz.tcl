@@ -21,6 +21,13 @@ set clock_buffers       {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 set clock_repair_skew_ps   0.0
 set clock_balance_early_ps 8.0
 
+# Routed, the sinks behind the gate of the flit entry 0 of u_ni_tx came out
+# 35 ps after the mean (run 59), 37 ps later than the tree stage's estimate,
+# on a gate clocked 17 ps after the gates of entries 1 and 2, 12 um away.
+# The gate takes the earlier net.
+set clock_late_gate_ps       20.0
+set clock_late_gate_reach_um 60.0
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------

@@ -58,6 +58,115 @@ puts [format "clock balance: mean %.1f ps, sinks from %.1f to %.1f ps, skew %.1f
           $mean $earliest $latest [expr {$latest - $earliest}]]
 
 # ------------------------------------------------------------------------------
+# Late clock gates
+# ------------------------------------------------------------------------------
+# A delay stage cannot pull a late leaf in. Where the sinks behind a clock
+# gate arrive more than clock_late_gate_ps after the mean, the gate takes its
+# clock from the input net of another clock gate within
+# clock_late_gate_reach_um. That gate's clock must arrive earlier by at least
+# the lateness beyond clock_late_gate_ps and by at most clock_late_gate_ps/2
+# more, and the least such gain is taken. The whole branch behind the gate
+# then moves by the difference, and the delay stages below are judged on the
+# new arrivals. Nets are those of the routed tree before any move.
+proc clock_gate_sinks {inst} {
+    set sinks {}
+    set nets  [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set name [[$load getMaster] getName]
+            if {[string match BUF* $name] || [string match ICG* $name]} {
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } else {
+                lappend sinks [get_pins [string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc clock_gate_pin {inst} {
+    get_pins [string map {\\ {}} [$inst getName]]/CLK
+}
+
+set moved 0
+if {$clock_late_gate_ps > 0} {
+    set dbu   [$block getDbUnitsPerMicron]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set arrival [clock_leaf_arrival [clock_gate_pin $inst]]
+        if {$arrival eq ""} continue
+        lappend gates [list $inst $arrival [[$inst findITerm CLK] getNet]]
+    }
+    set moves {}
+    foreach entry $gates {
+        lassign $entry inst arrival net
+        set latest ""
+        foreach pin [clock_gate_sinks $inst] {
+            set sink [clock_leaf_arrival $pin]
+            if {$sink ne "" && ($latest eq "" || $sink > $latest)} {
+                set latest $sink
+            }
+        }
+        if {$latest eq "" || $latest <= $mean + $clock_late_gate_ps} continue
+        set need [expr {$latest - $mean - $clock_late_gate_ps}]
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach other $gates {
+            lassign $other candidate candidate_arrival candidate_net
+            set gain [expr {$arrival - $candidate_arrival}]
+            if {$candidate_net eq $net || $gain < $need || $gain > $need + $clock_late_gate_ps / 2.0} continue
+            lassign [$candidate getLocation] cx cy
+            if {(abs($cx - $x) + abs($cy - $y)) / double($dbu) > $clock_late_gate_reach_um} continue
+            if {$best eq "" || $candidate_arrival > [lindex $best 0]} {
+                set best [list $candidate_arrival $candidate_net]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "clock balance: gate %s (sinks up to %.1f ps after the mean) has no gate within reach and gain" \
+                      [$inst getName] [expr {$latest - $mean}]]
+            continue
+        }
+        lappend moves [list $inst $arrival $latest {*}$best]
+    }
+    if {[llength $moves]} {
+        global_route -start_incremental
+        foreach move $moves {
+            lassign $move inst arrival latest candidate_arrival new_net
+            set iterm   [$inst findITerm CLK]
+            set old_net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $new_net
+            foreach net [list $old_net $new_net] {
+                set wire [$net getWire]
+                if {$wire ne "NULL" && $wire ne ""} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+            incr moved
+            puts [format "clock balance: gate %s (sinks up to %.1f ps after the mean) moves from %s (%.1f ps) to %s (%.1f ps)" \
+                      [$inst getName] [expr {$latest - $mean}] [$old_net getName] $arrival [$new_net getName] $candidate_arrival]
+        }
+        global_route -end_incremental
+        detailed_route -output_drc [file join $reports_dir clock_gate_drc.rpt] -verbose 0
+        extract_parasitics {*}$extraction -for_timing
+        read_sdc $::env(SDC_FILE)
+        lassign [clock_leaves] mean leaves
+        lassign [clock_spread $leaves] earliest latest
+        puts [format "clock balance: gates moved, mean %.1f ps, sinks from %.1f to %.1f ps, skew %.1f ps" \
+                  $mean $earliest $latest [expr {$latest - $earliest}]]
+    }
+}
+puts "clock balance: $moved clock gates moved"
+
+# ------------------------------------------------------------------------------
 # Delay stages
 # ------------------------------------------------------------------------------
 # The stage copies the leaf's driver, so that it adds one stage of the same

@@ -30,7 +30,7 @@ if {$clock_balance_early_ps > 0} {
 # ------------------------------------------------------------------------------
 # Delay stages move their leaves by a stage delay, so the chains are put in
 # order again, and the scan nets that change are routed again.
-if {$clock_balance_early_ps > 0 && $delayed > 0} {
+if {$clock_balance_early_ps > 0 && $delayed + $moved > 0} {
     source [file join [file dirname [info script]] scan_order.tcl]
     global_route -start_incremental
     foreach net_name [lsort -unique $::scan_order_nets] {

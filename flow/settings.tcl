@@ -255,6 +255,12 @@ set route_repair_rounds   3
 # to keep the skew under 40 ps.
 set clock_balance_early_ps 10.0
 
+# Clock gates whose sinks arrive more than clock_late_gate_ps after the mean
+# on the routed block take their clock from an earlier gate's net within
+# clock_late_gate_reach_um (flow/clock_balance.tcl). 0 moves none.
+set clock_late_gate_ps       0.0
+set clock_late_gate_reach_um 0.0
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
