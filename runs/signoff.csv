@@ -25,18 +25,18 @@ ccpe_1ghz,bench_dir_decision_cycles,7
 ccpe_1ghz,bench_load_use_distance,2
 ccpe_1ghz,bench_rx_cycles_per_flit,1
 ccpe_1ghz,bench_tx_cycles_per_flit,1
-ccpe_1ghz,cell_area_um2,8996.92
+ccpe_1ghz,cell_area_um2,9002.64
 ccpe_1ghz,core_area_um2,42106.5
 ccpe_1ghz,die_area_um2,42106.5
 ccpe_1ghz,excepted_endpoints,32
 ccpe_1ghz,exceptions,7
-ccpe_1ghz,hold_slack_ns,0.008634
+ccpe_1ghz,hold_slack_ns,0.006493
 ccpe_1ghz,period_ns,1
-ccpe_1ghz,power_mw,46.7791
-ccpe_1ghz,setup_slack_ns,0.070374
+ccpe_1ghz,power_mw,46.7875
+ccpe_1ghz,setup_slack_ns,0.065861
 ccpe_1ghz,synth_cells,42537
 ccpe_1ghz,timed_endpoints,90871
-ccpe_1ghz,wire_length_um,712404
+ccpe_1ghz,wire_length_um,712135
 ccpe_1ghz_eco1,bench_bist_cycles,20489
 ccpe_1ghz_eco1,bench_cycles,13041
 ccpe_1ghz_eco1,bench_dir_cycles_per_lookup,2
