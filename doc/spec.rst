@@ -666,11 +666,12 @@ Hold at an input with no outside delay, a fast edge and no buffer  At least 0 ps
 The trunk and branches are those of section 5.4. Synthesized for 1 GHz, the
 registers of the gated query keys of ``u_mif_rx`` spread over 140 um of the
 strip, and the tree settings of the 850 MHz block routed at 51.9 ps of skew in
-run 22. The grade's tree therefore starts at BUFx6f and is repaired on the
-global routes. Each leaf of the routed tree with a sink more than 17 ps before
-the mean arrival then gets a copy of its driver as a delay stage
-(``flow/clock_balance.tcl``), which took the skew of run 23's routed block
-from 42.6 to 34.8 ps (``runs/grade_1ghz.rst`` section 3).
+run 22. The grade's tree therefore starts at BUFx6f and is not repaired on the
+global routes. On the routed tree, a clock gate whose sinks arrive more than
+20 ps after the mean takes its clock from the input net of another gate
+within 60 um that arrives earlier by that lateness, and each leaf with a sink
+more than 8 ps before the mean arrival then gets a copy of its driver as a
+delay stage (``flow/clock_balance.tcl``, ``flow/ccpe_1ghz.tcl``).
 
 10 Macro Clock Gating
 =====================
@@ -986,12 +987,12 @@ of 53,200 (106,400 cells).
 
 The derivative takes the 850 MHz block's stages from the clock tree on:
 scan chains put in clock order, the tree from the clock port, hold repair on
-global routes and on the routed block, fill and GDS. One setting differs.
-The directory's macro clock pins came out 16 to 18 ps before the mean on
-routed wires in the trial run 39, 13 ps earlier than the tree builder
-estimated, so the derivative gives every leaf more than 12 ps early a delay
-stage on the routed block, as the 1 GHz grade does (``flow/ccpe_txn32.tcl``,
-``runs/txn32.rst`` section 10). The figures of the routed run 40 and its
+global routes and on the routed block, delay stages on early clock leaves,
+fill and GDS. The directory's macro clock pins came out 16 to 18 ps before
+the mean on routed wires in the trial run 39, 13 ps earlier than the tree
+builder estimated, and the derivative, like the 850 MHz block, gives every
+leaf more than 10 ps early a delay stage on the routed block
+(``flow/settings.tcl``, ``runs/txn32.rst`` section 10). The figures of the routed run 40 and its
 sign-off are listed below.
 
 ==============================  =========================  ================================
