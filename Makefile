@@ -417,7 +417,7 @@ eco2-unit-test:
 # report runs with the routed files marked old (-o), so that no layout stage
 # is remade. The defaults name the runs of the release.
 TEST_RUN_ccpe      ?= run 56
-TEST_RUN_ccpe_1ghz ?= run 59
+TEST_RUN_ccpe_1ghz ?= run 60
 TEST_BLOCK     ?= $(BUILD_DIR)
 TEST_LAYOUT    ?= $(TEST_BLOCK)/layout
 TEST_RUN       ?= $(TEST_RUN_$(LEVEL))

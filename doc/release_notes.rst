@@ -22,7 +22,7 @@ its release run.
 The releases are listed below. A release is located by its commit alone,
 and the repository holds no tags. Each stays buildable from its commit:
 runs 25, 30, 35, 36, 44 and 45 of release 1.6 rebuild byte for byte from
-``7f45af0``, and later commits build only the levels of release 1.7.
+``7f45af0``, and later commits build only the levels of releases 1.7 and 1.8.
 
 =======  ===========  ================  ======================  ================================================
 Release  Commit       Release run on    Figures from runs       Levels
@@ -35,18 +35,19 @@ Release  Commit       Release run on    Figures from runs       Levels
 1.5      ``1556b50``  ``80d15d2``       25, 30, 35, 36, 40      the above, ``ccpe_txn32``
 1.6      ``7f45af0``  ``fe3b6a8``       25, 30, 35, 36, 44, 45  the above, ``ccpe_txn32_eco2``
 1.7      ``9e327a3``  ``fee6a5f``       46, 47, 48              ``ccpe``, ``ccpe_1ghz``, ``ccpe_txn32``
+1.8      after        ``eb48811``       56, 60, 58              ``ccpe``, ``ccpe_1ghz``, ``ccpe_txn32``
+         ``eb48811``
 =======  ===========  ================  ======================  ================================================
 
-2 After Release 1.7
-===================
+2 Release 1.8
+=============
 
-The RTL after release 1.7 mends the event order of classes 0 and 2 and
-the bound on ``mem_link_up`` after a memory link drop, and each level is
-laid out again from it: ``ccpe`` in run 56, ``ccpe_txn32`` in run 58 and
-``ccpe_1ghz`` in run 59 (``runs/event_order.rst``). Each ended ``SIGNOFF
-PASS`` in its recording sign-off run. No release run from a clean checkout
-was made for them, so no release is declared, and release 1.7 stays the
-last release. The changes are listed below.
+Release 1.8 mends the event order of classes 0 and 2 and the bound on
+``mem_link_up`` after a memory link drop, and lays out each level again from
+the mended RTL: ``ccpe`` in run 56, ``ccpe_txn32`` in run 58 and
+``ccpe_1ghz`` in run 60 (``runs/event_order.rst``). It offers the three
+levels of release 1.7, with the same ports, pins, outlines and targets. The
+changes are listed below.
 
 * Every event of classes 0 and 2 is queued a fixed number of cycles after it
   arrives and never waits at its source once it has arrived
@@ -79,9 +80,22 @@ last release. The changes are listed below.
 Each level's bench has a case for each input of the event-order fault and
 for the bound, which failed on release 1.7's RTL and pass now, and cases for
 five mutants that survived the bench. Clock leaves more than 10 ps early
-get a delay stage, was 12 ps, and the 1 GHz grade pads from 8 ps and is no
-longer repaired on global routes. The 1 GHz grade's clock skew at SS is
-43.4 ps in run 59, over the limit of 40 ps (section 11.3).
+get a delay stage, was 12 ps. The 1 GHz grade pads from 8 ps, is no longer
+repaired on global routes, and moves a clock gate whose routed sinks arrive
+more than 20 ps after the mean onto the clock net of an earlier gate within
+60 um (``doc/spec.rst`` section 9.6), which took its skew at SS from
+43.4 ps to 37.4 ps.
+
+Runs 56 and 58 were judged in recording sign-off runs and recorded at
+``7da1679``, and run 60 at ``b9ccd8f``, each ``SIGNOFF PASS`` with the
+project's checks passing. The release run from a clean clone of
+``eb48811``, 17:12:13 to 18:10:19 UTC (58 min), ended ``SIGNOFF PASS`` on
+all three levels with lock and record passing and every project check
+passing. Each level's sign-off figures equal the recorded ones to the digits
+of ``runs/signoff.csv``, and the final DEF of run 60 equals that of its
+recording build byte for byte. The DEFs of runs 56 and 58 were not kept, so
+their byte equality is not shown. Release 1.8 is the commit that declares it
+in the README, the first after ``eb48811``.
 
 3 Release 1.7
 =============
@@ -340,7 +354,7 @@ for byte (``runs/signoff_closing.rst``).
 11 Standing Caveats
 ===================
 
-The caveats below stand for every level of runs 56, 58 and 59 unless a
+The caveats below stand for every level of runs 56, 58 and 60 unless a
 level is named. Those of the ECO levels of release 1.6 are kept with their runs
 (``runs/eco1.rst``, ``runs/eco2.rst``).
 
@@ -375,11 +389,11 @@ level is named. Those of the ECO levels of release 1.6 are kept with their runs
   only.
 * CI runs the derivative's bench but not its coverage and mutants, which run
   in sign-off.
-* The hand-off views of runs 56, 58 and 59 were not written or read back
+* The hand-off views of runs 56, 58 and 60 were not written or read back
   (``make views views-check``), so the input hold without a driver is not
   known for them. Release 1.6's views read +5.5 to +13.3 ps.
 * ``doc/test.rst`` gives the BIST, macro path and scan tables of runs 35, 36
-  and 40, not of runs 56, 58 and 59.
+  and 40, not of runs 56, 58 and 60.
 
 11.2 Interface
 --------------
@@ -415,11 +429,14 @@ level is named. Those of the ECO levels of release 1.6 are kept with their runs
 * The clock gates of the register files and directory ways stand at the
   mouths of the closed channels that hold their pins, 28 to 45 um away, each
   with a tree buffer on the wire (``runs/gating.rst`` section 2.2).
-* The derivative's clock insertion at SS is 448.9 ps against the limit of
-  450 ps, and its skew 38.9 ps against 40 ps (run 48).
-* The 1 GHz grade's hold at FF is +6.3 ps in sign-off and the 850 MHz
-  block's +7.2 ps (runs 47 and 46), below release 1.6's +10.3 ps on run 35,
-  which was not traced.
+* The 1 GHz grade's clock skew at SS is 37.4 ps against the limit of 40 ps
+  (run 60), and its insertion 430.2 ps against 450 ps. The sign-off
+  command's own skew figure over the registers alone, which no bar judges,
+  reads 43.0 ps on it (``runs/event_order.rst`` section 4).
+* Hold at FF in sign-off is +5.9 ps on ``ccpe``, +6.5 ps on ``ccpe_1ghz``
+  and +7.4 ps on ``ccpe_txn32`` (runs 56, 60 and 58), against +10.0 to
+  +10.1 ps on the flow's extraction, and below release 1.6's +10.3 ps on
+  run 35. The gap was not traced.
 * The derivative's floorplan and scan check reads the routed DEF in ``make
   checks``, because the routing stages put the chains in clock order again
   and rewrite the chain file. CI runs it on the placed DEF before those
