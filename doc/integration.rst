@@ -539,10 +539,10 @@ overruns them gets one credit back for each data packet refused its data
 row, one cycle after the release, so that its count of this block's credits
 stays right.
 
-11.2 Layout of runs 46 to 48
-----------------------------
+11.2 Layout of runs 56, 60 and 58
+---------------------------------
 
-Runs 46 (``ccpe``), 47 (``ccpe_1ghz``) and 48 (``ccpe_txn32``) lay each
+Runs 56 (``ccpe``), 60 (``ccpe_1ghz``) and 58 (``ccpe_txn32``) lay each
 level out anew from the RTL of this build. The outline, pins, pin order,
 supply straps and layers of each level are set by its layout settings, as
 for the earlier runs, so the pin tables of sections 4 and 12.2 and the
@@ -558,21 +558,25 @@ clock insertion, and a top takes the models of the level that it uses.
 ---------------------
 
 The figures that a top reads from each level are listed below, from the
-recording sign-off runs of runs 46 to 48. The views of these runs were not
-written, so their input hold without a driver is not known.
+recording sign-off runs of runs 56, 60 and 58, and the clock figures from
+the project's clock report on each routed block. The views of these runs
+were not written, so their input hold without a driver is not known.
 
 ==============================  ====================  ====================  ====================
-Figure                          ``ccpe``, run 46      ``ccpe_1ghz``,        ``ccpe_txn32``,
-                                                      run 47                run 48
+Figure                          ``ccpe``, run 56      ``ccpe_1ghz``,        ``ccpe_txn32``,
+                                                      run 60                run 58
 ==============================  ====================  ====================  ====================
-Setup at SS, sign-off           +104.2 ps             +75.4 ps              +117.5 ps
-Hold at FF, sign-off            +7.2 ps               +6.3 ps               +11.1 ps
-Power on the workload, TT       39.74 mW              46.15 mW              39.85 mW
+Setup at SS, sign-off           +116.2 ps             +65.9 ps              +102.1 ps
+Hold at FF, sign-off            +5.9 ps               +6.5 ps               +7.4 ps
+Power on the workload, TT       39.49 mW              46.79 mW              40.07 mW
 IR drop, worse rail             0.68%                 0.46%                 0.70%
+Clock insertion at SS           399.0 ps              430.2 ps              403.1 ps
+Clock skew at SS                36.0 ps               37.4 ps               30.2 ps
 ==============================  ====================  ====================  ====================
 
 The clock, port and power figures of sections 6, 7, 10 and 12.3 come from
-the earlier runs that they name (25, 30 and 40), not from runs 46 to 48.
+the earlier runs that they name (25, 30 and 40), not from runs 56, 60 and
+58.
 
 12 Derivative with 32 Transactions
 ==================================
