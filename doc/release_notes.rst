@@ -35,8 +35,7 @@ Release  Commit       Release run on    Figures from runs       Levels
 1.5      ``1556b50``  ``80d15d2``       25, 30, 35, 36, 40      the above, ``ccpe_txn32``
 1.6      ``7f45af0``  ``fe3b6a8``       25, 30, 35, 36, 44, 45  the above, ``ccpe_txn32_eco2``
 1.7      ``9e327a3``  ``fee6a5f``       46, 47, 48              ``ccpe``, ``ccpe_1ghz``, ``ccpe_txn32``
-1.8      after        ``eb48811``       56, 60, 58              ``ccpe``, ``ccpe_1ghz``, ``ccpe_txn32``
-         ``eb48811``
+1.8      ``6a79ba7``  ``eb48811``       56, 60, 58              ``ccpe``, ``ccpe_1ghz``, ``ccpe_txn32``
 =======  ===========  ================  ======================  ================================================
 
 2 Release 1.8
@@ -94,8 +93,8 @@ all three levels with lock and record passing and every project check
 passing. Each level's sign-off figures equal the recorded ones to the digits
 of ``runs/signoff.csv``, and the final DEF of run 60 equals that of its
 recording build byte for byte. The DEFs of runs 56 and 58 were not kept, so
-their byte equality is not shown. Release 1.8 is the commit that declares it
-in the README, the first after ``eb48811``.
+their byte equality is not shown. Release 1.8 is ``6a79ba7``, the commit
+that declares it in the README.
 
 3 Release 1.7
 =============
